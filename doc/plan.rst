@@ -1,0 +1,619 @@
+Irkutsk-RDC plan
+================
+
+Irkutsk-RDC is the remote directory cache of our CC-NUMA node controller. The
+controller joins four local sockets to a fabric of up to 16 nodes. The block
+caches lines homed on other nodes for the four sockets, and keeps a partial
+directory of local lines that other nodes hold. Dirty data goes from owner to
+requester in three hops, and the home queues conflicting requests per line
+instead of refusing them. The protocol background (MSI states, sharer vectors,
+64-byte lines, four ways, per-line ordering) follows "Design and verification of
+a Loongson-3 bridge chip for system scaling" (sections 2 to 5).
+
+The block is built in ASAP7 as one top level and eight copies of one hardened
+slice. It is signed off at 0.88 GHz and raised to 0.92 GHz by timing ECO. The
+pins are specified in the interface note (Irkutsk-RDC interface).
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+     - Planned cells
+     - SRAMs
+   * - top
+     - rdc_top
+     - port registers, ingress buffers, steer, egress scheduler, register
+       block, reset synchronizers, u_slice0 to u_slice7
+     - 16,000 own
+     - none own
+   * - slice
+     - rdc_slice
+     - one address slice, placed eight times
+     - 26,000
+     - 14
+
+The parameter PENDING_ENTRIES of rdc_slice is the number of outstanding own
+misses per slice (12 to 24, 16 planned). It is set once, after the first
+synthesis, to bring the slice nearest 26,000 cells, and the top instantiates
+the slice without overriding it.
+
+Addresses and slices
+--------------------
+
+A line address is physical address bits 45:6 (40 bits, ``line``). The home node
+is line[39:36]. The slice, set and tag are
+
+- slice = line[2:0] xor line[12:10]
+- set = line[9:3]
+- tag = line[39:10]
+
+so that line[2:0] = slice xor tag[2:0] gives the whole address back from slice,
+set and tag. The memory socket of a local line is socket line[1:0].
+
+Slice stores
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Organization
+     - Macros
+   * - tags and node state
+     - 128 sets, 4 ways of 30-bit tag and 2-bit state (I 0, S 1, M 2, P 3);
+       ways 0 and 1 in the first macro, 2 and 3 in the second, 32 bits a way
+     - 2 x fakeram7_128x64
+   * - socket holders and LRU
+     - per way a 4-bit sharer vector and an owned bit (bits 5w+4:5w), tree
+       pseudo-LRU in bits 22:20
+     - 1 x fakeram7_128x64
+   * - data
+     - 512 lines; way w in macros 2w (bits 127:0 of a beat) and 2w+1 (bits
+       255:128), row = {set, beat}
+     - 8 x fakeram_256x128
+   * - partial directory
+     - 128 sets, 2 ways, one macro a way: tag 29:0, state 31:30 (I, S, M),
+       node vector 47:32, owner 51:48; bit 52 of way 0 is the LRU bit of the set
+     - 2 x fakeram7_128x64
+   * - writeback buffer data
+     - 8 lines, entry e in rows 8e to 8e+7, 64 bits a row
+     - 1 x fakeregfile_64x64
+   * - pending-request buffer (PRB)
+     - PENDING_ENTRIES own misses: line, kind, socket, way
+     - flops
+   * - writeback buffer entries
+     - 8: line, kind, destination, pending packets
+     - flops
+   * - home and forward table
+     - 16 entries: home transactions, queued requests and socket operations
+     - flops
+
+State P marks a way that has been given to a pending miss and waits for its
+fill. A way is pinned while a packet that reads its data from the array is
+queued for an output. A pinned or P way is never chosen as a victim.
+
+Protocol
+--------
+
+The slice plays two roles, told apart by the line's home node. For a remote
+line it is the node's cache, and the local sockets are its clients. For a local
+line it is the home's directory for remote nodes, and the memory socket supplies
+and takes the data. Message names and fields are in the interface note.
+
+A line is busy when one of these is open for it:
+
+- P: a PRB entry (own miss waiting for its fill)
+- W: a writeback buffer entry of kind evict (waiting for PutAck)
+- K: a socket operation in the home and forward table (Inv or Recall sent to
+  sockets, waiting for their answers)
+- H: a home transaction in the home and forward table
+
+A message that cannot go on stays at the head of its class in the input queue
+and is tried again. This is written "waits" below. A message that a state does
+not expect is a protocol error: it is dropped, its credit is returned, and the
+slice's error output pulses for one cycle.
+
+Cache role, socket requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a remote line L and a request from socket s. sv is the line's sharer vector,
+and o is the owning socket when the owned bit is set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - State of L
+     - Action
+   * - GetS
+     - busy P, W or K
+     - waits
+   * - GetS
+     - S or M, not owned
+     - Data to s from the array, sv gets s
+   * - GetS
+     - M, owned by o, o not s
+     - K: Recall to o, then waits
+   * - GetS, GetM
+     - M, owned by s
+     - error
+   * - GetS
+     - I (miss)
+     - take a PRB entry and a way (below), the way gets tag L and state P, GetS
+       to home(L)
+   * - GetM
+     - busy P, W or K
+     - waits
+   * - GetM
+     - M, not owned, sv without s empty
+     - Data to s from the array, sv = {s}, owned
+   * - GetM
+     - M, not owned, other holders
+     - K: Inv to sv without s, then waits
+   * - GetM
+     - M, owned by o, o not s
+     - K: Recall to o, then waits
+   * - GetM
+     - S, sv not empty
+     - K: Inv to all of sv, then waits
+   * - GetM
+     - S, sv empty
+     - take a PRB entry, the way keeps its tag and gets state P, GetM to home(L)
+   * - GetM
+     - I (miss)
+     - as GetS, with GetM to home(L)
+   * - PutM
+     - busy K
+     - waits
+   * - PutM
+     - M, owned by s
+     - data into the array, sv = {}, not owned, PutAck to s
+   * - PutM
+     - any other
+     - PutAck to s, data dropped (stale writeback)
+
+A miss picks its way in this order: a way in I that is not pinned, then the
+pseudo-LRU order over ways that are S or M, not busy and not pinned. When the
+chosen victim has socket holders, K (Inv to sv, or Recall to the owner) is
+opened for the victim and the request waits. A victim in S is dropped silently.
+A victim in M takes a writeback buffer entry of kind evict at once, its data is
+copied there from the array, and PutM goes to its home from the buffer. When no
+PRB entry, no usable way or no needed writeback entry is free, the request
+waits. A fill is therefore never refused (design review DR4).
+
+Cache role, socket answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - Condition
+     - Action
+   * - InvAck from s
+     - K for L waits for s
+     - s leaves K's vector and sv; K ends when its vector is empty
+   * - Data from s
+     - K for L is a Recall to s
+     - data into the array, sv = {}, not owned, K ends
+   * - InvAck, Data
+     - otherwise
+     - error
+
+Cache role, home forwards and responses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Forwards come from home(L) on the fabric. r is the requester node in the
+forward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - State of L
+     - Action
+   * - Inv
+     - busy K
+     - waits
+   * - Inv
+     - S, sv not empty
+     - K: Inv to sv, then waits
+   * - Inv
+     - S with sv empty, I, busy P or W
+     - InvAck to home; S becomes I
+   * - Inv
+     - M (not busy)
+     - error
+   * - FwdGetS
+     - W (evict)
+     - Data to r and CopyBack to home from the buffer; W still waits for
+       PutAck
+   * - FwdGetS, FwdGetM
+     - busy K
+     - waits
+   * - FwdGetS, FwdGetM
+     - M, owned by o
+     - K: Recall to o, then waits
+   * - FwdGetS
+     - M, not owned
+     - Data to r and CopyBack to home from the array, M becomes S, sv kept
+   * - FwdGetM
+     - W (evict)
+     - Data to r from the buffer; W still waits for PutAck
+   * - FwdGetM
+     - M, not owned, sv not empty
+     - K: Inv to sv, then waits
+   * - FwdGetM
+     - M, not owned, sv empty
+     - Data to r from the array, M becomes I
+   * - FwdGetS, FwdGetM
+     - S, I or busy P
+     - error
+   * - Data
+     - P
+     - fill: data into the array, state S (GetS) or M (GetM), sv = {s},
+       owned after GetM; Data to s from the array, Done to home; the PRB entry
+       ends
+   * - PutAck
+     - W
+     - W ends once its queued packets have left
+   * - Data, PutAck
+     - otherwise
+     - error
+
+Home role
+~~~~~~~~~
+
+For a local line L and a request from remote node n. The directory entry of L
+has a state (I when absent), a node vector v and an owner. A request for a line
+with an open home transaction, or with earlier requests queued, is queued in the
+home and forward table behind them and is replayed in arrival order when the
+transaction ends. PutM is the exception: it waits at the head of the request
+class, because its data has no place in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - Directory
+     - Action
+   * - GetS
+     - absent, no free way
+     - H (evict) for the other way's line, the request is queued behind it
+   * - GetS
+     - I, S or absent with a free way
+     - take a relay entry of the writeback buffer, H (GetS), FwdGetS to the
+       memory socket; its Data is sent on to n from the buffer; v gets n, S
+   * - GetS
+     - M, owner o not n
+     - take a copy entry, H (GetS), FwdGetS to o; o sends Data to n and
+       CopyBack to home, whose data goes to the memory socket in MemWr; v =
+       {o, n}, S
+   * - GetM
+     - I, S with v without n empty, or absent with a free way
+     - take a relay entry, H (GetM), FwdGetM to the memory socket, its Data
+       sent on to n; M, owner n
+   * - GetM
+     - S with other sharers
+     - take a relay entry, H (GetM), Inv to every node of v but n; FwdGetM to
+       the memory socket when the last InvAck is in; M, owner n
+   * - GetM
+     - M, owner o not n
+     - H (GetM), FwdGetM to o, which sends Data to n (three hops); owner n
+   * - GetS, GetM
+     - M, owner n
+     - error
+   * - PutM
+     - H open for L
+     - waits
+   * - PutM
+     - M, owner n
+     - take a memory-write entry, MemWr to the memory socket, PutAck to n, the
+       entry becomes absent
+   * - PutM
+     - any other
+     - PutAck to n, data dropped (stale)
+
+Home transactions end as follows. Each answer that matches no open transaction
+is an error.
+
+- H (GetS) or H (GetM) ends on Done from the requester, and, where a CopyBack
+  is due, once it has arrived. InvAck from a node in the Inv set removes it
+  from the set.
+- H (evict) of a line in S sends Inv to every node of v and ends with the last
+  InvAck. Of a line in M it takes a copy entry and sends FwdGetM with the home
+  as requester. The owner's Data goes to the memory socket in MemWr, and the
+  entry becomes absent.
+- Data from the memory socket goes to the relay entry of the transaction that
+  asked for it.
+
+Resources and deadlock
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every entry is taken by a request, never by a forward or a response, with one
+exception: two of the 16 entries of the home and forward table are kept for
+socket operations that forwards open. A forward never waits for a request, and
+a response never waits at all except for a free egress slot. Responses free
+entries, so a full PRB, home table or writeback buffer stalls only the request
+class (design reviews DR1 and DR2). The home never refuses a request.
+
+Slice pipeline
+--------------
+
+A slice takes one message every other cycle. The input queue holds three flits
+for requests, two for forwards (headers only) and three for responses, and
+returns a credit for each flit as it leaves. Selection prefers responses, then
+forwards, then requests, then replays from the home table, skipping a class
+whose head is already in the pipeline. A message that waits is retried, and the
+next message of its class behind it, if already in the pipeline, is dropped and
+retried with it, so that a class keeps its order.
+
+.. list-table:: An uncontended hit, west port register to east port register
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+     - Logic in the cycle before
+   * - 0
+     - west port register
+     - top
+     - input delay, port buffer
+   * - 1
+     - steer register
+     - top
+     - hash, per-slice class credit, arbitration
+   * - 2
+     - slice input queue
+     - slice
+     - cross-block wire
+   * - 3
+     - lookup address (tag, holder and LRU, directory SRAMs)
+     - slice
+     - queue select, set index
+   * - 4
+     - lookup result
+     - slice
+     - SRAM read, 4-way tag compare, directory compare
+   * - 5
+     - decision, ready pulse
+     - slice
+     - PRB and writeback match, next state, same-set bypass
+   * - 6
+     - egress request
+     - top
+     - cross-block wire
+   * - 7
+     - grant
+     - top
+     - per-output arbitration, downstream credit
+   * - 8
+     - slice grant register
+     - slice
+     - cross-block wire
+   * - 9
+     - data SRAM address, beat 0
+     - slice
+     - way and beat address
+   * - 10
+     - slice output register
+     - slice
+     - data SRAM read, way select
+   * - 11
+     - east port register
+     - top
+     - cross-block wire, 8-to-1 select
+
+The limit of eleven cycles is met with none to spare.
+
+- The tag, holder and directory macros are single-port without a write mask.
+  Reads happen at edge 3 of each message and the decision writes the rows back
+  one cycle after edge 5, so the next message has read its rows before they are
+  written. The decision therefore compares its set with the next lookup and
+  passes the rows it writes into that lookup's result (same-set bypass, design
+  review DR3).
+- The loop from the PRB and writeback entries through the match and the
+  decision back into those entries closes in one cycle, so that a forward that
+  meets this slice's own writeback of the same line is resolved at once. It is
+  the path that fails first at 0.92 GHz.
+- A data message stays in the input queue until its decision, which writes its
+  two beats into the array or the writeback buffer. An array write waits one
+  cycle when a granted read uses the same way in that cycle.
+- The decision puts each packet it makes into one of six egress queues, one
+  for each output and class, and pulses that queue's ready bit once for each
+  packet. An Inv to several nodes or sockets is one queue entry with a vector,
+  sent as one packet per node. A decision that finds no room for its packets
+  waits.
+- A packet whose data is in the writeback buffer is announced only after its
+  line has been read into a 512-bit staging register, because the buffer's read
+  port gives 64 bits a cycle.
+- The top grants one packet at a time on grant[5:0] (one bit per output and
+  class, in the ready encoding). The slice sends the packet's first flit three
+  cycles after the grant and its second flit, if it has data, in the next
+  cycle. A slice is never granted twice in two consecutive cycles.
+
+Top
+---
+
+- Both links are registered at the west edge and written into per-class
+  ingress buffers of four flits (forward class 96 bits, others 352 bits),
+  sized for the link's credit round trip of eight cycles at half a flit a
+  cycle.
+- Each cycle, each link's arbiter sends at most one flit to one slice,
+  preferring responses, then forwards, then requests, and only against that
+  slice's credit for the class. A data message's two flits go on consecutive
+  cycles, and no other flit reaches that slice between them. A slice never gets
+  flits from both links in one cycle.
+- The steer register drives two 352-bit buses (one for each link), copied once
+  for each slice row, with a valid for each slice.
+- The egress scheduler counts each slice's ready pulses per output and class.
+  Every other cycle it grants one packet on each output, to a slice with a
+  packet of a class whose downstream credit count is at least two, and never
+  the same slice on both outputs. It takes two credits at the grant and returns
+  one when the packet turns out to have one flit.
+- The 8-to-1 selects take the granted slice's output register into the east
+  port register three cycles after the grant.
+- The register block keeps the registers of the interface note in the clk
+  domain. Its reg_clk side takes the four-phase handshake, and the request, the
+  acknowledge and a clk-in-reset flag cross between the domains through
+  two-flop synchronizers. Address, direction and data are held stable by the
+  handshake while the far side samples them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func
+     - shift
+   * - clk
+     - clk
+     - 1.136 ns (0.88 GHz), 1.086 ns after the ECO
+     - 10 ns
+   * - reg_clk
+     - reg_clk
+     - 10 ns, asynchronous to clk
+     - 10 ns
+
+Uncertainty is 30 ps for setup and 8 ps for hold in every mode. rst_n and
+reg_rst_n are asynchronous at the pins. Each is synchronized by two plain flops
+in its own domain and then used as a synchronous reset, because no ASAP7 scan
+flop has an asynchronous reset. The top registers the synchronized rst_n once
+more for each slice, so that every copy sees the same number of stages.
+
+After every clk reset each slice writes zero rows into its tag, holder and
+directory macros for all 128 sets, one set a cycle, and then returns its initial
+credits (three request, two forward, three response). The top's slice credit
+counts leave reset at zero, and the top returns its link credits only when every
+slice has finished. A clk reset therefore drops every line, and no port accepts
+a transfer while the logic behind it is in reset (design review DR7). The
+register handshake survives a reset of either side alone (design review DR8),
+as the interface note states.
+
+Floorplan
+---------
+
+The figures below are derived from the plan's cell estimates and the macro
+sizes. The flow recomputes the core from the synthesized netlist, and the
+measured figures are in the README and runs/.
+
+.. list-table:: Slice area
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+     - Area (um2)
+   * - fakeram_256x128
+     - 16.72 x 84.0
+     - 1,404
+   * - fakeram7_128x64
+     - 16.72 x 21.6
+     - 361
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 234
+   * - macros (8 + 5 + 1)
+     -
+     - 13,276
+   * - standard cells (26,000 at about 0.15 um2)
+     -
+     - 3,900
+   * - core at 53% (cells and macros over the core, at floorplan)
+     - about 184 x 176
+     - 32,400
+
+The slice is drawn in its R0 orientation, with the top's centre channel to the
+north.
+
+- The eight data macros stand in one row 10 um above the south edge, as four
+  facing pairs (MY on the left, R0 on the right) with a 10 um pin channel inside
+  each pair. A pair is 2 x 16.72 + 10 = 43.4 um wide, so the row needs 174 um,
+  which sets the slice width. Macros are never turned by 90 degrees, because
+  their pins are on M4.
+- Write data leaves each pin channel south, into a band of write registers
+  below the row, and read data and addresses leave north. Each channel then
+  carries about half of its 523 nets at each end (design review DR9).
+- The five 128x64 macros and the two-port macro form a second row above the
+  data row, placed over the backs of the pairs, so that a gap of at least 10 um
+  stays open above every pin channel.
+- The logic region above holds the input queue at the west, then lookup,
+  tables and the protocol engine, and the output register at the east.
+- Inputs are on the west edge and outputs on the east edge, on M4 and M2,
+  within the 60% of each edge nearest the centre channel.
+
+The top is about 2:1 east-west. Four slice columns of 184 um with three 12 um
+channels, a 25 um west strip and a 15 um east strip give about 812 um, and two
+slice rows of 176 um with a 12 um centre channel give about 364 um plus the
+margins.
+
+- The south row of slices is placed R0 and the north row MX, so that every
+  slice turns its pin windows and clock pin toward the centre channel.
+- The west strip holds the port registers, ingress buffers, steer registers
+  and the register block. The east strip holds the egress scheduler, the
+  8-to-1 selects and the port registers. Channels hold repeaters and clock
+  buffers only.
+- Each ingress trunk runs east on M6 over its own row near the centre channel,
+  and drops to M4 in the channel west of each column. The response buses jog to
+  the outer half of each row in the next channel. Horizontal M6 use over any
+  column stays at or below 70% (design review DR10).
+- Link inputs and their credit outputs are on the west edge, link outputs and
+  their credit inputs on the east edge (design review DR11), and the register
+  port, clock and reset on the north edge.
+
+Clock, power and scan
+---------------------
+
+The clk pin is at the middle of the north edge. A designed trunk runs down to
+the centre channel and along it as a balanced tree to the eight slice clock
+pins and to the west and east strips. The strips' leaf trees take the slice's
+own insertion delay as their latency target. After netlist freeze only leaf
+clock buffers may be resized.
+
+The slice grid uses M1 and M2 rails and M5 straps, with its supply pins on M5.
+The top grid carries power on M8 and M9 and reaches the slice pins and the
+strips through stacked vias. Power enters at flip-chip bumps above the block,
+each modelled as feed points on the M9 straps under its pad. The static IR drop
+of 2.5% is shared as 1.0% in the slice and 1.5% in the top, because the drops of
+the two levels add. SRAM power for IR is 1.5 mW for each 256x128, 0.6 mW for
+each 128x64 and 0.5 mW for the two-port macro, at 0.92 GHz.
+
+Every flop is a scan flop, and every clock gate (ICGx1) takes scan_en on its
+test enable. Chains hold at most 400 flops and one clock domain each, and are
+stitched by location after global placement. No chain ends on a synchronizer's
+first stage. The slice has 16 chains, so it may hold at most 6,400 flops. The
+top has 27 clk chains and one reg_clk chain of its own, and passes the 128 slice
+chains to its ports. Scan shift runs at 10 ns on both clocks.
+
+Timing
+------
+
+The targets are at SS, 0.63 V and 100 C, with hold also at FF.
+
+- Setup uncertainty 30 ps and hold uncertainty 8 ps. Derates of 5%, early and
+  late, on cells and nets, and 10% on every macro, because all three macro
+  types have only a typical timing view. Every figure that rests on a macro
+  is an estimate.
+- Local-socket ports: input delay 440 ps, output delay 450 ps. Remote-fabric
+  ports: input delay 500 ps, output delay 540 ps. Both count from the mean
+  clock arrival at the port registers, with a BUFx4 driver and a 5 fF load.
+- The reset pins and the crossings between clk and reg_clk are bounded by one
+  clk period (1.136 ns) as a datapath delay, with no hold check.
+- The slice's inputs come from top registers over cross-block wires of up to
+  750 um, which take about 0.7 ns at SS with repeaters in the channels. The
+  slice therefore budgets 700 ps of input delay and 700 ps of output delay at
+  its own pins. Flat timing across both levels decides whether that split
+  holds.
+- The base design uses LVT and RVT cells. SLVT is held back for the ECO, at
+  most 32% of a level's cells.
+
+At 0.92 GHz the period is 1.086 ns. The ECO may change at most 4% of a level's
+instances and move at most 2%, with the RTL, outline, pins, macros, grid and
+clock tree frozen.
