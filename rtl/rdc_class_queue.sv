@@ -1,0 +1,188 @@
+// Input queue of one message class, holding each message until it is decided and its data has moved.
+module rdc_class_queue
+  import rdc_pkg::*;
+#(
+  parameter int DEPTH      = 3,
+  parameter int DATA_WIDTH = 256
+) (
+  input  logic                        clk,
+  input  logic                        reset,
+  input  logic                        scan_en,
+
+  // ARRIVAL
+  input  logic                        arrive,
+  input  message_t                    arrive_message,
+  input  logic [DATA_WIDTH-1:0]       arrive_data,
+
+  // SELECTION
+  output logic                        head_valid,
+  output message_t                    head_message,
+  input  logic                        select,
+
+  // DECISION
+  input  logic                        decide,
+  input  logic                        decide_wait,
+  input  logic [1:0]                  decide_job,
+  input  logic [8:0]                  decide_target,
+
+  // DATA MOVE OF THE OLDEST DECIDED MESSAGE
+  output logic                        job_valid,
+  output logic [1:0]                  job_kind,
+  output logic [8:0]                  job_target,
+  output logic [DATA_WIDTH-1:0]       job_data0,
+  output logic [DATA_WIDTH-1:0]       job_data1,
+  input  logic                        job_done,
+
+  output logic [DEPTH-1:0]            pending_array,
+  output logic [DEPTH-1:0][8:0]       pending_target,
+  output logic [1:0]                  released
+);
+
+  logic [DEPTH-1:0]                   valid;
+  logic [DEPTH-1:0]                   issued;
+  logic [DEPTH-1:0]                   decided;
+  logic [DEPTH-1:0][1:0]              slot_job;
+  logic [DEPTH-1:0][8:0]              slot_target;
+  message_t [DEPTH-1:0]               slot_message;
+  logic [DEPTH-1:0][DATA_WIDTH-1:0]   slot_data;
+
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] issue_pointer;
+  logic [POINTER_WIDTH-1:0] decide_pointer;
+  logic [POINTER_WIDTH-1:0] release_pointer;
+  logic [POINTER_WIDTH-1:0] issue_second;
+  logic [POINTER_WIDTH-1:0] decide_second;
+  logic [POINTER_WIDTH-1:0] release_second;
+  logic       head_two;
+  logic       decide_two;
+  logic       release_two;
+  logic       accept;
+  logic       consume;
+  logic       can_release;
+
+  function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer, input logic two);
+    logic [2:0] sum;
+    sum = 3'(pointer) + (two ? 3'd2 : 3'd1);
+    if (sum >= 3'(DEPTH)) begin
+      sum = sum - 3'(DEPTH);
+    end
+    return POINTER_WIDTH'(sum);
+  endfunction
+
+  function automatic logic slot_free_to_issue(input logic [POINTER_WIDTH-1:0] index, input logic [DEPTH-1:0] v,
+                                              input logic [DEPTH-1:0] i, input logic [DEPTH-1:0] d);
+    return v[index] && !i[index] && !d[index];
+  endfunction
+
+  // HEAD OF THE CLASS
+  assign issue_second = advance(issue_pointer, 1'b0);
+  assign head_two     = has_data(slot_message[issue_pointer].opcode);
+  assign head_message = slot_message[issue_pointer];
+  assign head_valid   = slot_free_to_issue(issue_pointer, valid, issued, decided) &&
+                        (!head_two || slot_free_to_issue(issue_second, valid, issued, decided));
+
+  // DECISION AND RELEASE
+  assign decide_second  = advance(decide_pointer, 1'b0);
+  assign decide_two     = has_data(slot_message[decide_pointer].opcode);
+  assign release_second = advance(release_pointer, 1'b0);
+  assign release_two    = has_data(slot_message[release_pointer].opcode);
+  assign accept         = arrive && !valid[write_pointer];
+  assign consume        = decide && !decide_wait;
+  assign can_release    = valid[release_pointer] && decided[release_pointer] &&
+                          ((slot_job[release_pointer] == JOB_NONE) || job_done);
+  assign released       = can_release ? (release_two ? 2'd2 : 2'd1) : 2'd0;
+
+  assign job_valid  = valid[release_pointer] && decided[release_pointer] && (slot_job[release_pointer] != JOB_NONE);
+  assign job_kind   = slot_job[release_pointer];
+  assign job_target = slot_target[release_pointer];
+  assign job_data0  = slot_data[release_pointer];
+  assign job_data1  = slot_data[release_second];
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      pending_array[i]  = valid[i] && decided[i] && (slot_job[i] == JOB_ARRAY);
+      pending_target[i] = slot_target[i];
+    end
+  end
+
+  // SLOT STATE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      valid           <= '0;
+      issued          <= '0;
+      decided         <= '0;
+      write_pointer   <= '0;
+      issue_pointer   <= '0;
+      decide_pointer  <= '0;
+      release_pointer <= '0;
+    end else begin
+      if (accept) begin
+        valid[write_pointer] <= 1'b1;
+        write_pointer        <= advance(write_pointer, 1'b0);
+      end
+
+      if (select) begin
+        issued[issue_pointer] <= 1'b1;
+        if (head_two) begin
+          issued[issue_second] <= 1'b1;
+        end
+        issue_pointer <= advance(issue_pointer, head_two);
+      end
+
+      if (consume) begin
+        decided[decide_pointer]  <= 1'b1;
+        slot_job[decide_pointer] <= decide_job;
+        slot_target[decide_pointer] <= decide_target;
+        if (decide_two) begin
+          decided[decide_second]  <= 1'b1;
+          slot_job[decide_second] <= JOB_NONE;
+        end
+        decide_pointer <= advance(decide_pointer, decide_two);
+      end
+
+      // A waiting message is issued again, and so is everything behind it.
+      if (decide && decide_wait) begin
+        issued        <= '0;
+        issue_pointer <= decide_pointer;
+      end
+
+      if (can_release) begin
+        valid[release_pointer]   <= 1'b0;
+        issued[release_pointer]  <= 1'b0;
+        decided[release_pointer] <= 1'b0;
+        if (release_two) begin
+          valid[release_second]   <= 1'b0;
+          issued[release_second]  <= 1'b0;
+          decided[release_second] <= 1'b0;
+        end
+        release_pointer <= advance(release_pointer, release_two);
+      end
+    end
+  end
+
+  // SLOT CONTENTS
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    logic gated_clk;
+
+    rdc_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (accept && (write_pointer == POINTER_WIDTH'(i))),
+      .test_enable(scan_en),
+      .gated_clk  (gated_clk)
+    );
+
+    message_t                message_q;
+    logic [DATA_WIDTH-1:0]   data_q;
+
+    always_ff @(posedge gated_clk) begin
+      message_q <= arrive_message;
+      data_q    <= arrive_data;
+    end
+
+    assign slot_message[i] = message_q;
+    assign slot_data[i]    = data_q;
+  end
+
+endmodule

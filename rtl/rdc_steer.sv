@@ -1,0 +1,178 @@
+// Steer arbitration of both links into the eight slices.
+module rdc_steer (
+  input  logic                     clk,
+  input  logic                     reset,
+  input  logic                     scan_en,
+  // link candidates, index 0 local-socket and 1 remote-fabric
+  input  logic [1:0][2:0][351:0]   candidate_flit,
+  input  logic [1:0][2:0][7:0]     candidate_target,
+  input  logic [1:0][2:0]          candidate_data_head,
+  output logic [1:0][2:0]          pop,
+  // slice side
+  input  logic [7:0][2:0]          slice_credit,
+  output logic [7:0]               slice_ls_valid,
+  output logic [1:0][351:0]        slice_ls_flit,   // one copy per slice row
+  output logic [7:0]               slice_rf_valid,
+  output logic [1:0][351:0]        slice_rf_flit,
+  output logic                     slices_ready
+);
+
+  logic [7:0][2:0]       credit_return;
+  logic [7:0][2:0][1:0]  credit_count;
+  logic [2:0][7:0]       credit_nonzero;   // by class, then slice
+  logic [2:0][7:0]       credit_two;
+  logic [7:0]            walk_done;
+  logic [7:0][2:0]       take;
+
+  logic [7:0]            local_priority;    // local-socket link wins the slice
+  logic [7:0]            local_wins;
+  logic [1:0][7:0]       other_wins;
+  logic [1:0]            locked;
+  logic [1:0][2:0]       lock_class;
+  logic [1:0][7:0]       lock_target;
+  logic [1:0][7:0]       claim;
+  logic [1:0][7:0]       kept_by_other;
+  logic [1:0][2:0][7:0]  allowed;
+  logic [1:0][2:0]       eligible;
+  logic [1:0][2:0]       select;
+  logic [1:0][7:0]       target;
+  logic [1:0][351:0]     steer_flit;
+  logic [1:0][1:0]       row_enable;
+  logic [1:0][1:0][351:0] row_flit;
+
+  // SLICE CREDITS
+  // A slice has ended its reset walk once it returns its first credit.
+  always_ff @(posedge clk) begin
+    credit_return <= slice_credit;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credit_count <= '0;
+      walk_done <= 8'b0;
+      slices_ready <= 1'b0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        for (int c = 0; c < 3; c++) begin
+          credit_count[s][c] <= credit_count[s][c] + {1'b0, credit_return[s][c]} - {1'b0, take[s][c]};
+        end
+        walk_done[s] <= walk_done[s] | (|credit_return[s]);
+      end
+      slices_ready <= &walk_done;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < 3; c++) begin
+      for (int s = 0; s < 8; s++) begin
+        credit_nonzero[c][s] = credit_count[s][c] != 2'd0;
+        credit_two[c][s] = credit_count[s][c][1];
+      end
+    end
+  end
+
+  // LINK PRIORITY PER SLICE
+  // The link that last sent to a slice loses it to the other link when both
+  // want it in one cycle.
+  assign local_wins = ~slice_ls_valid & (slice_rf_valid | local_priority);
+  assign other_wins[0] = ~local_wins;
+  assign other_wins[1] = local_wins;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      local_priority <= 8'b0;
+    end else begin
+      local_priority <= local_wins;
+    end
+  end
+
+  // ARBITRATION
+  // A slice never takes flits from both links in one cycle, so each link
+  // leaves alone the slices that the other link holds or wins.
+  for (genvar l = 0; l < 2; l++) begin : g_link
+    localparam int OTHER = 1 - l;
+
+    assign claim[l] = candidate_target[l][0] | candidate_target[l][1] | candidate_target[l][2];
+    assign kept_by_other[l] = locked[OTHER] ? lock_target[OTHER] : (claim[OTHER] & other_wins[l]);
+
+    // The second flit of a data message goes to the slice of the first,
+    // against the credit taken with it.
+    for (genvar c = 0; c < 3; c++) begin : g_class
+      assign allowed[l][c] = locked[l] ? (lock_target[l] & {8{lock_class[l][c]}})
+                           : ((candidate_data_head[l][c] ? credit_two[c] : credit_nonzero[c]) & ~kept_by_other[l]);
+      assign eligible[l][c] = |(candidate_target[l][c] & allowed[l][c]);
+    end
+
+    // Responses first, then forwards, then requests
+    assign select[l][2] = eligible[l][2];
+    assign select[l][1] = eligible[l][1] & ~eligible[l][2];
+    assign select[l][0] = eligible[l][0] & ~eligible[l][1] & ~eligible[l][2];
+
+    assign pop[l] = select[l];
+
+    always_comb begin
+      target[l] = 8'b0;
+      steer_flit[l] = '0;
+      for (int c = 0; c < 3; c++) begin
+        target[l] = target[l] | (candidate_target[l][c] & {8{select[l][c]}});
+        steer_flit[l] = steer_flit[l] | (candidate_flit[l][c] & {352{select[l][c]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        locked[l] <= 1'b0;
+      end else begin
+        locked[l] <= ~locked[l] & (|(select[l] & candidate_data_head[l]));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lock_class[l] <= select[l];
+      lock_target[l] <= target[l];
+    end
+
+    // STEER REGISTERS
+    for (genvar r = 0; r < 2; r++) begin : g_row
+      logic         row_clk;
+      logic [351:0] stored;
+
+      assign row_enable[l][r] = |target[l][4*r+3:4*r];
+
+      rdc_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (row_enable[l][r]),
+        .test_enable(scan_en),
+        .gated_clk  (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        stored <= steer_flit[l];
+      end
+
+      assign row_flit[l][r] = stored;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int c = 0; c < 3; c++) begin
+        take[s][c] = (select[0][c] & candidate_target[0][c][s]) | (select[1][c] & candidate_target[1][c][s]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slice_ls_valid <= 8'b0;
+      slice_rf_valid <= 8'b0;
+    end else begin
+      slice_ls_valid <= target[0];
+      slice_rf_valid <= target[1];
+    end
+  end
+
+  assign slice_ls_flit = row_flit[0];
+  assign slice_rf_flit = row_flit[1];
+
+endmodule

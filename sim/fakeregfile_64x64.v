@@ -1,0 +1,28 @@
+// Behavioural model of the fakeregfile_64x64 two-port register file.
+module fakeregfile_64x64 (
+  input             rclk,
+  input             ren_in,
+  input      [5:0]  raddr_in,
+  output reg [63:0] rdata_out,
+  input             wclk,
+  input             wen_in,
+  input      [5:0]  waddr_in,
+  input      [63:0] wdata_in,
+  input      [63:0] wmask_in
+);
+
+  reg [63:0] mem [0:63];
+
+  // Read and write share the array. With one clock on both ports the
+  // nonblocking update keeps same-address reads returning the old word.
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+  end
+
+endmodule
