@@ -310,7 +310,10 @@ that stands in for them must behave as follows.
   Data and treats the later PutAck as the end of its writeback.
 - The memory socket of a local line is socket line[1:0]. It answers FwdGetS and
   FwdGetM from the block with Data to the block (req_node and req_socket copied),
-  and accepts MemWr without an answer.
+  and accepts MemWr without an answer. It applies the messages of one line in
+  the order they arrive on the link, so a forward that arrives after a MemWr
+  reads the MemWr's data. The block sends no forward for a line while a MemWr
+  of that line is still waiting to leave.
 - A remote node's own directory cache follows the same protocol as this block:
   it sends Done to the home after each Data that answers its GetS or GetM,
   answers Inv with InvAck, answers FwdGetS with Data to the requester and

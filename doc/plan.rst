@@ -112,6 +112,9 @@ A line is busy when one of these is open for it:
 - K: a socket operation in the home and forward table (Inv or Recall sent to
   sockets, waiting for their answers)
 - H: a home transaction in the home and forward table
+- B: for a local line, a writeback buffer entry that still holds its data (a
+  MemWr or a relayed Data not yet sent), so that a later forward to the memory
+  socket can never overtake the MemWr that carries the line's newest data
 
 A message that cannot go on stays at the head of its class in the input queue
 and is tried again. This is written "waits" below. A message that a state does
@@ -271,8 +274,8 @@ Home role
 
 For a local line L and a request from remote node n. The directory entry of L
 has a state (I when absent), a node vector v and an owner. A request for a line
-with an open home transaction, or with earlier requests queued, is queued in the
-home and forward table behind them and is replayed in arrival order when the
+with an open home transaction, with earlier requests queued, or busy B, is
+queued in the home and forward table behind them and is replayed in arrival order when the
 transaction ends. PutM is the exception: it waits at the head of the request
 class, because its data has no place in the table.
 

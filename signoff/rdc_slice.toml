@@ -1,0 +1,36 @@
+include = "signoff/rdc_slice.limits.toml"
+design = "designs/rdc_slice.json"
+patience = 4
+
+[files]
+synth = "build/rdc_slice/synth.v"
+odb = "build/rdc_slice/final.odb"
+gds = "build/rdc_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rdc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rdc_slice.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after global placement"

@@ -1,0 +1,42 @@
+include = "signoff/rdc_top.limits.toml"
+design = "designs/rdc_top.json"
+patience = 8
+
+[files]
+synth = "build/rdc_top/synth.v"
+odb = "build/rdc_top/final.odb"
+gds = "build/rdc_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/rdc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/rdc_top.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "rdc_slice"
+lef = "build/rdc_slice/views/rdc_slice.lef"
+gds = "build/rdc_slice/final.gds"
+lib = { slow = "build/rdc_slice/views/rdc_slice_SS.lib", typical = "build/rdc_slice/views/rdc_slice_TT.lib", fast = "build/rdc_slice/views/rdc_slice_FF.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after global placement"
