@@ -1,0 +1,1064 @@
+`timescale 1ns/1ps
+
+module rdc_tb;
+  import rdc_tb_pkg::*;
+  import rdc_ref_pkg::*;
+  import rdc_link_pkg::*;
+  import rdc_socket_pkg::*;
+  import rdc_fabric_pkg::*;
+
+  localparam int WALK_CYCLES = 128;         // one set a cycle in every slice
+  localparam int LINK_UP_TIMEOUT = 600;
+  localparam int HIT_LATENCY = 11;          // west port register to east port register
+  localparam longint unsigned WATCHDOG_CYCLES = 60000;
+
+  // CLOCKS AND RESETS
+  real  clk_period = 1.136;
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 1.136;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // reg_clk starts off a clk edge and 10 ns is no multiple of the clk period.
+  initial begin
+    #3.71;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // DESIGN
+  logic         ls_in_valid = 0;
+  logic [351:0] ls_in_flit = '0;
+  logic [2:0]   ls_in_credit;
+  logic         rf_in_valid = 0;
+  logic [351:0] rf_in_flit = '0;
+  logic [2:0]   rf_in_credit;
+  logic         ls_out_valid;
+  logic [351:0] ls_out_flit;
+  logic [2:0]   ls_out_credit = '0;
+  logic         rf_out_valid;
+  logic [351:0] rf_out_flit;
+  logic [2:0]   rf_out_credit = '0;
+  logic         reg_req;
+  logic         reg_write;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic         reg_error;
+  logic [31:0]  reg_rdata;
+  logic         scan_en = 0;
+  logic [155:0] scan_in = '0;
+  logic [155:0] scan_out;
+
+  rdc_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ls_in_valid   (ls_in_valid),
+    .ls_in_flit    (ls_in_flit),
+    .ls_in_credit  (ls_in_credit),
+    .rf_in_valid   (rf_in_valid),
+    .rf_in_flit    (rf_in_flit),
+    .rf_in_credit  (rf_in_credit),
+    .ls_out_valid  (ls_out_valid),
+    .ls_out_flit   (ls_out_flit),
+    .ls_out_credit (ls_out_credit),
+    .rf_out_valid  (rf_out_valid),
+    .rf_out_flit   (rf_out_flit),
+    .rf_out_credit (rf_out_credit),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_ack       (reg_ack),
+    .reg_error     (reg_error),
+    .reg_rdata     (reg_rdata),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  rdc_reg_master u_reg (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_error (reg_error),
+    .reg_rdata (reg_rdata)
+  );
+
+  // PARTNERS AND REFERENCE
+  RefModel     ref_model;
+  LinkSender   ls_tx;
+  LinkSender   rf_tx;
+  LinkReceiver ls_rx;
+  LinkReceiver rf_rx;
+  SocketSide   sockets;
+  FabricSide   fabric;
+
+  bit [3:0] home_nodes[$];
+  int unsigned tag_counter = 1;
+  string test_name = "";
+
+  bit in_reset = 0;
+  bit feeding = 0;                          // feeder processes run while set
+  int hit_next = 0;
+  int owned_next = 0;
+  int reset_low = 0;
+  longint unsigned released_at = 0;
+  bit credits_due = 0;
+  bit models_ready = 0;
+
+  // latency probe on ls_out
+  line_t probe_line = '0;
+  bit    probe_armed = 0;
+  longint unsigned probe_out_cycle = 0;
+
+  function automatic void reset_models();
+    ref_model.reset_node();
+    ref_model.node = 4'd0;
+    ls_tx.reset();
+    rf_tx.reset();
+    ls_rx.reset();
+    rf_rx.reset();
+    sockets.reset();
+    fabric.reset();
+    probe_armed = 0;
+  endfunction
+
+  function automatic void check_quiet(string when);
+    if ($isunknown({ls_out_valid, rf_out_valid, ls_in_credit, rf_in_credit}))
+      tb_fail($sformatf("link control outputs unknown %s", when));
+    if (ls_out_valid || rf_out_valid || ls_in_credit != 0 || rf_in_credit != 0)
+      tb_fail($sformatf("link activity %s: ls_out_valid %b rf_out_valid %b ls_in_credit %b rf_in_credit %b",
+                        when, ls_out_valid, rf_out_valid, ls_in_credit, rf_in_credit));
+  endfunction
+
+  // CYCLE STEP
+  // Outputs are read before the edge takes effect and inputs are driven with
+  // nonblocking assignments, so the block sees them at the next edge.
+  always @(posedge clk) begin
+    bit [352:0] ls_drive;
+    bit [352:0] rf_drive;
+    msg_t m;
+    longint unsigned first;
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES) tb_fail($sformatf("watchdog: run still going after %0d cycles", WATCHDOG_CYCLES));
+
+    if (!models_ready) begin
+      ls_in_valid <= 0;
+      rf_in_valid <= 0;
+    end else if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_models();
+      end
+      reset_low++;
+      if (reset_low > 6) check_quiet("while rst_n is low");
+      ls_in_valid <= 0;
+      rf_in_valid <= 0;
+      ls_out_credit <= '0;
+      rf_out_credit <= '0;
+    end else begin
+      if (in_reset) begin
+        in_reset = 0;
+        reset_low = 0;
+        released_at = cycle;
+        credits_due = 1;
+      end
+
+      if ($isunknown({ls_out_valid, rf_out_valid, ls_in_credit, rf_in_credit, reg_ack}))
+        tb_fail("control output unknown after reset");
+      if ((ls_in_credit | rf_in_credit) != 0 && cycle - released_at < WALK_CYCLES)
+        tb_fail($sformatf("input credit returned %0d cycles after rst_n rose, before the reset walk can have ended", cycle - released_at));
+
+      // The synchronized reset ends a few cycles after the pin, so initial
+      // credits wait ten cycles to avoid pulses that the block cannot count.
+      if (credits_due && cycle - released_at >= 10) begin
+        ls_rx.give_initial_credits();
+        rf_rx.give_initial_credits();
+        credits_due = 0;
+      end
+
+      ls_rx.sample(ls_out_valid, ls_out_flit);
+      rf_rx.sample(rf_out_valid, rf_out_flit);
+      ls_tx.take_credits(ls_in_credit);
+      rf_tx.take_credits(rf_in_credit);
+
+      while (ls_rx.inbox.size() > 0) begin
+        m = ls_rx.inbox.pop_front();
+        first = ls_rx.inbox_cycle.pop_front();
+        if (probe_armed && m.op == OP_DATA && m.line == probe_line) begin
+          probe_out_cycle = first;
+          probe_armed = 0;
+        end
+        sockets.receive(m);
+      end
+      while (rf_rx.inbox.size() > 0) begin
+        m = rf_rx.inbox.pop_front();
+        void'(rf_rx.inbox_cycle.pop_front());
+        fabric.receive(m);
+      end
+
+      sockets.tick();
+      fabric.tick();
+
+      ls_drive = ls_tx.next();
+      rf_drive = rf_tx.next();
+      ls_in_valid <= ls_drive[352];
+      ls_in_flit <= ls_drive[351:0];
+      rf_in_valid <= rf_drive[352];
+      rf_in_flit <= rf_drive[351:0];
+      ls_out_credit <= ls_rx.credit_out();
+      rf_out_credit <= rf_rx.credit_out();
+    end
+  end
+
+  // ==================== SEQUENCING ====================
+
+  task automatic sync();
+    @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge clk);
+  endtask
+
+  function automatic line_t new_line(bit [3:0] home, int slice, int set);
+    tag_counter++;
+    return make_line(home, slice, set, 26'(tag_counter * 7));
+  endfunction
+
+  function automatic bit [3:0] pick_home(int index);
+    return home_nodes[index % home_nodes.size()];
+  endfunction
+
+  // REGISTER PORT
+  task automatic reg_access(bit write, bit [11:0] addr, bit [31:0] wdata, output bit [31:0] rdata, output bit error);
+    bit aborted;
+    u_reg.access(write, addr, wdata, rdata, error, aborted);
+    if (aborted) tb_fail($sformatf("register transfer 0x%03h cut short with no reg_rst_n pulse expected", addr));
+  endtask
+
+  task automatic reg_read_expect(bit [11:0] addr, bit [31:0] expected, bit [31:0] mask = 32'hffff_ffff);
+    bit [31:0] data;
+    bit error;
+    reg_access(0, addr, 0, data, error);
+    if (error) tb_fail($sformatf("read of 0x%03h ended with reg_error", addr));
+    if ((data & mask) != (expected & mask))
+      tb_fail($sformatf("read of 0x%03h gave %08h, expected %08h (mask %08h)", addr, data, expected, mask));
+  endtask
+
+  task automatic reg_write_ok(bit [11:0] addr, bit [31:0] value);
+    bit [31:0] data;
+    bit error;
+    reg_access(1, addr, value, data, error);
+    if (error) tb_fail($sformatf("write of %08h to 0x%03h ended with reg_error", value, addr));
+  endtask
+
+  task automatic reg_expect_error(bit write, bit [11:0] addr, bit [31:0] value);
+    bit [31:0] data;
+    bit error;
+    reg_access(write, addr, value, data, error);
+    if (!error) tb_fail($sformatf("%s of 0x%03h ended without reg_error", write ? "write" : "read", addr));
+    if (data != 0) tb_fail($sformatf("%s of 0x%03h ended with reg_error and rdata %08h", write ? "write" : "read", addr, data));
+  endtask
+
+  task automatic set_node(bit [3:0] node);
+    reg_write_ok(REG_CONTROL, {28'h0, node});
+    reg_read_expect(REG_CONTROL, {28'h0, node});
+    sync();
+    ref_model.node = node;
+  endtask
+
+  // RESETS
+  task automatic wait_link_up();
+    longint unsigned start;
+    sync();
+    start = cycle;
+    while (ls_tx.credits_full_cycle == 0 || rf_tx.credits_full_cycle == 0 || in_reset) begin
+      sync();
+      if (cycle - start > LINK_UP_TIMEOUT)
+        tb_fail($sformatf("input credits not all returned %0d cycles after rst_n rose (ls_in %0d/%0d/%0d, rf_in %0d/%0d/%0d)",
+                          LINK_UP_TIMEOUT, ls_tx.returned[0], ls_tx.returned[1], ls_tx.returned[2],
+                          rf_tx.returned[0], rf_tx.returned[1], rf_tx.returned[2]));
+    end
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    reg_rst_n = 0;
+    wait_cycles(24);
+    #0.33 reg_rst_n = 1;
+    wait_cycles(3);
+    #0.41 rst_n = 1;
+  endtask
+
+  // rst_n is pulled and released away from both clock edges.
+  task automatic clk_reset(int low_cycles);
+    #($urandom % 1000 * 0.001) rst_n = 0;
+    wait_cycles(low_cycles);
+    #($urandom % 1000 * 0.001) rst_n = 1;
+  endtask
+
+  // QUIESCENCE
+  function automatic bit all_idle();
+    return sockets.idle() && fabric.idle() && ls_tx.idle() && rf_tx.idle() && ls_rx.idle() && rf_rx.idle();
+  endfunction
+
+  task automatic wait_idle(int timeout, string what);
+    longint unsigned start;
+    int quiet;
+    sync();
+    start = cycle;
+    quiet = 0;
+    while (quiet < 16) begin
+      sync();
+      quiet = all_idle() && !ls_out_valid && !rf_out_valid ? quiet + 1 : 0;
+      if (cycle - start > timeout) begin
+        sockets.report_open();
+        fabric.report_open();
+        tb_fail($sformatf("%s: traffic still open after %0d cycles (ls_in queues %0d/%0d/%0d, rf_in queues %0d/%0d/%0d)",
+                          what, timeout, ls_tx.depth(0), ls_tx.depth(1), ls_tx.depth(2),
+                          rf_tx.depth(0), rf_tx.depth(1), rf_tx.depth(2)));
+      end
+    end
+  endtask
+
+  task automatic stop_traffic();
+    sync();
+    sockets.request_percent = 0;
+    fabric.request_percent = 0;
+    fabric.forward_percent = 0;
+    fabric.cross_percent = 0;
+    fabric.hold_data = 0;
+    fabric.hold_putack = 0;
+    sockets.write_back_at_once = 0;
+  endtask
+
+  task automatic drain(string what);
+    stop_traffic();
+    wait_idle(8000, what);
+    // nothing may follow once every partner is satisfied
+    wait_cycles(64);
+    if (!all_idle()) tb_fail($sformatf("%s: unexpected traffic after the drain", what));
+  endtask
+
+  // Credits, registers and counters against the bench's own counts.
+  task automatic final_checks(bit [31:0] status_expected = 32'h1);
+    if (!ls_tx.all_credits_home() || !rf_tx.all_credits_home())
+      tb_fail($sformatf("idle, but input credits held are ls_in %0d/%0d/%0d rf_in %0d/%0d/%0d, not four per class",
+                        ls_tx.credits[0], ls_tx.credits[1], ls_tx.credits[2], rf_tx.credits[0], rf_tx.credits[1], rf_tx.credits[2]));
+    reg_read_expect(REG_ERROR, 32'h0);
+    reg_read_expect(REG_STATUS, status_expected);
+    reg_read_expect(REG_CONTROL, {28'h0, ref_model.node});
+    for (int k = 0; k < 8; k++) begin
+      reg_read_expect(12'h100 + 12'(8 * k), 32'(ref_model.slice_in[k]));
+      reg_read_expect(12'h104 + 12'(8 * k), 32'(ref_model.slice_out[k]));
+    end
+  endtask
+
+  // WARM-UP
+  task automatic warm_shared(line_t lines[$], int first_socket, string what);
+    sync();
+    foreach (lines[i])
+      if (!sockets.request((first_socket + i) % 4, lines[i], REQ_GETS))
+        tb_fail($sformatf("bench: warm-up read of %010h not possible", lines[i]));
+    wait_idle(12000, what);
+  endtask
+
+  // Each line ends in M here with no socket holding it: taken by a GetM,
+  // written, and put back at once.
+  task automatic warm_modified(line_t lines[$], string what);
+    sync();
+    sockets.write_back_at_once = 1;
+    foreach (lines[i])
+      if (!sockets.request(i % 4, lines[i], REQ_GETM))
+        tb_fail($sformatf("bench: warm-up write of %010h not possible", lines[i]));
+    wait_idle(12000, what);
+    sockets.write_back_at_once = 0;
+  endtask
+
+  // ==================== RUNS ====================
+
+  // WORKLOAD
+  // Reads that hit lines shared here keep ls_out busy, and forwards for lines
+  // held here in M keep rf_out busy.
+  task automatic test_workload();
+    line_t hits[$];
+    line_t owned[$];
+    int window;
+    int settle;
+    longint unsigned ls_start, rf_start, ls_flits, rf_flits;
+    real figure;
+
+    window = 2000;
+    settle = 300;
+    for (int i = 0; i < 64; i++) hits.push_back(new_line(pick_home(i), i % 8, i / 8));
+    for (int i = 0; i < 760; i++) owned.push_back(new_line(pick_home(i + 1), i % 8, 8 + (i / 8) % 120));
+
+    warm_shared(hits, 0, "workload warm-up of shared lines");
+    warm_modified(owned, "workload warm-up of modified lines");
+
+    hit_next = 0;
+    owned_next = 0;
+    feeding = 1;
+    fork
+      while (feeding) begin
+        sync();
+        for (int tries = 0; tries < 16 && ls_tx.depth(CLS_REQ) < 6; tries++) begin
+          void'(sockets.read_again((hit_next / hits.size()) % 4, hits[hit_next % hits.size()]));
+          hit_next++;
+        end
+        while (rf_tx.depth(CLS_FWD) < 6 && owned_next < owned.size() && fabric.forwards_out - fabric.forwards_done < 48) begin
+          void'(fabric.home_forward(owned[owned_next], owned_next % 4 == 3 ? OP_FWDGETM : OP_FWDGETS,
+                                    fabric.other_node(ref_model.node)));
+          owned_next++;
+        end
+      end
+    join_none
+
+    wait_cycles(settle);
+    ls_start = ls_rx.total_flits;
+    rf_start = rf_rx.total_flits;
+    wait_cycles(window);
+    ls_flits = ls_rx.total_flits - ls_start;
+    rf_flits = rf_rx.total_flits - rf_start;
+    if (owned_next >= owned.size()) tb_fail("workload: forward lines ran out before the window closed");
+    feeding = 0;
+    figure = 1000.0 * real'(ls_flits < rf_flits ? ls_flits : rf_flits) / real'(window);
+    $display("workload: ls_out %0d flits, rf_out %0d flits in %0d cycles", ls_flits, rf_flits, window);
+    $display("FIGURE out_beats_per_kcycle %0.1f", figure);
+    wait_idle(8000, "workload measurement");
+
+    // Every other message kind, so that the run's activity covers the whole protocol.
+    random_phase(1500, 1);
+    drain("workload mixed phase");
+  endtask
+
+  // ONE SLICE
+  task automatic test_one_slice();
+    line_t hits[$];
+    int worst;
+    int latency;
+    int window;
+    longint unsigned start, flits;
+
+    for (int i = 0; i < 32; i++) hits.push_back(new_line(pick_home(i), 0, i));
+    warm_shared(hits, 0, "one-slice warm-up");
+
+    // uncontended hits
+    worst = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      wait_idle(2000, "one-slice latency trial");
+      wait_cycles(20);
+      probe_line = hits[trial * 3];
+      probe_armed = 1;
+      ls_tx.probe_line = hits[trial * 3];
+      ls_tx.probe_armed = 1;
+      if (!sockets.read_again((trial + 1) % 4, hits[trial * 3])) tb_fail("bench: latency probe not possible");
+      wait_idle(2000, "one-slice latency trial");
+      if (probe_armed || ls_tx.probe_armed) tb_fail("latency probe saw no Data");
+      latency = int'(probe_out_cycle - ls_tx.probe_cycle) - 2;
+      tb_note($sformatf("hit latency %0d cycles (line %010h)", latency, hits[trial * 3]));
+      if (latency > HIT_LATENCY)
+        tb_fail($sformatf("uncontended hit took %0d cycles from the west port register to the east port register, limit %0d",
+                          latency, HIT_LATENCY));
+      if (latency > worst) worst = latency;
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+
+    // sustained hits
+    window = 1000;
+    hit_next = 0;
+    feeding = 1;
+    fork
+      while (feeding) begin
+        sync();
+        for (int tries = 0; tries < 16 && ls_tx.depth(CLS_REQ) < 6; tries++) begin
+          void'(sockets.read_again((hit_next / hits.size()) % 4, hits[hit_next % hits.size()]));
+          hit_next++;
+        end
+      end
+    join_none
+    wait_cycles(200);
+    start = ls_rx.total_flits;
+    wait_cycles(window);
+    flits = ls_rx.total_flits - start;
+    feeding = 0;
+    $display("FIGURE slice_beats_per_kcycle %0.1f", 1000.0 * real'(flits) / real'(window));
+    drain("one-slice hits");
+  endtask
+
+  // PRB AND REQUEST CLASS SATURATED
+  task automatic test_prb_saturation();
+    line_t shared_lines[$];
+    line_t modified_lines[$];
+    line_t misses[$];
+    line_t local_lines[$];
+    int plateau;
+    longint unsigned done_before;
+    longint unsigned start;
+
+    for (int i = 0; i < 12; i++) shared_lines.push_back(new_line(pick_home(i), 0, i));
+    for (int i = 0; i < 12; i++) modified_lines.push_back(new_line(pick_home(i + 2), 0, 12 + i));
+    for (int i = 0; i < 40; i++) misses.push_back(new_line(pick_home(i + 1), 0, 24 + i));
+    for (int i = 0; i < 32; i++) local_lines.push_back(new_line(ref_model.node, 0, 64 + i));
+    warm_shared(shared_lines, 1, "saturation warm-up of shared lines");
+    warm_modified(modified_lines, "saturation warm-up of modified lines");
+
+    // homes go quiet, and slice 0 gets more misses than it has entries
+    sync();
+    fabric.hold_data = 1;
+    foreach (misses[i]) void'(sockets.request(i % 4, misses[i], i % 3 == 2 ? REQ_GETM : REQ_GETS));
+    foreach (local_lines[i]) void'(fabric.node_request(i % 2 == 0 ? 4'd2 : 4'd9, local_lines[i], i % 4 == 3 ? REQ_GETM : REQ_GETS));
+    wait_cycles(600);
+
+    plateau = fabric.requests_open;
+    wait_cycles(200);
+    if (fabric.requests_open != plateau) tb_fail("saturation: misses to home still growing after 800 cycles");
+    tb_note($sformatf("saturation: %0d misses of slice 0 open at their homes", plateau));
+    if (plateau < 12 || plateau > 24)
+      tb_fail($sformatf("saturation: %0d misses open, outside the 12 to 24 pending-request entries", plateau));
+
+    // forwards must still move while requests are stuck
+    done_before = fabric.forwards_done;
+    sync();
+    foreach (shared_lines[i]) if (!fabric.home_forward(shared_lines[i], OP_INV, fabric.other_node(ref_model.node))) tb_fail("bench: Inv not possible");
+    foreach (modified_lines[i])
+      if (!fabric.home_forward(modified_lines[i], i % 2 ? OP_FWDGETS : OP_FWDGETM, fabric.other_node(ref_model.node))) tb_fail("bench: forward not possible");
+    start = cycle;
+    while (fabric.forwards_done - done_before < 24) begin
+      sync();
+      if (cycle - start > 3000) begin
+        fabric.report_open();
+        tb_fail($sformatf("saturation: only %0d of 24 forwards answered while the request class was full",
+                          fabric.forwards_done - done_before));
+      end
+    end
+    if (fabric.requests_open != plateau) tb_fail("saturation: misses moved while the homes held their Data");
+
+    sync();
+    fabric.hold_data = 0;
+    drain("saturation release");
+  endtask
+
+  // WRITEBACK BUFFER FULL
+  task automatic test_writeback_full();
+    line_t dirty[$];
+    line_t misses[$];
+    longint unsigned data_before;
+    int filled;
+
+    for (int set = 0; set < 16; set++)
+      for (int way = 0; way < 4; way++) dirty.push_back(new_line(pick_home(set + way), 0, set));
+    for (int set = 0; set < 16; set++) misses.push_back(new_line(pick_home(set + 3), 0, set));
+    warm_modified(dirty, "writeback warm-up");
+
+    sync();
+    fabric.hold_putack = 1;
+    data_before = sockets.data_in;
+    foreach (misses[i]) void'(sockets.request(i % 4, misses[i], i % 2 ? REQ_GETM : REQ_GETS));
+    wait_cycles(800);
+    tb_note($sformatf("writeback: %0d PutM open at homes, %0d fills done", fabric.putm_open, sockets.data_in - data_before));
+    if (fabric.putm_open != 8)
+      tb_fail($sformatf("writeback: %0d evictions open with PutAck held, expected the 8 writeback entries", fabric.putm_open));
+    filled = int'(sockets.data_in - data_before);
+    if (filled < 8)
+      tb_fail($sformatf("writeback: only %0d fills done while the writeback buffer was full", filled));
+    if (filled > 8)
+      tb_fail($sformatf("writeback: %0d misses filled with only 8 writeback entries", filled));
+
+    sync();
+    fabric.hold_putack = 0;
+    drain("writeback release");
+    if (fabric.putm_in < 16) tb_fail($sformatf("writeback: %0d PutM for 16 dirty victims", fabric.putm_in));
+  endtask
+
+  // SAME SET IN CONSECUTIVE SLOTS
+  task automatic test_same_set();
+    line_t x, y, z1, z2;
+    line_t p, q;
+    longint unsigned requests_before;
+    longint unsigned inv_before[4];
+
+    for (int round = 0; round < 8; round++) begin
+      x = new_line(pick_home(round), round, 17 + round);
+      y = new_line(pick_home(round + 1), round, 17 + round);
+
+      // back-to-back hits to one set
+      sync();
+      void'(sockets.request(0, x, REQ_GETS));
+      void'(sockets.request(1, y, REQ_GETS));
+      wait_idle(4000, "same-set warm-up");
+      sync();
+      void'(sockets.request(1, x, REQ_GETS));
+      void'(sockets.request(3, y, REQ_GETS));
+      void'(sockets.request(2, x, REQ_GETS));
+      void'(sockets.request(0, y, REQ_GETS));
+      wait_idle(4000, "same-set hits");
+
+      // a writer must invalidate every sharer of x, and home takes y back
+      sync();
+      for (int s = 0; s < 4; s++) inv_before[s] = sockets.inv_in[s];
+      void'(sockets.request(3, x, REQ_GETM));
+      wait_idle(4000, "same-set invalidation");
+      for (int s = 0; s < 3; s++)
+        if (sockets.inv_in[s] == inv_before[s]) tb_fail($sformatf("same set: sharer socket %0d of line %010h got no Inv", s, x));
+      sync();
+      if (!fabric.home_forward(y, OP_INV, fabric.other_node(ref_model.node))) tb_fail("bench: Inv of y not possible");
+      wait_idle(4000, "same-set home Inv");
+
+      // back-to-back misses to one set must keep both tags
+      z1 = new_line(pick_home(round + 2), round, 40 + round);
+      z2 = new_line(pick_home(round + 3), round, 40 + round);
+      sync();
+      void'(sockets.request(round % 4, z1, REQ_GETS));
+      void'(sockets.request((round + 1) % 4, z2, round % 2 ? REQ_GETM : REQ_GETS));
+      wait_idle(4000, "same-set misses");
+      requests_before = fabric.home_requests;
+      sync();
+      void'(sockets.request((round + 2) % 4, z1, REQ_GETS));
+      void'(sockets.request((round + 3) % 4, z2, REQ_GETS));
+      wait_idle(4000, "same-set second reads");
+      if (fabric.home_requests != requests_before)
+        tb_fail($sformatf("same set: line %010h or %010h missed again right after its fill", z1, z2));
+
+      // directory rows: two nodes read one set back to back, a third writes
+      p = new_line(ref_model.node, round, 90 + round);
+      q = new_line(ref_model.node, round, 90 + round);
+      sync();
+      void'(fabric.node_request(4'd2, p, REQ_GETS));
+      void'(fabric.node_request(4'd6, q, REQ_GETS));
+      void'(fabric.node_request(4'd9, p, REQ_GETS));
+      void'(fabric.node_request(4'd13, q, REQ_GETS));
+      wait_idle(4000, "same-set directory reads");
+      sync();
+      void'(fabric.node_request(4'd6, p, REQ_GETM));
+      void'(fabric.node_request(4'd2, q, REQ_GETM));
+      wait_idle(4000, "same-set directory writes");
+    end
+    drain("same set");
+  endtask
+
+  // FORWARD MEETS OWN WRITEBACK
+  task automatic test_forward_meets_writeback();
+    line_t dirty[$];
+    line_t misses[$];
+    home_t h;
+
+    for (int i = 0; i < 16; i++)
+      for (int way = 0; way < 4; way++) dirty.push_back(new_line(pick_home(i + way), i % 8, 50 + i));
+    for (int i = 0; i < 16; i++) misses.push_back(new_line(pick_home(i), i % 8, 50 + i));
+    warm_modified(dirty, "forward warm-up");
+
+    // whichever way a miss evicts, its home answers the PutM with a forward first
+    sync();
+    foreach (dirty[i]) begin
+      h = ref_model.home(dirty[i]);
+      h.putm_cross = 1;
+      ref_model.set_home(dirty[i], h);
+    end
+    foreach (misses[i]) void'(sockets.request(i % 4, misses[i], REQ_GETS));
+    wait_idle(8000, "forward meets writeback");
+    if (fabric.cross_count < 16)
+      tb_fail($sformatf("forward meets writeback: only %0d evictions met a forward", fabric.cross_count));
+    sync();
+    foreach (dirty[i]) begin
+      h = ref_model.home(dirty[i]);
+      h.putm_cross = 0;
+      ref_model.set_home(dirty[i], h);
+    end
+    drain("forward meets writeback");
+  endtask
+
+  // MIXED RANDOM TRAFFIC
+  task automatic build_random_pools();
+    sockets.pool.delete();
+    fabric.home_pool.delete();
+    fabric.node_pool.delete();
+    for (int i = 0; i < 6; i++) sockets.pool.push_back(new_line(pick_home(i), 2, 5));
+    for (int i = 0; i < 5; i++) sockets.pool.push_back(new_line(pick_home(i + 1), 6, 100));
+    for (int i = 0; i < 9; i++) sockets.pool.push_back(new_line(pick_home(i + 2), i % 8, urand_range(0, 127)));
+    foreach (sockets.pool[i]) fabric.home_pool.push_back(sockets.pool[i]);
+    for (int i = 0; i < 3; i++) fabric.node_pool.push_back(new_line(ref_model.node, 4, 9));
+    for (int i = 0; i < 3; i++) fabric.node_pool.push_back(new_line(ref_model.node, 1, 33));
+    for (int i = 0; i < 4; i++) fabric.node_pool.push_back(new_line(ref_model.node, urand_range(0, 7), urand_range(0, 127)));
+  endtask
+
+  task automatic random_phase(int cycles, bit vary_links);
+    build_random_pools();
+    sync();
+    if (vary_links) begin
+      ls_rx.stall_percent = 10;
+      rf_rx.stall_percent = 10;
+      ls_tx.idle_percent = 10;
+      rf_tx.idle_percent = 10;
+    end
+    sockets.request_percent = 30;
+    fabric.request_percent = 20;
+    fabric.forward_percent = 8;
+    fabric.cross_percent = 25;
+    wait_cycles(cycles);
+    stop_traffic();
+    ls_rx.stall_percent = 0;
+    rf_rx.stall_percent = 0;
+    ls_tx.idle_percent = 0;
+    rf_tx.idle_percent = 0;
+  endtask
+
+  task automatic test_random();
+    random_phase(9000, 1);
+    drain("random traffic");
+    tb_note($sformatf("random: %0d writes, %0d PutM at homes, %0d home forwards, %0d memory reads, %0d memory writes",
+                      ref_model.writes, fabric.putm_in, fabric.forwards_out, sockets.memory_reads, sockets.memory_writes));
+    for (int op = 1; op <= 13; op++)
+      if (ls_rx.opcode_count[op] + rf_rx.opcode_count[op] == 0)
+        tb_fail($sformatf("random: the block never sent %s", op_name(4'(op))));
+  endtask
+
+  // CLK RESET ALONE
+  task automatic test_clk_reset();
+    line_t held[$];
+    home_t h;
+    line_t local_line;
+
+    random_phase(2500, 0);
+    sockets.request_percent = 30;
+    fabric.request_percent = 20;
+    fabric.forward_percent = 8;
+    wait_cycles(urand_range(20, 200));
+
+    // lines held here just before the reset
+    foreach (sockets.pool[i]) begin
+      h = ref_model.home(sockets.pool[i]);
+      if (h.node_state != ST_I) held.push_back(sockets.pool[i]);
+    end
+    if (held.size() == 0) tb_fail("bench: no line held before the reset");
+    tb_note($sformatf("clk reset with %0d pool lines held here", held.size()));
+
+    clk_reset(urand_range(8, 40));
+    stop_traffic();
+
+    // queued during the walk, so both go in the first cycle after their credits
+    wait_cycles(20);
+    if (!sockets.request(1, held[0], REQ_GETS)) tb_fail("bench: first read after reset not possible");
+    local_line = fabric.node_pool[0];
+    if (!fabric.node_request(ref_model.remote_nodes[0], local_line, REQ_GETS)) tb_fail("bench: first node read after reset not possible");
+    wait_link_up();
+    wait_idle(4000, "first accesses after clk reset");
+    h = ref_model.home(held[0]);
+    if (h.node_state == ST_I) tb_fail("clk reset: first read after the reset did not reach the home");
+
+    random_phase(2000, 1);
+    drain("traffic after clk reset");
+  endtask
+
+  // REG_RST_N ALONE
+  task automatic test_reg_reset();
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+
+    build_random_pools();
+    sync();
+    sockets.request_percent = 20;
+    fabric.request_percent = 15;
+    fabric.forward_percent = 5;
+    reg_read_expect(REG_ID, ID_VALUE);
+
+    // reset in the second phase, then a read in the first cycle after it
+    fork
+      u_reg.access(0, REG_ID, 0, data, error, aborted);
+      begin
+        @(posedge reg_req);
+        #12.3 reg_rst_n = 0;
+        #47.0 reg_rst_n = 1;
+      end
+    join
+    if (!aborted) tb_fail("reg reset: transfer was not cut by reg_rst_n");
+    u_reg.access(0, REG_ID, 0, data, error, aborted);
+    if (aborted || error || data != ID_VALUE)
+      tb_fail($sformatf("reg reset: first read after reg_rst_n gave %08h error %b", data, error));
+
+    // reset with reg_ack high
+    u_reg.access(1, REG_CONTROL, {28'h0, ref_model.node}, data, error, aborted, 1);
+    if (aborted || error) tb_fail("reg reset: CONTROL write before the reset failed");
+    #2.2 reg_rst_n = 0;
+    #52.5 reg_rst_n = 1;
+    u_reg.access(0, REG_CONTROL, 0, data, error, aborted);
+    if (aborted || error || data != {28'h0, ref_model.node})
+      tb_fail($sformatf("reg reset: CONTROL read after reset with ack high gave %08h error %b", data, error));
+
+    // interrupted write of the same node id: either outcome leaves CONTROL as it was
+    fork
+      u_reg.access(1, REG_CONTROL, {28'h0, ref_model.node}, data, error, aborted);
+      begin
+        @(posedge reg_req);
+        #6.1 reg_rst_n = 0;
+        #44.0 reg_rst_n = 1;
+      end
+    join
+    reg_read_expect(REG_CONTROL, {28'h0, ref_model.node});
+
+    // a long reset while the clk side keeps moving traffic
+    wait_cycles(100);
+    #1.7 reg_rst_n = 0;
+    wait_cycles(400);
+    #3.3 reg_rst_n = 1;
+    reg_read_expect(REG_ID, ID_VALUE);
+    drain("traffic across reg_rst_n");
+    final_checks();
+
+    // rst_n during a transfer, and a transfer that starts during rst_n
+    fork
+      u_reg.access(0, REG_ID, 0, data, error, aborted);
+      begin
+        @(posedge reg_req);
+        #1.0 rst_n = 0;
+      end
+    join
+    if (aborted || !error || data != 0)
+      tb_fail($sformatf("rst_n during a register read: ended with error %b rdata %08h, expected reg_error", error, data));
+    wait_cycles(60);
+    reg_expect_error(0, REG_ID, 0);
+    reg_expect_error(1, REG_CONTROL, 32'h5);
+    #0.37 rst_n = 1;
+    wait_link_up();
+    reg_read_expect(REG_CONTROL, 32'h0);
+    set_node(4'd5);
+    build_random_pools();
+    random_phase(1000, 0);
+    drain("traffic after rst_n");
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    line_t line;
+    msg_t m;
+    bit [31:0] data;
+    bit error;
+
+    reg_read_expect(REG_ID, ID_VALUE);
+    reg_read_expect(REG_CONTROL, 32'h0);
+    reg_read_expect(REG_ERROR, 32'h0);
+    reg_read_expect(REG_STATUS, 32'h1);
+    reg_write_ok(REG_CONTROL, 32'hffff_fffa);
+    reg_read_expect(REG_CONTROL, 32'ha);
+    reg_write_ok(REG_CONTROL, 32'h0000_0103);
+    reg_read_expect(REG_CONTROL, 32'h3);
+    set_node(4'd5);
+
+    // unmapped and read-only
+    reg_expect_error(0, 12'h010, 0);
+    reg_expect_error(0, 12'h0fc, 0);
+    reg_expect_error(0, 12'h140, 0);
+    reg_expect_error(0, 12'h800, 0);
+    reg_expect_error(0, 12'hffc, 0);
+    reg_expect_error(1, 12'h010, 32'hffff_ffff);
+    reg_expect_error(1, REG_ID, 32'h0);
+    reg_expect_error(1, REG_STATUS, 32'hffff_ffff);
+    reg_expect_error(1, 12'h100, 32'h0);
+    reg_expect_error(1, 12'h13c, 32'h0);
+    reg_read_expect(REG_ID, ID_VALUE);
+    reg_read_expect(REG_STATUS, 32'h1);
+    reg_read_expect(REG_CONTROL, 32'h5);
+    reg_write_ok(REG_ERROR, 32'hffff_ffff);
+    reg_read_expect(REG_ERROR, 32'h0);
+
+    // an InvAck that no Inv asked for sets the bit of its slice
+    line = new_line(pick_home(0), 3, 77);
+    m = sockets.socket_msg(OP_INVACK, 2, line);
+    sync();
+    ls_tx.push(m);
+    wait_cycles(60);
+    reg_read_expect(REG_ERROR, 32'h8);
+    reg_read_expect(REG_STATUS, 32'h3);
+    reg_write_ok(REG_ERROR, 32'h0000_0004);
+    reg_read_expect(REG_ERROR, 32'h8);
+    reg_write_ok(REG_ERROR, 32'h0000_0008);
+    reg_read_expect(REG_ERROR, 32'h0);
+    reg_read_expect(REG_STATUS, 32'h1);
+
+    // counters against the bench's own counts, with traffic in every slice
+    build_random_pools();
+    random_phase(1500, 0);
+    drain("register traffic");
+  endtask
+
+  // PROTOCOL ERRORS
+  function automatic msg_t home_msg(bit [3:0] op, line_t line);
+    msg_t m;
+    m = fabric.fabric_msg(op, home_of(line), line);
+    m.req_node = ref_model.node;
+    if (has_data(op)) m.data = value_of(line, 32'hdead);
+    return m;
+  endfunction
+
+  task automatic test_protocol_errors();
+    line_t line[8];
+    line_t owner_line, node_line, clean_line;
+    line_t warm[$];
+    msg_t m;
+    bit [31:0] expected;
+
+    // flits without a credit during the reset walk are lost and flagged
+    wait_cycles(30);
+    m = sockets.socket_msg(OP_GETS, 0, new_line(pick_home(0), 0, 0));
+    ls_tx.uncredited.push_back(m);
+    m = fabric.fabric_msg(OP_GETS, 4'd2, new_line(4'd0, 0, 1));
+    rf_tx.uncredited.push_back(m);
+    wait_link_up();
+    reg_read_expect(REG_ERROR, 32'h300);
+    reg_read_expect(REG_STATUS, 32'h3);
+    reg_write_ok(REG_ERROR, 32'h100);
+    reg_read_expect(REG_ERROR, 32'h200);
+    reg_write_ok(REG_ERROR, 32'h200);
+    reg_read_expect(REG_ERROR, 32'h0);
+    set_node(4'd5);
+
+    // first batch: answers and forwards that nothing asked for, one slice each
+    for (int k = 0; k < 8; k++) line[k] = new_line(pick_home(k), k, 60 + k);
+    sync();
+    ls_tx.push(sockets.socket_msg(OP_INVACK, 1, line[0]));
+    m = sockets.socket_msg(OP_DATA, 2, line[1]);
+    m.data = value_of(line[1], 32'hbad);
+    ls_tx.push(m);
+    rf_tx.push(home_msg(OP_PUTACK, line[2]));
+    rf_tx.push(home_msg(OP_DATA, line[3]));
+    rf_tx.push(home_msg(OP_FWDGETS, line[4]));
+    rf_tx.push(home_msg(OP_FWDGETM, line[5]));
+    m = fabric.fabric_msg(OP_DONE, 4'd2, new_line(ref_model.node, 6, 60));
+    rf_tx.push(m);
+    m = fabric.fabric_msg(OP_COPYBACK, 4'd9, new_line(ref_model.node, 7, 60));
+    m.data = value_of(m.line, 32'hbad);
+    rf_tx.push(m);
+    wait_idle(2000, "first error batch");
+    reg_read_expect(REG_ERROR, 32'hff);
+    reg_read_expect(REG_STATUS, 32'h3);
+    reg_write_ok(REG_ERROR, 32'h0f);
+    reg_read_expect(REG_ERROR, 32'hf0);
+    reg_write_ok(REG_ERROR, 32'hf0);
+    reg_read_expect(REG_ERROR, 32'h0);
+
+    // second batch: bad opcodes and classes, and requests from owners
+    owner_line = new_line(pick_home(1), 4, 70);
+    node_line = new_line(ref_model.node, 5, 70);
+    clean_line = new_line(pick_home(2), 6, 70);
+    warm.push_back(clean_line);
+    warm_modified(warm, "error batch warm-up");
+    sync();
+    void'(sockets.request(2, owner_line, REQ_GETM));
+    void'(fabric.node_request(4'd6, node_line, REQ_GETM));
+    wait_idle(4000, "error batch warm-up");
+    sync();
+    m = sockets.socket_msg(OP_GETS, 0, new_line(pick_home(3), 0, 71));
+    m.op = 4'd0;
+    ls_tx.push(m);
+    m = fabric.fabric_msg(OP_GETS, 4'd2, new_line(pick_home(3), 1, 71));
+    m.op = 4'd14;
+    rf_tx.push(m);
+    m = sockets.socket_msg(OP_GETS, 1, new_line(pick_home(4), 2, 71));
+    m.cls = 2'(CLS_FWD);
+    ls_tx.push(m);
+    m = home_msg(OP_INV, new_line(pick_home(5), 3, 71));
+    m.cls = 2'(CLS_RSP);
+    rf_tx.push(m);
+    ls_tx.push(sockets.socket_msg(OP_GETS, 2, owner_line));
+    rf_tx.push(fabric.fabric_msg(OP_GETS, 4'd6, node_line));
+    rf_tx.push(home_msg(OP_INV, clean_line));
+    m = fabric.fabric_msg(OP_GETS, 4'd13, new_line(pick_home(6), 7, 71));
+    m.op = 4'd15;
+    m.cls = 2'(CLS_RSP);
+    rf_tx.push(m);
+    wait_idle(2000, "second error batch");
+    expected = 32'h0;
+    expected[0] = 1;
+    expected[1] = 1;
+    expected[2] = 1;
+    expected[3] = 1;
+    expected[slice_of(owner_line)] = 1;
+    expected[slice_of(node_line)] = 1;
+    expected[slice_of(clean_line)] = 1;
+    expected[7] = 1;
+    reg_read_expect(REG_ERROR, expected);
+    reg_write_ok(REG_ERROR, 32'h3ff);
+    reg_read_expect(REG_ERROR, 32'h0);
+
+    // the block still works
+    build_random_pools();
+    random_phase(1500, 0);
+    drain("traffic after errors");
+  endtask
+
+  // ==================== MAIN ====================
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "random";
+    trace = $test$plusargs("trace");
+
+    ref_model = new();
+    ref_model.remote_nodes = '{4'd2, 4'd6, 4'd9, 4'd13};
+    home_nodes = '{4'd1, 4'd3, 4'd7, 4'd12};
+    ls_tx = new("ls_in", ref_model);
+    rf_tx = new("rf_in", ref_model);
+    ls_rx = new("ls_out", 1, ref_model);
+    rf_rx = new("rf_out", 0, ref_model);
+    sockets = new(ref_model, ls_tx);
+    fabric = new(ref_model, rf_tx);
+    models_ready = 1;
+    $display("test %s, clk period %0.3f ns", test_name, clk_period);
+
+    // slow or stingy partners on the transmit sides
+    if (test_name == "random" || test_name == "clk_reset" || test_name == "reg_reset")
+      for (int c = 0; c < 3; c++) begin
+        ls_rx.initial_credits[c] = urand_range(2, MAX_CREDITS);
+        rf_rx.initial_credits[c] = urand_range(2, MAX_CREDITS);
+      end
+
+    power_on();
+    if (test_name == "registers") begin
+      // STATUS during the reset walk, once the clk side is out of reset
+      #60.0;
+      reg_read_expect(REG_STATUS, 32'h0, 32'h1);
+    end
+    if (test_name == "protocol_errors") begin
+      test_protocol_errors();
+    end else begin
+      wait_link_up();
+      case (test_name)
+        "clk_reset": ;
+        "registers": ;
+        default: set_node(4'd5);
+      endcase
+      case (test_name)
+        "workload":         test_workload();
+        "one_slice":        test_one_slice();
+        "prb_saturation":   test_prb_saturation();
+        "writeback_full":   test_writeback_full();
+        "same_set":         test_same_set();
+        "forward_writeback": test_forward_meets_writeback();
+        "clk_reset":        test_clk_reset();
+        "reg_reset":        test_reg_reset();
+        "registers":        test_registers();
+        "random":           test_random();
+        default:            tb_fail($sformatf("no run named %s", test_name));
+      endcase
+    end
+    final_checks();
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
