@@ -1,0 +1,30 @@
+# Irkutsk-RDC build: bench, model, flow stages, sign-off and hand-off views
+
+SHELL := /bin/bash
+THREADS ?= 4
+SIGNOFF_JOBS ?= 4
+LEVELS := rdc_slice rdc_top
+
+.PHONY: all check bench mutants early ci-flow model signoff views clean
+
+all: check
+
+# BENCH AND FUNCTION
+bench:
+	signoff run signoff/rdc_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_rdc_top
+	signoff run signoff/rdc_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench_rdc_slice
+
+mutants:
+	signoff run signoff/rdc_top.toml --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants_rdc_top
+
+# CONSTRAINTS BEFORE ROUTING
+early: build/rdc_slice/placed.odb build/rdc_top/synth.v
+	signoff run signoff/rdc_slice.toml --early build/rdc_slice/placed.odb -j $(SIGNOFF_JOBS)
+	signoff run signoff/rdc_top.toml --early build/rdc_top/synth.v -j $(SIGNOFF_JOBS)
+
+# CI: everything that runs on every landing
+check: bench mutants ci-flow early check-floorplan check-floorplan-selftest
+
+include flow/flow.mk
+include scripts/checks.mk
+-include model/model.mk

@@ -1,0 +1,3 @@
+set core_period 10000
+set scan_enable 1
+source flow/constraints/rdc_top.sdc

@@ -1,0 +1,128 @@
+# FLOW SETTINGS
+FLOW_BUILD ?= build
+DESIGNS ?= designs
+THREADS ?= 4
+OPENROAD ?= openroad
+YOSYS ?= yosys
+FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+export FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_COMMON := flow/settings/common.tcl flow/scripts/load.tcl flow/scripts/run.tcl
+stage_key = $(FLOW_PYTHON) flow/scripts/stage_key.py
+
+.PHONY: FORCE synth-slice synth-top floorplan-slice floorplan-top pdn-slice pdn-top \
+  scan-slice scan-top place-slice place-top groute-slice ci-flow \
+  check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest
+FORCE:
+
+# Each stage runs again only when the content of one of its inputs changes: the stage's key file
+# is rewritten only then, and the stage's output depends on the key alone.
+
+# STAGE RULE
+# $(1) level, $(2) stage, $(3) output, $(4) last settings section read, $(5) inputs, $(6) command
+define flow_stage
+$(FLOW_BUILD)/$(1)/.$(2).key: FORCE $(5)
+	@$$(stage_key) $$@ --settings flow/settings/$(1).tcl "$(4)" $(FLOW_COMMON) $(5)
+
+$(FLOW_BUILD)/$(1)/$(3): $(FLOW_BUILD)/$(1)/.$(2).key
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
+	@rm -f $$@
+	@echo "$(1): $(2)"
+	@export LEVEL=$(1) LEVEL_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS); ( $(6) ) > $(FLOW_BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 40 $(FLOW_BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see $(FLOW_BUILD)/$(1)/logs/$(2).log"; exit 1; }
+endef
+
+openroad_run = STAGE=$(1) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/run.tcl
+
+# LEVELS
+sdc_files = $(wildcard flow/constraints/$(1).*sdc)
+rtl_files = $(shell $(FLOW_PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(1).json 2>/dev/null)
+
+define flow_level
+$(call flow_stage,$(1),synth,synth.v,SYNTHESIS,$(DESIGNS)/$(1).json $(call rtl_files,$(1)) \
+  flow/scripts/synth.tcl flow/scripts/abc.script,\
+  DESIGN_JSON=$(DESIGNS)/$(1).json TMPDIR=/tmp $(YOSYS) -c flow/scripts/synth.tcl \
+  && mv $(FLOW_BUILD)/$(1)/synth.tmp.v $(FLOW_BUILD)/$(1)/synth.v)
+
+$(call flow_stage,$(1),floorplan,floorplan.odb,FLOORPLAN,$(FLOW_BUILD)/$(1)/synth.v $($(1)_blocks) \
+  flow/scripts/floorplan.tcl flow/scripts/floorplan_$(1).tcl $(call sdc_files,$(1)),\
+  $(call openroad_run,floorplan))
+
+$(call flow_stage,$(1),pdn,pdn.odb,POWER GRID,$(FLOW_BUILD)/$(1)/floorplan.odb \
+  flow/scripts/pdn.tcl flow/scripts/pdn_$(1).tcl $(call sdc_files,$(1)),\
+  $(call openroad_run,pdn))
+
+$(call flow_stage,$(1),scan,scan.odb,SCAN,$(FLOW_BUILD)/$(1)/pdn.odb flow/scripts/scan.tcl $(call sdc_files,$(1)),\
+  $(call openroad_run,scan))
+
+$(call flow_stage,$(1),place,placed.odb,PLACEMENT,$(FLOW_BUILD)/$(1)/scan.odb \
+  flow/scripts/place.tcl flow/scripts/scan_stitch.tcl flow/scripts/image.py $(call sdc_files,$(1)),\
+  FLOW_PYTHON=$(FLOW_PYTHON) $(call openroad_run,place))
+
+$(call flow_stage,$(1),groute,groute.odb,GLOBAL ROUTE,$(FLOW_BUILD)/$(1)/placed.odb flow/scripts/groute.tcl \
+  $(call sdc_files,$(1)),\
+  $(call openroad_run,groute))
+endef
+
+# The top reads the slice as a hardened block, by its abstract
+rdc_top_blocks := $(FLOW_BUILD)/rdc_slice/views/rdc_slice.lef $(FLOW_BUILD)/rdc_slice/views/rdc_slice_SS.lib
+
+$(eval $(call flow_level,rdc_slice))
+$(eval $(call flow_level,rdc_top))
+
+$(eval $(call flow_stage,rdc_slice,abstract,views/rdc_slice.lef,PLACEMENT,$(FLOW_BUILD)/rdc_slice/placed.odb \
+  flow/scripts/abstract.tcl $(call sdc_files,rdc_slice),$(call openroad_run,abstract)))
+$(FLOW_BUILD)/rdc_slice/views/rdc_slice_SS.lib: $(FLOW_BUILD)/rdc_slice/views/rdc_slice.lef ;
+
+# TARGETS
+synth-slice: $(FLOW_BUILD)/rdc_slice/synth.v
+synth-top: $(FLOW_BUILD)/rdc_top/synth.v
+floorplan-slice: $(FLOW_BUILD)/rdc_slice/floorplan.odb
+floorplan-top: $(FLOW_BUILD)/rdc_top/floorplan.odb
+pdn-slice: $(FLOW_BUILD)/rdc_slice/pdn.odb
+pdn-top: $(FLOW_BUILD)/rdc_top/pdn.odb
+scan-slice: $(FLOW_BUILD)/rdc_slice/scan.odb
+scan-top: $(FLOW_BUILD)/rdc_top/scan.odb
+place-slice: $(FLOW_BUILD)/rdc_slice/placed.odb
+place-top: $(FLOW_BUILD)/rdc_top/placed.odb
+groute-slice: $(FLOW_BUILD)/rdc_slice/groute.odb
+
+# CI FLOW
+# Fails on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or a
+# supply pin off the grid, on the placed slice.
+ci_logs := $(foreach stage,floorplan pdn scan place,$(FLOW_BUILD)/rdc_slice/logs/$(stage).log)
+
+ci-flow: $(FLOW_BUILD)/rdc_slice/placed.odb
+	@echo "ci-flow: SDC messages"
+	@for log in $(ci_logs); do test -s $$log || { echo "ci-flow: $$log is missing"; exit 1; }; done
+	@! grep -H -E '\[(WARNING|ERROR) STA-' $(ci_logs)
+	@echo "ci-flow: endpoints, placement and grid"
+	@LEVEL=rdc_slice LEVEL_DIR=$(FLOW_BUILD)/rdc_slice $(OPENROAD) -threads $(THREADS) -no_init -no_splash \
+	  -exit flow/scripts/ci_checks.tcl
+	@echo "ci-flow: macros, pins and scan"
+	@LEVEL=rdc_slice LEVEL_DIR=$(FLOW_BUILD)/rdc_slice CHECK_DESIGN=$(FLOW_BUILD)/rdc_slice/placed.odb \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# FLOORPLAN CHECKS
+check-floorplan-slice: $(FLOW_BUILD)/rdc_slice/placed.odb
+	LEVEL=rdc_slice LEVEL_DIR=$(FLOW_BUILD)/rdc_slice CHECK_DESIGN=$< $(OPENROAD) -threads $(THREADS) -no_init -no_splash \
+	  -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: $(FLOW_BUILD)/rdc_top/placed.odb
+	LEVEL=rdc_top LEVEL_DIR=$(FLOW_BUILD)/rdc_top CHECK_DESIGN=$< $(OPENROAD) -threads $(THREADS) -no_init -no_splash \
+	  -exit scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+# Each committed bad case must fail the check, with the failure that its .expect file names
+check-floorplan-selftest:
+	@mkdir -p $(FLOW_BUILD)
+	@for case in tests/cases/floorplan_*.def; do \
+	  log=$(FLOW_BUILD)/$$(basename $$case .def).log; \
+	  if LEVEL=rdc_slice LEVEL_DIR=$(FLOW_BUILD)/rdc_slice CHECK_DESIGN=$$case $(OPENROAD) -threads 1 -no_init -no_splash \
+	    -exit scripts/check_floorplan.tcl > $$log 2>&1; then \
+	    echo "check_floorplan passes the bad case $$case"; exit 1; \
+	  fi; \
+	  grep -q -F -f $${case%.def}.expect $$log || { echo "$$case fails for another reason, see $$log"; exit 1; }; \
+	  echo "check_floorplan rejects $$case: $$(cat $${case%.def}.expect)"; \
+	done

@@ -1,0 +1,67 @@
+set site_width 0.054
+set row_height 0.27
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# SLICES BY MASTER
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rdc_slice"} {
+    lappend slices $inst
+  }
+}
+set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+if {[llength $slices] != 8} {
+  error "expected 8 slices, found [llength $slices]"
+}
+
+# OUTLINE
+# Four columns of slices between the west and east strips, and two rows about the centre channel.
+# Pitches are rounded to the rows and sites so that every copy sits on the same tracks.
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
+set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
+set column_pitch [expr {ceil(($slice_width + $slice_channel) / $site_width) * $site_width}]
+set row_pitch [expr {ceil(($slice_height + $slice_channel) / $row_height) * $row_height}]
+set west [expr {ceil($west_strip / $site_width) * $site_width}]
+set core_width [expr {ceil(($west + 3 * $column_pitch + $slice_width + $east_strip) / $site_width) * $site_width}]
+set core_height [expr {ceil(($row_pitch + $slice_height) / $row_height) * $row_height}]
+set margin_x [expr {20 * $site_width}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $core_margin [expr {$margin_x + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SLICE ARRAY
+# Slices 0 to 3 share the south trunk and stand R0, slices 4 to 7 the north trunk and stand MX,
+# so that every slice turns its pins and clock toward the centre channel.
+for {set index 0} {$index < 8} {incr index} {
+  set column [expr {$index % 4}]
+  set row [expr {$index / 4}]
+  set x [expr {$margin_x + $west + $column * $column_pitch}]
+  set y [expr {$core_margin + $row * $row_pitch}]
+  place_macro -macro_name [[lindex $slices $index] getName] -location [list $x $y] \
+    -orientation [expr {$row ? "MX" : "R0"}] -exact
+}
+
+# KEEP-OUTS
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst $slices {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+  $inst setPlacementStatus FIRM
+}
+
+# PINS
+# Each link keeps its flits and their credits on one edge: the local-socket link in the south
+# half, the remote-fabric link in the north half.
+set middle [expr {$die_height / 2}]
+set_io_pin_constraint -pin_names [concat ls_in_valid ls_in_flit* ls_in_credit*] -region left:0-$middle
+set_io_pin_constraint -pin_names [concat rf_in_valid rf_in_flit* rf_in_credit*] -region left:$middle-$die_height
+set_io_pin_constraint -pin_names [concat ls_out_valid ls_out_flit* ls_out_credit*] -region right:0-$middle
+set_io_pin_constraint -pin_names [concat rf_out_valid rf_out_flit* rf_out_credit*] -region right:$middle-$die_height
+set_io_pin_constraint -pin_names {reg_* scan_en rst_n scan_in*} -region top:*
+set_io_pin_constraint -pin_names {scan_out*} -region bottom:*
+place_pin -pin_name clk -layer M7 -location [list [expr {$die_width / 2}] $die_height] -pin_size {0.064 0.5}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks

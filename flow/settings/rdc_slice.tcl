@@ -1,0 +1,58 @@
+# SYNTHESIS
+set synth_top rdc_slice
+set synth_blackboxes {}
+set synth_parameters {}
+set synth_period_ps 1136
+
+# HARDENED BLOCKS
+set block_lefs {}
+set block_libs {}
+
+# FLOORPLAN
+set floorplan_utilization 0.53
+set floorplan_max_aspect 1.5
+set core_margin 0.54                ;# die edge to core, two rows
+set data_row_offset 10.26           ;# write register band below the data row
+set data_channel 10.0               ;# pin channel inside each data macro pair
+# The data macros are flipped north to south (R180 and MX in place of MY and R0), because their
+# read data pins lie at the south end of the pin edge. Flipped, read data leaves each channel north
+# towards the output register and write data leaves south into the write register band, so that
+# neither crosses the other in the channel.
+set data_pair_orient {R180 MX}
+set second_row_gap 10.26            ;# band between the data row and the second row
+set macro_halo 2.0
+set pin_window 0.60                 ;# share of each side edge nearest the centre channel
+set pin_layers {M4 M2}
+set pin_sides {
+  {input  * west}
+  {output * east}
+}
+set utilization_tolerance_below 0.01
+set utilization_tolerance_above 0.06   ;# scan flops and repair buffers added after the floorplan
+set route_top_layer M5
+set tap_distance 25
+
+# POWER GRID
+set pdn_strap_width 0.12
+set pdn_strap_spacing 0.072
+set pdn_strap_pitch 5.4
+set pdn_strap_offset 0.3
+
+# SCAN
+set scan_chains {clk {0 15}}        ;# clock, first and last chain port
+set scan_max_length 400
+set scan_sync_first_stage {\.stage1(\\?\[[0-9]+\\?\])?\$}   ;# regular expression on flop names
+set scan_stripe 8.0                 ;# height of the serpentine stripes that order a chain
+
+# PLACEMENT
+set place_density 0.60
+set place_padding 1
+set place_timing_driven 1
+set place_timing_overflow {30}     ;# overflow in percent at which timing weights are set
+set place_repair_tns 0             ;# share of violating endpoints that setup repair works on
+set place_keep_resize_below 1.0
+set place_routability 1
+set place_bins {}                  ;# density bins a side, empty for the placer's own choice
+
+# GLOBAL ROUTE
+set groute_iterations 50

@@ -1,0 +1,66 @@
+# SYNTHESIS
+set synth_top rdc_top
+set synth_blackboxes {rdc_slice {PENDING_ENTRIES}}   ;# hardened blocks and their parameters
+set synth_parameters {}
+set synth_period_ps 1136
+
+# HARDENED BLOCKS
+# The slice's abstract from its own run
+set slice_dir [file dirname $::env(LEVEL_DIR)]/rdc_slice
+set block_lefs [list $slice_dir/views/rdc_slice.lef]
+set block_libs [list $slice_dir/views/rdc_slice_SS.lib]
+
+# FLOORPLAN
+set floorplan_utilization 0.0       ;# no target: the slice array sets the size
+set floorplan_max_aspect 2.5
+set core_margin 5.4                 ;# north and south room for the scan and register pins
+set west_strip 25.0                 ;# port registers, ingress buffers, steer, register block
+set east_strip 15.0                 ;# egress scheduler, selects, port registers
+set slice_channel 12.0
+set macro_halo 1.0
+set pin_window 1.0
+set pin_layers {M4 M6 M5 M7}
+set pin_sides {
+  {*      ls_in_*  west}
+  {*      rf_in_*  west}
+  {*      ls_out_* east}
+  {*      rf_out_* east}
+  {*      reg_*    north}
+  {*      clk      north}
+  {*      rst_n    north}
+  {*      scan_en  north}
+  {*      scan_*   {north south}}
+}
+set route_top_layer M7
+set tap_distance 25
+
+# POWER GRID
+set pdn_strap_width 0.12
+set pdn_strap_spacing 0.072
+set pdn_strap_pitch 5.4
+set pdn_strap_offset 0.3
+set pdn_upper_width 1.6
+set pdn_upper_spacing 0.4
+set pdn_upper_pitch 20.0
+
+# SCAN
+set scan_chains {clk {128 154} reg_clk {155 155}}
+set scan_max_length 400
+set scan_sync_first_stage {\.stage1(\\?\[[0-9]+\\?\])?\$}   ;# regular expression on flop names
+set scan_stripe 8.0
+
+# PLACEMENT
+set place_density 0.70
+set place_padding 1
+# The timing-driven round stops in its rebuffering with RSZ-2008 (wire step options empty) on a
+# long net here, so the top is placed by wire length and repaired afterwards.
+set place_timing_driven 0
+set place_timing_overflow {30}     ;# overflow in percent at which timing weights are set
+set place_keep_resize_below 0.0
+set place_repair_tns 0             ;# share of violating endpoints that setup repair works on
+# Routability-driven placement kept reverting to its snapshot here, with 17% of the tiles over
+# capacity by its own estimate, so the top's congestion is judged at global route instead.
+set place_routability 0
+# With its own choice of 1024 bins a side the placer diverges between the slices, where 89% of the
+# core is macro. Coarser bins of about 6 x 3 um converge.
+set place_bins 128

@@ -1,0 +1,121 @@
+# CHECK SETTINGS
+SHELL := /bin/bash
+FLOW_BUILD ?= build
+THREADS ?= 4
+OPENROAD ?= openroad
+STA ?= sta
+CHECKS_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+CHECKS_BUILD ?= build/checks
+# Database stage that the layout checks read: final after routing, placed before it
+CHECK_STAGE ?= final
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+BENCH_LOGS ?= build/signoff/*/bench/run.test=one_slice.log
+
+.PHONY: scan-shift scan-shift-slice scan-shift-top four-state four-state-slice four-state-top \
+  flat-timing flat-timing-views targets checks-selftest
+
+# SCAN SHIFT
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice:
+	@mkdir -p $(CHECKS_BUILD)/scan_shift/rdc_slice
+	$(CHECKS_PYTHON) scripts/scan_shift.py --level rdc_slice --odb $(FLOW_BUILD)/rdc_slice/$(CHECK_STAGE).odb \
+	  --chains $(FLOW_BUILD)/rdc_slice/reports/scan_chains.txt --out $(CHECKS_BUILD)/scan_shift/rdc_slice \
+	  | tee $(CHECKS_BUILD)/scan_shift/rdc_slice.log; exit $${PIPESTATUS[0]}
+
+scan-shift-top:
+	@mkdir -p $(CHECKS_BUILD)/scan_shift/rdc_top
+	$(CHECKS_PYTHON) scripts/scan_shift.py --level rdc_top --odb $(FLOW_BUILD)/rdc_top/$(CHECK_STAGE).odb \
+	  --chains $(FLOW_BUILD)/rdc_top/reports/scan_chains.txt \
+	  --slice-odb $(FLOW_BUILD)/rdc_slice/$(CHECK_STAGE).odb \
+	  --slice-chains $(FLOW_BUILD)/rdc_slice/reports/scan_chains.txt --out $(CHECKS_BUILD)/scan_shift/rdc_top \
+	  | tee $(CHECKS_BUILD)/scan_shift/rdc_top.log; exit $${PIPESTATUS[0]}
+
+# FOUR-STATE RESET
+four-state: four-state-slice four-state-top
+
+four-state-slice:
+	@mkdir -p $(CHECKS_BUILD)/four_state
+	$(CHECKS_PYTHON) scripts/four_state.py --level rdc_slice --netlist $(FLOW_BUILD)/rdc_slice/synth.v \
+	  --reset rst_n --out $(CHECKS_BUILD)/four_state/rdc_slice_rst_n \
+	  | tee $(CHECKS_BUILD)/four_state/rdc_slice_rst_n.log; exit $${PIPESTATUS[0]}
+
+# The top adds two synchronizer stages and its own slice reset stage ahead of the walk
+four-state-top:
+	@mkdir -p $(CHECKS_BUILD)/four_state
+	@status=0; for reset in rst_n reg_rst_n; do \
+	  $(CHECKS_PYTHON) scripts/four_state.py --level rdc_top --netlist $(FLOW_BUILD)/rdc_top/synth.v \
+	    --slice-netlist $(FLOW_BUILD)/rdc_slice/synth.v --reset $$reset --settle 200 --cycles 260 \
+	    --out $(CHECKS_BUILD)/four_state/rdc_top_$$reset \
+	    | tee $(CHECKS_BUILD)/four_state/rdc_top_$$reset.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
+
+# FLAT TIMING
+# Each level's netlist and parasitics are written from its database: extracted from the routed
+# one, estimated from a placed one. Every mode and corner then runs in its own sta session.
+flat_dir := $(CHECKS_BUILD)/flat_timing/$(CHECK_STAGE)
+flat_extract := $(if $(filter final,$(CHECK_STAGE)),1,0)
+flat_parasitics := $(if $(filter final,$(CHECK_STAGE)),extracted by OpenRCX from $(CHECK_STAGE).odb,estimated from placement in $(CHECK_STAGE).odb (no routing))
+
+flat-timing-views:
+	@mkdir -p $(flat_dir)
+	@for level in rdc_slice rdc_top; do \
+	  LEVEL=$$level LEVEL_DIR=$(FLOW_BUILD)/$$level FLAT_EXTRACT=$(flat_extract) \
+	  FLAT_PREPARE=$(FLOW_BUILD)/$$level/$(CHECK_STAGE).odb \
+	  FLAT_NETLIST=$(flat_dir)/$$level.v FLAT_SPEF=$(flat_dir)/$$level.spef \
+	  $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(flat_dir)/$$level.views.log 2>&1 \
+	  || { tail -n 5 $(flat_dir)/$$level.views.log; echo "flat-timing: no views of $$level"; exit 1; }; \
+	done
+
+flat-timing: flat-timing-views
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner TOP_NETLIST=$(flat_dir)/rdc_top.v SLICE_NETLIST=$(flat_dir)/rdc_slice.v \
+	  TOP_SPEF=$(flat_dir)/rdc_top.spef SLICE_SPEF=$(flat_dir)/rdc_slice.spef PARASITICS="$(flat_parasitics)" \
+	  $(STA) -threads $(THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(flat_dir)/$$mode.$$corner.log 2>&1 || status=1; \
+	  sed -n '/^rdc_top flat/,$$p' $(flat_dir)/$$mode.$$corner.log; \
+	  grep -h '^flat_timing: FAIL' $(flat_dir)/$$mode.$$corner.log; \
+	done; done; exit $$status
+
+# TARGETS
+targets:
+	@mkdir -p $(CHECKS_BUILD)
+	SLICE_FLOORPLAN=$(FLOW_BUILD)/rdc_slice/floorplan.odb SLICE_DESIGN=$(FLOW_BUILD)/rdc_slice/$(CHECK_STAGE).odb \
+	TOP_FLOORPLAN=$(FLOW_BUILD)/rdc_top/floorplan.odb TOP_DESIGN=$(FLOW_BUILD)/rdc_top/$(CHECK_STAGE).odb \
+	TOP_PLACED=$(FLOW_BUILD)/rdc_top/placed.odb BENCH_LOGS='$(BENCH_LOGS)' \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/targets.tcl 2>&1 \
+	  | grep -v '^\[INFO' | tee $(CHECKS_BUILD)/targets.log; exit $${PIPESTATUS[0]}
+
+# SELF-TEST
+# Each check runs on its committed bad case and must fail, with the line that the case's .expect
+# file gives
+selftest_dir := $(CHECKS_BUILD)/selftest
+
+checks-selftest:
+	@mkdir -p $(selftest_dir)
+	@expect_failure() { \
+	  name=$$1; shift; \
+	  if "$$@" > $(selftest_dir)/$$name.log 2>&1; then \
+	    echo "checks-selftest: $$name passes its bad case"; exit 1; \
+	  fi; \
+	  grep -q -F -f tests/cases/$$name.expect $(selftest_dir)/$$name.log \
+	    || { echo "checks-selftest: $$name fails for another reason, see $(selftest_dir)/$$name.log"; exit 1; }; \
+	  echo "checks-selftest: $$name rejects its bad case: $$(cat tests/cases/$$name.expect)"; \
+	}; \
+	expect_failure scan_shift_broken $(CHECKS_PYTHON) scripts/scan_shift.py --level rdc_slice \
+	  --netlist tests/cases/scan_shift_broken.v --chains tests/cases/scan_shift_broken.chains \
+	  --out $(selftest_dir)/scan_shift_broken; \
+	expect_failure four_state_no_reset $(CHECKS_PYTHON) scripts/four_state.py --level rdc_slice \
+	  --netlist tests/cases/four_state_no_reset.v --reset rst_n --out $(selftest_dir)/four_state_no_reset; \
+	expect_failure flat_timing_seven_slices env MODE=func CORNER=SS \
+	  TOP_NETLIST=tests/cases/flat_timing_seven_slices.v SLICE_NETLIST=tests/cases/flat_timing_slice.v \
+	  TOP_SPEF=$(selftest_dir)/none.spef SLICE_SPEF=$(selftest_dir)/none.spef PARASITICS=none \
+	  $(STA) -threads 1 -no_init -no_splash -exit scripts/flat_timing.tcl; \
+	expect_failure targets_slow_hit env SLICE_FLOORPLAN=$(selftest_dir)/none.odb \
+	  SLICE_DESIGN=$(selftest_dir)/none.odb TOP_FLOORPLAN=$(selftest_dir)/none.odb \
+	  TOP_DESIGN=$(selftest_dir)/none.odb TOP_PLACED=$(selftest_dir)/none.odb \
+	  BENCH_LOGS=tests/cases/targets_slow_hit.log \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/targets.tcl

@@ -1,0 +1,3 @@
+module rdc_slice (clk);
+ input clk;
+endmodule
