@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/settings/rdc_slice.tcl",
     "sdc": [
-      "flow/constraints/rdc_slice.func.sdc",
-      "flow/constraints/rdc_slice.shift.sdc"
+      "flow/constraints/rdc_slice.func.sdc"
     ]
   },
   "goal": {

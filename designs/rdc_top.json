@@ -96,8 +96,7 @@
   "flow": {
     "config": "flow/settings/rdc_top.tcl",
     "sdc": [
-      "flow/constraints/rdc_top.func.sdc",
-      "flow/constraints/rdc_top.shift.sdc"
+      "flow/constraints/rdc_top.func.sdc"
     ]
   },
   "goal": {

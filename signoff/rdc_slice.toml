@@ -34,3 +34,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after global placement"
+
+# PORT BUDGETS
+# Every slice port faces a top register across up to 750 um of channel wire, about 700 ps at SS
+# with repeaters, so the slice keeps the rest of the period on each side.
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.700]
+output_ns = [0.0, 0.700]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

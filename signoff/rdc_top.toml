@@ -40,3 +40,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after global placement"
+
+# PORT BUDGETS
+# The link budgets of the specification hold in shift mode too
+[[timing.port]]
+name = ["ls_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["rf_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.540]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# A fifth of the 10 ns register clock on each side
+[[timing.port]]
+name = ["reg_*"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan ports take a fifth of the mode's period; in func mode scan_en is held at 0
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.227]
+output_ns = [0.0, 0.227]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["clk", "rst_n", "reg_clk", "reg_rst_n"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
