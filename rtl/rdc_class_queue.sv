@@ -61,6 +61,14 @@ module rdc_class_queue
   logic       accept;
   logic       consume;
   logic       can_release;
+  logic [DEPTH-1:0] slot_open;
+
+  // Slot that takes the next arrival, known before the flit is
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      slot_open[i] = (write_pointer == POINTER_WIDTH'(i)) && !valid[i];
+    end
+  end
 
   function automatic logic [POINTER_WIDTH-1:0] advance(input logic [POINTER_WIDTH-1:0] pointer, input logic two);
     logic [2:0] sum;
@@ -71,24 +79,36 @@ module rdc_class_queue
     return POINTER_WIDTH'(sum);
   endfunction
 
-  function automatic logic slot_free_to_issue(input logic [POINTER_WIDTH-1:0] index, input logic [DEPTH-1:0] v,
-                                              input logic [DEPTH-1:0] i, input logic [DEPTH-1:0] d);
-    return v[index] && !i[index] && !d[index];
-  endfunction
-
   // HEAD OF THE CLASS
+  // Every slot is judged as a possible head from its own state, and the issue pointer only picks one,
+  // because the head feeds the lookup address.
+  logic [DEPTH-1:0] slot_two;
+  logic [DEPTH-1:0] slot_issuable;
+  logic [DEPTH-1:0] slot_head_ok;
+  logic [DEPTH-1:0] at_issue;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      slot_two[i]      = has_data(slot_message[i].opcode);
+      slot_issuable[i] = valid[i] && !issued[i] && !decided[i];
+      at_issue[i]      = issue_pointer == POINTER_WIDTH'(i);
+    end
+    for (int i = 0; i < DEPTH; i++) begin
+      slot_head_ok[i] = slot_issuable[i] && (!slot_two[i] || slot_issuable[(i + 1) % DEPTH]);
+    end
+  end
+
   assign issue_second = advance(issue_pointer, 1'b0);
-  assign head_two     = has_data(slot_message[issue_pointer].opcode);
+  assign head_two     = |(at_issue & slot_two);
   assign head_message = slot_message[issue_pointer];
-  assign head_valid   = slot_free_to_issue(issue_pointer, valid, issued, decided) &&
-                        (!head_two || slot_free_to_issue(issue_second, valid, issued, decided));
+  assign head_valid   = |(at_issue & slot_head_ok);
 
   // DECISION AND RELEASE
   assign decide_second  = advance(decide_pointer, 1'b0);
   assign decide_two     = has_data(slot_message[decide_pointer].opcode);
   assign release_second = advance(release_pointer, 1'b0);
   assign release_two    = has_data(slot_message[release_pointer].opcode);
-  assign accept         = arrive && !valid[write_pointer];
+  assign accept         = arrive && |slot_open;
   assign consume        = decide && !decide_wait;
   assign can_release    = valid[release_pointer] && decided[release_pointer] &&
                           ((slot_job[release_pointer] == JOB_NONE) || job_done);
@@ -168,7 +188,7 @@ module rdc_class_queue
 
     rdc_clock_gate u_gate (
       .clk        (clk),
-      .enable     (accept && (write_pointer == POINTER_WIDTH'(i))),
+      .enable     (arrive && slot_open[i]),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );

@@ -112,7 +112,14 @@ module rdc_data_array
   end
 
   // WRITEBACK BUFFER WRITE PORT, COPIES FIRST
+  // A buffer move takes its beat from step bit 2 alone, so that its data does not pass through the
+  // array write data, whose every bit loads four data macros.
   logic [255:0] copy_beat;
+  logic [255:0] buffer_beat;
+  logic [63:0]  buffer_chunk;
+
+  assign buffer_beat  = move_step[2] ? job_data1[move_class] : job_data0[move_class];
+  assign buffer_chunk = buffer_beat[64 * move_step[1:0] +: 64];
 
   assign copy_beat = {data_read_data[2 * copy_source_way + 1], data_read_data[2 * copy_source_way]};
 
@@ -124,7 +131,7 @@ module rdc_data_array
     end else begin
       buffer_write         = move_buffer;
       buffer_write_address = {move_target[2:0], move_step};
-      buffer_write_data    = move_beat[64 * move_step[1:0] +: 64];
+      buffer_write_data    = buffer_chunk;
     end
     if (move_array) begin
       move_accept = !grant_hit[move_target[1:0]] && !copy_hit[move_target[1:0]];

@@ -305,6 +305,15 @@ module rdc_egress
     return result;
   endfunction
 
+  function automatic logic two_or_more16(input logic [15:0] bits);
+    logic result;
+    result = 1'b0;
+    for (int i = 1; i < 16; i++) begin
+      result = result || (bits[i] && ((bits & ((16'd1 << i) - 16'd1)) != 16'd0));
+    end
+    return result;
+  endfunction
+
   function automatic logic [39:0] full_line(input logic [36:0] key, input logic [2:0] slice);
     return {key, slice ^ key[9:7]};
   endfunction
@@ -481,6 +490,9 @@ module rdc_egress
   logic [15:0]     late_rf_forward;
   logic            late_rf_response;
   logic [5:0][4:0] late_packets;
+  logic [5:0]      announce_some;
+  logic [5:0]      late_some;
+  logic [5:0]      packets_waiting;
 
   assign immediate = push & announce_now;
 
@@ -489,9 +501,22 @@ module rdc_egress
     late_packets[QUEUE_LS_FORWARD]  = popcount16({12'd0, late_ls_forward}) - {4'd0, late_ls_forward != 4'd0};
     late_packets[QUEUE_RF_FORWARD]  = popcount16(late_rf_forward) - {4'd0, late_rf_forward != 16'd0};
     late_packets[QUEUE_RF_RESPONSE] = {4'd0, late_rf_response};
+
+    // Whether any packet waits for its pulse is found without the sums, which hold at most 32 packets
+    // and so never wrap.
+    announce_some                    = announce;
+    announce_some[QUEUE_LS_FORWARD]  = announce[QUEUE_LS_FORWARD] && (ls_forward_announce_vector != 4'd0);
+    announce_some[QUEUE_RF_FORWARD]  = announce[QUEUE_RF_FORWARD] && (rf_forward_announce_vector != 16'd0);
+    announce_some[QUEUE_RF_RESPONSE] = announce[QUEUE_RF_RESPONSE] && (rf_response_announce_vector != 2'd0);
+    late_some                        = '0;
+    late_some[QUEUE_LS_FORWARD]      = two_or_more16({12'd0, late_ls_forward});
+    late_some[QUEUE_RF_FORWARD]      = two_or_more16(late_rf_forward);
+    late_some[QUEUE_RF_RESPONSE]     = late_rf_response;
+
     for (int q = 0; q < 6; q++) begin
-      pulses_total[q] = pulses_due[q] + (announce[q] ? {1'b0, announce_packets[q]} : 6'd0) + {1'b0, late_packets[q]};
-      pulse[q]        = ((pulses_total[q] != 6'd0) || immediate[q]) && (({1'b0, ungranted[q]} + {4'd0, ready[q]}) < 5'd15);
+      pulses_total[q]    = pulses_due[q] + (announce[q] ? {1'b0, announce_packets[q]} : 6'd0) + {1'b0, late_packets[q]};
+      packets_waiting[q] = (pulses_due[q] != 6'd0) || announce_some[q] || late_some[q];
+      pulse[q]           = (packets_waiting[q] || immediate[q]) && (({1'b0, ungranted[q]} + {4'd0, ready[q]}) < 5'd15);
     end
   end
 
@@ -512,6 +537,14 @@ module rdc_egress
       late_ls_forward  <= immediate[QUEUE_LS_FORWARD] ? push_ls_forward_vector : 4'd0;
       late_rf_forward  <= immediate[QUEUE_RF_FORWARD] ? push_rf_forward_vector : 16'd0;
       late_rf_response <= immediate[QUEUE_RF_RESPONSE] && push_rf_response_vector[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      for (int q = 0; q < 6; q++) begin
+        assert ((pulses_total[q] != 6'd0) == packets_waiting[q]);
+      end
     end
   end
 

@@ -2,7 +2,7 @@
 module rdc_engine
   import rdc_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 16
+  parameter int PENDING_ENTRIES = 12
 ) (
   input  logic                                clk,
   input  logic                                reset,
@@ -32,8 +32,18 @@ module rdc_engine
 
   // LOOKUP
   input  logic [4:0][63:0]                    rows,
-  input  logic [3:0]                          cache_hit,
-  input  logic [1:0]                          directory_hit,
+  input  logic                                hit,
+  input  logic [1:0]                          hit_index,
+  input  logic [1:0]                          hit_state,
+  input  logic [3:0]                          hit_holders,
+  input  logic                                hit_owned,
+  input  logic                                directory_found,
+  input  logic                                directory_index,
+  input  logic [1:0]                          found_state,
+  input  logic                                owner_is_source,
+  input  logic                                others_present,
+  input  logic                                has_free_way,
+  input  logic                                free_way,
   output logic [4:0][63:0]                    new_rows,
   output logic [4:0]                          row_update,
   output logic                                write_valid,
@@ -42,10 +52,11 @@ module rdc_engine
 
   // PENDING-REQUEST BUFFER
   input  logic [PENDING_ENTRIES-1:0]          prb_set_match,
+  input  logic [3:0]                          prb_way_found,
+  input  logic [3:0]                          prb_way_getm,
+  input  logic [3:0][1:0]                     prb_way_socket,
   input  logic                                prb_any_free,
   input  logic [PENDING_ENTRIES-1:0][1:0]     prb_way,
-  input  logic [PENDING_ENTRIES-1:0]          prb_getm,
-  input  logic [PENDING_ENTRIES-1:0][1:0]     prb_socket,
   output logic                                prb_allocate,
   output logic [6:0]                          prb_allocate_set,
   output logic [1:0]                          prb_allocate_way,
@@ -55,6 +66,7 @@ module rdc_engine
 
   // WRITEBACK ENTRIES
   input  logic [7:0]                          wb_evict_match,
+  input  logic                                wb_data_held,
   input  logic [7:0]                          wb_free_first,
   input  logic                                wb_any_free,
   input  logic [7:0]                          wb_valid,
@@ -71,9 +83,15 @@ module rdc_engine
 
   // HOME AND FORWARD TABLE
   input  logic [15:0]                         home_socket_match,
+  input  logic                                home_socket_busy,
+  input  home_entry_t                         home_socket_entry,
   input  logic [15:0]                         home_home_match,
-  input  logic [15:0]                         home_chain_match,
+  input  logic                                home_open,
+  input  logic [3:0]                          home_index,
+  input  home_entry_t                         home_entry,
+  input  logic                                home_chain_exists,
   input  logic [15:0]                         home_chain_tail,
+  input  logic [3:0]                          home_tail_index,
   input  logic [3:0]                          home_socket_way_busy,
   input  logic [1:0]                          home_way_busy,
   input  logic [15:0]                         home_free_first,
@@ -81,7 +99,6 @@ module rdc_engine
   input  logic                                home_free_one,
   input  logic                                home_free_three,
   input  logic                                home_free_four,
-  input  home_entry_t [15:0]                  home_entries,
   output logic                                home_write0,
   output logic [15:0]                         home_write0_entries,
   output logic                                home_write0_valid,
@@ -186,16 +203,12 @@ module rdc_engine
   assign class_error   = opcode_class(message.opcode) != message.class_id;
 
   // CACHE VIEW
+  // The hit way, its state and its holders come decoded from the lookup.
   logic [3:0][29:0] way_tag;
   logic [3:0][1:0]  way_state;
   logic [3:0][3:0]  way_holders;
   logic [3:0]       way_owned;
   logic [2:0]       plru;
-  logic             hit;
-  logic [1:0]       hit_index;
-  logic [1:0]       hit_state;
-  logic [3:0]       hit_holders;
-  logic             hit_owned;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -204,12 +217,7 @@ module rdc_engine
       way_holders[w] = rows[ROW_HOLDER][5 * w +: 4];
       way_owned[w]   = rows[ROW_HOLDER][5 * w + 4];
     end
-    plru        = rows[ROW_HOLDER][22:20];
-    hit         = |cache_hit;
-    hit_index   = lowest_index4(cache_hit);
-    hit_state   = hit ? way_state[hit_index] : STATE_I;
-    hit_holders = way_holders[hit_index];
-    hit_owned   = hit && way_owned[hit_index];
+    plru = rows[ROW_HOLDER][22:20];
   end
 
   // VICTIM WAY OF A MISS
@@ -251,18 +259,14 @@ module rdc_engine
   end
 
   // DIRECTORY VIEW
+  // Whether the line is found, its state, its owner and other sharers also come decoded from the lookup.
   logic [1:0][29:0] directory_tag;
   logic [1:0][1:0]  directory_state;
   logic [1:0][15:0] directory_vector;
   logic [1:0][3:0]  directory_owner;
   logic             directory_lru;
-  logic             directory_found;
-  logic             directory_index;
-  logic [1:0]       found_state;
   logic [15:0]      found_vector;
   logic [3:0]       found_owner;
-  logic             has_free_way;
-  logic             free_way;
   logic             evict_possible;
   logic             evict_way;
   logic [36:0]      evict_key;
@@ -275,13 +279,8 @@ module rdc_engine
       directory_owner[d]  = rows[ROW_DIRECTORY0 + d][51:48];
     end
     directory_lru   = rows[ROW_DIRECTORY0][52];
-    directory_found = |directory_hit;
-    directory_index = directory_hit[1];
-    found_state     = directory_found ? directory_state[directory_index] : STATE_I;
     found_vector    = directory_vector[directory_index];
     found_owner     = directory_owner[directory_index];
-    has_free_way    = (directory_state[0] == STATE_I) || (directory_state[1] == STATE_I);
-    free_way        = (directory_state[directory_lru] == STATE_I) ? directory_lru : !directory_lru;
     evict_possible  = !home_way_busy[directory_lru] || !home_way_busy[!directory_lru];
     evict_way       = !home_way_busy[directory_lru] ? directory_lru : !directory_lru;
     evict_key       = {directory_tag[evict_way], set};
@@ -292,11 +291,7 @@ module rdc_engine
   logic            buffer_busy;
   logic [2:0]      buffer_index;
   logic            socket_busy;
-  logic [3:0]      socket_index;
   home_entry_t     socket_entry;
-  logic            home_open;
-  logic [3:0]      home_index;
-  home_entry_t     home_entry;
   logic            chain_exists;
   logic [3:0]      tail_index;
   logic [PENDING_ENTRIES-1:0] prb_hit;
@@ -310,26 +305,16 @@ module rdc_engine
     buffer_live  = wb_evict_match & wb_valid;
     buffer_busy  = |buffer_live;
     buffer_index = lowest_index8(buffer_live);
-    socket_busy  = |home_socket_match;
-    socket_index = lowest_index16(home_socket_match);
-    socket_entry = home_entries[socket_index];
-    home_open    = |home_home_match;
-    home_index   = lowest_index16(home_home_match);
-    home_entry   = home_entries[home_index];
-    chain_exists = |home_chain_match;
-    tail_index   = lowest_index16(home_chain_tail);
+    socket_busy  = home_socket_busy;
+    socket_entry = home_socket_entry;
+    chain_exists = home_chain_exists;
+    tail_index   = home_tail_index;
     for (int i = 0; i < PENDING_ENTRIES; i++) begin
       prb_hit[i] = prb_set_match[i] && (prb_way[i] == hit_index);
     end
-    prb_found     = |prb_hit;
-    prb_kind_getm = 1'b0;
-    prb_owner     = 2'd0;
-    for (int i = 0; i < PENDING_ENTRIES; i++) begin
-      if (prb_hit[i]) begin
-        prb_kind_getm = prb_getm[i];
-        prb_owner     = prb_socket[i];
-      end
-    end
+    prb_found     = prb_way_found[hit_index];
+    prb_kind_getm = prb_way_getm[hit_index];
+    prb_owner     = prb_way_socket[hit_index];
     free_buffer     = lowest_index8(wb_free_first);
     free_home_index = lowest_index16(home_free_first);
   end
@@ -547,7 +532,7 @@ module rdc_engine
           outcome_error = 1'b1;
         end else if (home_open) begin
           outcome_wait = 1'b1;
-        end else if (directory_found && (found_state == STATE_M) && (found_owner == message.src_node)) begin
+        end else if (directory_found && (found_state == STATE_M) && owner_is_source) begin
           if (!wb_any_free || !room_one[QUEUE_LS_REQUEST] || !room_one[QUEUE_RF_RESPONSE]) begin
             outcome_wait = 1'b1;
           end else begin
@@ -600,7 +585,7 @@ module rdc_engine
           home_write0_entry.waits_on = home_index;
           home_write0_entry.waiting  = 1'b1;
           home_successor_set         = home_home_match;
-        end else if (directory_found && (found_state == STATE_M) && (found_owner == message.src_node)) begin
+        end else if (directory_found && (found_state == STATE_M) && owner_is_source) begin
           outcome_error = 1'b1;
           if (replay) begin
             home_write0         = 1'b1;
@@ -608,6 +593,16 @@ module rdc_engine
             home_write0_valid   = 1'b0;
             home_release        = 1'b1;
             home_release_index  = r_index;
+          end
+        end else if (wb_data_held) begin
+          // A MemWr or relayed Data of the line is still in the buffer, and no forward to the memory socket
+          // may overtake it. A new request is queued ready to replay, and a replay simply tries again.
+          if (replay || !home_free_three) begin
+            outcome_wait = 1'b1;
+          end else begin
+            home_write0            = 1'b1;
+            home_write0_entry      = fresh;
+            home_write0_entry.kind = (message.opcode == OP_GETM) ? KIND_QUEUED_GETM : KIND_QUEUED_GETS;
           end
         end else if (directory_found && (found_state == STATE_M)) begin
           if (message.opcode == OP_GETS) begin
@@ -657,7 +652,7 @@ module rdc_engine
           end
         end else if (directory_found || has_free_way) begin
           // Served by the memory socket through a relay entry, after invalidating other sharers for GetM.
-          if ((message.opcode == OP_GETM) && directory_found && (other_nodes != 16'd0)) begin
+          if ((message.opcode == OP_GETM) && directory_found && others_present) begin
             if (!home_slot_ok || !wb_any_free || !room_one[QUEUE_RF_FORWARD]) begin
               outcome_wait = 1'b1;
             end else begin
@@ -1121,6 +1116,14 @@ module rdc_engine
   always_ff @(posedge clk) begin
     write_set    <= set;
     write_enable <= row_update;
+  end
+
+  // CHECKS
+  // The lookup results registered for a decision assume that no decision shares the lookup's cycle.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(a_valid && r_valid));
+    end
   end
 
 endmodule

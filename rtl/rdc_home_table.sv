@@ -10,9 +10,15 @@ module rdc_home_table
   input  logic                 capture,
   input  logic [36:0]          lookup_key,
   output logic [15:0]          socket_match,
+  output logic                 socket_busy,
+  output home_entry_t          socket_entry,
   output logic [15:0]          home_match,
-  output logic [15:0]          chain_match,
+  output logic                 home_open,
+  output logic [3:0]           home_index,
+  output home_entry_t          home_entry,
+  output logic                 chain_exists,
   output logic [15:0]          chain_tail,
+  output logic [3:0]           tail_index,
   output logic [3:0]           socket_way_busy,
   output logic [1:0]           home_way_busy,
   output logic [15:0]          free_first,
@@ -38,10 +44,10 @@ module rdc_home_table
   input  home_entry_t          write1_entry,
   input  logic [15:0]          successor_set,
   input  logic                 release_waiters,
-  input  logic [3:0]           release_index,
-
-  output home_entry_t [15:0]   entries
+  input  logic [3:0]           release_index
 );
+
+  home_entry_t [15:0] entries;
 
   logic [15:0] entry_valid;
 
@@ -56,7 +62,8 @@ module rdc_home_table
   logic [4:0]  free_count;
   logic [15:0] load0;
   logic [15:0] load1;
-  logic [15:0] ready;
+  logic [15:0] replay_ready;
+  logic [15:0] released;
   logic [15:0] waiting_now;
   logic [3:0][15:0] way_now;
 
@@ -77,37 +84,121 @@ module rdc_home_table
   end
 
   // FREE ENTRIES
+  // Only decisions change the valid bits, so the free entries are found in the decision cycle itself.
   always_comb begin
-    first_now  = '0;
-    second_now = '0;
+    first_now  = lowest_one16(~entry_valid);
+    second_now = lowest_one16(~entry_valid & ~first_now);
     free_count = '0;
-    for (int i = 15; i >= 0; i--) begin
-      if (!entry_valid[i]) begin
-        second_now = first_now;
-        first_now  = '0;
-        first_now[i] = 1'b1;
-      end
-    end
     for (int i = 0; i < 16; i++) begin
       free_count = free_count + {4'd0, !entry_valid[i]};
     end
   end
 
+  assign free_first  = first_now;
+  assign free_second = second_now;
+
+  // MATCHED ENTRIES
+  // The decision reads the lowest matching socket operation and home transaction from registers
+  // loaded here. Only decisions write the table, and none falls between a lookup and its decision.
+  logic [15:0] socket_match_now;
+  logic [15:0] home_match_now;
+  logic [15:0] chain_match_now;
+  logic [15:0] socket_first_now;
+  logic [15:0] home_first_now;
+  home_entry_t socket_entry_now;
+  home_entry_t home_entry_now;
+
+  assign socket_match_now = is_socket & key_match_now;
+  assign home_match_now   = is_home & key_match_now;
+  assign chain_match_now  = (is_home | is_queued) & key_match_now;
+  assign socket_first_now = lowest_one16(socket_match_now);
+  assign home_first_now   = lowest_one16(home_match_now);
+
+  // CHAIN TAIL
+  // An eviction opened for a line that still has queued requests is a second entry without a successor.
+  // The last queued request is the true end of the chain, so a new request queues behind it and keeps
+  // the arrival order.
+  logic [15:0] open_end_now;
+  logic [15:0] queued_end_now;
+  logic        queued_end_any;
+
+  assign open_end_now   = chain_match_now & ~successor;
+  assign queued_end_now = key_match_now & is_queued & ~successor;
+  assign queued_end_any = queued_end_now != 16'd0;
+
+  always_comb begin
+    socket_entry_now = '0;
+    home_entry_now   = '0;
+    for (int i = 0; i < 16; i++) begin
+      socket_entry_now = socket_entry_now | (entries[i] & {$bits(home_entry_t){socket_first_now[i]}});
+      home_entry_now   = home_entry_now | (entries[i] & {$bits(home_entry_t){home_first_now[i]}});
+    end
+  end
+
+  // Socket operations hold only a kind, a way and a socket vector, and home transactions never wait,
+  // so the other fields are not kept. Both keys equal the lookup key.
+  logic        socket_recall;
+  logic [1:0]  socket_way;
+  logic [3:0]  socket_vector;
+  logic [2:0]  home_kind;
+  logic [1:0]  home_way;
+  logic [3:0]  home_node;
+  logic [15:0] home_vector;
+  logic [2:0]  home_buffer_entry;
+  logic [3:0]  home_due;           // done, copy, relay, forward after Inv
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      socket_busy       <= |socket_match_now;
+      socket_recall     <= socket_entry_now.kind[0];
+      socket_way        <= socket_entry_now.way;
+      socket_vector     <= socket_entry_now.vector[3:0];
+      home_open         <= |home_match_now;
+      home_index        <= lowest_index16(home_match_now);
+      home_kind         <= home_entry_now.kind;
+      home_way          <= home_entry_now.way;
+      home_node         <= home_entry_now.node;
+      home_vector       <= home_entry_now.vector;
+      home_buffer_entry <= home_entry_now.entry;
+      home_due          <= {home_entry_now.done_due, home_entry_now.copy_due, home_entry_now.relay_due,
+                            home_entry_now.forward_after_inv};
+      chain_exists      <= |chain_match_now;
+      tail_index        <= queued_end_any ? lowest_index16(queued_end_now) : lowest_index16(open_end_now);
+    end
+  end
+
+  always_comb begin
+    socket_entry        = '0;
+    socket_entry.kind   = {2'd0, socket_recall};
+    socket_entry.key    = lookup_key;
+    socket_entry.way    = socket_way;
+    socket_entry.vector = {12'd0, socket_vector};
+
+    home_entry                   = '0;
+    home_entry.kind              = home_kind;
+    home_entry.key               = lookup_key;
+    home_entry.way               = home_way;
+    home_entry.node              = home_node;
+    home_entry.vector            = home_vector;
+    home_entry.entry             = home_buffer_entry;
+    home_entry.done_due          = home_due[3];
+    home_entry.copy_due          = home_due[2];
+    home_entry.relay_due         = home_due[1];
+    home_entry.forward_after_inv = home_due[0];
+  end
+
   // LOOKUP RESULTS
   always_ff @(posedge clk) begin
     if (capture) begin
-      socket_match <= is_socket & key_match_now;
-      home_match   <= is_home & key_match_now;
-      chain_match  <= (is_home | is_queued) & key_match_now;
-      chain_tail   <= (is_home | is_queued) & key_match_now & ~successor;
+      socket_match <= socket_match_now;
+      home_match   <= home_match_now;
+      chain_tail   <= queued_end_any ? lowest_one16(queued_end_now) : lowest_one16(open_end_now);
       for (int w = 0; w < 4; w++) begin
         socket_way_busy[w] <= |(is_socket & set_match_now & way_now[w]);
       end
       for (int d = 0; d < 2; d++) begin
         home_way_busy[d] <= |(is_home & set_match_now & way_now[d]);
       end
-      free_first  <= first_now;
-      free_second <= second_now;
       free_one    <= free_count >= 5'd1;
       free_three  <= free_count >= 5'd3;
       free_four   <= free_count >= 5'd4;
@@ -115,18 +206,27 @@ module rdc_home_table
   end
 
   // REPLAY CANDIDATE
-  assign ready        = is_queued & ~waiting_now & ~{16{replay_block}};
-  assign replay_valid = |ready;
-  assign replay_index = lowest_index16(ready);
+  // The candidate feeds the lookup address, so the queued requests that may replay are kept in a register
+  // of their own, and the candidate is picked without the block, which only withholds it.
+  logic [15:0] candidate;
+  home_entry_t candidate_entry;
+
+  assign candidate    = lowest_one16(replay_ready);
+  assign replay_valid = (|replay_ready) && !replay_block;
+  assign replay_index = lowest_index16(replay_ready);
 
   always_comb begin
+    candidate_entry = '0;
+    for (int i = 0; i < 16; i++) begin
+      candidate_entry = candidate_entry | (entries[i] & {$bits(home_entry_t){candidate[i]}});
+    end
     replay_message            = '0;
-    replay_message.opcode     = (entries[replay_index].kind == KIND_QUEUED_GETM) ? OP_GETM : OP_GETS;
+    replay_message.opcode     = (candidate_entry.kind == KIND_QUEUED_GETM) ? OP_GETM : OP_GETS;
     replay_message.class_id   = CLASS_REQUEST;
     replay_message.link       = 1'b1;
-    replay_message.src_node   = entries[replay_index].node;
-    replay_message.req_node   = entries[replay_index].node;
-    replay_message.key        = entries[replay_index].key;
+    replay_message.src_node   = candidate_entry.node;
+    replay_message.req_node   = candidate_entry.node;
+    replay_message.key        = candidate_entry.key;
   end
 
   // VALID AND CHAIN BITS
@@ -147,6 +247,27 @@ module rdc_home_table
     end
   end
 
+  // QUEUED REQUESTS READY TO REPLAY
+  function automatic logic replayable(input logic valid, input logic [2:0] kind, input logic waiting);
+    return valid && ((kind == KIND_QUEUED_GETS) || (kind == KIND_QUEUED_GETM)) && !waiting;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_ready <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (load0[i]) begin
+          replay_ready[i] <= replayable(write0_valid, write0_entry.kind, write0_entry.waiting);
+        end else if (load1[i]) begin
+          replay_ready[i] <= replayable(write1_valid, write1_entry.kind, write1_entry.waiting);
+        end else if (released[i]) begin
+          replay_ready[i] <= is_queued[i];
+        end
+      end
+    end
+  end
+
   // A new entry starts without a successor, a rewritten one keeps its own.
   always_ff @(posedge clk) begin
     for (int i = 0; i < 16; i++) begin
@@ -161,10 +282,9 @@ module rdc_home_table
   // ENTRY FIELDS
   for (genvar i = 0; i < 16; i++) begin : g_entry
     logic        gated_clk;
-    logic        released;
     home_entry_t next_entry;
 
-    assign released = release_waiters && entries[i].waiting && (entries[i].waits_on == release_index);
+    assign released[i] = release_waiters && entries[i].waiting && (entries[i].waits_on == release_index);
 
     always_comb begin
       next_entry = entries[i];
@@ -172,14 +292,14 @@ module rdc_home_table
         next_entry = write0_entry;
       end else if (load1[i]) begin
         next_entry = write1_entry;
-      end else if (released) begin
+      end else if (released[i]) begin
         next_entry.waiting = 1'b0;
       end
     end
 
     rdc_clock_gate u_gate (
       .clk        (clk),
-      .enable     (load0[i] || load1[i] || released),
+      .enable     (load0[i] || load1[i] || released[i]),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
@@ -191,6 +311,25 @@ module rdc_home_table
     end
 
     assign entries[i] = entry_q;
+  end
+
+  // CHECKS
+  // The replay register must follow the entries, and the fields that the matched-entry registers
+  // leave out must be zero.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (replay_ready == (is_queued & ~waiting_now));
+      for (int i = 0; i < 16; i++) begin
+        if (is_home[i]) begin
+          assert (!entries[i].waiting && (entries[i].waits_on == 4'd0));
+        end
+        if (is_socket[i]) begin
+          assert ((entries[i].node == 4'd0) && (entries[i].vector[15:4] == 12'd0) && (entries[i].entry == 3'd0) &&
+                  !entries[i].done_due && !entries[i].copy_due && !entries[i].relay_due &&
+                  !entries[i].forward_after_inv && (entries[i].waits_on == 4'd0) && !entries[i].waiting);
+        end
+      end
+    end
   end
 
 endmodule

@@ -51,19 +51,26 @@ module rdc_input_queue
 
   // ARRIVAL
   logic [351:0] flit;
-  logic         arriving;
   message_t     arrive_message;
   logic [2:0]   arrive_class;
 
-  assign arriving       = in_ls_valid || in_rf_valid;
   assign flit           = in_rf_valid ? in_rf_flit : in_ls_flit;
   assign arrive_message = flit_message(flit, in_rf_valid);
-  assign arrival_error  = arriving && (flit[5:4] == CLASS_INVALID);
+
+  // The class is decoded on each link apart and the fabric valid picks one late, to keep the wide flit
+  // select out of the slot enables.
+  logic [3:0] ls_class;
+  logic [3:0] rf_class;
+  logic [3:0] class_arriving;
 
   always_comb begin
-    for (int c = 0; c < 3; c++) begin
-      arrive_class[c] = arriving && (flit[5:4] == 2'(c));
+    for (int c = 0; c < 4; c++) begin
+      ls_class[c]       = in_ls_valid && (in_ls_flit[5:4] == 2'(c));
+      rf_class[c]       = in_rf_flit[5:4] == 2'(c);
+      class_arriving[c] = in_rf_valid ? rf_class[c] : ls_class[c];
     end
+    arrive_class  = class_arriving[2:0];
+    arrival_error = class_arriving[CLASS_INVALID];
   end
 
   // CLASS QUEUES
@@ -183,37 +190,41 @@ module rdc_input_queue
 
   assign take_replay = replay_valid && (request_waited || !head_valid[CLASS_REQUEST]);
 
+  // One-hot source, the response head when nothing is taken
+  logic select_replay;
+  logic pick_forward;
+  logic pick_replay;
+  logic pick_request;
+  logic pick_response;
+
   always_comb begin
-    select_class  = '0;
-    select_valid  = 1'b0;
-    select_source = CLASS_RESPONSE;
-    if (select_allow) begin
-      if (head_valid[CLASS_RESPONSE]) begin
-        select_valid  = 1'b1;
-        select_source = CLASS_RESPONSE;
-      end else if (head_valid[CLASS_FORWARD]) begin
-        select_valid  = 1'b1;
-        select_source = CLASS_FORWARD;
-      end else if (take_replay) begin
-        select_valid  = 1'b1;
-        select_source = SOURCE_REPLAY;
-      end else if (head_valid[CLASS_REQUEST]) begin
-        select_valid  = 1'b1;
-        select_source = CLASS_REQUEST;
-      end
-    end
-    for (int c = 0; c < 3; c++) begin
-      select_class[c] = select_valid && (select_source == 2'(c));
-    end
+    pick_forward  = !head_valid[CLASS_RESPONSE] && head_valid[CLASS_FORWARD];
+    pick_replay   = !head_valid[CLASS_RESPONSE] && !head_valid[CLASS_FORWARD] && take_replay;
+    pick_request  = !head_valid[CLASS_RESPONSE] && !head_valid[CLASS_FORWARD] && !take_replay &&
+                    head_valid[CLASS_REQUEST];
+    pick_response = !pick_forward && !pick_replay && !pick_request;
+
+    select_class[CLASS_RESPONSE] = select_allow && head_valid[CLASS_RESPONSE];
+    select_class[CLASS_FORWARD]  = select_allow && pick_forward;
+    select_class[CLASS_REQUEST]  = select_allow && pick_request;
+    select_replay                = select_allow && pick_replay;
+    select_valid                 = (|select_class) || select_replay;
+    select_source                = select_replay ? SOURCE_REPLAY :
+                                   select_class[CLASS_FORWARD] ? CLASS_FORWARD :
+                                   select_class[CLASS_REQUEST] ? CLASS_REQUEST : CLASS_RESPONSE;
+
+    select_message = (head_message[CLASS_RESPONSE] & {$bits(message_t){pick_response}}) |
+                     (head_message[CLASS_FORWARD] & {$bits(message_t){pick_forward}}) |
+                     (head_message[CLASS_REQUEST] & {$bits(message_t){pick_request}}) |
+                     (replay_message & {$bits(message_t){pick_replay}});
   end
 
-  assign select_message = (select_source == SOURCE_REPLAY) ? replay_message : head_message[select_source];
-  assign select_index   = replay_index;
+  assign select_index = replay_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       request_waited <= 1'b0;
-    end else if (select_valid && (select_source == SOURCE_REPLAY)) begin
+    end else if (select_replay) begin
       request_waited <= 1'b0;
     end else if (decide_class[CLASS_REQUEST]) begin
       request_waited <= decide_wait;

@@ -21,9 +21,22 @@ module rdc_lookup
   // LOOKUP RESULT
   input  logic              capture,
   input  logic [36:0]       lookup_key,
+  input  logic [3:0]        lookup_node,
   output logic [4:0][63:0]  rows,
-  output logic [3:0]        cache_hit,
-  output logic [1:0]        directory_hit,
+
+  // MATCHED WAYS
+  output logic              hit,
+  output logic [1:0]        hit_way,
+  output logic [1:0]        hit_state,
+  output logic [3:0]        hit_holders,
+  output logic              hit_owned,
+  output logic              directory_found,
+  output logic              directory_way,
+  output logic [1:0]        found_state,
+  output logic              owner_is_source,
+  output logic              others_present,
+  output logic              has_free_way,
+  output logic              free_way,
 
   // DECISION
   input  logic [4:0][63:0]  new_rows,
@@ -90,10 +103,45 @@ module rdc_lookup
     end
   end
 
+  // MATCHED WAYS
+  // The hit way and the directory entry are decoded here and registered with the compare, so that the
+  // decision starts from them rather than from the rows.
+  logic [1:0]       hit_way_now;
+  logic [3:0][1:0]  way_state_now;
+  logic [1:0][1:0]  directory_state_now;
+  logic [1:0][15:0] directory_vector_now;
+  logic [1:0][3:0]  directory_owner_now;
+  logic             directory_way_now;
+  logic             directory_lru_now;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      way_state_now[w] = fresh_rows[w / 2][32 * (w % 2) + 30 +: 2];
+    end
+    for (int d = 0; d < 2; d++) begin
+      directory_state_now[d]  = fresh_rows[ROW_DIRECTORY0 + d][31:30];
+      directory_vector_now[d] = fresh_rows[ROW_DIRECTORY0 + d][47:32];
+      directory_owner_now[d]  = fresh_rows[ROW_DIRECTORY0 + d][51:48];
+    end
+    hit_way_now       = lowest_index4(cache_hit_now);
+    directory_way_now = directory_hit_now[1];
+    directory_lru_now = fresh_rows[ROW_DIRECTORY0][52];
+  end
+
   always_ff @(posedge clk) begin
     if (capture) begin
-      cache_hit     <= cache_hit_now;
-      directory_hit <= directory_hit_now;
+      hit             <= |cache_hit_now;
+      hit_way         <= hit_way_now;
+      hit_state       <= (|cache_hit_now) ? way_state_now[hit_way_now] : STATE_I;
+      hit_holders     <= fresh_rows[ROW_HOLDER][5 * hit_way_now +: 4];
+      hit_owned       <= (|cache_hit_now) && fresh_rows[ROW_HOLDER][5 * hit_way_now + 4];
+      directory_found <= |directory_hit_now;
+      directory_way   <= directory_way_now;
+      found_state     <= (|directory_hit_now) ? directory_state_now[directory_way_now] : STATE_I;
+      owner_is_source <= directory_owner_now[directory_way_now] == lookup_node;
+      others_present  <= (directory_vector_now[directory_way_now] & ~(16'h0001 << lookup_node)) != 16'd0;
+      has_free_way    <= (directory_state_now[0] == STATE_I) || (directory_state_now[1] == STATE_I);
+      free_way        <= (directory_state_now[directory_lru_now] == STATE_I) ? directory_lru_now : !directory_lru_now;
     end
   end
 

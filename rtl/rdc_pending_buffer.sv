@@ -1,6 +1,6 @@
 // Pending-request buffer holding the own misses of the slice.
 module rdc_pending_buffer #(
-  parameter int PENDING_ENTRIES = 16
+  parameter int PENDING_ENTRIES = 12
 ) (
   input  logic                              clk,
   input  logic                              reset,
@@ -10,6 +10,9 @@ module rdc_pending_buffer #(
   input  logic                              capture,
   input  logic [6:0]                        lookup_set,
   output logic [PENDING_ENTRIES-1:0]        set_match,
+  output logic [3:0]                        way_found,
+  output logic [3:0]                        way_getm,
+  output logic [3:0][1:0]                   way_socket,
   output logic [PENDING_ENTRIES-1:0]        free_first,
   output logic                              any_free,
 
@@ -21,34 +24,56 @@ module rdc_pending_buffer #(
   input  logic [1:0]                        allocate_socket,
   input  logic [PENDING_ENTRIES-1:0]        release_entries,
 
-  output logic [PENDING_ENTRIES-1:0][1:0]   entry_way,
-  output logic [PENDING_ENTRIES-1:0]        entry_getm,
-  output logic [PENDING_ENTRIES-1:0][1:0]   entry_socket
+  output logic [PENDING_ENTRIES-1:0][1:0]   entry_way
 );
 
   logic [PENDING_ENTRIES-1:0]      valid;
   logic [PENDING_ENTRIES-1:0][6:0] entry_set;
   logic [PENDING_ENTRIES-1:0]      first_free_now;
   logic [PENDING_ENTRIES-1:0]      load;
+  logic [PENDING_ENTRIES-1:0]      entry_getm;
+  logic [PENDING_ENTRIES-1:0][1:0] entry_socket;
 
   // FIRST FREE ENTRY
+  // Only decisions change the valid bits, so the free entry is found in the decision cycle itself.
   always_comb begin
-    first_free_now = '0;
-    for (int i = PENDING_ENTRIES - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
-        first_free_now = '0;
-        first_free_now[i] = 1'b1;
+    for (int i = 0; i < PENDING_ENTRIES; i++) begin
+      first_free_now[i] = !valid[i] && ((~valid & ((PENDING_ENTRIES'(1) << i) - PENDING_ENTRIES'(1))) == '0);
+    end
+  end
+
+  assign free_first = first_free_now;
+
+  // LOOKUP RESULTS
+  // Kind and socket of the entry waiting on each way of the set, the highest matching entry winning,
+  // so that a fill only has to pick its hit way.
+  logic [PENDING_ENTRIES-1:0] set_match_now;
+  logic [3:0]                 way_found_now;
+  logic [3:0]                 way_getm_now;
+  logic [3:0][1:0]            way_socket_now;
+
+  always_comb begin
+    way_found_now  = '0;
+    way_getm_now   = '0;
+    way_socket_now = '0;
+    for (int i = 0; i < PENDING_ENTRIES; i++) begin
+      set_match_now[i] = valid[i] && (entry_set[i] == lookup_set);
+      for (int w = 0; w < 4; w++) begin
+        if (set_match_now[i] && (entry_way[i] == 2'(w))) begin
+          way_found_now[w]  = 1'b1;
+          way_getm_now[w]   = entry_getm[i];
+          way_socket_now[w] = entry_socket[i];
+        end
       end
     end
   end
 
-  // LOOKUP RESULTS
   always_ff @(posedge clk) begin
     if (capture) begin
-      for (int i = 0; i < PENDING_ENTRIES; i++) begin
-        set_match[i] <= valid[i] && (entry_set[i] == lookup_set);
-      end
-      free_first <= first_free_now;
+      set_match  <= set_match_now;
+      way_found  <= way_found_now;
+      way_getm   <= way_getm_now;
+      way_socket <= way_socket_now;
       any_free   <= |first_free_now;
     end
   end

@@ -175,36 +175,41 @@ package rdc_pkg;
     return result;
   endfunction
 
-  function automatic logic [1:0] lowest_index4(input logic [3:0] bits);
-    logic [1:0] result;
-    result = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (bits[i]) begin
-        result = 2'(i);
-      end
+  // Lowest set bit as a one-hot vector and as an index, built as parallel trees rather than chains
+  function automatic logic [15:0] lowest_one16(input logic [15:0] bits);
+    logic [15:0] result;
+    for (int i = 0; i < 16; i++) begin
+      result[i] = bits[i] && ((bits & ((16'd1 << i) - 16'd1)) == 16'd0);
     end
     return result;
   endfunction
 
   function automatic logic [3:0] lowest_index16(input logic [15:0] bits);
-    logic [3:0] result;
+    logic [15:0] first;
+    logic [3:0]  result;
+    first  = lowest_one16(bits);
     result = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (bits[i]) begin
-        result = 4'(i);
-      end
+    for (int i = 0; i < 16; i++) begin
+      result = result | ({4{first[i]}} & 4'(i));
     end
     return result;
   endfunction
 
   function automatic logic [2:0] lowest_index8(input logic [7:0] bits);
-    logic [2:0] result;
+    logic [15:0] first;
+    logic [2:0]  result;
+    first  = lowest_one16({8'd0, bits});
     result = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (bits[i]) begin
-        result = 3'(i);
-      end
+    for (int i = 0; i < 8; i++) begin
+      result = result | ({3{first[i]}} & 3'(i));
     end
+    return result;
+  endfunction
+
+  function automatic logic [1:0] lowest_index4(input logic [3:0] bits);
+    logic [1:0] result;
+    result[0] = !bits[0] && (bits[1] || (!bits[2] && bits[3]));
+    result[1] = !bits[0] && !bits[1] && (bits[2] || bits[3]);
     return result;
   endfunction
 

@@ -2,7 +2,7 @@
 module rdc_slice
   import rdc_pkg::*;
 #(
-  parameter int PENDING_ENTRIES = 16
+  parameter int PENDING_ENTRIES = 12
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -29,6 +29,15 @@ module rdc_slice
 
   // Scan chains are stitched after placement.
   assign scan_out = '0;
+
+  // NODE ID
+  // The node id comes from a configuration register of the top, across the channel. It is registered
+  // here to keep the decision off the slice input, and a write of the node id takes effect a cycle later.
+  logic [3:0] node;
+
+  always_ff @(posedge clk) begin
+    node <= node_id;
+  end
 
   // RESET WALK
   logic       walk_active;
@@ -166,8 +175,18 @@ module rdc_slice
 
   // LOOKUP
   logic [4:0][63:0] rows;
-  logic [3:0]       cache_hit;
-  logic [1:0]       directory_hit;
+  logic             hit;
+  logic [1:0]       hit_way;
+  logic [1:0]       hit_state;
+  logic [3:0]       hit_holders;
+  logic             hit_owned;
+  logic             directory_found;
+  logic             directory_way;
+  logic [1:0]       found_state;
+  logic             owner_is_source;
+  logic             others_present;
+  logic             has_free_way;
+  logic             free_way;
   logic [4:0][63:0] new_rows;
   logic [4:0]       row_update;
   logic             write_valid;
@@ -186,9 +205,20 @@ module rdc_slice
     .write_enable   (write_enable),
     .capture        (capture),
     .lookup_key     (message.key),
+    .lookup_node    (message.src_node),
     .rows           (rows),
-    .cache_hit      (cache_hit),
-    .directory_hit  (directory_hit),
+    .hit            (hit),
+    .hit_way        (hit_way),
+    .hit_state      (hit_state),
+    .hit_holders    (hit_holders),
+    .hit_owned      (hit_owned),
+    .directory_found(directory_found),
+    .directory_way  (directory_way),
+    .found_state    (found_state),
+    .owner_is_source(owner_is_source),
+    .others_present (others_present),
+    .has_free_way   (has_free_way),
+    .free_way       (free_way),
     .new_rows       (new_rows),
     .row_update     (row_update),
     .sram_enable    (sram_enable),
@@ -209,8 +239,9 @@ module rdc_slice
   logic [1:0]                      prb_allocate_socket;
   logic [PENDING_ENTRIES-1:0]      prb_release;
   logic [PENDING_ENTRIES-1:0][1:0] prb_way;
-  logic [PENDING_ENTRIES-1:0]      prb_getm;
-  logic [PENDING_ENTRIES-1:0][1:0] prb_socket;
+  logic [3:0]                      prb_way_found;
+  logic [3:0]                      prb_way_getm;
+  logic [3:0][1:0]                 prb_way_socket;
 
   rdc_pending_buffer #(
     .PENDING_ENTRIES(PENDING_ENTRIES)
@@ -221,6 +252,9 @@ module rdc_slice
     .capture        (capture),
     .lookup_set     (message.key[6:0]),
     .set_match      (prb_set_match),
+    .way_found      (prb_way_found),
+    .way_getm       (prb_way_getm),
+    .way_socket     (prb_way_socket),
     .free_first     (prb_free_first),
     .any_free       (prb_any_free),
     .allocate       (prb_allocate),
@@ -229,13 +263,12 @@ module rdc_slice
     .allocate_getm  (prb_allocate_getm),
     .allocate_socket(prb_allocate_socket),
     .release_entries(prb_release),
-    .entry_way      (prb_way),
-    .entry_getm     (prb_getm),
-    .entry_socket   (prb_socket)
+    .entry_way      (prb_way)
   );
 
   // WRITEBACK ENTRIES
   logic [7:0]       wb_evict_match;
+  logic             wb_data_held;
   logic [7:0]       wb_free_first;
   logic             wb_any_free;
   logic             wb_allocate;
@@ -267,6 +300,7 @@ module rdc_slice
     .capture           (capture),
     .lookup_key        (message.key),
     .evict_match       (wb_evict_match),
+    .data_held         (wb_data_held),
     .free_first        (wb_free_first),
     .any_free          (wb_any_free),
     .allocate          (wb_allocate),
@@ -294,9 +328,15 @@ module rdc_slice
 
   // HOME AND FORWARD TABLE
   logic [15:0]        home_socket_match;
+  logic               home_socket_busy;
+  home_entry_t        home_socket_entry;
   logic [15:0]        home_home_match;
-  logic [15:0]        home_chain_match;
+  logic               home_open;
+  logic [3:0]         home_index;
+  home_entry_t        home_entry;
+  logic               home_chain_exists;
   logic [15:0]        home_chain_tail;
+  logic [3:0]         home_tail_index;
   logic [3:0]         home_socket_way_busy;
   logic [1:0]         home_way_busy;
   logic [15:0]        home_free_first;
@@ -315,7 +355,6 @@ module rdc_slice
   logic [15:0]        home_successor_set;
   logic               home_release;
   logic [3:0]         home_release_index;
-  home_entry_t [15:0] home_entries;
 
   rdc_home_table u_home_table (
     .clk            (clk),
@@ -324,9 +363,15 @@ module rdc_slice
     .capture        (capture),
     .lookup_key     (message.key),
     .socket_match   (home_socket_match),
+    .socket_busy    (home_socket_busy),
+    .socket_entry   (home_socket_entry),
     .home_match     (home_home_match),
-    .chain_match    (home_chain_match),
+    .home_open      (home_open),
+    .home_index     (home_index),
+    .home_entry     (home_entry),
+    .chain_exists   (home_chain_exists),
     .chain_tail     (home_chain_tail),
+    .tail_index     (home_tail_index),
     .socket_way_busy(home_socket_way_busy),
     .home_way_busy  (home_way_busy),
     .free_first     (home_free_first),
@@ -348,8 +393,7 @@ module rdc_slice
     .write1_entry   (home_write1_entry),
     .successor_set  (home_successor_set),
     .release_waiters(home_release),
-    .release_index  (home_release_index),
-    .entries        (home_entries)
+    .release_index  (home_release_index)
   );
 
   // ENGINE
@@ -377,7 +421,7 @@ module rdc_slice
     .clk                           (clk),
     .reset                         (reset),
     .scan_en                       (scan_en),
-    .node_id                       (node_id),
+    .node_id                       (node),
     .slice_id                      (slice_id),
     .walk_active                   (walk_active),
     .select_valid                  (select_valid),
@@ -394,18 +438,29 @@ module rdc_slice
     .decide_job                    (decide_job),
     .decide_target                 (decide_target),
     .rows                          (rows),
-    .cache_hit                     (cache_hit),
-    .directory_hit                 (directory_hit),
+    .hit                           (hit),
+    .hit_index                     (hit_way),
+    .hit_state                     (hit_state),
+    .hit_holders                   (hit_holders),
+    .hit_owned                     (hit_owned),
+    .directory_found               (directory_found),
+    .directory_index               (directory_way),
+    .found_state                   (found_state),
+    .owner_is_source               (owner_is_source),
+    .others_present                (others_present),
+    .has_free_way                  (has_free_way),
+    .free_way                      (free_way),
     .new_rows                      (new_rows),
     .row_update                    (row_update),
     .write_valid                   (write_valid),
     .write_set                     (write_set),
     .write_enable                  (write_enable),
     .prb_set_match                 (prb_set_match),
+    .prb_way_found                 (prb_way_found),
+    .prb_way_getm                  (prb_way_getm),
+    .prb_way_socket                (prb_way_socket),
     .prb_any_free                  (prb_any_free),
     .prb_way                       (prb_way),
-    .prb_getm                      (prb_getm),
-    .prb_socket                    (prb_socket),
     .prb_allocate                  (prb_allocate),
     .prb_allocate_set              (prb_allocate_set),
     .prb_allocate_way              (prb_allocate_way),
@@ -413,6 +468,7 @@ module rdc_slice
     .prb_allocate_socket           (prb_allocate_socket),
     .prb_release                   (prb_release),
     .wb_evict_match                (wb_evict_match),
+    .wb_data_held                  (wb_data_held),
     .wb_free_first                 (wb_free_first),
     .wb_any_free                   (wb_any_free),
     .wb_valid                      (wb_valid),
@@ -427,9 +483,15 @@ module rdc_slice
     .wb_add_count                  (wb_add_count),
     .wb_close                      (wb_close),
     .home_socket_match             (home_socket_match),
+    .home_socket_busy              (home_socket_busy),
+    .home_socket_entry             (home_socket_entry),
     .home_home_match               (home_home_match),
-    .home_chain_match              (home_chain_match),
+    .home_open                     (home_open),
+    .home_index                    (home_index),
+    .home_entry                    (home_entry),
+    .home_chain_exists             (home_chain_exists),
     .home_chain_tail               (home_chain_tail),
+    .home_tail_index               (home_tail_index),
     .home_socket_way_busy          (home_socket_way_busy),
     .home_way_busy                 (home_way_busy),
     .home_free_first               (home_free_first),
@@ -437,7 +499,6 @@ module rdc_slice
     .home_free_one                 (home_free_one),
     .home_free_three               (home_free_three),
     .home_free_four                (home_free_four),
-    .home_entries                  (home_entries),
     .home_write0                   (home_write0),
     .home_write0_entries           (home_write0_entries),
     .home_write0_valid             (home_write0_valid),
@@ -606,7 +667,7 @@ module rdc_slice
     .clk                           (clk),
     .reset                         (reset),
     .scan_en                       (scan_en),
-    .node_id                       (node_id),
+    .node_id                       (node),
     .slice_id                      (slice_id),
     .push                          (push),
     .announce_now                  (announce_now),
@@ -648,7 +709,13 @@ module rdc_slice
 
   // ERROR PULSES
   // A dropped flit of class 3 and a protocol error of a decision can meet in one cycle, so pulses are counted.
+  // The flit error comes straight from a slice input, so it only picks between two counts made without it.
   logic [1:0] errors_due;
+  logic [1:0] errors_counted;
+  logic [1:0] errors_left;
+
+  assign errors_counted = errors_due + {1'b0, decision_error};
+  assign errors_left    = errors_counted - {1'b0, (errors_due != 2'd0) || decision_error};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -656,8 +723,7 @@ module rdc_slice
       error      <= 1'b0;
     end else begin
       error      <= (errors_due != 2'd0) || decision_error || arrival_error;
-      errors_due <= errors_due + {1'b0, decision_error} + {1'b0, arrival_error} -
-                    {1'b0, (errors_due != 2'd0) || decision_error || arrival_error};
+      errors_due <= arrival_error ? errors_counted : errors_left;
     end
   end
 

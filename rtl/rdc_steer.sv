@@ -30,6 +30,7 @@ module rdc_steer (
   logic [1:0]            locked;
   logic [1:0][2:0]       lock_class;
   logic [1:0][7:0]       lock_target;
+  logic [1:0][2:0][7:0]  credited;
   logic [1:0][7:0]       claim;
   logic [1:0][7:0]       kept_by_other;
   logic [1:0][2:0][7:0]  allowed;
@@ -92,14 +93,19 @@ module rdc_steer (
   for (genvar l = 0; l < 2; l++) begin : g_link
     localparam int OTHER = 1 - l;
 
-    assign claim[l] = candidate_target[l][0] | candidate_target[l][1] | candidate_target[l][2];
+    // Only a candidate that holds its slice credit claims the slice. A head that
+    // waits for credit must not keep the other link out, because the flits held
+    // off may be the ones that free its credit.
+    assign claim[l] = (candidate_target[l][0] & credited[l][0]) | (candidate_target[l][1] & credited[l][1])
+                    | (candidate_target[l][2] & credited[l][2]);
     assign kept_by_other[l] = locked[OTHER] ? lock_target[OTHER] : (claim[OTHER] & other_wins[l]);
 
     // The second flit of a data message goes to the slice of the first,
     // against the credit taken with it.
     for (genvar c = 0; c < 3; c++) begin : g_class
+      assign credited[l][c] = candidate_data_head[l][c] ? credit_two[c] : credit_nonzero[c];
       assign allowed[l][c] = locked[l] ? (lock_target[l] & {8{lock_class[l][c]}})
-                           : ((candidate_data_head[l][c] ? credit_two[c] : credit_nonzero[c]) & ~kept_by_other[l]);
+                           : (credited[l][c] & ~kept_by_other[l]);
       assign eligible[l][c] = |(candidate_target[l][c] & allowed[l][c]);
     end
 

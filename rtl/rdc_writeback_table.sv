@@ -10,6 +10,7 @@ module rdc_writeback_table
   input  logic                  capture,
   input  logic [36:0]           lookup_key,
   output logic [7:0]            evict_match,
+  output logic                  data_held,
   output logic [7:0]            free_first,
   output logic                  any_free,
 
@@ -59,11 +60,24 @@ module rdc_writeback_table
   end
 
   // LOOKUP RESULTS
+  // A home entry of the line (relay, copy or memory write) holds data that must leave before a forward
+  // of the line may go to the memory socket.
+  logic [7:0] key_equal;
+  logic [7:0] held_now;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      key_equal[i] = entry_key[i] == lookup_key;
+      held_now[i]  = entry_valid[i] && !evict[i] && key_equal[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (capture) begin
       for (int i = 0; i < 8; i++) begin
-        evict_match[i] <= entry_valid[i] && evict[i] && (entry_key[i] == lookup_key);
+        evict_match[i] <= entry_valid[i] && evict[i] && key_equal[i];
       end
+      data_held  <= |held_now;
       free_first <= first_free_now;
       any_free   <= |first_free_now;
     end
