@@ -23,7 +23,7 @@ records under runs/.
      - high
      - Credits and an input-queue slot per class, scheduled egress with ready
        pulses and grants per class, downstream credit taken at the grant.
-     - protocol model deadlock check; bench run test=prb_full
+     - protocol model deadlock check; bench run test=prb_saturation
    * - DR2
      - One pool for own misses, home transactions and forwards: two nodes
        missing on each other's lines fill both pools and wait for ever.
@@ -31,7 +31,7 @@ records under runs/.
      - PENDING_ENTRIES counts own misses only. Home transactions, queued
        requests and socket operations use the home and forward table, with two
        entries kept for forwards.
-     - protocol model with two remote nodes; bench run test=prb_full (both
+     - protocol model with two remote nodes; bench run test=prb_saturation (both
        links on one slice)
    * - DR3
      - The next lookup reads a tag, holder or directory row before the previous
@@ -44,7 +44,7 @@ records under runs/.
      - high
      - The miss picks its victim and reserves its writeback entry when it is
        decided, so a fill is never refused.
-     - bench run test=dirty_evict
+     - bench run test=writeback_full
    * - DR5
      - The planned workload could not reach one beat per cycle, because fabric
        reads of local lines are served by a socket.
@@ -66,14 +66,14 @@ records under runs/.
      - high
      - A walk over all 128 sets after every clk reset, slice credits returned
        after the walk, top credit counts leaving reset at zero.
-     - bench run test=reset_clk; the four-state check after reset
+     - bench run test=clk_reset; the four-state check after reset
    * - DR8
      - A reset of one side of the register port leaves the handshake without a
        defined outcome (data changing under reg_ack, a write landing twice).
      - medium
      - A synchronized clk-in-reset flag ends an open transfer with reg_error,
        and the clk side acts only on a new rise of the request.
-     - bench run test=reset_reg
+     - bench run test=reg_reset
    * - DR9
      - A data-macro pin channel of 10 um cannot carry its 523 nets out north
        (108% of the vertical tracks).

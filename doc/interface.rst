@@ -429,3 +429,5 @@ Resets
   side acts only on a new rise of the request after it has seen the request low.
 - A transfer may start in the first reg_clk cycle after reg_rst_n is released,
   and a link flit may be sent in the first cycle after its credit arrives.
+- rst_n must be held low for at least four clk cycles and reg_rst_n for at least
+  four reg_clk cycles, so that the two-flop synchronizers see them.

@@ -345,6 +345,44 @@ a response never waits at all except for a free egress slot. Responses free
 entries, so a full PRB, home table or writeback buffer stalls only the request
 class (design reviews DR1 and DR2). The home never refuses a request.
 
+Protocol details
+~~~~~~~~~~~~~~~~
+
+These rules settle cases that the tables leave open. Each was needed by the
+RTL, the testbench or the protocol model.
+
+- A message is two flits exactly when its opcode carries data (PutM, MemWr,
+  Data, CopyBack). A flit of class 3 or with an unused opcode is dropped with
+  an error.
+- A message on the wrong link is an error: requests for remote lines come only
+  from sockets, requests for local lines only from the fabric, and forwards only
+  from the fabric and only for remote lines. InvAck that answers a Recall is an
+  error, since only Data ends a Recall.
+- A PRB entry holds set, way, kind and socket. The line itself is the tag of its
+  way, which is in state P until the fill.
+- The directory victim is the way that the set's LRU bit names, or the other
+  way if that one has an open home transaction. If both have one, the request
+  waits. GetM evicts a directory entry in the same way as GetS. An S entry with
+  an empty vector is dropped at once and the request tried again.
+- A replayed request that meets an eviction of its own line is queued again
+  behind it. After a request has waited, a ready replay goes ahead of new
+  requests, so that the table always drains.
+- A miss waits while any way of its set has an open socket operation or an array
+  write in progress, rather than taking a second victim. An upgrade (GetM on S
+  with no holders) waits while its way is pinned.
+- Array writes wait while an eviction copy is in progress, and a Data packet that
+  reads the array is announced only after the earlier writes to its way.
+- A home transaction ends only when nothing more is owed to it: Done from the
+  requester, and any CopyBack, memory Data and InvAck.
+- A slice keeps at most 15 packets announced and not yet granted in each egress
+  queue, which matches the top's counters. An Inv to 15 nodes fills that.
+- In an Inv to nodes, req_node is the requester for a GetM and this node for a
+  directory eviction. Data on the fabric carries its destination in req_node,
+  and CopyBack carries the forward's requester.
+- node_id is registered at the slice input, so a write of the node id takes
+  effect one cycle later in the slices. It must be written while no traffic is
+  open.
+
 Slice pipeline
 --------------
 
