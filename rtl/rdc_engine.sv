@@ -1073,9 +1073,15 @@ module rdc_engine
   always_comb begin
     new_rows   = rows;
     row_update = '0;
+    // Constant part-selects only: a dynamic part-select write into the row array is lowered wrongly
+    // by the Yosys front end (a 64-bit select from a 32-bit mask), so every way is spelled out
     if (tag_edit) begin
-      new_rows[ROW_TAG0 + 32'(tag_edit_way[1])][32 * tag_edit_way[0] +: 32] = {tag_edit_state, tag_edit_tag};
-      row_update[ROW_TAG0 + 32'(tag_edit_way[1])] = 1'b1;
+      for (int w = 0; w < 4; w++) begin
+        if (tag_edit_way == 2'(w)) begin
+          new_rows[ROW_TAG0 + w / 2][32 * (w % 2) +: 32] = {tag_edit_state, tag_edit_tag};
+          row_update[ROW_TAG0 + w / 2] = 1'b1;
+        end
+      end
     end
     if (holder_edit) begin
       for (int w = 0; w < 4; w++) begin
@@ -1090,8 +1096,12 @@ module rdc_engine
       row_update[ROW_HOLDER] = 1'b1;
     end
     if (directory_edit) begin
-      new_rows[ROW_DIRECTORY0 + 32'(directory_edit_way)][51:0] = directory_edit_value;
-      row_update[ROW_DIRECTORY0 + 32'(directory_edit_way)] = 1'b1;
+      for (int w = 0; w < 2; w++) begin
+        if (directory_edit_way == 1'(w)) begin
+          new_rows[ROW_DIRECTORY0 + w][51:0] = directory_edit_value;
+          row_update[ROW_DIRECTORY0 + w] = 1'b1;
+        end
+      end
     end
     if (directory_touch) begin
       new_rows[ROW_DIRECTORY0][52] = !directory_edit_way;
