@@ -48,6 +48,8 @@ module rdc_reg_master
         tb_fail($sformatf("reg port: rdata %h or error %b changed while reg_ack was high", reg_rdata, reg_error));
       if (reg_ack && reg_error && reg_rdata !== '0)
         tb_fail($sformatf("reg port: rdata %h with reg_error", reg_rdata));
+      if (!reg_ack && ack_was && req_was)
+        tb_fail("reg port: reg_ack fell while reg_req was still high");
     end
     ack_was <= reg_rst_n ? reg_ack : 1'b0;
     req_was <= reg_req;
@@ -57,10 +59,11 @@ module rdc_reg_master
 
   // One four-phase transfer. Returns with aborted set when reg_rst_n cuts it
   // short. With stop_at_ack the request stays high after the acknowledge, so
-  // that a test can reset the port in the third phase.
+  // that a test can reset the port in the third phase. A slow master keeps the
+  // request high for hold_cycles after it has seen the acknowledge.
   task automatic access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                         output bit [31:0] rdata, output bit error, output bit aborted,
-                        input bit stop_at_ack = 0);
+                        input bit stop_at_ack = 0, input int hold_cycles = 0);
     int waited;
     rdata = '0;
     error = 0;
@@ -86,6 +89,13 @@ module rdc_reg_master
     error = reg_error;
     last_ack_cycles = waited + 1;
     if (stop_at_ack) return;
+    repeat (hold_cycles) begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        aborted = 1;
+        return;
+      end
+    end
     reg_req <= 0;
     waited = 0;
     forever begin

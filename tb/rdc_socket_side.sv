@@ -18,6 +18,8 @@ package rdc_socket_pkg;
     int    drop_percent;
     int    max_open;
     bit    write_back_at_once;    // take M, write, then PutM at once
+    bit    hold_memory;           // memory sockets keep their Data until released
+    msg_t  memory_held[$];
 
     // activity
     int    open;                  // requests and writebacks not yet answered
@@ -38,11 +40,13 @@ package rdc_socket_pkg;
       drop_percent = 10;
       max_open = 12;
       write_back_at_once = 0;
+      hold_memory = 0;
       reset();
     endfunction
 
     function void reset();
       open = 0;
+      memory_held.delete();
       data_in = 0;
       recall_in = 0;
       memory_reads = 0;
@@ -278,7 +282,14 @@ package rdc_socket_pkg;
       d.req_node = m.req_node;
       d.req_socket = m.req_socket;
       d.data = value_of(m.line, ref_model.mem(m.line));
-      tx.push(d);
+      if (hold_memory) memory_held.push_back(d);
+      else tx.push(d);
+    endfunction
+
+    // The held answers leave in the order their forwards arrived.
+    function void release_memory();
+      hold_memory = 0;
+      while (memory_held.size() > 0) tx.push(memory_held.pop_front());
     endfunction
 
     function void memory_write(msg_t m);
@@ -324,7 +335,7 @@ package rdc_socket_pkg;
     endfunction
 
     function bit idle();
-      return open == 0;
+      return open == 0 && memory_held.size() == 0;
     endfunction
 
     function void report_open();

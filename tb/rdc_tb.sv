@@ -10,7 +10,7 @@ module rdc_tb;
   localparam int WALK_CYCLES = 128;         // one set a cycle in every slice
   localparam int LINK_UP_TIMEOUT = 600;
   localparam int HIT_LATENCY = 11;          // west port register to east port register
-  localparam longint unsigned WATCHDOG_CYCLES = 60000;
+  localparam longint unsigned WATCHDOG_CYCLES = 120000;
 
   // CLOCKS AND RESETS
   real  clk_period = 1.136;
@@ -342,6 +342,7 @@ module rdc_tb;
     fabric.hold_data = 0;
     fabric.hold_putack = 0;
     sockets.write_back_at_once = 0;
+    sockets.release_memory();
   endtask
 
   task automatic drain(string what);
@@ -549,6 +550,9 @@ module rdc_tb;
     sync();
     fabric.hold_data = 0;
     drain("saturation release");
+
+    home_table_full();
+    drain("home table");
   endtask
 
   // WRITEBACK BUFFER FULL
@@ -581,6 +585,9 @@ module rdc_tb;
     fabric.hold_putack = 0;
     drain("writeback release");
     if (fabric.putm_in < 16) tb_fail($sformatf("writeback: %0d PutM for 16 dirty victims", fabric.putm_in));
+
+    writeback_sweep();
+    drain("writeback sweep");
   endtask
 
   // SAME SET IN CONSECUTIVE SLOTS
@@ -647,6 +654,9 @@ module rdc_tb;
       wait_idle(4000, "same-set directory writes");
     end
     drain("same set");
+
+    data_sweep();
+    drain("data sweep");
   endtask
 
   // FORWARD MEETS OWN WRITEBACK
@@ -678,6 +688,9 @@ module rdc_tb;
       ref_model.set_home(dirty[i], h);
     end
     drain("forward meets writeback");
+
+    owned_forwards();
+    drain("forwards for owned lines");
   endtask
 
   // MIXED RANDOM TRAFFIC
@@ -838,6 +851,8 @@ module rdc_tb;
     build_random_pools();
     random_phase(1000, 0);
     drain("traffic after rst_n");
+
+    register_corners();
   endtask
 
   // REGISTERS
@@ -997,6 +1012,288 @@ module rdc_tb;
     build_random_pools();
     random_phase(1500, 0);
     drain("traffic after errors");
+  endtask
+
+  // ==================== SWEEPS AND CORNERS ====================
+
+  task automatic wait_sockets(int timeout, string what);
+    longint unsigned start;
+    sync();
+    start = cycle;
+    while (sockets.open != 0) begin
+      sync();
+      if (cycle - start > timeout) begin
+        sockets.report_open();
+        tb_fail($sformatf("%s: %0d socket requests still open after %0d cycles", what, sockets.open, timeout));
+      end
+    end
+  endtask
+
+  // DATA SWEEP
+  // Four new lines go into every set of every slice, so that each row of each
+  // data macro is written by a line of its own, and then every line is read
+  // back from the array by another socket. Even sets end in S. In odd sets the
+  // socket writes its line in M, so the read-back also brings the Recall data
+  // through the array.
+  task automatic data_sweep();
+    line_t lines[$];
+    line_t misses[$];
+    int full_sets[6] = '{0, 2, 64, 126, 1, 127};
+    int write_percent;
+
+    for (int set = 0; set < 128; set++)
+      for (int slice = 0; slice < 8; slice++)
+        for (int way = 0; way < 4; way++) lines.push_back(new_line(pick_home(set + way), slice, set));
+
+    write_percent = sockets.write_percent;
+    sync();
+    sockets.write_percent = 100;
+    foreach (lines[i])
+      if (!sockets.request(i % 4, lines[i], set_of(lines[i]) % 2 ? REQ_GETM : REQ_GETS))
+        tb_fail($sformatf("bench: sweep fill of %010h not possible", lines[i]));
+    wait_sockets(40000, "data sweep fill");
+    wait_idle(4000, "data sweep fill");
+    sockets.write_percent = write_percent;
+
+    sync();
+    foreach (lines[i])
+      if (!sockets.read_again((i + 1) % 4, lines[i]))
+        tb_fail($sformatf("bench: sweep read of %010h not possible", lines[i]));
+    wait_sockets(40000, "data sweep read-back");
+    wait_idle(4000, "data sweep read-back");
+
+    // sets whose four ways are all S with holders, or all M, must still take a miss
+    for (int slice = 0; slice < 8; slice++)
+      foreach (full_sets[k]) misses.push_back(new_line(pick_home(slice + k), slice, full_sets[k]));
+    sync();
+    foreach (misses[i]) void'(sockets.request(i % 4, misses[i], i % 3 == 1 ? REQ_GETM : REQ_GETS));
+    wait_idle(6000, "misses into full sets");
+    foreach (misses[i]) begin
+      holder_t h;
+      h = ref_model.sock(i % 4, misses[i]);
+      if (h.state == ST_I) tb_fail($sformatf("data sweep: miss of %010h into a full set was not filled", misses[i]));
+    end
+  endtask
+
+  // WRITEBACK BUFFER OF EVERY SLICE
+  // Ten dirty victims a slice each meet a forward while their PutAck is held,
+  // so all eight writeback entries serve a forward from the buffer at once and
+  // the last two misses must wait. Tags are nearly all ones in the first round
+  // and nearly all zeros in the second, so every stored address bit is matched
+  // in both polarities.
+  task automatic writeback_sweep();
+    line_t dirty[$];
+    line_t misses[$];
+    bit [25:0] pattern;
+    int filled[8];
+    int held[8];
+    int total;
+    int index;
+    longint unsigned start;
+    home_t h;
+    holder_t socket;
+
+    for (int round = 0; round < 2; round++) begin
+      dirty.delete();
+      misses.delete();
+      index = 1;
+      for (int slice = 0; slice < 8; slice++)
+        for (int set = 0; set < 10; set++) begin
+          for (int way = 0; way < 4; way++) begin
+            pattern = round == 0 ? 26'h1_ffff : 26'h0;
+            pattern[25:17] = 9'(index);
+            index++;
+            dirty.push_back(make_line(pick_home(set + way), slice, 100 + 10 * round + set, pattern));
+          end
+          misses.push_back(new_line(pick_home(set + 1), slice, 100 + 10 * round + set));
+        end
+      warm_modified(dirty, "writeback sweep warm-up");
+
+      sync();
+      foreach (dirty[i]) begin
+        h = ref_model.home(dirty[i]);
+        h.putm_cross = 1;
+        ref_model.set_home(dirty[i], h);
+      end
+      fabric.hold_putack = 1;
+      foreach (misses[i]) void'(sockets.request(i % 4, misses[i], i % 2 ? REQ_GETM : REQ_GETS));
+
+      // all 64 entries held, then time for a wrongly taken entry to show
+      start = cycle;
+      do begin
+        wait_cycles(16);
+        total = 0;
+        foreach (dirty[i]) begin
+          h = ref_model.home(dirty[i]);
+          if (h.putack_pending) total++;
+        end
+        if (cycle - start > 6000)
+          tb_fail($sformatf("writeback sweep: only %0d of 64 evictions reached their held PutAck", total));
+      end while (total < 64);
+      wait_cycles(300);
+
+      foreach (filled[k]) begin
+        filled[k] = 0;
+        held[k] = 0;
+      end
+      foreach (misses[i]) begin
+        socket = ref_model.sock(i % 4, misses[i]);
+        if (socket.pending == REQ_NONE) filled[slice_of(misses[i])]++;
+      end
+      foreach (dirty[i]) begin
+        h = ref_model.home(dirty[i]);
+        if (h.putack_pending) held[slice_of(dirty[i])]++;
+      end
+      for (int k = 0; k < 8; k++)
+        if (held[k] != 8 || filled[k] != 8)
+          tb_fail($sformatf("writeback sweep: slice %0d has %0d evictions and %0d fills with PutAck held, expected 8 and 8",
+                            k, held[k], filled[k]));
+
+      sync();
+      foreach (dirty[i]) begin
+        h = ref_model.home(dirty[i]);
+        h.putm_cross = 0;
+        ref_model.set_home(dirty[i], h);
+      end
+      fabric.hold_putack = 0;
+      wait_idle(8000, "writeback sweep release");
+    end
+  endtask
+
+  // FORWARDS FOR LINES THAT A SOCKET OWNS
+  // Each line is written by the socket that owns it, so only a Recall can
+  // give the requester the newest version.
+  task automatic owned_forwards();
+    line_t owned[$];
+    holder_t h;
+    int write_percent;
+    longint unsigned recalls_before;
+
+    for (int slice = 0; slice < 8; slice++)
+      for (int i = 0; i < 4; i++) owned.push_back(new_line(pick_home(slice + i), slice, 30 + i));
+    write_percent = sockets.write_percent;
+    sync();
+    sockets.write_percent = 100;
+    foreach (owned[i])
+      if (!sockets.request(i % 4, owned[i], REQ_GETM)) tb_fail("bench: owned-line warm-up not possible");
+    wait_idle(6000, "owned-line warm-up");
+    sockets.write_percent = write_percent;
+    foreach (owned[i]) begin
+      h = ref_model.sock(i % 4, owned[i]);
+      if (h.state != ST_M) tb_fail($sformatf("bench: socket %0d does not own %010h after its GetM", i % 4, owned[i]));
+    end
+
+    recalls_before = sockets.recall_in;
+    sync();
+    foreach (owned[i])
+      if (!fabric.home_forward(owned[i], i % 2 ? OP_FWDGETS : OP_FWDGETM, fabric.other_node(ref_model.node)))
+        tb_fail("bench: forward for an owned line not possible");
+    wait_idle(6000, "forwards for owned lines");
+    if (sockets.recall_in - recalls_before != owned.size())
+      tb_fail($sformatf("owned forwards: %0d Recalls for %0d forwards of socket-owned lines",
+                        sockets.recall_in - recalls_before, owned.size()));
+  endtask
+
+  // HOME TABLE FULL
+  // Memory sockets hold their Data while all four nodes ask for six lines of
+  // every slice, so each home table fills and later requests back up in the
+  // request class. A third line in each directory set then forces evictions
+  // with both ways in use, and a round of GetM on every line checks that the
+  // directory kept the right holders.
+  task automatic home_table_full();
+    line_t lines[$];
+    line_t line;
+    bit [1:0] kind;
+
+    for (int slice = 0; slice < 8; slice++)
+      for (int j = 0; j < 9; j++) lines.push_back(new_line(ref_model.node, slice, 100 + j % 3));
+
+    for (int wave = 0; wave < 2; wave++) begin
+      sync();
+      sockets.hold_memory = 1;
+      for (int t = 0; t < 4; t++)
+        for (int j = 6 * wave; j < 6 + 3 * wave; j++)
+          for (int slice = 0; slice < 8; slice++) begin
+            line = lines[9 * slice + j];
+            kind = (t + j) % 4 == 2 ? REQ_GETM : REQ_GETS;
+            void'(fabric.node_request(ref_model.remote_nodes[(t + j) % 4], line, kind));
+          end
+      wait_cycles(800);
+      if (wave == 0 && rf_tx.depth(CLS_REQ) == 0)
+        tb_fail("home table: every request was taken while memory held its Data, so no home table was full");
+      sync();
+      sockets.release_memory();
+      wait_idle(20000, $sformatf("home table wave %0d", wave + 1));
+    end
+
+    sync();
+    for (int t = 0; t < 4; t++)
+      for (int j = 0; j < 9; j++)
+        for (int slice = 0; slice < 8; slice++)
+          void'(fabric.node_request(ref_model.remote_nodes[(t + 2 * j + slice) % 4], lines[9 * slice + j], REQ_GETM));
+    wait_idle(20000, "home table writers");
+  endtask
+
+  // HANDSHAKE CORNERS
+  task automatic register_corners();
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    bit [3:0] value;
+
+    // back to back, alternating direction
+    for (int i = 0; i < 12; i++) begin
+      value = 4'(i * 7 + 3);
+      reg_write_ok(REG_CONTROL, {28'h0, value});
+      reg_read_expect(REG_CONTROL, {28'h0, value});
+    end
+    reg_write_ok(REG_ERROR, 32'hffff_ffff);
+    reg_read_expect(REG_ID, ID_VALUE);
+
+    // slow master
+    for (int hold = 1; hold <= 8; hold++) begin
+      value = 4'(hold * 5);
+      u_reg.access(1, REG_CONTROL, {28'h0, value}, data, error, aborted, 0, 2 * hold);
+      if (aborted || error) tb_fail($sformatf("reg port: slow write held %0d cycles ended with error %b", 2 * hold, error));
+      u_reg.access(0, REG_CONTROL, 0, data, error, aborted, 0, hold);
+      if (aborted || error || data != {28'h0, value})
+        tb_fail($sformatf("reg port: slow read gave %08h error %b, expected %08h", data, error, {28'h0, value}));
+    end
+
+    // reg_rst_n at every point of a transfer, then a write that must land
+    for (int delay = 0; delay < 16; delay++) begin
+      fork
+        u_reg.access(1, REG_CONTROL, 32'(delay), data, error, aborted, 0, delay % 3);
+        begin
+          @(posedge reg_req);
+          #(10.0 * delay + 1.3) reg_rst_n = 0;
+          #(40.0 + 10.0 * (delay % 3)) reg_rst_n = 1;
+        end
+      join
+      value = 4'(delay * 3 + 1);
+      reg_write_ok(REG_CONTROL, {28'h0, value});
+      reg_read_expect(REG_CONTROL, {28'h0, value});
+      reg_read_expect(REG_ID, ID_VALUE);
+    end
+
+    // rst_n at several points of a read
+    for (int delay = 0; delay < 4; delay++) begin
+      fork
+        u_reg.access(0, REG_ID, 0, data, error, aborted);
+        begin
+          @(posedge reg_req);
+          #(27.0 * delay + 0.7) rst_n = 0;
+        end
+      join
+      if (aborted || (error ? data != 0 : data != ID_VALUE))
+        tb_fail($sformatf("rst_n during a register read: rdata %08h error %b aborted %b", data, error, aborted));
+      wait_cycles(8);
+      #0.37 rst_n = 1;
+      wait_link_up();
+      reg_read_expect(REG_CONTROL, 32'h0);
+      reg_read_expect(REG_ID, ID_VALUE);
+    end
+    set_node(4'd5);
   endtask
 
   // ==================== MAIN ====================
