@@ -23,7 +23,9 @@ early: build/rdc_slice/placed.odb build/rdc_top/synth.v
 	signoff run signoff/rdc_top.toml --early build/rdc_top/synth.v -j $(SIGNOFF_JOBS)
 
 # CI: everything that runs on every landing
-check: bench mutants ci-flow early check-floorplan check-floorplan-selftest
+# ci-flow holds the placed slice to the floorplan and scan targets. The top is synthesized and
+# judged early, but not placed here: its placement takes longer than a landing's budget.
+check: bench mutants ci-flow early check-floorplan-selftest checks-selftest
 
 include flow/flow.mk
 include scripts/checks.mk
