@@ -539,6 +539,54 @@ a transfer while the logic behind it is in reset (design review DR7). The
 register handshake survives a reset of either side alone (design review DR8),
 as the interface note states.
 
+Protocol models
+---------------
+
+Two Murphi models (``make model``, Rumur, outside CI) were written from this
+plan before the protocol RTL was finished. The message model has one home node
+with a one-way directory and a memory socket, two remote nodes with two sockets
+each and two lines, and an unordered fabric. It checks single writer or several
+readers at both levels, that every readable copy holds the last store, arrival
+order at the home, deadlock, and a return to idle. The pipeline model has one
+slice with two sets, two ways, two PRB entries, one writeback entry and two
+queued-request entries, and checks that every decision sees the newest rows.
+Each file lists what it leaves out. The main cuts are at most two open socket
+requests, one way, no egress queues or credits, and no data array.
+
+.. list-table:: Findings
+   :header-rows: 1
+
+   * - Finding
+     - Resolution
+   * - A forward to the memory socket can overtake the MemWr of the same line
+       (also found by the bench)
+     - Busy B: no forward for a local line while a writeback entry holds its
+       data, and the memory socket applies one line's messages in link order.
+       The model checks a different fix (MemWr in the forward class), so the
+       rule that was built is tested by the bench only.
+   * - A Recall can reach a socket before the Data that made it the owner
+     - Partner rule in the interface note: the socket answers the Recall after
+       the Data has arrived and its store is done.
+   * - GetM on an absent line with a full directory set had no action
+     - GetM evicts as GetS does (Protocol details).
+   * - A directory victim could have an open home transaction
+     - The victim is the other way then, and the request waits when both are
+       open (Protocol details).
+   * - The home table can fill with queued requests that each need an eviction
+     - The model keeps one entry for evictions. The RTL instead opens an
+       eviction only when two entries are free and otherwise leaves the request
+       at the head of its class, which holds no entry. That rule is not
+       model-checked.
+   * - The same-set bypass applied after the tag compare would let a decision
+       use a way from the old row
+     - The RTL applies the bypass to the rows before the compare.
+   * - A lookup one cycle after a gap could read a macro in the cycle that the
+       previous decision writes it
+     - The RTL selects no message while a row write is pending.
+
+Every counterexample was replayed in message terms by the bench's runs
+(forward_writeback, prb_saturation, registers and random), which pass.
+
 Floorplan
 ---------
 
