@@ -307,7 +307,9 @@ that stands in for them must behave as follows.
   it holds in M with PutM. It answers Inv with InvAck (also when it no longer
   holds the line), and Recall with Data to the block, after which it holds the
   line in I. A socket that has sent PutM and then receives Recall answers with
-  Data and treats the later PutAck as the end of its writeback.
+  Data and treats the later PutAck as the end of its writeback. A Recall that
+  arrives before the Data of the socket's own GetM is answered once that Data
+  has arrived and the socket's store is done.
 - The memory socket of a local line is socket line[1:0]. It answers FwdGetS and
   FwdGetM from the block with Data to the block (req_node and req_socket copied),
   and accepts MemWr without an answer. It applies the messages of one line in
