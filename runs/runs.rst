@@ -1,0 +1,74 @@
+Runs
+====
+
+Runs are named by their output folder under build/. ci-trial 59f5066 is
+``make check`` on a fresh clone of that commit. bench_now2 and mutants_now2 are
+``signoff run --only bench`` and ``--only mutants`` on commit 54781c6.
+
+One row per layout run that decided something. WNS, TNS and hold are at SS in mode
+func with ideal clocks before the clock tree, in ps; area is the standard-cell
+area in um2. A dash means the run did not reach that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - real (first RTL)
+     - rdc_slice
+     - placement
+     - -893.8
+     - -2,107,896
+     - +40.3
+     - -
+     - -
+     - 5,679
+     - r02
+   * - slice_timing
+     - rdc_slice
+     - placement
+     - -26.3
+     - -4,500
+     - +29
+     - -
+     - -
+     - -
+     - r02
+   * - mk
+     - rdc_slice
+     - global route (stopped)
+     - -86.2
+     - -25,300
+     - +29.4
+     - about 24,500
+     - -
+     - 4,838
+     - r04
+   * - real
+     - rdc_top
+     - detailed placement (failed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,532
+     - r05
+   * - ci-trial 59f5066
+     - rdc_slice
+     - placement
+     - -26.0
+     - -4,281
+     - +30.3
+     - -
+     - -
+     - 4,966
+     - r02
