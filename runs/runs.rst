@@ -3,7 +3,9 @@ Runs
 
 Runs are named by their output folder under build/. ci-trial 59f5066 is
 ``make check`` on a fresh clone of that commit. bench_now2 and mutants_now2 are
-``signoff run --only bench`` and ``--only mutants`` on commit 54781c6.
+``signoff run --only bench`` and ``--only mutants`` on commit 54781c6, and
+ci-final 2b760c4 is the whole CI (``bash .ci/run``) on a fresh clone, which
+passed in 23 minutes, mutants included (27 of 30, 17 of 20).
 
 One row per layout run that decided something. WNS, TNS and hold are at SS in mode
 func with ideal clocks before the clock tree, in ps; area is the standard-cell

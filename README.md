@@ -12,7 +12,8 @@ as one top level (`rdc_top`) and eight copies of one hardened slice
 
 ![rdc_slice placed](runs/rdc_slice_placed.png)
 
-The design is **not signed off**. This landing holds the full RTL, its
+The design is **not signed off**. `make check` on a fresh clone of commit
+2b760c4 (run ci-final) passed in 23 minutes on 12 cores. This landing holds the full RTL, its
 independent testbench, constraints by mode, and the flow through placement of
 the slice. The top does not place yet, and no level has been routed or run
 through a whole `signoff run` (see Open items).
@@ -25,6 +26,7 @@ through a whole `signoff run` (see Open items).
 | Hit latency, west port register to east port register | at most 11 cycles | 11 | bench_now2, test=one_slice |
 | One slice's beat rate | 1,000 beats per 1,000 cycles (a request every other cycle) | 666 | bench_now2, test=one_slice (open) |
 | Bench, 11 runs | all pass | 15 of 15 items | bench_now2 |
+| Mutants | 85% of 30 and 70% of 20 caught | 27 of 30 and 17 of 20 (PASS) | ci-final 2b760c4 |
 | Slice cells | 26,000 planned, 52,000 ceiling | 39,598 | ci-trial 59f5066 |
 | Top own cells | 16,000 planned, 32,000 ceiling | 36,593 | ci-trial 59f5066 (open) |
 | Slice flops | at most 6,400 (16 chains of 400) | 6,256 on 16 chains | ci-trial 59f5066 |
