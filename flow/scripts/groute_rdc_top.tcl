@@ -38,6 +38,21 @@ set minutes [expr {([clock seconds] - $start) / 60.0}]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> total_overflow]} {
   error "global route printed no congestion table"
 }
+# Overflow per layer from the router's final table
+set layer_overflow [dict create]
+foreach {- layer overflow} [regexp -all -inline -line {^(M\d+)\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} \
+  [lindex [regexp -inline {Final congestion report:.*} $route_log] 0]] {
+  dict set layer_overflow $layer $overflow
+}
+if {[dict size $layer_overflow] == 0} {
+  error "global route printed no overflow per layer"
+}
+set counted_overflow 0
+dict for {layer overflow} $layer_overflow {
+  if {$layer ni $groute_overflow_exempt} {
+    incr counted_overflow $overflow
+  }
+}
 
 # M6 OVER THE SLICE COLUMNS
 # Use is the length of the horizontal M6 guides over a column's slices, against the M6 tracks that
@@ -89,6 +104,10 @@ foreach net [$block getNets] {
 }
 set summary [open $reports/groute.txt w]
 puts $summary [format "global route %.1f minutes, overflow %d" $minutes $total_overflow]
+dict for {layer overflow} $layer_overflow {
+  puts $summary [format "overflow on %s %d%s" $layer $overflow \
+    [expr {$layer in $groute_overflow_exempt ? " (the router counts half its tracks, not counted)" : ""}]]
+}
 set worst 0.0
 for {set column 0} {$column < 4} {incr column} {
   lassign [lindex $columns $column] x_low x_high south north
@@ -113,9 +132,9 @@ close $summary
 
 # A result with overflow or an M6 column over its limit is kept under another name, so that make
 # does not take it as done
-if {$worst > $groute_m6_limit || $total_overflow > 0} {
+if {$worst > $groute_m6_limit || $counted_overflow > 0} {
   write_db $level_dir/groute_congested.odb
-  error [format "overflow %d, horizontal M6 use up to %.1f%% over a column, see %s" $total_overflow \
-    [expr {100 * $worst}] $reports/groute.txt]
+  error [format "overflow %d outside %s, horizontal M6 use up to %.1f%% over a column, see %s" \
+    $counted_overflow $groute_overflow_exempt [expr {100 * $worst}] $reports/groute.txt]
 }
 save_stage groute.odb

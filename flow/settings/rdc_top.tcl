@@ -14,11 +14,15 @@ set block_libs [list $slice_dir/views/rdc_slice_SS.lib]
 set floorplan_utilization 0.0       ;# no target: the slice array sets the size
 set floorplan_max_aspect 2.5
 set core_margin 5.4                 ;# north and south room for the scan and register pins
-set west_strip 25.0                 ;# port registers, ingress buffers, steer, register block
+# On the guides of a global route held to M7 (probe_m7), the 25 um west strip used its real tracks at
+# 94% on average and 196% at the 99th percentile on M3 (65% and 137% on M2), with the ingress turns,
+# its own logic and most of the hold buffers in one strip, so it gets more than twice the width
+set west_strip 55.0                 ;# port registers, ingress buffers, steer, register block
 # Each slice output reaches the selects of both east links, whose registers stand in opposite halves
 # of the strip, so about 2,700 nets cross the strip's middle. At 15 um they overfilled its vertical
 # tracks by up to 119 in one routing cell (top_place5), and 50 um gives the tracks that they need.
-set east_strip 50.0                 ;# egress scheduler, selects, port registers
+# At 50 um its vertical layers were still used at 115 to 143% at the 99th percentile (probe_m7)
+set east_strip 65.0                 ;# egress scheduler, selects, port registers
 set slice_channel 12.0
 set macro_halo 1.0
 set pin_window 1.0
@@ -106,6 +110,13 @@ set cts_hold_margin 10.0           ;# ps
 # judged on what overflow remains
 set groute_iterations 8
 set groute_m6_limit 0.70           ;# horizontal M6 use over a slice column
+# The global router counts M6 at about half its tracks. With no adjustment its M6 resource was
+# 4,955,551 against 9,191,508 on M7, which has the same 64 nm pitch, and a 0.57 um routing cell over a
+# slice got a capacity of 4 where 8 tracks pass. Taking the grid's vias above M5 away, or giving M6
+# the vertical pattern of M7, changed neither figure (probe_m7c). So overflow on M6 alone does not stop
+# the stage: M6 is judged by its use of the real tracks over each column (DR10, above), and every
+# other layer must end without overflow.
+set groute_overflow_exempt {M6}
 # Over the slices no pin needs the upper tracks, so M6 and M7 keep all of them. M2 and M3 keep the
 # common 0.25 and 0.15 for the pin access in the strips.
 set groute_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.0 M7 0.0}
