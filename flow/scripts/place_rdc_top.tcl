@@ -435,7 +435,7 @@ proc repair_long_wires {args} {
     estimate_parasitics -placement
     repair_design -max_wire_length $place_max_wire_length
   }
-  detailed_placement
+  legalize
   estimate_parasitics -placement
   trace add execution detailed_placement leave resize_after_legalization
 }
@@ -448,7 +448,18 @@ proc resize_after_legalization {args} {
   estimate_parasitics -placement
   repair_timing -setup -repair_tns $place_repair_tns -skip_last_gasp -skip_buffering \
     -skip_gate_cloning
-  detailed_placement
+  legalize
+}
+
+# Repeaters gather in the channels on the rows of their nets, beside the slices' pin windows, and
+# the legalizer's default reach of 100 rows left 7 of them unplaced once the strips were widened
+# (build-s4t). A failed legalization keeps its database for the picture.
+proc legalize {} {
+  global place_max_displacement level_dir
+  if {[catch {detailed_placement -max_displacement $place_max_displacement} message]} {
+    write_db $level_dir/placed_failed.odb
+    error $message
+  }
 }
 
 # STEPS

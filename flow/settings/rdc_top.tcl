@@ -76,6 +76,7 @@ set place_timing_overflow {30}     ;# overflow in percent at which timing weight
 set place_keep_resize_below 0.0
 set place_repair_tns 100           ;# share of violating endpoints that setup repair works on
 set place_max_wire_length 300      ;# um between repeaters on the cross-block wires
+set place_max_displacement {500 300}   ;# um that the legalizer may move a cell, east-west and north-south
 set place_reset_driver {u_reset_sync.reset_n_sync*}   ;# synchronizer whose QN is the reset
 set place_reset_leaf 16            ;# reset gates on a leaf buffer
 set place_reset_branch 8           ;# leaf buffers on a branch buffer
