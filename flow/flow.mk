@@ -85,7 +85,7 @@ $(call flow_stage,$(1),final,final.odb,FINAL,$(FLOW_BUILD)/$(1)/routed.odb flow/
   flow/scripts/corners.tcl flow/scripts/image.py $(call sdc_files,$(1)),\
   FLOW_PYTHON=$(FLOW_PYTHON) $(call openroad_run,final))
 
-$(call flow_stage,$(1),gds,final.gds,FINAL,$(FLOW_BUILD)/$(1)/final.odb flow/scripts/gds.py,\
+$(call flow_stage,$(1),gds,final.gds,FINAL,$(FLOW_BUILD)/$(1)/final.odb flow/scripts/gds.py $($(1)_block_gds),\
   $(call gds_run,$(1)))
 endef
 
@@ -95,12 +95,13 @@ endef
 gds_run = $(FLOW_PYTHON) flow/scripts/gds.py --def $(FLOW_BUILD)/$(1)/final.def \
   --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef-list $(FLOW_BUILD)/$(1)/final_lefs.txt \
   $(addprefix --gds ,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LR]_*.gds)) \
-  --top $(1) --allow-empty 'fake.*' $(FLOW_BUILD)/$(1)/final.tmp.gds \
+  $(addprefix --block-gds ,$($(1)_block_gds)) --top $(1) --allow-empty 'fake.*' $(FLOW_BUILD)/$(1)/final.tmp.gds \
   && mv $(FLOW_BUILD)/$(1)/final.tmp.gds $(FLOW_BUILD)/$(1)/final.gds
 
 # The top reads the slice as a hardened block, by its abstract. Placement repairs against the
 # slice's timing view, so the view is an input of that stage too.
 rdc_top_blocks := $(FLOW_BUILD)/rdc_slice/views/rdc_slice.lef $(FLOW_BUILD)/rdc_slice/views/rdc_slice_SS.lib
+rdc_top_block_gds := $(FLOW_BUILD)/rdc_slice/final.gds
 
 $(eval $(call flow_level,rdc_slice))
 $(eval $(call flow_level,rdc_top))

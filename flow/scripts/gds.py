@@ -10,6 +10,7 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--tech", required=True, help="the platform's KLayout technology (.lyt)")
 parser.add_argument("--lef-list", required=True, help="a file that names one LEF a line, technology first")
 parser.add_argument("--gds", action="append", default=[], help="cell layouts to merge")
+parser.add_argument("--block-gds", action="append", default=[], help="hardened blocks' layouts, which replace their abstracts")
 parser.add_argument("--top", required=True)
 parser.add_argument("--allow-empty", default="", help="regular expression on cells that may stay empty")
 parser.add_argument("output")
@@ -37,6 +38,13 @@ for cell in layout.each_cell():
         cell.clear()
 for path in args.gds:
     layout.read(path)
+
+# A block's stream holds the standard cells and vias again, which replace the copies read above
+# rather than add to them
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in args.block_gds:
+    layout.read(path, block_options)
 
 merged = db.Layout()
 merged.dbu = layout.dbu
