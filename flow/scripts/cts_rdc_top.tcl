@@ -286,7 +286,7 @@ puts [format "Tree built: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [sta
 repair_timing -setup -repair_tns $cts_repair_tns -skip_last_gasp
 repair_timing -hold -hold_margin $cts_hold_margin
 gather_free_cells
-detailed_placement
+detailed_placement -max_displacement $place_max_displacement
 check_placement -verbose
 global_connect
 

@@ -41,7 +41,11 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns $place_repair_tns -skip_last_gasp
 
 # DETAILED PLACEMENT
-detailed_placement
+set legalize_args {}
+if {[info exists place_max_displacement]} {
+  set legalize_args [list -max_displacement $place_max_displacement]
+}
+detailed_placement {*}$legalize_args
 optimize_mirroring
 check_placement -verbose
 global_connect
