@@ -127,5 +127,21 @@ set clock_wire_layer M5
 set droute_iterations 64
 set droute_report_step 1
 
+# ECO
+# Repair on the routed top with extracted parasitics, then an incremental route of the changed nets
+set eco_layer_adjustments $groute_adjustments
+set eco_clock_layers M2-$route_top_layer
+set eco_slew_margin 0
+set eco_cap_margin 0
+set eco_setup_margin 0
+set eco_setup_tns 0                ;# worst endpoint only
+set eco_setup_passes 10
+set eco_hold_margin 10.0           ;# ps, as after the tree
+set eco_hold_buffer_percent 5
+set eco_leftover_limit 100         ;# hold endpoints that may get a delay buffer by hand
+set eco_leftover_setup_room 20     ;# ps of setup slack that such a buffer needs
+set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_droute_iterations 64
+
 # FINAL
 set fill_cells {FILLER FILLERxp5}
