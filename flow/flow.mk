@@ -81,7 +81,12 @@ $(call flow_stage,$(1),droute,routed.odb,DETAILED ROUTE,$(FLOW_BUILD)/$(1)/grout
   flow/scripts/corners.tcl $(call sdc_files,$(1)),\
   $(call openroad_run,droute))
 
-$(call flow_stage,$(1),final,final.odb,FINAL,$(FLOW_BUILD)/$(1)/routed.odb flow/scripts/final.tcl \
+# The ECO reads the detailed route's marker report too, since its route may not end with more markers
+$(call flow_stage,$(1),eco,eco.odb,ECO,$(FLOW_BUILD)/$(1)/routed.odb $(FLOW_BUILD)/$(1)/reports/droute_drc.rpt \
+  flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/corners.tcl $(call sdc_files,$(1)),\
+  $(call openroad_run,eco))
+
+$(call flow_stage,$(1),final,final.odb,FINAL,$(FLOW_BUILD)/$(1)/eco.odb flow/scripts/final.tcl \
   flow/scripts/corners.tcl flow/scripts/image.py $(call sdc_files,$(1)),\
   FLOW_PYTHON=$(FLOW_PYTHON) $(call openroad_run,final))
 
@@ -133,6 +138,7 @@ cts-top: $(FLOW_BUILD)/rdc_top/cts.odb
 groute-top: $(FLOW_BUILD)/rdc_top/groute.odb
 groute-slice: $(FLOW_BUILD)/rdc_slice/groute.odb
 route-slice: $(FLOW_BUILD)/rdc_slice/routed.odb
+eco-slice: $(FLOW_BUILD)/rdc_slice/eco.odb
 final-slice: $(FLOW_BUILD)/rdc_slice/final.odb $(FLOW_BUILD)/rdc_slice/final.gds
 views-slice: $(slice_views)
 final-top: $(FLOW_BUILD)/rdc_top/final.odb $(FLOW_BUILD)/rdc_top/final.gds

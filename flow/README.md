@@ -14,7 +14,8 @@ Irkutsk-RDC is built in ASAP7 at two levels: the hardened slice `rdc_slice`, pla
 | cts | `scripts/cts.tcl`, `corners.tcl` | `placed.odb` | `cts.odb`, `reports/cts.txt` |
 | groute | `scripts/groute.tcl` | `cts.odb` | `groute.odb`, `reports/groute.txt` |
 | droute | `scripts/droute.tcl` | `groute.odb` | `routed.odb`, `reports/droute.txt` |
-| final | `scripts/final.tcl` | `routed.odb` | `final.odb`, `final.def`, `final.v`, `final_SS.spef`, `final_TT.spef`, `final_FF.spef`, `reports/final.png` |
+| eco | `scripts/eco.tcl`, `eco_extract.tcl` | `routed.odb`, `reports/droute_drc.rpt` | `eco.odb`, `reports/eco_before.txt`, `reports/eco_after.txt`, `reports/eco.txt` |
+| final | `scripts/final.tcl` | `eco.odb` | `final.odb`, `final.def`, `final.v`, `final_SS.spef`, `final_TT.spef`, `final_FF.spef`, `reports/final.png` |
 | gds | `scripts/gds.py` (KLayout) | `final.def` | `final.gds` |
 | views | `scripts/abstract.tcl` | slice `final.odb` | `views/rdc_slice.lef`, `views/rdc_slice_SS.lib`, `views/rdc_slice_TT.lib`, `views/rdc_slice_FF.lib` |
 
@@ -28,6 +29,7 @@ Common targets:
 | `make floorplan-slice`, `pdn-slice`, `scan-slice`, `place-slice` | the slice up to that stage |
 | `make place-top` | the top, with the slice views written first |
 | `make cts-slice`, `groute-slice`, `route-slice` | the slice's clock tree, global route and detailed route |
+| `make eco-slice` | the slice's post-route repair and its incremental route |
 | `make final-slice` | the routed slice with fill, its netlist, SPEF for each corner and the GDS |
 | `make views-slice` | the LEF and the SS, TT and FF timing views that the top reads |
 | `make ci-flow` | the slice through placement, then the checks below |
@@ -84,6 +86,15 @@ The SDC is then read again with `::clock_tree_built` set, so that port budgets c
 The groute stage routes the slice after the tree with 50 congestion iterations and fails on any overflow. Clock nets are routed on M4 and M5, where their wires were estimated. The layer adjustments are set per layer in this stage (0.35 on M2 and M3, 0.05 on M4 and M5), because every cell pin is reached on M2 and M3 and the flat 0.25 of `load.tcl` left M2 the most loaded layer in the logic region and M5 a fifth used. Its report gives the overflow in each data pin channel and in the feed gap. It does not repair timing. Hold repair on the parasitics of the global routes reroutes each buffer incrementally and showed no progress on 617 endpoints in five minutes, so the slack that it reports is the last before detailed routing.
 
 The droute stage runs check_antennas (the ASAP7 technology LEF states no antenna rules, so it finds nothing) and detailed_route up to 64 iterations, and fails on any violation that remains.
+
+The eco stage repairs the routed database and routes the changes incrementally. It reads both corners with extracted parasitics, and reports setup and hold WNS and TNS, the violating endpoints, the pins over max slew and max capacitance at each corner, and the router's markers, before (`reports/eco_before.txt`) and after (`reports/eco_after.txt`).
+
+- Extraction rewrites every wire and drops the router's patches, so it runs in an openroad session of its own (`eco_extract.tcl`) on a copy of the database, and the stage reads back the SPEF. The stage's own database is never extracted.
+- The resizer re-estimates the nets that it changes from placement, and the SPEF stays on every other net. Estimates from the global route stopped repair_design with RSZ-0074, since the guides of a detailed route do not reach every pin.
+- repair_design fixes slew and capacitance, repair_timing works on the worst setup endpoint at SS for at most 10 passes, and hold repair runs last at both corners with the margin of the clock tree stage. An endpoint that hold repair leaves (RSZ-0064) gets a BUFx2 RVT ahead of it, if it has 20 ps of setup slack.
+- Every cell that kept its master is locked during detailed placement, so only new and resized cells move.
+- Between `global_route -start_incremental` and `-end_incremental`, the wires of every net whose pins changed or whose cells were added, resized or moved are destroyed. detailed_route then routes those nets. A DRT-1231 on an untouched net destroys its wires too, and the route runs once more.
+- The stage fails when the router ends with more markers than the detailed route stage reported for `routed.odb`, and keeps its database as `eco_violations.odb`.
 
 The final stage places filler cells, writes `final.odb`, `final.def` and `final.v`, extracts parasitics with the platform's rules and writes a SPEF for each of SS, TT and FF. The kit has one set of extraction rules, so the three files hold the same values. Nets that share their name with an instance (the write bus buffers of the floorplan) are renamed first, because the SPEF reader takes their nodes for that instance's pins and drops their parasitics. The SS and FF files are read with `read_spef -corner` for the final timing report. The database is written before extraction, which drops the detailed router's patches.
 
