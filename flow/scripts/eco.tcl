@@ -156,6 +156,7 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_lefto
   incr leftovers
 }
 puts $summary "hold delay buffers by hand: $leftovers, endpoints left for want of setup slack: $skipped"
+timing_summary $summary "after repair, changed nets estimated"
 
 # PLACEMENT
 # Cells that kept their master are locked, so that only new and resized cells move
