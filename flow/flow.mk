@@ -82,6 +82,8 @@ $(call flow_stage,$(1),droute,routed.odb,DETAILED ROUTE,$(FLOW_BUILD)/$(1)/grout
   $(call openroad_run,droute))
 
 # The ECO reads the detailed route's marker report too, since its route may not end with more markers
+$(FLOW_BUILD)/$(1)/reports/droute_drc.rpt: $(FLOW_BUILD)/$(1)/routed.odb ;
+
 $(call flow_stage,$(1),eco,eco.odb,ECO,$(FLOW_BUILD)/$(1)/routed.odb $(FLOW_BUILD)/$(1)/reports/droute_drc.rpt \
   flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/corners.tcl $(call sdc_files,$(1)),\
   $(call openroad_run,eco))
