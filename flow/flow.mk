@@ -88,7 +88,9 @@ $(call flow_stage,$(1),eco,eco.odb,ECO,$(FLOW_BUILD)/$(1)/routed.odb $(FLOW_BUIL
   flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/corners.tcl $(call sdc_files,$(1)),\
   $(call openroad_run,eco))
 
-$(call flow_stage,$(1),final,final.odb,FINAL,$(FLOW_BUILD)/$(1)/eco.odb flow/scripts/final.tcl \
+# The final stage reads the detailed route until the ECO's own route ends with no more markers than
+# the route that it starts from (r18)
+$(call flow_stage,$(1),final,final.odb,FINAL,$(FLOW_BUILD)/$(1)/routed.odb flow/scripts/final.tcl \
   flow/scripts/corners.tcl flow/scripts/image.py $(call sdc_files,$(1)),\
   FLOW_PYTHON=$(FLOW_PYTHON) $(call openroad_run,final))
 

@@ -1,7 +1,7 @@
 source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 set ::clock_tree_built 1
-load_corners eco.odb $timing_corners
+load_corners routed.odb $timing_corners
 set block [ord::get_db_block]
 set reports $level_dir/reports
 

@@ -15,7 +15,7 @@ Irkutsk-RDC is built in ASAP7 at two levels: the hardened slice `rdc_slice`, pla
 | groute | `scripts/groute.tcl` | `cts.odb` | `groute.odb`, `reports/groute.txt` |
 | droute | `scripts/droute.tcl` | `groute.odb` | `routed.odb`, `reports/droute.txt` |
 | eco | `scripts/eco.tcl`, `eco_extract.tcl` | `routed.odb`, `reports/droute_drc.rpt` | `eco.odb`, `reports/eco_before.txt`, `reports/eco_after.txt`, `reports/eco.txt` |
-| final | `scripts/final.tcl` | `eco.odb` | `final.odb`, `final.def`, `final.v`, `final_SS.spef`, `final_TT.spef`, `final_FF.spef`, `reports/final.png` |
+| final | `scripts/final.tcl` | `routed.odb` (not yet `eco.odb`, see r18) | `final.odb`, `final.def`, `final.v`, `final_SS.spef`, `final_TT.spef`, `final_FF.spef`, `reports/final.png` |
 | gds | `scripts/gds.py` (KLayout) | `final.def` | `final.gds` |
 | views | `scripts/abstract.tcl` | slice `final.odb` | `views/rdc_slice.lef`, `views/rdc_slice_SS.lib`, `views/rdc_slice_TT.lib`, `views/rdc_slice_FF.lib` |
 
