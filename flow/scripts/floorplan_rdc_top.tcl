@@ -42,6 +42,44 @@ initialize_floorplan -site $site \
   -core_area [list $margin_x $core_margin [expr {$margin_x + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
+# PIN TRACKS
+# The slice's M4 pins stand on its own M4 tracks, and a row of slices must put them on the top's
+# too: 5.4 um from the die edge left every pin half a track off, and grant[0] of each slice had no
+# access point (DRT-0073, build-s4t). The south row moves up and the north row down, on the row
+# grid, until a pin lands on a track. Both moves narrow the centre channel.
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set m4_grid [$block findTrackGrid $m4]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
+set pin_y ""
+foreach mterm [$slice_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {$pin_y eq "" && [[$box getTechLayer] getName] eq "M4"} {
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+  }
+}
+if {$pin_y eq ""} {
+  error "the slice has no M4 pin"
+}
+set row_dbu [expr {round($row_height * $dbu)}]
+set slice_dbu [$slice_master getHeight]
+proc on_track {y} {
+  global m4_origin m4_pitch
+  expr {($y - $m4_origin) % $m4_pitch == 0}
+}
+set south_y [expr {round($core_margin * $dbu)}]
+while {![on_track [expr {$south_y + $pin_y}]]} {
+  incr south_y $row_dbu
+}
+set north_y [expr {round(($core_margin + $row_pitch) * $dbu)}]
+while {![on_track [expr {$north_y + $slice_dbu - $pin_y}]]} {
+  incr north_y -$row_dbu
+}
+puts [format "Slice rows at %.3f and %.3f um, centre channel %.3f um" [expr {$south_y / double($dbu)}] \
+  [expr {$north_y / double($dbu)}] [expr {($north_y - $south_y - $slice_dbu) / double($dbu)}]]
+
 # SLICE ARRAY
 # Slices 0 to 3 share the south trunk and stand R0, slices 4 to 7 the north trunk and stand MX,
 # so that every slice turns its pins and clock toward the centre channel.
@@ -49,7 +87,7 @@ for {set index 0} {$index < 8} {incr index} {
   set column [expr {$index % 4}]
   set row [expr {$index / 4}]
   set x [expr {$margin_x + $west + $column * $column_pitch}]
-  set y [expr {$core_margin + $row * $row_pitch}]
+  set y [expr {($row ? $north_y : $south_y) / double($dbu)}]
   place_macro -macro_name [[lindex $slices $index] getName] -location [list $x $y] \
     -orientation [expr {$row ? "MX" : "R0"}] -exact
 }
