@@ -6,9 +6,11 @@ after routing. On the routed slice that sign-off judged (slice_dirty, r17),
 global and detailed routing had taken the hold margin and more: hold missed
 by 21.5 ps at FF on 246 endpoints, the worst of them scan inputs (SI) of the
 egress registers, and 170 pins at SS were over the 0.32 ns slew limit, up to
-0.439 ns. Setup missed by 157.3 ps at SS. We added an eco stage between droute
-and final that repairs the routed database on extracted parasitics and routes
-only what changed.
+0.439 ns. Setup missed by 157.3 ps at SS. We added an eco stage after droute
+that repairs the routed database on extracted parasitics and routes only what
+changed. Until its route holds the marker count (below), the final stage still
+reads the detailed route, and the eco stage is a target of its own
+(``make eco-slice``).
 
 The stage
 ---------
@@ -52,7 +54,7 @@ iteration (``-droute_end_iter`` counts from 0, so 1 gives two). That
 iteration alone takes most of an hour here, because the router checks every
 routing window of the die, and on this unfinished route each further one
 would search and repair the old markers as well. An earlier run with the same
-repair figures was ended by a SIGTERM from outside the stage at 40% of its
+repair figures was stopped at 40% of its route to free memory for the top's
 route, and the run below started again from routed.odb.
 
 Results
