@@ -125,9 +125,10 @@ set groute_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.0 M7 0.0}
 # DETAILED ROUTE
 set timing_corners {SS FF}
 set clock_wire_layer M5
-# The first pass of the top is routed in a bounded number of rounds, so that its database, GDS and
-# sign-off run exist however dirty. Raise it once the strips route cleanly.
-set droute_iterations 10
+# The first pass of the top is routed in one round, since at 8 threads the first round stood at 10%
+# after 12 minutes (build-s4t), so that its database, GDS and sign-off run exist however dirty.
+# Raise it once the top routes without overflow.
+set droute_iterations 0
 set droute_report_step 1
 
 # ECO
