@@ -34,7 +34,16 @@ r14, and build-phys/rdc_slice holds e5's databases. int_dirty is build-int's sli
 taken through the final, gds and views stages from diag_droute0's database,
 slice_dirty and slice_structure are sign-off runs of it, and flat_mixed is
 flat timing of it against the top's clock tree database (r17). scan_top_mixed
-is the top's scan shift on the same two databases (r17).
+is the top's scan shift on the same two databases (r17). probe_m7 and
+probe_m7c are scratch global routes of top_cts4 held to M7, build-s4t the top
+on wider strips from its floorplan to its first detailed route, with the
+slice views of int_dirty, and build-s4u the same placed at a density of 0.40
+instead of 0.70 (r19). build-eco is the eco stage tried on int_dirty's route
+(r18). build-s4 is the slice of build-phys/e5 in a second full detailed route,
+stopped in its second iteration, and slice_record a whole sign-off run of
+int_dirty with --record (r20). ci-s4 is the whole CI on a fresh clone of
+1b03f51, which passed in 28 minutes (mutants 29 of 30 and 19 of 20) while
+build-s4t's detailed route ran.
 
 One row per layout run that decided something. WNS, TNS and hold are at SS in mode
 func with ideal clocks before the clock tree, in ps; area is the standard-cell
@@ -418,3 +427,83 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -
      - -
      - r17
+   * - build-eco
+     - rdc_slice
+     - eco stage on int_dirty's route, one router iteration, failed on its marker rule
+     - -131.4
+     - -121,500
+     - +4.9 (FF)
+     - -
+     - 11,051 (router)
+     - -
+     - r18
+   * - probe_m7
+     - rdc_top
+     - first global route of top_cts4 held to M7
+     - -
+     - -
+     - -
+     - 944,116
+     - -
+     - -
+     - r19
+   * - build-s4t
+     - rdc_top
+     - placed, 55 and 65 um strips
+     - -53.8
+     - -910
+     - +22.8
+     - -
+     - -
+     - -
+     - r19
+   * - build-s4t
+     - rdc_top
+     - clock tree
+     - -236.8
+     - -59,373
+     - +9.7
+     - -
+     - -
+     - -
+     - r19
+   * - build-s4t
+     - rdc_top
+     - global route, 8 rounds
+     - -928.1
+     - -493,065
+     - -117.8
+     - 6,902 outside M6, 90,565 on M6
+     - -
+     - -
+     - r19
+   * - build-s4u
+     - rdc_top
+     - global route, placed at a density of 0.40
+     - -820.9
+     - -293,485
+     - -53.5
+     - 6,563 outside M6, 95,529 on M6
+     - -
+     - -
+     - r19
+   * - build-s4
+     - rdc_slice
+     - detailed route on build-phys/e5, stopped in the second iteration
+     - -
+     - -
+     - -
+     - 0
+     - 23,420 (router, first iteration)
+     - -
+     - r20
+   * - slice_record
+     - rdc_slice
+     - whole sign-off run of int_dirty with --record
+     - -157.3
+     - -169,000
+     - -21.5 (FF)
+     - -
+     - 147
+     - 6,187
+     - r20

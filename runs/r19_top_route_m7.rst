@@ -1,0 +1,181 @@
+Top routed on M2 to M7
+======================
+
+The top's last global route (top_groute4, r15) let signals use M8, which the
+specification keeps for power. We routed the same clock tree database again
+with signals held to M7, found where the overflow really lies, widened both
+strips, and took the top through its clock tree, global and detailed route and
+GDS (build-s4t). The RTL is the frozen one. The slice views that the top read
+are those of int_dirty (r17), the routed slice that sign-off judged.
+
+Where the overflow lies
+-----------------------
+
+A first global route of top_cts4 on M2 to M7 (probe_m7, no rounds against
+overflow) left 944,116 overflows, 433,268 of them on M2, 229,114 on M6 and
+210,000 on M4:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1680157        729273           43.41%             8 /  1 / 433268
+   M3             2280326        714377           31.33%             2 / 36 / 36908
+   M4             1806087        502979           27.85%             6 /  1 / 210000
+   M5             1736897        470562           27.09%             1 / 27 / 19371
+   M6             4955551       2258684           45.58%            10 /  1 / 229114
+   M7             9191508        385577            4.19%             2 / 16 / 15455
+
+The router counts M6 at about half its tracks. M6 and M7 have the same 64 nm
+pitch, yet the router's M6 resource is 4,955,551 against 9,191,508 on M7, and a
+0.57 um routing cell over a slice gets an M6 capacity of 4 where 8 tracks
+pass. Removing the power grid's vias above M5 left the figure unchanged, and so
+did giving M6 the vertical track pattern of M7 (probe_m7c, scratch sessions on
+top_cts4's database with no layer adjustment). The detailed router uses every
+track, so we measured the real load from the guides instead: each guide's
+length on its preferred axis, summed in 5 um bins and divided by the bin's
+tracks.
+
+.. list-table:: Guide length against real tracks, probe_m7 (mean and 99th percentile over the bins)
+   :header-rows: 1
+
+   * - Layer
+     - West strip (25 um)
+     - Channels
+     - Over the slices
+     - East strip (50 um)
+   * - M2
+     - 65%, 137%
+     - 16%, 67%
+     - 3%, 25%
+     - 14%, 95%
+   * - M3
+     - 94%, 196%
+     - 22%, 76%
+     - 0%, 9%
+     - 25%, 143%
+   * - M4
+     - 63%, 144%
+     - 11%, 53%
+     - 2%, 21%
+     - 11%, 87%
+   * - M5
+     - 70%, 169%
+     - 21%, 69%
+     - 0%, 9%
+     - 19%, 115%
+   * - M6
+     - 40%, 141%
+     - 16%, 75%
+     - 26%, 65%
+     - 6%, 75%
+   * - M7
+     - 55%, 179%
+     - 5%, 42%
+     - 2%, 52%
+     - 15%, 115%
+
+Over the slices M6 carries 26% of its real tracks on average and at most 65%
+in any 5 um bin, so the horizontal overflow there is the router's count and
+not a shortage of tracks. The west strip is short of tracks on every layer,
+and the east strip in its middle, where the slice outputs cross to both links.
+
+Fixes
+-----
+
+- The west strip is 55 um wide instead of 25 um, and the east strip 65 um
+  instead of 50 um. The die grows from 860.5 to 905.5 um.
+- The global route stage passes M6 overflow, which it reports with the reason,
+  and fails on overflow on any other layer. M6 is judged over the slice
+  columns by its use of real tracks (DR10).
+- With the wider strips the repair's channel repeaters no longer fitted
+  within the legalizer's default reach of 100 rows: 7 were left unplaced
+  (DPL-0036). The top's legalizations may now move a cell up to 500 um east
+  or west and 300 um north or south, and a failed one keeps its database.
+- The stream of the top merges the slice's own GDS in place of its abstract.
+
+Results
+-------
+
+.. list-table:: rdc_top, SS, func
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Hold buffers
+   * - top_place6
+     - placed, 25 and 50 um strips
+     - -119.2
+     - -5.0
+     - +19.8
+     - -
+   * - build-s4t
+     - placed, 55 and 65 um strips
+     - -53.8
+     - -0.9
+     - +22.8
+     - -
+   * - top_cts4
+     - clock tree on top_place6
+     - -283.2
+     - -70.2
+     - +6.9
+     - 6,190
+   * - build-s4t
+     - clock tree
+     - -236.8
+     - -59.4
+     - +9.7
+     - 4,660
+
+The clock tree balanced the strips to the slice view's insertion delay of
+319.1 ps (slices 746.4 ps, west strip 741.9 ps, east strip 745.1 ps mean
+arrival). The link outputs keep +217.0 ps (rf_out) and +313.4 ps (ls_out).
+
+Global route
+------------
+
+``groute_rdc_top`` on the clock tree database (build-s4t) ran its eight
+rounds against overflow in 54.0 minutes, against 20.9 minutes for
+top_groute4:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2173184        510526           23.49%             7 /  1 / 2027
+   M3             2947428        847413           28.75%             1 /  6 / 25
+   M4             2342080        556395           23.76%             5 /  0 / 3831
+   M5             2241108        632250           28.21%             1 /  2 / 25
+   M6             5429695       2499047           46.03%            10 /  0 / 90565
+   M7             9672691        909036            9.40%             2 /  2 / 994
+   [INFO GRT-0303] Global routing runtime = 00:53:58
+
+Outside M6, 6,902 overflows remain, so the stage failed and kept its result as
+groute_congested.odb. The strips no longer overflow: of the 10,036 congested
+routing cells in the router's report, 135 lie in the west strip and none in
+the east strip. The horizontal overflow left outside the cells that the
+router gives an M6 capacity of 4 runs along the rows under the M8 straps,
+every 20 um, where the grid's via stacks take tracks, and in the centre
+channel (773 of it between y = 190 and 200 um).
+
+.. list-table:: Horizontal M6 use over each slice column against its real tracks (DR10, at most 70%), build-s4t
+   :header-rows: 1
+
+   * - Column
+     - 0
+     - 1
+     - 2
+     - 3
+   * - M6 use
+     - 18.1%
+     - 31.1%
+     - 43.7%
+     - 31.5%
+
+These are the first M6 figures from a global route held to M7, and each lies
+under the 70% of DR10. DR10 also asks for a route without overflow, which this
+one is not, so it stays open. The router's detours around the M6 that it does not
+count cost timing: setup on the global route's parasitics read -928.1 ps and
+hold -117.8 ps at SS, against -236.8 ps and +9.7 ps after the tree.

@@ -17,16 +17,17 @@ The picture is the routed slice of run int_dirty, written by the final stage
 macros, and the tag, directory and writeback macros line the north edge.
 
 The design is **not signed off**. `make check` on a fresh clone of commit
-309a391 (run ci-int4) passed in 22 minutes. This landing holds the
+1b03f51 (run ci-s4) passed in 28 minutes, while the top's detailed route
+shared the machine. This landing holds the
 frozen RTL with its independent testbench, coverage and mutant tests, the
 constraints by mode, and the flow from synthesis to GDS and timing views. The
-slice has been through a whole `signoff run` once, in func and shift, on a
-database whose detailed route had not ended (slice_dirty, r17): 20 checks
-pass, structure passes once the unused flit fields are listed
-(slice_structure), and routing, drc, lvs, setup and hold, slew and the record
-fail. The top is placed with its designed clock tree
-on the frozen RTL, but its global route still overflows, so it has no
-detailed route, GDS or whole `signoff run` yet (see Open items).
+slice has been through a whole `signoff run` in func and shift with its
+figures recorded (slice_record, r20): 22 checks pass, and routing, drc, lvs,
+setup and hold, and slew stay open on a database whose detailed route had not
+ended. The top now routes its signals on M2 to M7 as the specification
+requires, with wider strips and its slices on the top's M4 tracks (build-s4t,
+r19), but its global route still overflows and its first detailed route is
+one round deep (see Open items).
 
 ## Targets and results
 
@@ -49,18 +50,20 @@ detailed route, GDS or whole `signoff run` yet (see Open items).
 | Slice global route | no overflow in the data pin channels (DR9) | 0 in every channel and in all | build-slice, r13; build-phys/e5, r14 |
 | Slice hold buffers after the clock tree | about 8,000 budgeted (DR13) | 3,234 | build-phys/e5, r14 |
 | Slice setup after the tree, SS, 1.136 ns | met | -43.0 ps after repair, -64.8 ps on global routes (TNS -2.5 ns) (open) | build-phys/e5, r14 |
-| Slice detailed route | no violation | 4,574 violations after the second iteration, stopped in the third at 4,343 (open) | build-slice, r13 |
-| Slice sign-off timing, routed | met at SS and FF | setup -157.3 ps at SS, hold -21.5 ps at FF, on int_slice's tree and an unfinished route (open) | slice_dirty, r17 |
+| Slice detailed route | no violation | 4,574 violations after the second iteration, stopped in the third at 4,343 (open); on the tree of r14, 23,420 after the first, stopped in the second (open) | build-slice, r13; build-s4, r20 |
+| Slice sign-off timing, routed | met at SS and FF | setup -157.3 ps at SS, hold -21.5 ps at FF, on int_slice's tree and an unfinished route (open) | slice_dirty, r17; slice_record, r20 |
+| Slice post-route ECO | hold and slew met | hold met at SS and FF, slew pins 170 to 52 at SS, setup -131.4 ps, but the router's markers doubled (open) | build-eco, r18 |
 | Slice static IR drop | at most 1.0% | 0.88% (VSS), 0.85% (VDD), with ideal supplies on the M5 pins | slice_dirty, r17 |
 | Slice power | no limit | 56.3 mW at SS on test=workload, 52.9 mW of it in the SRAM macros (estimate) | slice_dirty, r17 |
-| Top placed | placed at 1.136 ns | legal, -119.2 ps (TNS -5.0 ns) against the frozen slice's clock tree views (open) | top_place6, r15 |
-| Top strip starting utilization | at most 60% | west 43.7%, east 6.6% (50 um wide) | top_place6, r15 |
-| Top channels | at most 12 um | 11.988 um between columns, 11.880 um at the centre | top_place2, r07 |
-| Top clock tree, strips against slices | strip leaf latency at the slice's insertion delay | within 11 ps (748.4, 755.9 and 745.8 ps mean arrival) | top_cts4, r15 |
-| Top link outputs after the tree (DR15) | 540 ps (rf_out) and 450 ps (ls_out) from the mean arrival | slack +238.6 and +318.4 ps | top_cts4, r15 |
-| Top setup after the tree | met at 1.136 ns | -283.2 ps (TNS -70 ns, hold +6.9 ps at SS) (open) | top_cts4, r15 |
-| Top global route | no overflow | 9,494 overflows after 8 rounds, in a trial with M8 open to signals (open) | top_groute4, r15 |
-| Top M6 use per slice column (DR10) | at most 70% | not settled: 17.4 to 25.7% in that trial, which the specification does not allow (open) | top_groute4, r15 |
+| Top placed | placed at 1.136 ns | legal, -53.8 ps (TNS -0.9 ns) against the routed slice's views (open) | build-s4t, r19 |
+| Top strip starting utilization | at most 60% | west 23.3%, east 5.8% (55 and 65 um wide) | build-s4t, r19 |
+| Top aspect | about 2:1 (1.7 to 2.3 by our check) | 2.31 (905.5 x 391.5 um) (open) | build-s4t, r19 |
+| Top channels | at most 12 um | 11.988 um between columns, 10.260 um at the centre | build-s4t, r19 |
+| Top clock tree, strips against slices | strip leaf latency at the slice's insertion delay | within 5 ps (746.4, 741.9 and 745.1 ps mean arrival) | build-s4t, r19 |
+| Top link outputs after the tree (DR15) | 540 ps (rf_out) and 450 ps (ls_out) from the mean arrival | slack +217.0 and +313.4 ps | build-s4t, r19 |
+| Top setup after the tree | met at 1.136 ns | -236.8 ps (TNS -59.4 ns, hold +9.7 ps at SS, 4,660 hold buffers) (open) | build-s4t, r19 |
+| Top global route | no overflow | 6,902 overflows outside M6 after 8 rounds, and 90,565 on M6, where the router counts half the tracks (open) | build-s4t, r19 |
+| Top M6 use per slice column (DR10) | at most 70% | 18.1 to 43.7% of the real tracks, on a route that still overflows (open) | build-s4t, r19 |
 | Flat timing, cross-block paths | met in func and shift at SS and FF | shift met; func met at FF, and at SS four groups miss, grant to slice by -259.2 ps (top estimated from placement) (open) | flat_mixed, r17 |
 | SLVT share | at most 32% per level | 0% in the slice (LVT and RVT only) | ci-trial 59f5066 |
 | Top static IR drop | at most 1.5% | not run | |
