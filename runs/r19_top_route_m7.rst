@@ -174,6 +174,14 @@ channel (773 of it between y = 190 and 200 um).
      - 43.7%
      - 31.5%
 
+The placement spreads the strip logic little: at the flow's density of 0.70
+the west strip's cells stood in a block about half the strip's height beside
+the centre channel. A second placement at a density of 0.40 (build-s4u) spread
+them over the whole strip and then routed globally with 6,563 overflows outside
+M6 and 95,529 on M6, against 6,902 and 90,565, in 50.7 minutes. The overflow
+does not lie in the strips, so the density stays at 0.70, where setup at
+placement was better (-53.8 ps against -73.0 ps).
+
 These are the first M6 figures from a global route held to M7, and each lies
 under the 70% of DR10. DR10 also asks for a route without overflow, which this
 one is not, so it stays open. The router's detours around the M6 that it does not
