@@ -88,8 +88,10 @@ records under runs/.
      - high
      - One ingress trunk per row, response buses jogged to the outer half of
        each row, M6 use at most 70% over any column.
-     - top global route (next milestone), M6 use per column from its
-       congestion report
+     - top global route held to M7 (build-s4t, r19): M6 use 18.1 to 43.7%
+       of the real tracks over the four columns, which meets the 70%, but the
+       route still ends with 6,902 overflows outside M6, so the finding stays
+       open
    * - DR11
      - Credit ports placed by direction miss their port budgets (770 um from
        the ingress buffers).
