@@ -106,34 +106,32 @@ Every miss stands in [signoff/pending](signoff/pending) with its figure. In
 short:
 
 - **Slice detailed route.** The logic stands north of the data row and routes
-  on four layers, and the router's markers follow the
-  M2 load there. With per-layer adjustments and the clock on M4-M5 the route
-  left 19,294 violations after its first iteration and 4,574 after its second,
-  and had not ended (build-slice, r13). The floorplan has to give the logic
-  more room or more layers' worth of tracks before a clean route.
-- **Slice timing.** The clock tree of r14 (a buffer at the clock port, LVT
-  clock gates, repair of every violating endpoint with a 60 ps margin) takes
-  the global-route miss from -165.4 to -64.8 ps (build-phys/e5). The routed
-  database of r17 predates it. The worst path left runs from the slice inputs
-  into an input queue's beat clock gate and needs an RTL change (r14). Hold
-  at FF after routing (-21.5 ps, slice_dirty) is not repaired by the flow, and
-  170 pins exceed the 0.32 ns slew limit.
-- **Top timing.** After its designed tree the top misses setup by 283 ps on
-  cross-die paths: the ingress registers into slice 7, slice 0's outputs into
-  the east port registers, and slice_sent into the register block's counter
-  gates (top_cts4, r15). The last needs one register stage in the RTL, which
-  r15 proposes and which has not been made.
-- **Top global route** ends in 21 minutes but leaves 9,494 overflows even with
-  M8 open to signals, most of them vertical in the west strip, where the
-  ingress bits now turn toward the north row (top_groute4, r15). The flow
-  routes the top's signals on M2 to M7 again, as the specification requires.
-  The east strip is 50 um wide instead of the planned 15 um, for the slice
-  outputs that cross it (r15). Detailed route, GDS and a whole `signoff run`
-  of the top wait for the route.
-- **Record.** runs/signoff.csv has no row yet, so the record check fails. The
-  first recorded run waits for figures that will stand.
-- **Not done yet:** a clean route and GDS at either level, the top's whole
-  `signoff run`, flat timing on two routed databases, the top's IR drop, the
+  on four layers, and the router's markers follow the M2 load there. The logic
+  region holds about 48% of its area in cells, and the keep-outs of the write
+  and read buses take about 8,000 um2 of the core, so at 53% starting
+  utilization the floorplan has to give the logic more room before a clean
+  route (r13, r20). A second full route on the tree of r14 left 23,420 markers
+  after its first iteration and was stopped (build-s4).
+- **Slice timing.** The clock tree of r14 takes the global-route miss from
+  -165.4 to -64.8 ps (build-phys/e5), but the routed database predates it. The
+  worst path left runs from the slice inputs into an input queue's beat clock
+  gate and needs an RTL change (r14). The eco stage met hold at SS and FF and
+  cut the slew misses from 170 to 52 pins on int_dirty's route, but its
+  incremental route doubled the router's markers, so the final stage does not
+  read it yet (build-eco, r18).
+- **Top timing.** After its tree the top misses setup by 237 ps on cross-die
+  paths, and slice_sent into the register block's counter gates needs one
+  register stage in the RTL, which r15 proposes and which has not been made.
+- **Top global route.** Held to M7, the route leaves 6,902 overflows outside
+  M6, along the rows under the M8 straps, where the grid's via stacks take M6
+  tracks, and in the centre channel. The router counts M6 at half its real
+  tracks, so its own M6 figure (90,565) overstates the shortage: against the
+  real tracks M6 is 18.1 to 43.7% used over the columns (build-s4t, r19). The
+  strips are 55 and 65 um wide against the plan's 25 and 15 um, which makes the
+  die 2.31 times as wide as it is tall.
+- **Top detailed route** ran one round only, so that a database and GDS exist
+  (build-s4t, r19).
+- **Not done yet:** a clean route at either level, the top's IR drop, the
   hand-off views of the top and the 0.92 GHz ECO.
 
 ## RTL freeze

@@ -56,7 +56,7 @@ The slice is drawn R0, with the top's centre channel to the north.
 - Every macro has a 2 um halo, which also cuts the rows. Taps go every 25 um, and every cut row keeps a tap at each end.
 - Inputs are on the west edge and outputs on the east edge, on M4 and M2, in the north 60% of each edge and above the data row, four tracks apart.
 
-The top holds the slices in two rows of four, south R0 and north MX. Its width is a 25 um west strip, four slices at a pitch of the slice width plus 12 um, and a 15 um east strip. Its height is two slices and the 12 um centre channel, with 5.4 um at the north and south edges for the register and scan pins. The local-socket link uses the south half of the west and east edges and the remote-fabric link the north half, each with its own credits. The register port, clock, reset and scan inputs are on the north edge and the scan outputs on the south edge.
+The top holds the slices in two rows of four, south R0 and north MX. Its width is a 55 um west strip, four slices at a pitch of the slice width plus 12 um, and a 65 um east strip, both wider than the plan's 25 and 15 um because their tracks overfilled (r15, r19). Its height is two slices and the centre channel, with 5.4 um at the north and south edges for the register and scan pins. The rows of slices stand where the slices' M4 pins meet the top's M4 tracks, 6.48 um and 201.15 um from the south edge, which leaves a 10.26 um centre channel. The local-socket link uses the south half of the west and east edges and the remote-fabric link the north half, each with its own credits. The register port, clock, reset and scan inputs are on the north edge and the scan outputs on the south edge.
 
 ## Placement
 
