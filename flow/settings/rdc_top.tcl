@@ -149,3 +149,4 @@ set eco_droute_iterations 64
 
 # FINAL
 set fill_cells {FILLER FILLERxp5}
+set view_corners {SS TT FF}          ;# one SPEF each
