@@ -187,3 +187,73 @@ under the 70% of DR10. DR10 also asks for a route without overflow, which this
 one is not, so it stays open. The router's detours around the M6 that it does not
 count cost timing: setup on the global route's parasitics read -928.1 ps and
 hold -117.8 ps at SS, against -236.8 ps and +9.7 ps after the tree.
+
+Detailed route
+--------------
+
+The first detailed route stopped on the router's access check, before any
+wire was drawn:
+
+::
+
+   [ERROR DRT-0073] No access point for u_slice7/grant[0] (rdc_slice).
+
+All eight copies failed on that pin. The slice's M4 pins stand on the slice's
+own M4 tracks (0.012 um plus a multiple of 0.048 um from its origin), and rows
+of slices 5.4 um from the die edge put every one of them half a track off the
+top's tracks. The other M4 pins were reached off their tracks, grant[0] not.
+The floorplan now stands the south row at 6.48 um and the north row (MX) at
+201.15 um, the nearest positions on the row grid where the pins meet the top's
+M4 tracks and the M2 pins keep theirs, which narrows the centre channel to
+10.26 um. build-s4t's global route was moved to the same positions in a
+scratch session before it was routed (check_placement passed on the moved
+database), so the routed database matches the committed floorplan in its
+slices, while its cells were placed around the old rows.
+
+At eight threads the router stood at 10% of its first round after 12 minutes
+with 27,556 markers, so the top's route was held to one round and run again
+at twelve threads:
+
+::
+
+   Completing 100% with 619907 violations.
+   [INFO DRT-0199]   Number of violations = 643263.
+   [INFO DRT-0267] cpu time = 21:41:32, elapsed time = 02:00:48, memory = 22577.94 (MB), peak = 27326.73 (MB)
+
+The marker report keeps 10,000 markers of each kind (71,893 in all: shorts,
+metal spacing, M2 to M6 end-of-line rules, cut spacing and cut shorts, each at
+the cap). The first markers kept are in the west strip, then in the centre
+channel, over the slices (M6 most) and in the column channels, so the report
+does not show how the 643,263 are spread. One round of the router does not
+repair what it draws, and the global route left 6,902 overflows and the M6
+rows under the straps, so the database is routed but far from clean. The
+stage failed on its markers and kept routed_violations.odb, which was taken on
+as routed.odb for the final stage and the GDS, as for the slice in r17.
+
+Final stage and GDS
+-------------------
+
+The final stage first stopped because the top's settings had no SPEF corners.
+With them (SS, TT and FF), it filled the rows, wrote the netlist and
+extracted 55,638 nets, and the GDS stage merged the slice's own layout of
+int_dirty in place of its abstract (165 cells, 29 via cells; the three SRAM
+macros stay empty cells). runs/rdc_top_routed.png is the final stage's
+picture.
+
+::
+
+   extracted SS: setup WNS -893.4 ps, TNS -872741.5 ps, hold WNS -139.7 ps
+   extracted FF: setup WNS -467.2 ps, TNS -47527.2 ps, hold WNS -144.7 ps
+
+These figures are on a route with 643,263 markers and the router's detours,
+and are not a measure of the floorplan's timing.
+
+Next
+----
+
+- The via stacks from the M8 straps to the slices' M5 pins take the M6 tracks
+  under every strap over the slices, and the global router plans wires
+  through them. Either the grid must reach the slices with fewer or narrower
+  stacks, or those rows must be blocked for the router on M6.
+- Why the router counts M6 at half its tracks is not known.
+- The centre channel is the other overflow spot, with 773 of it.

@@ -507,3 +507,23 @@ is that of a global route without rounds against overflow, run on the placed dat
      - 147
      - 6,187
      - r20
+   * - build-s4t
+     - rdc_top
+     - detailed route, one round, slices moved onto the M4 tracks
+     - -
+     - -
+     - -
+     - 6,902 outside M6
+     - 643,263 (router)
+     - -
+     - r19
+   * - build-s4t
+     - rdc_top
+     - final and GDS, from the one-round route
+     - -893.4
+     - -872,742
+     - -144.7 (FF)
+     - -
+     - 643,263 (router)
+     - -
+     - r19
