@@ -16,6 +16,11 @@ The picture is the routed slice of run int_dirty, written by the final stage
 (flow/scripts/image.py). The logic stands north of the row of eight data
 macros, and the tag, directory and writeback macros line the north edge.
 
+![rdc_top routed](runs/rdc_top_routed.png)
+
+The top of run build-s4t after one round of detailed routing, with its eight
+slices, the 55 um west strip and the 65 um east strip.
+
 The design is **not signed off**. `make check` on a fresh clone of commit
 1b03f51 (run ci-s4) passed in 28 minutes, while the top's detailed route
 shared the machine. This landing holds the
@@ -63,6 +68,7 @@ one round deep (see Open items).
 | Top link outputs after the tree (DR15) | 540 ps (rf_out) and 450 ps (ls_out) from the mean arrival | slack +217.0 and +313.4 ps | build-s4t, r19 |
 | Top setup after the tree | met at 1.136 ns | -236.8 ps (TNS -59.4 ns, hold +9.7 ps at SS, 4,660 hold buffers) (open) | build-s4t, r19 |
 | Top global route | no overflow | 6,902 overflows outside M6 after 8 rounds, and 90,565 on M6, where the router counts half the tracks (open) | build-s4t, r19 |
+| Top detailed route and GDS | no violation | one router round, 643,263 markers; GDS streamed with the slice's layout (open) | build-s4t, r19 |
 | Top M6 use per slice column (DR10) | at most 70% | 18.1 to 43.7% of the real tracks, on a route that still overflows (open) | build-s4t, r19 |
 | Flat timing, cross-block paths | met in func and shift at SS and FF | shift met; func met at FF, and at SS four groups miss, grant to slice by -259.2 ps (top estimated from placement) (open) | flat_mixed, r17 |
 | SLVT share | at most 32% per level | 0% in the slice (LVT and RVT only) | ci-trial 59f5066 |
@@ -129,8 +135,10 @@ short:
   real tracks M6 is 18.1 to 43.7% used over the columns (build-s4t, r19). The
   strips are 55 and 65 um wide against the plan's 25 and 15 um, which makes the
   die 2.31 times as wide as it is tall.
-- **Top detailed route** ran one round only, so that a database and GDS exist
-  (build-s4t, r19).
+- **Top detailed route** ran one round only, in two hours at twelve threads,
+  and left 643,263 markers, so that a database and GDS exist (build-s4t,
+  r19). Its whole `signoff run` was started on that database after this
+  landing was cut.
 - **Not done yet:** a clean route at either level, the top's IR drop, the
   hand-off views of the top and the 0.92 GHz ECO.
 
