@@ -48,7 +48,7 @@ one round deep (see Open items).
 | Slice cells | 26,000 planned, 52,000 ceiling | 37,153 (44,812 placed with buffers, fill aside) | slice_dirty, r17 |
 | Top own cells | 16,000 planned, 32,000 ceiling | 30,591 | ci-int2 8921b49 |
 | Slice flops | at most 6,400 (16 chains of 400) | 6,387 on 16 chains, each shifted through | int_dirty, r17 |
-| Top scan chains | own chains plus the 128 slice chains, each shifted through | 156 chains (28 own, 8,994 flops; 60,090 flops in all), all pass | scan_top_mixed, r17 |
+| Top scan chains | own chains plus the 128 slice chains, each shifted through | 156 chains (28 own, 8,994 flops; 60,090 flops in all), all pass | scan_top_mixed, r17; scan_top_s4t, r19 |
 | Slice starting utilization | 53% | 52.99% (core 185.76 x 183.33 um) | int_slice, r11 |
 | Slice aspect | at most 1.5 | 1.01 | int_slice, r11 |
 | Slice placed setup WNS, SS, 1.136 ns | about -57 ps or better at placement | -27.8 ps (TNS -9.6 ns, hold +20.3 ps) | int_slice, r11 |
