@@ -257,3 +257,27 @@ Next
   stacks, or those rows must be blocked for the router on M6.
 - Why the router counts M6 at half its tracks is not known.
 - The centre channel is the other overflow spot, with 773 of it.
+
+Flat timing on two routed databases
+-----------------------------------
+
+``make flat-timing CHECK_STAGE=final`` read both levels' final databases, the
+slice of int_dirty and the top of build-s4t, each extracted by OpenRCX (run
+flat_s4). Both routes are unfinished, so the setup figures carry the top's
+detours and shorts:
+
+::
+
+   rdc_top flat, mode func, corner SS
+   path group                       setup ps    hold ps
+   steer register to slice input     -1025.7      196.6
+   slice credit to west strip          -44.2      277.4
+   grant to slice                     -406.3      403.0
+   slice ready to scheduler           -194.6      158.4
+   slice output to east port          -806.6      147.2
+   slice error to registers             12.7      290.2
+   slice reset stage to slice          424.1      202.4
+
+At FF in func the steer (-588.3 ps), grant (-53.6 ps) and output (-291.6 ps)
+groups miss setup. Shift meets at SS and FF. Hold meets in every group at both
+corners and in both modes, 15.0 ps at worst (FF).

@@ -70,7 +70,7 @@ one round deep (see Open items).
 | Top global route | no overflow | 6,902 overflows outside M6 after 8 rounds, and 90,565 on M6, where the router counts half the tracks (open) | build-s4t, r19 |
 | Top detailed route and GDS | no violation | one router round, 643,263 markers; GDS streamed with the slice's layout (open) | build-s4t, r19 |
 | Top M6 use per slice column (DR10) | at most 70% | 18.1 to 43.7% of the real tracks, on a route that still overflows (open) | build-s4t, r19 |
-| Flat timing, cross-block paths | met in func and shift at SS and FF | shift met; func met at FF, and at SS four groups miss, grant to slice by -259.2 ps (top estimated from placement) (open) | flat_mixed, r17 |
+| Flat timing, cross-block paths | met in func and shift at SS and FF | on both routed databases: shift met; func misses at SS (steer to slice -1,025.7 ps, output to east port -806.6 ps) and at FF; hold met everywhere (open) | flat_s4, r19 |
 | SLVT share | at most 32% per level | 0% in the slice (LVT and RVT only) | ci-trial 59f5066 |
 | Top static IR drop | at most 1.5% | not run | |
 | ECO at 0.92 GHz | at most 4% resized, 2% moved | not started | |
