@@ -281,3 +281,48 @@ detours and shorts:
 At FF in func the steer (-588.3 ps), grant (-53.6 ps) and output (-291.6 ps)
 groups miss setup. Shift meets at SS and FF. Hold meets in every group at both
 corners and in both modes, 15.0 ps at worst (FF).
+
+First whole sign-off run of the top
+-----------------------------------
+
+``signoff run signoff/rdc_top.toml -j 10`` (top_dirty) started on build-s4t's
+final database and GDS, with the slice of int_dirty as its hardened block.
+These checks had ended when the session closed:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 77 s
+   FAIL  structure    5 of 6 items passed, 110 s
+   PASS  design       14 of 14 items passed, 126 s
+   PASS  equiv        6 of 6 items passed, 214 s
+   PASS  rtl          6 of 6 items passed, 592 s
+   PASS  bench        16 of 16 items passed, 593 s
+   PASS  coverage     6 of 6 items passed, 629 s
+   FAIL  gatesim      0 of 24 items passed, 697 s
+   FAIL  crossings    1 of 2 items passed, 781 s
+   PASS  placement    4 of 4 items passed, 803 s
+   PASS  grid         7 of 7 items passed, 1035 s
+   PASS  macros       7 of 7 items passed, 1208 s
+   PASS  mutants      2 of 2 items passed, 1316 s
+   PASS  power        4 of 4 items passed, 3931 s
+   FAIL  lvs          6 of 7 items passed, 4444 s
+
+- structure: 96 link flit inputs that the top does not read are not yet
+  listed under [[allow]], as the slice's are.
+- gatesim: every test stops at 1,000 ps on the home table's replay assertion
+  in slice 0. The slices run as RTL inside the top's gate netlist, whose reset
+  stages are scan flops with an inverted output, so from the seeded and
+  all-ones starts a slice can run out of reset on its random state before any
+  reset reaches it, and the assertion is not guarded by a reset seen. This is
+  read from the log and the netlist and was not confirmed in a waveform.
+- crossings: 589 crossings in func have no entry, among them the register
+  port's synchronizers, the two reset synchronizers, the register block's
+  request and response fields under the request handshake, and 530 paths from
+  the slices' outputs that the check takes as asynchronous.
+- lvs: 1,669 shorts, VDD to VSS among them, from the one-round route.
+
+The drc check cuts the top into 728 windows. It had finished 313 of them
+after 50 minutes at ten jobs, and was still running, with routing, slack,
+electrical, ir and the rest, when the session closed. So rdc_top has no
+whole-run verdict yet, and the record check has no figures for it.
