@@ -41,7 +41,7 @@ slice views of int_dirty, and build-s4u the same placed at a density of 0.40
 instead of 0.70 (r19). build-eco is the eco stage tried on int_dirty's route
 (r18). build-s4 is the slice of build-phys/e5 in a second full detailed route,
 stopped in its second iteration, and slice_record a whole sign-off run of
-int_dirty with --record (r20). flat_s4 is flat timing of int_dirty and build-s4t, both extracted from their final databases (r19). scan_top_s4t is the top's scan shift on build-s4t's
+int_dirty with --record (r20). top_dirty is the first whole sign-off run of the top, on build-s4t, which had not ended when the session closed (r19). flat_s4 is flat timing of int_dirty and build-s4t, both extracted from their final databases (r19). scan_top_s4t is the top's scan shift on build-s4t's
 clock tree database with the slice of int_dirty (scripts/scan_shift.py by
 hand, 156 of 156 chains pass in 15 minutes). ci-s4 is the whole CI on a fresh clone of
 1b03f51, which passed in 28 minutes (mutants 29 of 30 and 19 of 20) while

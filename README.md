@@ -32,7 +32,8 @@ setup and hold, and slew stay open on a database whose detailed route had not
 ended. The top now routes its signals on M2 to M7 as the specification
 requires, with wider strips and its slices on the top's M4 tracks (build-s4t,
 r19), but its global route still overflows and its first detailed route is
-one round deep (see Open items).
+one round deep. Its first whole `signoff run` did not end within the session
+(see Open items).
 
 ## Targets and results
 
@@ -137,8 +138,11 @@ short:
   die 2.31 times as wide as it is tall.
 - **Top detailed route** ran one round only, in two hours at twelve threads,
   and left 643,263 markers, so that a database and GDS exist (build-s4t,
-  r19). Its whole `signoff run` was started on that database after this
-  landing was cut.
+  r19). Its first whole `signoff run` (top_dirty) had not ended when the
+  session closed: 12 checks pass, among them equiv, rtl, bench, coverage,
+  mutants, grid and power; structure, gatesim, crossings and lvs fail, each
+  with its pending row; drc, which cuts the top into 728 windows, had 313 done
+  after 50 minutes, and routing, slack, electrical and ir had not reported.
 - **Not done yet:** a clean route at either level, the top's IR drop, the
   hand-off views of the top and the 0.92 GHz ECO.
 
