@@ -34,6 +34,71 @@ lef = "build/rdc_slice/views/rdc_slice.lef"
 gds = "build/rdc_slice/final.gds"
 lib = { slow = "build/rdc_slice/views/rdc_slice_SS.lib", typical = "build/rdc_slice/views/rdc_slice_TT.lib", fast = "build/rdc_slice/views/rdc_slice_FF.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "ls_in_flit[7]", "ls_in_flit[14]", "ls_in_flit[15]", "ls_in_flit[16]", "ls_in_flit[17]",
+  "ls_in_flit[18]", "ls_in_flit[19]", "ls_in_flit[66]", "ls_in_flit[67]", "ls_in_flit[68]",
+  "ls_in_flit[69]", "ls_in_flit[70]", "ls_in_flit[71]", "ls_in_flit[72]", "ls_in_flit[73]",
+  "ls_in_flit[74]", "ls_in_flit[75]", "ls_in_flit[76]", "ls_in_flit[77]", "ls_in_flit[78]",
+  "ls_in_flit[79]", "ls_in_flit[80]", "ls_in_flit[81]", "ls_in_flit[82]", "ls_in_flit[83]",
+  "ls_in_flit[84]", "ls_in_flit[85]", "ls_in_flit[86]", "ls_in_flit[87]", "ls_in_flit[88]",
+  "ls_in_flit[89]", "ls_in_flit[90]", "ls_in_flit[91]", "ls_in_flit[92]", "ls_in_flit[93]",
+  "ls_in_flit[94]", "ls_in_flit[95]", "rf_in_flit[7]", "rf_in_flit[14]", "rf_in_flit[15]",
+  "rf_in_flit[16]", "rf_in_flit[17]", "rf_in_flit[18]", "rf_in_flit[19]", "rf_in_flit[66]",
+  "rf_in_flit[67]", "rf_in_flit[68]", "rf_in_flit[69]", "rf_in_flit[70]", "rf_in_flit[71]",
+  "rf_in_flit[72]", "rf_in_flit[73]", "rf_in_flit[74]", "rf_in_flit[75]", "rf_in_flit[76]",
+  "rf_in_flit[77]", "rf_in_flit[78]", "rf_in_flit[79]", "rf_in_flit[80]", "rf_in_flit[81]",
+  "rf_in_flit[82]", "rf_in_flit[83]", "rf_in_flit[84]", "rf_in_flit[85]", "rf_in_flit[86]",
+  "rf_in_flit[87]", "rf_in_flit[88]", "rf_in_flit[89]", "rf_in_flit[90]", "rf_in_flit[91]",
+  "rf_in_flit[92]", "rf_in_flit[93]", "rf_in_flit[94]", "rf_in_flit[95]", "reg_wdata[10]",
+  "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]",
+  "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]",
+  "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+  "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]",
+  "reg_wdata[31]"
+]
+reason = "bit 7, the destination fields 19:14 and bits 95:66 of a link flit are read neither by the top nor by a slice, so the port registers do not store them (Irkutsk-RDC plan, section Top); only bits 9:0 of a register write reach a writable field, the node id in CONTROL and the error bits in ERROR (Irkutsk-RDC interface, section Register port)"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous and enters the clk domain only through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_port.u_reset_sync.u_sync.stage1"]
+modes = ["func"]
+reason = "the register port's reset pin is asynchronous and enters the reg_clk domain only through its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge", "in_reset", "request"]
+reason = "the register handshake: request crosses from reg_clk to clk, and acknowledge and in_reset from clk to reg_clk, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_write", "request_address", "request_data"]
+to = ["u_register_block.write", "u_register_block.address", "u_register_block.write_data"]
+reason = "the request fields are held stable while request is high, and the clk side captures them through a clock gate enabled by the synchronized request's rise"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data", "response_error"]
+to = ["reg_rdata", "reg_error"]
+reason = "the response is held stable while acknowledge is high, and the reg_clk side captures it only when the synchronized acknowledge is seen with request high"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.out_flit"]
+to = ["ls_out_flit", "rf_out_flit"]
+reason = "a slice ties bits 7, 13:12 and 95:66 of its output flit to zero (the slice's constant outputs), so its timing view gives those pins no arc and they never change"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

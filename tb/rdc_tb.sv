@@ -303,12 +303,17 @@ module rdc_tb;
     end
   endtask
 
+  // The design's assertions hold only for state that a reset has defined. In the top's gate netlist
+  // each slice's reset comes through top registers that power up at random, so the assertions stay
+  // off until rst_n has been low long enough to reach every slice.
   task automatic power_on();
+    $assertoff;
     rst_n = 0;
     reg_rst_n = 0;
     wait_cycles(24);
     #0.33 reg_rst_n = 1;
     wait_cycles(3);
+    $asserton;
     #0.41 rst_n = 1;
   endtask
 
