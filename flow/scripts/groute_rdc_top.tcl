@@ -28,6 +28,23 @@ foreach net [$block getNets] {
 }
 puts "Non-default rules taken off $rule_count nets"
 
+# M6 OVER THE SLICES
+# The router halves a layer over every macro that blocks the layer below, if the layer's default via
+# is wider than 0.8 of its pitch. VIA67 is 54 nm wide on the 64 nm M6 pitch and the slice abstract
+# blocks all of M5, so M6 got a capacity of 4 over the slices where 8 or 9 tracks pass. Once any via
+# carries OR_DEFAULT the router takes only those as defaults, so every via but VIA67 is marked for the
+# route and unmarked before the database is written.
+set default_marks {}
+foreach via [[$block getTech] getVias] {
+  if {[[$via getBottomLayer] getName] ne "M6"} {
+    set mark [odb::dbStringProperty_create $via OR_DEFAULT ""]
+    if {$mark eq "NULL"} {
+      error "via [$via getName] already carries OR_DEFAULT"
+    }
+    lappend default_marks $mark
+  }
+}
+
 # GLOBAL ROUTE
 set congestion_file $reports/groute_congestion.rpt
 file delete -force $congestion_file
@@ -35,6 +52,17 @@ set start [clock seconds]
 tee -variable route_log [list global_route -congestion_iterations $groute_iterations \
   -congestion_report_file $congestion_file -allow_congestion -verbose]
 set minutes [expr {([clock seconds] - $start) / 60.0}]
+foreach mark $default_marks {
+  odb::dbProperty_destroy $mark
+}
+# M6 and M7 share a pitch, so their resources before adjustment must agree
+if {![regexp -line {^M6\s+Horizontal\s+(\d+)} $route_log -> m6_resource]
+    || ![regexp -line {^M7\s+Vertical\s+(\d+)} $route_log -> m7_resource]} {
+  error "global route printed no resource table"
+}
+if {$m6_resource < 0.95 * $m7_resource} {
+  error "the router counted M6 short again: resource $m6_resource against $m7_resource on M7"
+}
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> total_overflow]} {
   error "global route printed no congestion table"
 }
