@@ -134,7 +134,7 @@ set summary [open $reports/groute.txt w]
 puts $summary [format "global route %.1f minutes, overflow %d" $minutes $total_overflow]
 dict for {layer overflow} $layer_overflow {
   puts $summary [format "overflow on %s %d%s" $layer $overflow \
-    [expr {$layer in $groute_overflow_exempt ? " (the router counts half its tracks, not counted)" : ""}]]
+    [expr {$layer in $groute_overflow_exempt ? " (not counted)" : ""}]]
 }
 set worst 0.0
 for {set column 0} {$column < 4} {incr column} {

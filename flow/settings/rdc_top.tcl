@@ -111,13 +111,11 @@ set cts_hold_margin 10.0           ;# ps
 # judged on what overflow remains
 set groute_iterations 8
 set groute_m6_limit 0.70           ;# horizontal M6 use over a slice column
-# The global router counts M6 at about half its tracks. With no adjustment its M6 resource was
-# 4,955,551 against 9,191,508 on M7, which has the same 64 nm pitch, and a 0.57 um routing cell over a
-# slice got a capacity of 4 where 8 tracks pass. Taking the grid's vias above M5 away, or giving M6
-# the vertical pattern of M7, changed neither figure (probe_m7c). So overflow on M6 alone does not stop
-# the stage: M6 is judged by its use of the real tracks over each column (DR10, above), and every
-# other layer must end without overflow.
-set groute_overflow_exempt {M6}
+# The router used to count M6 at about half its tracks over the slices, with an M6 resource of
+# 4,955,551 against 9,191,508 on M7 (top_groute4). The cause is its rule for layers above a macro's
+# blocked layers, which the groute script now turns off for M6, so M6 overflow stops the stage like
+# any other. M6 use over each column is still judged on the real tracks (DR10, above).
+set groute_overflow_exempt {}
 # Over the slices no pin needs the upper tracks, so M6 and M7 keep all of them. M2 and M3 keep the
 # common 0.25 and 0.15 for the pin access in the strips.
 set groute_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.0 M7 0.0}
