@@ -12,7 +12,7 @@ stage_key = $(FLOW_PYTHON) flow/scripts/stage_key.py
 
 .PHONY: FORCE synth-slice synth-top floorplan-slice floorplan-top pdn-slice pdn-top \
   scan-slice scan-top place-slice place-top cts-slice cts-top groute-slice groute-top route-slice final-slice \
-  views-slice final-top ci-flow \
+  views-slice final-top views-top ci-flow \
   check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest
 FORCE:
 
@@ -115,17 +115,30 @@ rdc_top_block_gds := $(FLOW_BUILD)/rdc_slice/final.gds
 $(eval $(call flow_level,rdc_slice))
 $(eval $(call flow_level,rdc_top))
 
-# Each timing view is written in a session of its own corner, SS first, which also writes the LEF.
-# The views come from the routed slice. SLICE_VIEW_STAGE=cts gives earlier ones from the clock tree,
-# on estimated parasitics, so that the top can start before the slice is routed.
+# VIEWS
+# Each timing view is written in a session of its own corner. SS goes last and also writes the LEF,
+# which is the stage's target, so that a session that fails leaves no target behind it.
+views_run = export VIEW_STAGE=$(2); rm -f $(foreach corner,SS TT FF,$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib) \
+  && VIEW_CORNER=TT $(call openroad_run,abstract) && VIEW_CORNER=FF $(call openroad_run,abstract) \
+  && VIEW_CORNER=SS $(call openroad_run,abstract)
+level_views = $(foreach corner,SS TT FF,$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).lib)
+
+# The slice's views come from the routed slice. SLICE_VIEW_STAGE=cts gives earlier ones from the
+# clock tree, on estimated parasitics, so that the top can start before the slice is routed.
 SLICE_VIEW_STAGE ?= final
 $(eval $(call flow_stage,rdc_slice,views,views/rdc_slice.lef,FINAL,$(FLOW_BUILD)/rdc_slice/$(SLICE_VIEW_STAGE).odb \
   flow/scripts/abstract.tcl flow/scripts/corners.tcl $(call sdc_files,rdc_slice),\
-  export VIEW_STAGE=$(SLICE_VIEW_STAGE); \
-  VIEW_CORNER=SS $(call openroad_run,abstract) && VIEW_CORNER=TT $(call openroad_run,abstract) \
-  && VIEW_CORNER=FF $(call openroad_run,abstract)))
-slice_views := $(foreach corner,SS TT FF,$(FLOW_BUILD)/rdc_slice/views/rdc_slice_$(corner).lib)
+  $(call views_run,rdc_slice,$(SLICE_VIEW_STAGE))))
+slice_views := $(call level_views,rdc_slice)
 $(slice_views): $(FLOW_BUILD)/rdc_slice/views/rdc_slice.lef ;
+
+# The top reads the slice's views of each corner through the settings
+rdc_top_view_blocks := $(FLOW_BUILD)/rdc_slice/views/rdc_slice.lef $(slice_views)
+$(eval $(call flow_stage,rdc_top,views,views/rdc_top.lef,FINAL,$(FLOW_BUILD)/rdc_top/final.odb $(rdc_top_view_blocks) \
+  flow/scripts/abstract.tcl flow/scripts/corners.tcl $(call sdc_files,rdc_top),\
+  $(call views_run,rdc_top,final)))
+top_views := $(call level_views,rdc_top)
+$(top_views): $(FLOW_BUILD)/rdc_top/views/rdc_top.lef ;
 
 # TARGETS
 synth-slice: $(FLOW_BUILD)/rdc_slice/synth.v
@@ -146,6 +159,7 @@ route-slice: $(FLOW_BUILD)/rdc_slice/routed.odb
 eco-slice: $(FLOW_BUILD)/rdc_slice/eco.odb
 final-slice: $(FLOW_BUILD)/rdc_slice/final.odb $(FLOW_BUILD)/rdc_slice/final.gds
 views-slice: $(slice_views)
+views-top: $(top_views)
 final-top: $(FLOW_BUILD)/rdc_top/final.odb $(FLOW_BUILD)/rdc_top/final.gds
 
 # CI FLOW

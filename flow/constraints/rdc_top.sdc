@@ -13,7 +13,11 @@ set_clock_uncertainty -hold 8 [get_clocks reg_clk]
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # PORT DRIVE AND LOAD
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written without drivers, because write_timing_model folds the clock
+# port's driver into every arc
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # DERATES
