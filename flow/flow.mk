@@ -3,6 +3,7 @@ FLOW_BUILD ?= build
 DESIGNS ?= designs
 THREADS ?= 4
 OPENROAD ?= openroad
+STA ?= sta
 YOSYS ?= yosys
 FLOW_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 export FLOW_HOME ?= /opt/orfs/flow
@@ -12,7 +13,7 @@ stage_key = $(FLOW_PYTHON) flow/scripts/stage_key.py
 
 .PHONY: FORCE synth-slice synth-top floorplan-slice floorplan-top pdn-slice pdn-top \
   scan-slice scan-top place-slice place-top cts-slice cts-top groute-slice groute-top route-slice final-slice \
-  views-slice final-top views-top ci-flow \
+  views-slice final-top views-top sdc-slice sdc-top ci-flow \
   check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-selftest
 FORCE:
 
@@ -140,6 +141,27 @@ $(eval $(call flow_stage,rdc_top,views,views/rdc_top.lef,FINAL,$(FLOW_BUILD)/rdc
 top_views := $(call level_views,rdc_top)
 $(top_views): $(FLOW_BUILD)/rdc_top/views/rdc_top.lef ;
 
+# HAND-OFF CONSTRAINTS
+# Each mode's SDC is read in a session of its own, since sdc.tcl refuses to replace an input delay
+# with a reference pin, and written back by write_sdc. A plain sta then reads the file on the final
+# netlist before it takes its name. func, the stage's target, goes last.
+sdc_run = HANDOFF_MODE=$(1) $(call openroad_run,handoff_sdc) \
+  && HANDOFF_MODE=$(1) $(STA) -threads 1 -no_init -no_splash -exit flow/scripts/handoff_sdc_check.tcl
+
+define handoff_sdc_stage
+$(call flow_stage,$(1),sdc,final.func.sdc,FINAL,$(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.v \
+  $($(1)_view_blocks) flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/scripts/corners.tcl \
+  $(call sdc_files,$(1)) /opt/signoff/sdc.tcl,\
+  $(call sdc_run,shift) && $(call sdc_run,func))
+$(FLOW_BUILD)/$(1)/final.shift.sdc: $(FLOW_BUILD)/$(1)/final.func.sdc ;
+
+# The final stage writes these beside its database
+$(foreach file,final.v final_SS.spef final_TT.spef final_FF.spef,$(FLOW_BUILD)/$(1)/$(file)): $(FLOW_BUILD)/$(1)/final.odb ;
+endef
+
+$(eval $(call handoff_sdc_stage,rdc_slice))
+$(eval $(call handoff_sdc_stage,rdc_top))
+
 # TARGETS
 synth-slice: $(FLOW_BUILD)/rdc_slice/synth.v
 synth-top: $(FLOW_BUILD)/rdc_top/synth.v
@@ -160,6 +182,8 @@ eco-slice: $(FLOW_BUILD)/rdc_slice/eco.odb
 final-slice: $(FLOW_BUILD)/rdc_slice/final.odb $(FLOW_BUILD)/rdc_slice/final.gds
 views-slice: $(slice_views)
 views-top: $(top_views)
+sdc-slice: $(FLOW_BUILD)/rdc_slice/final.shift.sdc
+sdc-top: $(FLOW_BUILD)/rdc_top/final.shift.sdc
 final-top: $(FLOW_BUILD)/rdc_top/final.odb $(FLOW_BUILD)/rdc_top/final.gds
 
 # CI FLOW
