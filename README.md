@@ -99,6 +99,7 @@ KLayout's Python module for pictures, and Rumur for `make model`, which
 | `make cts-slice`, `groute-slice`, `route-slice` | the slice's clock tree, global route (with its congestion report) and detailed route |
 | `make final-slice` | the routed slice with fill, netlist, SPEF for each corner and GDS, as sign-off reads them |
 | `make views-slice` | the slice's LEF and its SS, TT and FF timing views, which the top reads (`SLICE_VIEW_STAGE=cts` writes them from the clock tree, before the slice is routed) |
+| `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and plain SDC of each mode, with a manifest, in `build/handoff/` (see the flow's README) |
 | `make cts-top`, `groute-top`, `final-top` | the top's designed clock tree, its global route with M6 use per slice column, and the later stages |
 | `make signoff` | both levels rebuilt to GDS, a whole `signoff run` of each, and the project's own checks (outside CI; it takes hours) |
 | `make model` | the Murphi models of the protocol and the slice pipeline (outside CI) |
@@ -144,7 +145,9 @@ short:
   with its pending row; drc, which cuts the top into 728 windows, had 313 done
   after 50 minutes, and routing, slack, electrical and ir had not reported.
 - **Not done yet:** a clean route at either level, the top's IR drop, the
-  hand-off views of the top and the 0.92 GHz ECO.
+  0.92 GHz ECO, and a run of the top's views, its plain SDC and its hand-off.
+  The hand-off has run on the slice only, from the routed slice of build
+  (build-handoff).
 
 ## RTL freeze
 

@@ -17,7 +17,8 @@ Irkutsk-RDC is built in ASAP7 at two levels: the hardened slice `rdc_slice`, pla
 | eco | `scripts/eco.tcl`, `eco_extract.tcl` | `routed.odb`, `reports/droute_drc.rpt` | `eco.odb`, `reports/eco_before.txt`, `reports/eco_after.txt`, `reports/eco.txt` |
 | final | `scripts/final.tcl` | `routed.odb` (not yet `eco.odb`, see r18) | `final.odb`, `final.def`, `final.v`, `final_SS.spef`, `final_TT.spef`, `final_FF.spef`, `reports/final.png` |
 | gds | `scripts/gds.py` (KLayout) | `final.def` | `final.gds` |
-| views | `scripts/abstract.tcl` | slice `final.odb` | `views/rdc_slice.lef`, `views/rdc_slice_SS.lib`, `views/rdc_slice_TT.lib`, `views/rdc_slice_FF.lib` |
+| views | `scripts/abstract.tcl` | `final.odb` | `views/<level>.lef`, `views/<level>_SS.lib`, `views/<level>_TT.lib`, `views/<level>_FF.lib` |
+| sdc | `scripts/handoff_sdc.tcl`, `handoff_sdc_check.tcl` | `final.odb`, `final.v` | `final.func.sdc`, `final.shift.sdc` |
 
 A stage runs again only when the content of something it reads has changed. Its key file (`build/<level>/.<stage>.key`) holds a hash of its scripts, its RTL or input database, `settings/common.tcl`, and the sections of `settings/<level>.tcl` up to its own. The key is rewritten only when the hash changes, and make compares dates against the key alone.
 
@@ -32,6 +33,10 @@ Common targets:
 | `make eco-slice` | the slice's post-route repair and its incremental route |
 | `make final-slice` | the routed slice with fill, its netlist, SPEF for each corner and the GDS |
 | `make views-slice` | the LEF and the SS, TT and FF timing views that the top reads |
+| `make views-top` | the top's LEF and timing views |
+| `make sdc-slice`, `sdc-top` | each level's SDC of both modes, written back as plain SDC |
+| `make handoff` | the hand-off views of both levels, see below |
+| `make handoff-selftest` | the bad cases of the hand-off checks must fail |
 | `make ci-flow` | the slice through placement, then the checks below |
 | `make check-floorplan` | `scripts/check_floorplan.tcl` on both placed levels |
 | `make check-floorplan-selftest` | the committed bad cases in `tests/cases/` must fail |
@@ -102,7 +107,27 @@ The final stage places filler cells, writes `final.odb`, `final.def` and `final.
 
 The gds stage streams `final.def` with KLayout and the platform's `.lyt`, giving every LEF by its absolute path, since the `.lyt` finds its LEFs from the DEF's folder and a DEF streamed from elsewhere loses its vias with a warning only. The LVT and RVT cell layouts are merged. The SRAM macros have no layout in the kit and stay empty cells.
 
-The views stage writes the slice's LEF abstract and one Liberty timing view for each corner, each corner in an openroad session of its own, from the SDC without `set_driving_cell` and with the extracted SPEF of that corner. With several corners loaded, every view gets the slow clock-to-output, and `write_timing_model` counts the clock port's driving cell into every arc. `make views-slice SLICE_VIEW_STAGE=cts` writes earlier views from the clock tree stage, on estimated parasitics, so that the top can start before the slice is routed. Their clock latency comes from estimates, not from the routed tree.
+The views stage writes each level's LEF abstract and one Liberty timing view for each corner, each corner in an openroad session of its own, from the SDC without `set_driving_cell` and with the extracted SPEF of that corner. With several corners loaded, every view gets the slow clock-to-output, and `write_timing_model` counts the clock port's driving cell into every arc. `make views-slice SLICE_VIEW_STAGE=cts` writes earlier views from the clock tree stage, on estimated parasitics, so that the top can start before the slice is routed. Their clock latency comes from estimates, not from the routed tree. The top's views are written from its final database only, and read the slice's view of the same corner.
+
+## Hand-off
+
+`make handoff` gathers the views that chip integration needs for each level in `build/handoff/<level>/`:
+
+| File | Content | Stage |
+| --- | --- | --- |
+| `<level>.gds` | layout, with the cell layouts of every Vt merged and, at the top, the slice's own GDS | gds |
+| `<level>.lef` | abstract with the pins and the obstructions of every layer in use | views |
+| `<level>_SS.lib`, `<level>_TT.lib`, `<level>_FF.lib` | timing model of each corner, from that corner's SPEF | views |
+| `<level>.v` | netlist without filler cells | final |
+| `<level>_SS.spef`, `<level>_TT.spef`, `<level>_FF.spef` | extracted parasitics (the kit has one set of rules, so the three hold the same values) | final |
+| `<level>.func.sdc`, `<level>.shift.sdc` | constraints of each mode as plain SDC | sdc |
+| `manifest.txt` | size and SHA-256 of every file above, and the commit that they were built from | `scripts/handoff.py` |
+
+The target depends on the outputs of those stages, so their keys decide what is rebuilt, and a hand-off whose stages are current only copies the files. `scripts/handoff.py` copies them under their hand-off names and fails on a file that is missing or empty, and the manifest is written only when every file is in place. The manifest marks a commit "with local changes" when the work tree differed from it.
+
+The project's SDC files are Tcl, which set the period and scan enable of a mode and count port budgets from the clock arrival measured by the sign-off's helper, so they are not handed over. The sdc stage reads the final database with the Liberty and SPEF of the SS and FF corners, then the mode's SDC with the clock tree marked as built, and writes the result with `write_sdc`. The written file has numbers in place of the Tcl, a propagated clock, and a `-reference_pin` on the register whose clock arrival is nearest the mean, taken from the extracted tree. Times are in ps and capacitances in fF, as in the kit's Liberty, since `write_sdc` writes no units. A plain sta session then reads the file on `final.v` and fails on any line that is not a plain SDC command, on a bracket that is not an object query, and on any name that the netlist does not hold. Only then does the file take its name. The register can differ between the modes. On the routed slice of build, copied to build-handoff, it was `job_target[4]$_DFFE_PP_` in shift and `u_egress.rf_forward_slots[78]$_DFF_P_` in func, and each mode took under two minutes and 1.8 GB in openroad and 10 s in sta.
+
+The timing views are written without the SDC's driving cell, so the integrator's own drive applies at every port. The SRAM macros have no layout in the kit and stay empty cells in the GDS, and sign-off takes them as black boxes, so a DRC or LVS of the chip must take them as black boxes too. Their timing in the views comes from the kit's typical view under the 10% derate of the SDC.
 
 ## Power grid
 
