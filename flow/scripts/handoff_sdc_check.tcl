@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
 set mode $::env(HANDOFF_MODE)
 set output $level_dir/final.$mode.sdc
 
@@ -10,7 +11,9 @@ set commands {current_design create_clock create_generated_clock set_clock_uncer
   set_clock_latency set_clock_transition set_case_analysis set_driving_cell set_load set_input_delay
   set_output_delay set_timing_derate set_max_delay set_min_delay set_false_path set_multicycle_path}
 set counts {}
-foreach line [split $text "\n"] {
+# write_sdc breaks exceptions over lines and gathers their objects in [list]
+regsub -all {\\\n\s*} $text { } joined
+foreach line [split $joined "\n"] {
   if {[regexp {^\s*(#|$)} $line]} {
     continue
   }
@@ -20,7 +23,7 @@ foreach line [split $text "\n"] {
   }
   regsub -all {\{[^\}]*\}} $line {} bare
   foreach query [regexp -all -inline {\[[^\s\]]+} $bare] {
-    if {[string range $query 1 end] ni {get_ports get_pins get_clocks get_lib_cells get_cells get_nets}} {
+    if {[string range $query 1 end] ni {get_ports get_pins get_clocks get_lib_cells get_cells get_nets list}} {
       error "$output.tmp holds Tcl: $line"
     }
   }
@@ -36,9 +39,13 @@ dict for {command count} $counts {
 }
 
 # NETLIST
-# The written SDC is read by a plain sta on the hand-off netlist, as the integrator's tool will
-foreach lib [concat $cell_libs $macro_libs $block_libs] {
-  read_liberty $lib
+# The written SDC is read by a plain sta on the hand-off netlist, with the corners that wrote it,
+# since a derate on a hardened block names the block's view of each corner
+define_corners {*}$timing_corners
+foreach corner_name $timing_corners {
+  foreach lib [corner_libraries $corner_name] {
+    read_liberty -corner $corner_name $lib
+  }
 }
 read_verilog $level_dir/final.v
 link_design $level
