@@ -1,0 +1,103 @@
+# Usage: GUIDE_DB=groute.odb [GUIDE_BIN=10] [GUIDE_Y_MIN=um] openroad -exit scripts/guide_load.tcl
+# Guide length on each layer's preferred axis per square bin, against the tracks that cross the bin
+
+read_db $::env(GUIDE_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {round([expr {[info exists ::env(GUIDE_BIN)] ? $::env(GUIDE_BIN) : 10}] * $dbu)}]
+set y_min [expr {[info exists ::env(GUIDE_Y_MIN)] ? round($::env(GUIDE_Y_MIN) * $dbu) : 0}]
+set core [$block getCoreArea]
+set columns [expr {int(ceil(double([$core xMax] - [$core xMin]) / $bin))}]
+set rows [expr {int(ceil(double([$core yMax] - [$core yMin]) / $bin))}]
+
+# BINS UNDER MACROS
+# A bin that a macro covers by half or more is left out, since the macro blocks its lower layers
+set covered {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set x1 [expr {[$core xMin] + $column * $bin}]
+      set y1 [expr {[$core yMin] + $row * $bin}]
+      set dx [expr {min([$box xMax], $x1 + $bin) - max([$box xMin], $x1)}]
+      set dy [expr {min([$box yMax], $y1 + $bin) - max([$box yMin], $y1)}]
+      if {$dx > 0 && $dy > 0 && 2.0 * $dx * $dy >= double($bin) * $bin} {
+        dict set covered $column,$row 1
+      }
+    }
+  }
+}
+
+# GUIDE LENGTH
+set layers {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2} {
+    lappend layers $layer
+  }
+}
+set load [dict create]
+set guides 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    incr guides
+    set layer [$guide getLayer]
+    set box [$guide getBox]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    # A guide may span several bins along its axis, so its length is split between them
+    if {$horizontal} {
+      set across [expr {int(([$box yCenter] - [$core yMin]) / $bin)}]
+      set low [$box xMin]
+      set high [$box xMax]
+      set origin [$core xMin]
+    } else {
+      set across [expr {int(([$box xCenter] - [$core xMin]) / $bin)}]
+      set low [$box yMin]
+      set high [$box yMax]
+      set origin [$core yMin]
+    }
+    for {set step [expr {int(($low - $origin) / $bin)}]} {$origin + $step * $bin < $high} {incr step} {
+      set length [expr {min($high, $origin + ($step + 1) * $bin) - max($low, $origin + $step * $bin)}]
+      set key [expr {$horizontal ? "$step,$across" : "$across,$step"}]
+      dict incr load [$layer getName],$key $length
+    }
+  }
+}
+if {$guides == 0} {
+  error "$::env(GUIDE_DB) holds no route guides"
+}
+
+# USE PER BIN
+puts [format "%-6s %6s %8s %8s %8s %8s" layer bins mean p50 p90 p99]
+foreach layer $layers {
+  if {![llength [dict keys $load [$layer getName],*]]} {
+    continue
+  }
+  set pitch [$layer getPitch]
+  set uses {}
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      if {[dict exists $covered $column,$row] || [$core yMin] + $row * $bin < $y_min} {
+        continue
+      }
+      set length [expr {[dict exists $load [$layer getName],$column,$row] ? [dict get $load [$layer getName],$column,$row] : 0}]
+      set tracks [expr {double($bin) / $pitch}]
+      lappend uses [expr {100.0 * $length / ($tracks * $bin)}]
+    }
+  }
+  set uses [lsort -real $uses]
+  set count [llength $uses]
+  if {$count == 0} {
+    error "no bin is left to measure"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$uses] / $count}]
+  puts [format "%-6s %6d %7.1f%% %7.1f%% %7.1f%% %7.1f%%" [$layer getName] $count $mean \
+    [lindex $uses [expr {int(0.5 * ($count - 1))}]] [lindex $uses [expr {int(0.9 * ($count - 1))}]] \
+    [lindex $uses [expr {int(0.99 * ($count - 1))}]]]
+}
