@@ -10,6 +10,7 @@ module rdc_class_queue
   input  logic                        scan_en,
 
   // ARRIVAL
+  input  logic                        flit_valid,         // a flit of any class on the queue's inputs
   input  logic                        arrive,
   input  logic                        arrive_with_data,   // arrive, with an opcode that carries data
   input  message_t                    arrive_message,
@@ -108,6 +109,9 @@ module rdc_class_queue
   logic                  second_due;
   logic                  write_first;
   logic                  write_second;
+  logic                  beat_held;
+  logic                  load_first;
+  logic                  load_second;
   logic                  job_open;
   logic [1:0]            job_kind_q;
   logic [8:0]            job_target_q;
@@ -116,6 +120,14 @@ module rdc_class_queue
 
   assign write_first  = arrive_with_data && (|slot_open) && !second_due;
   assign write_second = arrive && (|slot_open) && second_due;
+
+  // The beat gates load on any flit while their beat is not needed, so that the enables see the
+  // valid pin and registered state but not the flit decode. Only the data move of a held data
+  // message reads the beats. The first beat stops loading once the header's slot is valid and the
+  // second once its own flit has cleared second_due, so the last load is always the wanted one.
+  assign beat_held   = |(valid & slot_two);
+  assign load_first  = flit_valid && !beat_held;
+  assign load_second = flit_valid && second_due;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -231,14 +243,14 @@ module rdc_class_queue
 
   rdc_clock_gate u_first_gate (
     .clk        (clk),
-    .enable     (write_first),
+    .enable     (load_first),
     .test_enable(scan_en),
     .gated_clk  (first_clk)
   );
 
   rdc_clock_gate u_second_gate (
     .clk        (clk),
-    .enable     (write_second),
+    .enable     (load_second),
     .test_enable(scan_en),
     .gated_clk  (second_clk)
   );
@@ -254,7 +266,10 @@ module rdc_class_queue
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(write_first && (|(valid & slot_two))));
+      assert (!(write_first && beat_held));
+      assert (!write_first || load_first);
+      assert (!write_second || load_second);
+      assert (!(job_valid && (load_first || load_second)));
     end
   end
 

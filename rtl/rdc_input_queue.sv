@@ -53,7 +53,10 @@ module rdc_input_queue
   logic [351:0] flit;
   message_t     arrive_message;
 
+  logic         any_valid;
+
   assign flit           = in_rf_valid ? in_rf_flit : in_ls_flit;
+  assign any_valid      = in_ls_valid || in_rf_valid;
   assign arrive_message = flit_message(flit, in_rf_valid);
 
   // Every queue holds one class, and each request queue one link, so those fields are constants in
@@ -137,6 +140,7 @@ module rdc_input_queue
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
+    .flit_valid      (in_ls_valid),
     .arrive          (local_request_arriving),
     .arrive_with_data(local_request_data),
     .arrive_message  (local_request_message),
@@ -166,6 +170,7 @@ module rdc_input_queue
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
+    .flit_valid      (in_rf_valid),
     .arrive          (remote_request_arriving),
     .arrive_with_data(remote_request_data),
     .arrive_message  (remote_request_message),
@@ -196,6 +201,7 @@ module rdc_input_queue
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
+    .flit_valid      (any_valid),
     .arrive          (class_arriving[CLASS_FORWARD]),
     .arrive_with_data(data_arriving[CLASS_FORWARD]),
     .arrive_message  (forward_message),
@@ -225,6 +231,7 @@ module rdc_input_queue
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
+    .flit_valid      (any_valid),
     .arrive          (class_arriving[CLASS_RESPONSE]),
     .arrive_with_data(data_arriving[CLASS_RESPONSE]),
     .arrive_message  (response_message),

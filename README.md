@@ -161,13 +161,20 @@ and its commit names that reason. The freeze rests on these runs:
   directory way of an ending eviction in slice 3, which
   runs/r08_review_cases.rst argues but does not prove to be harmless.
 
+Changes made since the freeze, each for a report:
+
+- The input queues' beat registers load on any flit at their inputs while
+  their beat is not needed, so the beat gates' enables come from the valid
+  pins and registered state through one or two logic cells, against nine
+  from the flit decode before (synthesis in build-rtl5 and
+  build-rtl5/base_synth). The reason is the 64.8 ps miss of those enables on
+  global routes (build-phys/e5) in Slice clock tree timing, section Clock
+  gate enables and the RTL. Only the data move of a held data message reads
+  the beats, so the ports see no change. The bench passes with the hit
+  latency at 11 cycles, and coverage holds (rtl5_slice_c1).
+
 Changes that reports ask for since the freeze, not yet made:
 
-- The input queues' beat clock gates take their enables from the slice inputs
-  through about nine cells, and must lead their 256 registers by about
-  123 ps, so the path misses by 64.8 ps on global routes (build-phys/e5,
-  r14). The enables must come from registered state, or the beat registers
-  must load through an enable without a clock gate.
 - slice_sent crosses the die into the register block's counter gates in one
   cycle and misses by 199.8 ps after the top's tree (top_cts4, r15). One
   register stage ahead of the gate enables is estimated at +122 ps, and the
