@@ -416,8 +416,10 @@ reg_clk and a 1.136 ns clk.
 
 A read or write of any other address, a write to a read-only register, and a
 transfer that meets a clk-side reset end with reg_error high and reg_rdata 0,
-and change nothing. The counters count in the cycle that the flit passes the
-steer register or the east port register.
+and change nothing. SLICE_IN_k counts in the cycle that the flit passes the
+steer register. SLICE_OUT_k counts one cycle later than the flit passes the
+east port register, that is in the cycle after the flit is on ls_out or
+rf_out, because the sent flag is registered once more beside the counters.
 
 Resets
 ------

@@ -145,6 +145,18 @@ module rdc_register_block (
   end
 
   // SLICE COUNTERS
+  // slice_sent comes from the east strip and cannot reach the out gates' enables in one cycle, so it
+  // is registered here first and the out counters count one cycle after the flit leaves.
+  logic [7:0] sent_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent_q <= 8'b0;
+    end else begin
+      sent_q <= slice_sent;
+    end
+  end
+
   for (genvar k = 0; k < 8; k++) begin : g_counter
     logic        in_clk;
     logic        out_clk;
@@ -160,7 +172,7 @@ module rdc_register_block (
 
     rdc_clock_gate u_out_gate (
       .clk        (clk),
-      .enable     (slice_sent[k] | reset),
+      .enable     (sent_q[k] | reset),
       .test_enable(scan_en),
       .gated_clk  (out_clk)
     );

@@ -172,13 +172,15 @@ Changes made since the freeze, each for a report:
   gate enables and the RTL. Only the data move of a held data message reads
   the beats, so the ports see no change. The bench passes with the hit
   latency at 11 cycles, and coverage holds (rtl5_slice_c1).
-
-Changes that reports ask for since the freeze, not yet made:
-
-- slice_sent crosses the die into the register block's counter gates in one
-  cycle and misses by 199.8 ps after the top's tree (top_cts4, r15). One
-  register stage ahead of the gate enables is estimated at +122 ps, and the
-  counters would then count one cycle later.
+- slice_sent is registered inside the register block ahead of the counter
+  gates' enables, so the crossing from the east strip ends on a flop and
+  SLICE_OUT_k counts one cycle after the flit passes the east port register,
+  as the interface now states. The reason is the 199.8 ps miss of that
+  crossing after the top's tree (top_cts4) in Top route on the frozen RTL,
+  section slice_sent into the counter gates. The bench reads the counters
+  only after its traffic has drained, so none of its checks changed, and both
+  levels pass (rtl5_slice, rtl5_top). The top synthesizes to 30,715 cells and
+  9,002 flops, against 30,591 and 8,994 (build-rtl5, build-rtl5/base_synth).
 
 Known weaknesses of the frozen RTL:
 
