@@ -182,6 +182,10 @@ Changes made since the freeze, each for a report:
   levels pass (rtl5_slice, rtl5_top). The top synthesizes to 30,715 cells and
   9,002 flops, against 30,591 and 8,994 (build-rtl5, build-rtl5/base_synth).
 
+With both changes the mutant runs keep the frozen RTL's figures and
+survivors, 26 of 30 and 19 of 20 in the slice's own run (rtl5_mut_slice) and
+29 of 30 and 19 of 20 in the top's (rtl5_mut_top).
+
 Known weaknesses of the frozen RTL:
 
 - The top's per-link request buffer is in order, so one slice with no free
