@@ -2,6 +2,7 @@ module rdc_issued_flag_check
   import rdc_pkg::*;
 (
   input logic     clk,
+  input logic     flit_valid,
   input logic     arrive,
   input logic     arrive_has_data,
   input message_t arrive_message,
@@ -72,8 +73,9 @@ module rdc_issued_flag_check
     .clk            (clk),
     .reset          (reset),
     .scan_en        (1'b0),
+    .flit_valid     (flit_valid),
     .arrive         (arrive),
-    .arrive_has_data(arrive_has_data),
+    .arrive_with_data(arrive && arrive_has_data),
     .arrive_message (arrive_message),
     .arrive_data    (1'b0),
     .head_valid     (head_valid),
@@ -111,8 +113,10 @@ module rdc_issued_flag_check
   end
 
   // The data flag and the opcode come from the same flit bits, beat two included.
+  // A flit of another class also raises flit_valid, so it is left free beside arrive.
   always_comb begin
     assume (arrive_has_data == has_data(arrive_message.opcode));
+    if (arrive) assume (flit_valid);
     if (reset) assume (!arrive);
     if (arrive) assume (credits != 2'd0);
     if (arrive && arrive_has_data && !second_next) assume (credits == 2'd2);
