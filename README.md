@@ -160,6 +160,10 @@ and its commit names that reason. The freeze rests on these runs:
   engine's select and decide timing as modelled from the RTL, and the
   directory way of an ending eviction in slice 3, which
   runs/r08_review_cases.rst argues but does not prove to be harmless.
+  The committed proof passes on the RTL with both changes below
+  (build/formal/issued_prove_rtl5). On the frozen queue it passes with its
+  flit_valid connection removed, since that port came with the first change
+  (build/formal/issued_prove_frozen).
 
 Changes made since the freeze, each for a report:
 
