@@ -163,18 +163,35 @@ and its commit names that reason. The freeze rests on these runs:
   engine's select and decide timing as modelled from the RTL, and the
   directory way of an ending eviction in slice 3, which
   runs/r08_review_cases.rst argues but does not prove to be harmless.
+  The committed proof passes on the RTL with both changes below
+  (build/formal/issued_prove_rtl5). On the frozen queue it passes with its
+  flit_valid connection removed, since that port came with the first change
+  (build/formal/issued_prove_frozen).
 
-Changes that reports ask for since the freeze, not yet made:
+Changes made since the freeze, each for a report:
 
-- The input queues' beat clock gates take their enables from the slice inputs
-  through about nine cells, and must lead their 256 registers by about
-  123 ps, so the path misses by 64.8 ps on global routes (build-phys/e5,
-  r14). The enables must come from registered state, or the beat registers
-  must load through an enable without a clock gate.
-- slice_sent crosses the die into the register block's counter gates in one
-  cycle and misses by 199.8 ps after the top's tree (top_cts4, r15). One
-  register stage ahead of the gate enables is estimated at +122 ps, and the
-  counters would then count one cycle later.
+- The input queues' beat registers load on any flit at their inputs while
+  their beat is not needed, so the beat gates' enables come from the valid
+  pins and registered state through one or two logic cells, against nine
+  from the flit decode before (synthesis in build-rtl5 and
+  build-rtl5/base_synth). The reason is the 64.8 ps miss of those enables on
+  global routes (build-phys/e5) in Slice clock tree timing, section Clock
+  gate enables and the RTL. Only the data move of a held data message reads
+  the beats, so the ports see no change. The bench passes with the hit
+  latency at 11 cycles, and coverage holds (rtl5_slice_c1).
+- slice_sent is registered inside the register block ahead of the counter
+  gates' enables, so the crossing from the east strip ends on a flop and
+  SLICE_OUT_k counts one cycle after the flit passes the east port register,
+  as the interface now states. The reason is the 199.8 ps miss of that
+  crossing after the top's tree (top_cts4) in Top route on the frozen RTL,
+  section slice_sent into the counter gates. The bench reads the counters
+  only after its traffic has drained, so none of its checks changed, and both
+  levels pass (rtl5_slice, rtl5_top). The top synthesizes to 30,715 cells and
+  9,002 flops, against 30,591 and 8,994 (build-rtl5, build-rtl5/base_synth).
+
+With both changes the mutant runs keep the frozen RTL's figures and
+survivors, 26 of 30 and 19 of 20 in the slice's own run (rtl5_mut_slice) and
+29 of 30 and 19 of 20 in the top's (rtl5_mut_top).
 
 Known weaknesses of the frozen RTL:
 
