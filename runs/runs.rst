@@ -45,7 +45,20 @@ int_dirty with --record (r20). top_dirty is the first whole sign-off run of the 
 clock tree database with the slice of int_dirty (scripts/scan_shift.py by
 hand, 156 of 156 chains pass in 15 minutes). ci-s4 is the whole CI on a fresh clone of
 1b03f51, which passed in 28 minutes (mutants 29 of 30 and 19 of 20) while
-build-s4t's detailed route ran.
+build-s4t's detailed route ran. top_fix is ``signoff run --only
+structure,gatesim,crossings`` of the top with its new entries, and top_full its
+whole sign-off run on build-s4t with --record, which ended (r21).
+grt_slice_capacity is scripts/grt_slice_capacity.tcl, a global route of one
+slice abstract on a die of its size, and build-m6t the groute stage of the top
+run again on build-s4t's clock tree database with every M6 track counted. fpA
+is the slice taken to global route with its south and read bands open to
+placement. build-s5s and build-s5t are the slice and the top on the RTL with
+the two post-freeze changes, to global route, and build-s5s's detailed route
+was started. build-rtl5 holds the bench, coverage and mutant runs of those
+changes (rtl5_slice, rtl5_top, rtl5_mut_slice, rtl5_mut_top under
+build/signoff) and their synthesis, and build-formal the proofs of tb/formal/
+on them. build-handoff is the hand-off of the slice from int_dirty's files
+(r21).
 
 One row per layout run that decided something. WNS, TNS and hold are at SS in mode
 func with ideal clocks before the clock tree, in ps; area is the standard-cell
@@ -539,3 +552,53 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -
      - -
      - r19
+   * - build-m6t
+     - rdc_top
+     - global route of build-s4t's clock tree with every M6 track counted
+     - -473.6
+     - -133,592
+     - -207.9
+     - 4,227 (3,898 on M6)
+     - -
+     - -
+     - r21
+   * - fpA
+     - rdc_slice
+     - global route, south and read bands open to placement
+     - -1,421.1
+     - -46,265
+     - -21.3 (FF)
+     - 3,203
+     - -
+     - -
+     - r21
+   * - build-s5s
+     - rdc_slice
+     - global route, post-freeze RTL
+     - -95.3
+     - -22,001
+     - -43.9
+     - 0
+     - -
+     - -
+     - r21
+   * - build-s5t
+     - rdc_top
+     - global route, post-freeze RTL, every M6 track counted
+     - -545.0
+     - -75,848
+     - -311.3
+     - 3,715 (3,397 on M6)
+     - -
+     - -
+     - r21
+   * - top_full
+     - rdc_top
+     - whole sign-off run of build-s4t with --record
+     - -893.4
+     - -870,400
+     - -144.9 (FF)
+     - -
+     - 45,572
+     - 10,288
+     - r21

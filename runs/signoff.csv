@@ -15,3 +15,21 @@ rdc_slice,setup_slack_ns,-0.15728
 rdc_slice,synth_cells,37153
 rdc_slice,timed_endpoints,29374
 rdc_slice,wire_length_um,548103
+rdc_top,bench_cycles,11090
+rdc_top,bench_hit_latency_cycles,11
+rdc_top,bench_out_beats_per_kcycle,1000
+rdc_top,bench_slice_beats_per_kcycle,1000
+rdc_top,cell_area_um2,10288.1
+rdc_top,core_area_um2,343911
+rdc_top,die_area_um2,354513
+rdc_top,excepted_endpoints,244
+rdc_top,exceptions,7
+rdc_top,hold_slack_ns,-0.144866
+rdc_top,max_delays_ns,1.136
+rdc_top,out_gbps_at_0p92,29.44
+rdc_top,period_ns,1.136
+rdc_top,power_mw,460.865
+rdc_top,setup_slack_ns,-0.893407
+rdc_top,synth_cells,30583
+rdc_top,timed_endpoints,48228
+rdc_top,wire_length_um,3.4351e+06

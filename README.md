@@ -21,19 +21,18 @@ macros, and the tag, directory and writeback macros line the north edge.
 The top of run build-s4t after one round of detailed routing, with its eight
 slices, the 55 um west strip and the 65 um east strip.
 
-The design is **not signed off**. `make check` on a fresh clone of commit
-1b03f51 (run ci-s4) passed in 28 minutes, while the top's detailed route
-shared the machine. This landing holds the
-frozen RTL with its independent testbench, coverage and mutant tests, the
-constraints by mode, and the flow from synthesis to GDS and timing views. The
-slice has been through a whole `signoff run` in func and shift with its
-figures recorded (slice_record, r20): 22 checks pass, and routing, drc, lvs,
-setup and hold, and slew stay open on a database whose detailed route had not
-ended. The top now routes its signals on M2 to M7 as the specification
-requires, with wider strips and its slices on the top's M4 tracks (build-s4t,
-r19), but its global route still overflows and its first detailed route is
-one round deep. Its first whole `signoff run` did not end within the session
-(see Open items).
+The design is **not signed off**. This landing holds the RTL with its two
+post-freeze changes, its independent testbench, coverage and mutant tests, the
+constraints by mode, the flow from synthesis to GDS and timing views, and the
+hand-off. Both levels have been through a whole `signoff run` in func and
+shift with their figures recorded. The slice (slice_record, r20) passes 22
+checks, and routing, drc, lvs, setup and hold, and slew stay open on a
+database whose detailed route had not ended. The top (top_full, r21) passes
+structure, crossings, gatesim, equiv, rtl, bench, coverage, mutants,
+placement, grid, macros, power, corners, parasitics, sdc, constrained and
+exceptions, and fails on its one-round route in lvs, drc, slack, slew, port
+skew and IR drop, each with its pending row. The top's global route now counts
+every M6 track, which took its overflow from 97,467 to 3,715 (build-s5t, r21).
 
 ## Targets and results
 
@@ -47,15 +46,15 @@ one round deep. Its first whole `signoff run` did not end within the session
 | Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 29 of 30 and 19 of 20 | mut_top_tb3, r16 |
 | Mutants, the slice's own run | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | mut_slice_tb3, r16 |
 | Slice cells | 26,000 planned, 52,000 ceiling | 37,153 (44,812 placed with buffers, fill aside) | slice_dirty, r17 |
-| Top own cells | 16,000 planned, 32,000 ceiling | 30,591 | ci-int2 8921b49 |
+| Top own cells | 16,000 planned, 32,000 ceiling | 30,591; 30,715 on the post-freeze RTL | ci-int2 8921b49; build-rtl5 |
 | Slice flops | at most 6,400 (16 chains of 400) | 6,387 on 16 chains, each shifted through | int_dirty, r17 |
 | Top scan chains | own chains plus the 128 slice chains, each shifted through | 156 chains (28 own, 8,994 flops; 60,090 flops in all), all pass | scan_top_mixed, r17; scan_top_s4t, r19 |
 | Slice starting utilization | 53% | 52.99% (core 185.76 x 183.33 um) | int_slice, r11 |
 | Slice aspect | at most 1.5 | 1.01 | int_slice, r11 |
 | Slice placed setup WNS, SS, 1.136 ns | about -57 ps or better at placement | -27.8 ps (TNS -9.6 ns, hold +20.3 ps) | int_slice, r11 |
 | Slice global route | no overflow in the data pin channels (DR9) | 0 in every channel and in all | build-slice, r13; build-phys/e5, r14 |
-| Slice hold buffers after the clock tree | about 8,000 budgeted (DR13) | 3,234 | build-phys/e5, r14 |
-| Slice setup after the tree, SS, 1.136 ns | met | -43.0 ps after repair, -64.8 ps on global routes (TNS -2.5 ns) (open) | build-phys/e5, r14 |
+| Slice hold buffers after the clock tree | about 8,000 budgeted (DR13) | 3,234; 3,309 on the post-freeze RTL | build-phys/e5, r14; build-s5s, r21 |
+| Slice setup after the tree, SS, 1.136 ns | met | -43.0 ps after repair, -64.8 ps on global routes (TNS -2.5 ns) (open); with the beat gates of the post-freeze RTL, -50.8 ps after repair and -95.3 ps on global routes (TNS -22.0 ns), worst from the data array's move class into the writeback macro (open) | build-phys/e5, r14; build-s5s, r21 |
 | Slice detailed route | no violation | 4,574 violations after the second iteration, stopped in the third at 4,343 (open); on the tree of r14, 23,420 after the first, stopped in the second (open) | build-slice, r13; build-s4, r20 |
 | Slice sign-off timing, routed | met at SS and FF | setup -157.3 ps at SS, hold -21.5 ps at FF, on int_slice's tree and an unfinished route (open) | slice_dirty, r17; slice_record, r20 |
 | Slice post-route ECO | hold and slew met | hold met at SS and FF, slew pins 170 to 52 at SS, setup -131.4 ps, but the router's markers doubled (open) | build-eco, r18 |
@@ -67,13 +66,14 @@ one round deep. Its first whole `signoff run` did not end within the session
 | Top channels | at most 12 um | 11.988 um between columns, 10.260 um at the centre | build-s4t, r19 |
 | Top clock tree, strips against slices | strip leaf latency at the slice's insertion delay | within 5 ps (746.4, 741.9 and 745.1 ps mean arrival) | build-s4t, r19 |
 | Top link outputs after the tree (DR15) | 540 ps (rf_out) and 450 ps (ls_out) from the mean arrival | slack +217.0 and +313.4 ps | build-s4t, r19 |
-| Top setup after the tree | met at 1.136 ns | -236.8 ps (TNS -59.4 ns, hold +9.7 ps at SS, 4,660 hold buffers) (open) | build-s4t, r19 |
-| Top global route | no overflow | 6,902 overflows outside M6 after 8 rounds, and 90,565 on M6, where the router counts half the tracks (open) | build-s4t, r19 |
+| Top setup after the tree | met at 1.136 ns | -236.8 ps (TNS -59.4 ns, hold +9.7 ps at SS, 4,660 hold buffers) (open); on the post-freeze RTL -187.1 ps (TNS -75.7 ns, hold +9.3 ps, 4,388 hold buffers) (open) | build-s4t, r19; build-s5t, r21 |
+| Top global route | no overflow | 3,715 overflows after 8 rounds, 3,397 of them on M6 under the M8 straps' via stacks, with every M6 track counted (open); 97,467 before the router counted them | build-s5t, r21; build-s4t, r19 |
 | Top detailed route and GDS | no violation | one router round, 643,263 markers; GDS streamed with the slice's layout (open) | build-s4t, r19 |
-| Top M6 use per slice column (DR10) | at most 70% | 18.1 to 43.7% of the real tracks, on a route that still overflows (open) | build-s4t, r19 |
+| Top M6 use per slice column (DR10) | at most 70% | 21.4 to 44.0%, on a route that still overflows (open) | build-s5t, r21 |
 | Flat timing, cross-block paths | met in func and shift at SS and FF | on both routed databases: shift met; func misses at SS (steer to slice -1,025.7 ps, output to east port -806.6 ps) and at FF; hold met everywhere (open) | flat_s4, r19 |
 | SLVT share | at most 32% per level | 0% in the slice (LVT and RVT only) | ci-trial 59f5066 |
-| Top static IR drop | at most 1.5% | not run | |
+| Top static IR drop | at most 1.5% | 3.36% on VDD and 3.60% on VSS, worst at the slices' supply pins (open) | top_full, r21 |
+| Top port skew | at most 56.8 ps at the port registers | 166.2 ps at SS (open) | top_full, r21 |
 | ECO at 0.92 GHz | at most 4% resized, 2% moved | not started | |
 
 The top's runs before top_place4 and the slice's runs in build-slice before
@@ -86,7 +86,8 @@ figure) are estimates, since the macros have a typical view only and carry a
 
 The project needs the machine's `signoff` command (the project's sign-off),
 Yosys with read_slang, OpenROAD with OpenSTA, Verilator 5 and Icarus Verilog,
-KLayout's Python module for pictures, and Rumur for `make model`, which
+KLayout's Python module for pictures, SymbiYosys for the two proofs in
+tb/formal/ (run by hand), and Rumur for `make model`, which
 `model/model.mk` installs from Debian's packages. `.ci/run` checks for the rest.
 
 ## Use
@@ -115,39 +116,29 @@ short:
 
 - **Slice detailed route.** The logic stands north of the data row and routes
   on four layers, and the router's markers follow the M2 load there. The logic
-  region holds about 48% of its area in cells, and the keep-outs of the write
-  and read buses take about 8,000 um2 of the core, so at 53% starting
+  region holds about 47% of its free area in cells, and the keep-outs of the
+  write and read buses take about 8,000 um2 of the core, so at 53% starting
   utilization the floorplan has to give the logic more room before a clean
-  route (r13, r20). A second full route on the tree of r14 left 23,420 markers
-  after its first iteration and was stopped (build-s4).
-- **Slice timing.** The clock tree of r14 takes the global-route miss from
-  -165.4 to -64.8 ps (build-phys/e5), but the routed database predates it. The
-  worst path left runs from the slice inputs into an input queue's beat clock
-  gate and needs an RTL change (r14). The eco stage met hold at SS and FF and
-  cut the slew misses from 170 to 52 pins on int_dirty's route, but its
-  incremental route doubled the router's markers, so the final stage does not
-  read it yet (build-eco, r18).
-- **Top timing.** After its tree the top misses setup by 237 ps on cross-die
-  paths, and slice_sent into the register block's counter gates needs one
-  register stage in the RTL, which r15 proposes and which has not been made.
-- **Top global route.** Held to M7, the route leaves 6,902 overflows outside
-  M6, along the rows under the M8 straps, where the grid's via stacks take M6
-  tracks, and in the centre channel. The router counts M6 at half its real
-  tracks, so its own M6 figure (90,565) overstates the shortage: against the
-  real tracks M6 is 18.1 to 43.7% used over the columns (build-s4t, r19). The
-  strips are 55 and 65 um wide against the plan's 25 and 15 um, which makes the
-  die 2.31 times as wide as it is tall.
-- **Top detailed route** ran one round only, in two hours at twelve threads,
-  and left 643,263 markers, so that a database and GDS exist (build-s4t,
-  r19). Its first whole `signoff run` (top_dirty) had not ended when the
-  session closed: 12 checks pass, among them equiv, rtl, bench, coverage,
-  mutants, grid and power; structure, gatesim, crossings and lvs fail, each
-  with its pending row; drc, which cuts the top into 728 windows, had 313 done
-  after 50 minutes, and routing, slack, electrical and ir had not reported.
-- **Not done yet:** a clean route at either level, the top's IR drop, the
-  0.92 GHz ECO, and a run of the top's views, its plain SDC and its hand-off.
-  The hand-off has run on the slice only, from the routed slice of build
-  (build-handoff).
+  route (r13, r20). Opening the read band to placement overflowed the pin
+  channels' mouths at global route (fpA, r21). A detailed route of the
+  post-freeze RTL on the present floorplan was started (build-s5s, r21).
+- **Slice timing.** On the post-freeze RTL the beat gates no longer limit the
+  slice, and its global route misses by 95.3 ps on paths inside the slice
+  (build-s5s). The eco stage met hold and cut the slew misses on int_dirty's
+  route, but its incremental route doubled the router's markers, so the final
+  stage does not read it yet (build-eco, r18).
+- **Top global route.** With every M6 track counted, the route leaves 3,715
+  overflows, 3,397 on M6 in the rows under the M8 straps, where the stacked
+  vias to the slices' M5 pins take the horizontal tracks (build-s5t, r21). The
+  strips are 55 and 65 um wide against the plan's 25 and 15 um, which makes
+  the die 2.31 times as wide as it is tall.
+- **Top whole sign-off run** (top_full, on build-s4t's one-round route with
+  643,263 router markers): lvs, drc, slack and slew fail on that route, port
+  skew at the port registers is 166 ps against 56.8 ps, and the static IR drop
+  is 3.4 to 3.6% against 1.5%, worst at the slices' supply pins.
+- **Not done yet:** a clean route at either level, a top grid that meets its
+  IR drop, the 0.92 GHz ECO, and a run of the top's views, its plain SDC and
+  its hand-off.
 
 ## RTL freeze
 
