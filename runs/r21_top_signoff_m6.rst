@@ -94,6 +94,37 @@ database (top_full) ended after 3 hours 11 minutes:
   current.
 - The run wrote the top's 18 figures to runs/signoff.csv.
 
+Where the top's IR drop lies
+----------------------------
+
+We read the check's own script and results (top_full/ir) against the top's
+DEF. Figures marked as a model come from a scratch one-dimensional model of
+one strap, which gives the check's four figures within about 1 mV (21.0, 22.7,
+9.4 and 7.9 mV against 21.15, 22.66, 10.47 and 7.18 mV); they are estimates,
+not sign-off output.
+
+- The check gives each slice 56.3 mW (89.3 mA at 0.63 V) and draws it at one
+  terminal per pin shape: the centre of each of the 35 M5 straps of a supply
+  pin and its two end stubs. The M9 straps are ideal supplies.
+- The drop falls mostly along the slice's 0.12 um M5 straps between the
+  nearest M8 strap's stacked vias and those points. The stacks themselves
+  (20 or 21 cuts on each of V5 to V7, about 1.4 ohm) take about 1.7 mV, M8 and
+  V8 under 1 mV.
+- The M8 straps stand every 20 um from the die's edge, and the two slice
+  rows are 194.67 um apart, so the straps cross the two rows at different
+  places. No M8 strap crosses the centre line of a north slice, whose centre
+  terminal is 3.9 um (VDD) or 6.0 um (VSS) from the nearest strap, and no strap
+  crosses the north slices' outer 16 to 18 um. The north row drops 21 to
+  23 mV, the south row 7 to 10 mV.
+- In the model, wider or denser M8 alone gains under 1 mV or fails, and a
+  10 um M8 pitch doubles the M6 lost under the straps. A VDD and VSS pair of
+  M8 straps on every slice's centre line and at the north slices' edges gives
+  about 5.9 mV in the check's terms and about 3.1 mV with the current spread
+  evenly along the straps, about 0.9 to 1.1%, for about 2 to 4% more of the M6
+  tracks over the slices. A grid placed only on the check's injection points
+  would pass the check at 5.3 mV but drop about 56 mV under an even load, so
+  the grid is to be sized for the even load.
+
 M6 at the top's global route
 ----------------------------
 
@@ -279,7 +310,8 @@ Hand-off and proofs
   int_dirty's files (build-handoff): 11 files, each SDC session at most
   1.78 GB. The top's views, SDC and hand-off have not been run. In
   int_dirty's folder the TT SPEF is byte for byte the SS one, date line
-  included, so it was copied there rather than written by the final stage.
+  included, which suggests that it was copied there rather than written by the
+  final stage.
 - The issued-flag proof of tb/formal/ had not elaborated since the freeze (a
   renamed port of the class queue). With that port and the new flit_valid
   input connected, its prove task passes in 116 s and its loose task fails at

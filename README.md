@@ -27,11 +27,13 @@ constraints by mode, the flow from synthesis to GDS and timing views, and the
 hand-off. Both levels have been through a whole `signoff run` in func and
 shift with their figures recorded. The slice (slice_record, r20) passes 22
 checks, and routing, drc, lvs, setup and hold, and slew stay open on a
-database whose detailed route had not ended. The top (top_full, r21) passes
-structure, crossings, gatesim, equiv, rtl, bench, coverage, mutants,
-placement, grid, macros, power, corners, parasitics, sdc, constrained and
-exceptions, and fails on its one-round route in lvs, drc, slack, slew, port
-skew and IR drop, each with its pending row. The top's global route now counts
+database whose detailed route had not ended. The top's run (top_full, r21) ends FAIL. It passes
+structure, crossings, equiv, rtl, bench, coverage, mutants, placement, grid,
+macros, power, corners, parasitics, sdc, constrained and exceptions, and all 24
+gate-level tests, whose check failed only on a pending row that the run had
+read before it was removed. It fails on its one-round route in lvs, drc,
+routing, slack, slew, port skew and IR drop, and in levels until the slice is
+run again on the post-freeze RTL, each with its pending row. The top's global route now counts
 every M6 track, which took its overflow from 97,467 to 3,715 (build-s5t, r21).
 
 ## Targets and results
@@ -135,7 +137,10 @@ short:
 - **Top whole sign-off run** (top_full, on build-s4t's one-round route with
   643,263 router markers): lvs, drc, slack and slew fail on that route, port
   skew at the port registers is 166 ps against 56.8 ps, and the static IR drop
-  is 3.4 to 3.6% against 1.5%, worst at the slices' supply pins.
+  is 3.4 to 3.6% against 1.5%. The drop lies along the slices' M5 pin straps
+  between the M8 straps' stacked vias, because the 20 um strap pitch does not
+  divide the row pitch and no strap crosses the north slices' centre lines
+  (r21).
 - **Not done yet:** a clean route at either level, a top grid that meets its
   IR drop, the 0.92 GHz ECO, and a run of the top's views, its plain SDC and
   its hand-off.
