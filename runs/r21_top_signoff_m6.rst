@@ -308,7 +308,11 @@ Hand-off and proofs
   netlist, SPEF and a plain SDC of each mode, written back by write_sdc and
   read again by sta on the netlist, with a manifest. It ran on the slice from
   int_dirty's files (build-handoff): 11 files, each SDC session at most
-  1.78 GB. The top's views, SDC and hand-off have not been run. In
+  1.78 GB. ``make handoff`` then ran on both levels from copies of build's
+  final files (build-handoff, the top's from build-s4t's one-round route):
+  the top's three timing views, its func and shift SDC and both manifests were
+  written in 19.6 minutes at two threads and 3.65 GB at most. The top's files
+  are those of a dirty route and serve to prove the stages, not for use. In
   int_dirty's folder the TT SPEF is byte for byte the SS one, date line
   included, which suggests that it was copied there rather than written by the
   final stage.
@@ -316,6 +320,21 @@ Hand-off and proofs
   renamed port of the class queue). With that port and the new flit_valid
   input connected, its prove task passes in 116 s and its loose task fails at
   step 7 as it must (build-formal). The ready-entry proof passed as it stood.
+
+Next
+----
+
+- Top grid: M8 pairs placed from each slice's own edges and centre line
+  (a strap pattern of the slice grid rather than of the die), so that both
+  rows see the same straps, the stacks reach the ends and the middle of every
+  M5 pin strap, and the bands of stacks cost M6 tracks only where they feed a
+  slice. Judge it by the global route's M6 overflow and by the IR drop of a
+  routed database.
+- Top clock: balance the port registers of each strip among themselves
+  (166 ps of spread at SS), not only against the slices' insertion delay.
+- Slice floorplan: bring the write bus in from the north through the pin
+  channels and free the south band and the feed gap, judged by global route
+  and guide load.
 
 Not done
 --------

@@ -144,8 +144,9 @@ short:
   divide the row pitch and no strap crosses the north slices' centre lines
   (r21).
 - **Not done yet:** a clean route at either level, a top grid that meets its
-  IR drop, the 0.92 GHz ECO, and a run of the top's views, its plain SDC and
-  its hand-off.
+  IR drop, balanced port registers at the top, and the 0.92 GHz ECO. The
+  hand-off of both levels has run once, on the dirty routes (build-handoff,
+  r21).
 
 ## RTL freeze
 
