@@ -290,8 +290,17 @@ M5 against e5 (scripts/guide_load.tcl above the read band):
    build-s4 (e5)   M2 mean 56.0%, p90 82.8%   M3 48.2%, 68.9%   M4 30.3%, 57.7%   M5 8.4%, 22.2%
    build-s5s       M2 mean 52.2%, p90 75.6%   M3 46.1%, 65.7%   M4 39.7%, 74.4%   M5 15.1%, 33.9%
 
-A detailed route of build-s5s was started at ten threads to see whether that
-load routes.
+A detailed route of build-s5s at ten threads shows that it does not, any more
+than the earlier routes of this floorplan:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 22707.     (iteration 0, 32.7 minutes)
+   [INFO DRT-0199]   Number of violations = 5923.      (iteration 1, 38.3 minutes, 21.9 GB peak)
+
+against 22,836 and 5,523 for diag_droute0 and 19,294 and 4,574 for
+build-slice (r13). The route went on into its third iteration when this
+record was written.
 
 The top's remaining overflow lies in the rows under the M8 straps, every
 20 um, where the stacked vias from each strap to the slices' M5 supply pins

@@ -125,7 +125,8 @@ short:
   utilization the floorplan has to give the logic more room before a clean
   route (r13, r20). Opening the read band to placement overflowed the pin
   channels' mouths at global route (fpA, r21). A detailed route of the
-  post-freeze RTL on the present floorplan was started (build-s5s, r21).
+  post-freeze RTL on the present floorplan left 5,923 markers after its second
+  iteration, as the earlier ones did (build-s5s, r21).
 - **Slice timing.** On the post-freeze RTL the beat gates no longer limit the
   slice, and its global route misses by 95.3 ps on paths inside the slice
   (build-s5s). The eco stage met hold and cut the slew misses on int_dirty's
