@@ -338,7 +338,15 @@ Next
   rows see the same straps, the stacks reach the ends and the middle of every
   M5 pin strap, and the bands of stacks cost M6 tracks only where they feed a
   slice. Judge it by the global route's M6 overflow and by the IR drop of a
-  routed database.
+  routed database. A first trial of the pdn stage (pdn6, on build-s5t's
+  floorplan) gave the slice grid its own M8 pairs every 18.1 um from each
+  slice's lower edge, 1.6 um wide and 0.4 um apart, joined to M9. pdngen then
+  left the die's M8 straps off the slices, and every slice of both rows got 11
+  pairs, with one at each edge and the centre line 0.1 to 0.3 um from the
+  nearest pair, in place of 9 or 10 pairs that missed the north slices' edges
+  and centre lines. check_power_grid found both nets in one piece. The pairs
+  take about 10% more of the M6 tracks over the slices than before. Neither its
+  global route nor its IR drop has been run.
 - Top clock: balance the port registers of each strip among themselves
   (166 ps of spread at SS), not only against the slices' insertion delay.
 - Slice floorplan: bring the write bus in from the north through the pin
