@@ -345,8 +345,10 @@ Next
   pairs, with one at each edge and the centre line 0.1 to 0.3 um from the
   nearest pair, in place of 9 or 10 pairs that missed the north slices' edges
   and centre lines. check_power_grid found both nets in one piece. The pairs
-  take about 10% more of the M6 tracks over the slices than before. Neither its
-  global route nor its IR drop has been run.
+  take 10 to 20% more of the M6 tracks over the slices than before. Neither its
+  global route nor its IR drop has been run, so the grid script holds it
+  behind the setting pdn_slice_pitch, which is empty in the flow and 18.1 in
+  the trial.
 - Top clock: balance the port registers of each strip among themselves
   (166 ps of spread at SS), not only against the slices' insertion delay.
 - Slice floorplan: bring the write bus in from the north through the pin

@@ -20,3 +20,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name slice -voltage_domains CORE -macro -orient {R0 MX} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -cells rdc_slice
 add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078
+# With a pitch set, each slice gets M8 pairs of its own from its lower edge, which pdngen then keeps the
+# die's straps off, so that both rows of slices see the same pairs at their edges and centre lines
+if {$pdn_slice_pitch ne ""} {
+  add_pdn_stripe -grid slice -layer M8 -width $pdn_upper_width -spacing $pdn_upper_spacing \
+    -pitch $pdn_slice_pitch -offset $pdn_slice_offset
+  add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
+}

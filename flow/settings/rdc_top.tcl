@@ -50,6 +50,8 @@ set pdn_strap_offset 0.3
 set pdn_upper_width 1.6
 set pdn_upper_spacing 0.4
 set pdn_upper_pitch 20.0
+set pdn_slice_pitch {}               ;# M8 pairs over each slice from its own edge; 18.1 in trial pdn6
+set pdn_slice_offset 0.6
 
 # SCAN
 set scan_chains {clk {128 154} reg_clk {155 155}}
