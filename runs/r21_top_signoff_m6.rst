@@ -297,9 +297,10 @@ than the earlier routes of this floorplan:
 
    [INFO DRT-0199]   Number of violations = 22707.     (iteration 0, 32.7 minutes)
    [INFO DRT-0199]   Number of violations = 5923.      (iteration 1, 38.3 minutes, 21.9 GB peak)
+   [INFO DRT-0199]   Number of violations = 5115.      (iteration 2)
 
 against 22,836 and 5,523 for diag_droute0 and 19,294 and 4,574 for
-build-slice (r13). The route went on into its third iteration when this
+build-slice (r13). The route went on into its fourth iteration when this
 record was written.
 
 The top's remaining overflow lies in the rows under the M8 straps, every
