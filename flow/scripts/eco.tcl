@@ -49,8 +49,10 @@ eco_save_wires
 set summary [open $reports/eco.txt w]
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Removing a buffer merges the global routes of two nets, and on a detailed route the merge finds no
+# segment at the buffer's pin (GRT-0703), so buffers are kept
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns -max_passes $eco_setup_passes \
-  -skip_last_gasp
+  -skip_last_gasp -skip_buffer_removal
 tee -variable hold_log [list repair_timing -hold -hold_margin $eco_hold_margin \
   -max_buffer_percent $eco_hold_buffer_percent]
 set hold_buffers 0

@@ -157,7 +157,7 @@ set eco_clock_layers $clock_route_layers
 set eco_slew_margin 0
 set eco_cap_margin 0
 set eco_setup_margin 0
-set eco_setup_tns 0                ;# worst endpoint only
+set eco_setup_tns 100              ;# percent of violating endpoints
 set eco_setup_passes 10
 set eco_hold_margin 6              ;# ps, as after the tree
 set eco_hold_buffer_percent 5
