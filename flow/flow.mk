@@ -39,17 +39,17 @@ endef
 openroad_run = STAGE=$(1) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit flow/scripts/run.tcl
 
 # ECO ROUTE
-# $(1) level, $(2) prefix of the files that the repair session wrote. The route ends after its fifth
-# iteration (0 to 4): the sixth works on stubborn tiles with larger windows, and on the slice it took
-# a batch's session past 7.8 GB. Markers left then decide the stage. A batch of 300 nets in the middle
-# of the slice took 7.5 GB, so batches are of 200.
-eco_held_batch ?= 200
+# $(1) level, $(2) prefix of the files that the repair session wrote. On build8's clean route, batches
+# of 200 nets with five iterations (0 to 4) left 74 markers on 691 touched nets, mostly M2 shorts
+# against nets that the earlier batches had fixed in place. All touched nets therefore go in one
+# batch, and the router may run on until it ends clean. A batch of 300 nets took 7.5 GB.
+eco_held_batch ?= 2000
 held_route = $(FLOW_PYTHON) flow/scripts/eco_held.py route --base $(FLOW_BUILD)/$(1)/$(2)_held \
   --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --prefix $(2)_route \
   --iterations $(ECO_ROUTE_ITERATIONS) --batch $(eco_held_batch) --reports $(FLOW_BUILD)/$(1)/reports \
   --logs $(FLOW_BUILD)/$(1)/logs --report $(FLOW_BUILD)/$(1)/reports/$(2)_route_drc.rpt \
   --odb $(FLOW_BUILD)/$(1)/$(2)_routed.odb > $(FLOW_BUILD)/$(1)/reports/$(2)_route.txt
-ECO_ROUTE_ITERATIONS ?= 4
+ECO_ROUTE_ITERATIONS ?= 20
 
 # LEVELS
 sdc_files = $(wildcard flow/constraints/$(1).*sdc)
@@ -110,7 +110,7 @@ $(FLOW_BUILD)/$(1)/reports/droute_drc.rpt: $(FLOW_BUILD)/$(1)/routed.odb ;
 # The eco stage repairs in one session, routes in batches with every untouched net held
 # (eco_held.py route), and reads the routed database in a third session
 $(call flow_stage,$(1),eco,eco.odb,ECO,$(FLOW_BUILD)/$(1)/routed.odb $(FLOW_BUILD)/$(1)/reports/droute_drc.rpt \
-  flow/scripts/eco.tcl flow/scripts/eco_after.tcl flow/scripts/eco_report.tcl flow/scripts/eco_route.tcl \
+  flow/flow.mk flow/scripts/eco.tcl flow/scripts/eco_after.tcl flow/scripts/eco_report.tcl flow/scripts/eco_route.tcl \
   flow/scripts/eco_extract.tcl flow/scripts/eco_markers.py flow/scripts/eco_held.py flow/scripts/eco_held.tcl \
   flow/scripts/eco_splice.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(call sdc_files,$(1)),\
   export FLOW_PYTHON=$(FLOW_PYTHON); $(call openroad_run,eco) && $(call held_route,$(1),eco) \

@@ -48,7 +48,11 @@ eco_save_wires
 # both corners, so that hold repair sees the setup slack that it must keep
 set summary [open $reports/eco.txt w]
 global_route -start_incremental
+# scan_en is freed as at placement, since repair skips a net under case analysis and 99 of build8's
+# 104 slew violations at SS were scan enable pins
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+set_case_analysis 0 [get_ports scan_en]
 # Removing a buffer merges the global routes of two nets, and on a detailed route the merge finds no
 # segment at the buffer's pin (GRT-0703), so buffers are kept
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns -max_passes $eco_setup_passes \

@@ -154,7 +154,7 @@ set droute_report_step 1
 # Repair on the routed slice with extracted parasitics, then an incremental route of the changed nets
 set eco_layer_adjustments $groute_layer_adjustments
 set eco_clock_layers $clock_route_layers
-set eco_slew_margin 0
+set eco_slew_margin 10             ;# percent, for wires longer than their estimate
 set eco_cap_margin 0
 set eco_setup_margin 0
 set eco_setup_tns 100              ;# percent of violating endpoints
