@@ -41,15 +41,18 @@ openroad_run = STAGE=$(1) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -e
 # ECO ROUTE
 # $(1) level, $(2) prefix of the files that the repair session wrote. On build8's clean route, batches
 # of 200 nets with five iterations (0 to 4) left 74 markers on 691 touched nets, mostly M2 shorts
-# against nets that the earlier batches had fixed in place. All touched nets therefore go in one
-# batch, and the router may run on until it ends clean. A batch of 300 nets took 7.5 GB.
+# against held nets, which cannot make way. One batch of 743 nets still left 60 after six iterations,
+# and its seventh, on stubborn tiles, passed 36 GB. So the touched nets go in one batch for six
+# iterations (0 to 5, 15.7 GB at eight threads), and each further pass routes again the nets that the
+# markers name, held nets among them.
 eco_held_batch ?= 2000
 held_route = $(FLOW_PYTHON) flow/scripts/eco_held.py route --base $(FLOW_BUILD)/$(1)/$(2)_held \
   --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --prefix $(2)_route \
-  --iterations $(ECO_ROUTE_ITERATIONS) --batch $(eco_held_batch) --reports $(FLOW_BUILD)/$(1)/reports \
+  --iterations $(ECO_ROUTE_ITERATIONS) --batch $(eco_held_batch) --passes $(ECO_ROUTE_PASSES) --reports $(FLOW_BUILD)/$(1)/reports \
   --logs $(FLOW_BUILD)/$(1)/logs --report $(FLOW_BUILD)/$(1)/reports/$(2)_route_drc.rpt \
   --odb $(FLOW_BUILD)/$(1)/$(2)_routed.odb > $(FLOW_BUILD)/$(1)/reports/$(2)_route.txt
-ECO_ROUTE_ITERATIONS ?= 20
+ECO_ROUTE_ITERATIONS ?= 5
+ECO_ROUTE_PASSES ?= 4
 
 # LEVELS
 sdc_files = $(wildcard flow/constraints/$(1).*sdc)

@@ -159,7 +159,13 @@ def read_names(path):
         return [line.split()[0] for line in handle if line.strip()]
 
 
+# The DEF escapes brackets in hierarchical names, the database and the router's reports may not
+def plain(name):
+    return name.replace("\\", "")
+
+
 def write_shapes(def_path, tech_lef, touched, out):
+    touched = {plain(name) for name in touched}
     dbu, rules, nets = sections(def_path)
     widths = layer_widths(tech_lef, dbu)
     held = 0
@@ -167,7 +173,7 @@ def write_shapes(def_path, tech_lef, touched, out):
     with open(out, "w") as handle:
         for text in nets:
             name, found = shapes(text, widths, rules)
-            if name in touched or not found:
+            if plain(name) in touched or not found:
                 continue
             held += 1
             for shape in found:
@@ -189,10 +195,11 @@ def splice(args):
 
 
 def splice_nets(def_path, routed_path, touched, out_path):
+    touched = {plain(name) for name in touched}
     _, _, routed_nets = sections(routed_path)
     routed = {}
     for text in routed_nets:
-        name = net_name(text)
+        name = plain(net_name(text))
         if name in touched:
             routed[name] = text
     missing = touched - routed.keys()
@@ -216,7 +223,7 @@ def splice_nets(def_path, routed_path, touched, out_path):
             entry.append(line)
             if line.rstrip().endswith(";"):
                 text = "".join(entry)
-                name = net_name(text)
+                name = plain(net_name(text))
                 if name in routed:
                     out.write(routed[name].rstrip() + "\n")
                     replaced += 1
@@ -227,15 +234,35 @@ def splice_nets(def_path, routed_path, touched, out_path):
     return 0 if replaced == len(touched) else 1
 
 
+def marker_nets(paths):
+    """Markers of the router's reports, each as its text and the signal nets that it names."""
+    markers = []
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for block in re.split(r"(?m)^(?=violation type:)", text):
+            if not block.startswith("violation type:"):
+                continue
+            found = re.search(r"srcs:(.*)", block)
+            names = []
+            if found:
+                names = [word[4:] for word in found.group(1).split() if word.startswith("net:")]
+            names = [name for name in names if name not in ("VDD", "VSS")]
+            markers.append((block, names))
+    return markers
+
+
 # The whole route of an ECO: batches of touched nets from west to east, each in a scratch session
 # that holds every other routed net, each spliced into the DEF that the next batch reads, then the
-# database from the last DEF
+# database from the last DEF. A held net cannot make way, so a marker left against one is cleared in
+# a further pass, in which every signal net that the markers name is routed again (clock nets only
+# where a marker names no other net).
 def route(args):
     base = args.base
     touched = read_names(base + ".touched")
     remaining = list(touched)
     def_path = base + ".def"
-    reports = []
+    carried = []
     blocked = []
     batch_index = 0
     start = time.time()
@@ -243,35 +270,53 @@ def route(args):
                        HELD_ITERATIONS=str(args.iterations), HELD_BATCH=str(args.batch))
     openroad = ["openroad", "-threads", os.environ["THREADS"], "-no_init", "-no_splash", "-exit",
                 "flow/scripts/run.tcl"]
-    while remaining:
-        step = f"{base}_{batch_index}"
-        prefix = f"{args.prefix}_{batch_index}"
-        with open(step + ".touched", "w") as handle:
-            handle.write("\n".join(remaining) + "\n")
-        held, count = write_shapes(def_path, args.tech_lef, set(remaining), step + ".shapes")
-        log = os.path.join(args.logs, f"{prefix}_held.log")
-        with open(log, "w") as handle:
-            result = subprocess.run(openroad, stdout=handle, stderr=subprocess.STDOUT,
-                                    env=dict(environment, STAGE="eco_held", HELD_PREFIX=prefix, HELD_DEF=def_path,
-                                             HELD_SHAPES=step + ".shapes", HELD_TOUCHED=step + ".touched",
-                                             HELD_ROUTED=step + "_routed.def"))
-        if result.returncode:
-            sys.exit(f"eco_held: the route of batch {batch_index} failed, see {log}")
-        batch = read_names(step + "_routed.def.nets")
-        if not batch:
-            sys.exit(f"eco_held: batch {batch_index} routed no net")
-        with open(log) as handle:
-            found = re.search(r"eco_held: nets rerouted after DRT-1231: (.*)", handle.read())
-        if found:
-            blocked.extend(found.group(1).split())
-        if splice_nets(def_path, step + "_routed.def", set(batch), step + "_spliced.def"):
-            sys.exit(f"eco_held: batch {batch_index} could not be spliced")
-        reports.append(os.path.join(args.reports, f"{prefix}_drc.rpt"))
-        print(f"eco_held: batch {batch_index}, {held} nets held with {count} shapes, {len(batch)} routed")
-        remaining = [name for name in remaining if name not in set(batch)]
-        def_path = step + "_spliced.def"
-        batch_index += 1
+    for route_pass in range(1, args.passes + 1):
+        reports = []
+        while remaining:
+            step = f"{base}_{batch_index}"
+            prefix = f"{args.prefix}_{batch_index}"
+            with open(step + ".touched", "w") as handle:
+                handle.write("\n".join(remaining) + "\n")
+            held, count = write_shapes(def_path, args.tech_lef, set(remaining), step + ".shapes")
+            log = os.path.join(args.logs, f"{prefix}_held.log")
+            with open(log, "w") as handle:
+                result = subprocess.run(openroad, stdout=handle, stderr=subprocess.STDOUT,
+                                        env=dict(environment, STAGE="eco_held", HELD_PREFIX=prefix, HELD_DEF=def_path,
+                                                 HELD_SHAPES=step + ".shapes", HELD_TOUCHED=step + ".touched",
+                                                 HELD_ROUTED=step + "_routed.def"))
+            if result.returncode:
+                sys.exit(f"eco_held: the route of batch {batch_index} failed, see {log}")
+            batch = read_names(step + "_routed.def.nets")
+            if not batch:
+                sys.exit(f"eco_held: batch {batch_index} routed no net")
+            with open(log) as handle:
+                found = re.search(r"eco_held: nets rerouted after DRT-1231: (.*)", handle.read())
+            if found:
+                blocked.extend(found.group(1).split())
+            if splice_nets(def_path, step + "_routed.def", set(batch), step + "_spliced.def"):
+                sys.exit(f"eco_held: batch {batch_index} could not be spliced")
+            reports.append(os.path.join(args.reports, f"{prefix}_drc.rpt"))
+            print(f"eco_held: pass {route_pass}, batch {batch_index}, {held} nets held with {count} shapes, "
+                  f"{len(batch)} routed")
+            done = {plain(name) for name in batch}
+            remaining = [name for name in remaining if plain(name) not in done]
+            def_path = step + "_spliced.def"
+            batch_index += 1
+        markers = marker_nets(reports)
+        print(f"eco_held: pass {route_pass} leaves {len(markers)} markers")
+        if not markers or route_pass == args.passes:
+            break
+        again = set()
+        for _, names in markers:
+            signal = [name for name in names if not name.startswith("clknet_")]
+            again.update(signal or names)
+        # A marker that names no net stays, since no later pass looks at it again
+        carried += [block for block, names in markers if not names]
+        remaining = sorted(again)
+        print(f"eco_held: pass {route_pass + 1} routes {len(remaining)} nets named by the markers")
     with open(args.report, "w") as out:
+        for block in carried:
+            out.write(block)
         for report in reports:
             with open(report) as handle:
                 out.write(handle.read())
@@ -306,6 +351,7 @@ def main():
     command.add_argument("--prefix", required=True)
     command.add_argument("--iterations", type=int, required=True)
     command.add_argument("--batch", type=int, required=True)
+    command.add_argument("--passes", type=int, default=1, help="routes of the nets that markers name")
     command.add_argument("--reports", required=True)
     command.add_argument("--logs", required=True)
     command.add_argument("--report", required=True, help="the markers of every batch")

@@ -27,6 +27,14 @@ proc find_net {name} {
   return $net
 }
 
+# Touched nets that kept their wires, as in a later pass over the nets of the markers, lose them
+foreach name [split [string trim [exec cat $::env(HELD_TOUCHED)]] "\n"] {
+  set net [find_net $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 set handle [open $::env(HELD_SHAPES)]
 set current ""
 set held {}
