@@ -48,9 +48,11 @@ eco_save_wires
 # both corners, so that hold repair sees the setup slack that it must keep
 set summary [open $reports/eco.txt w]
 global_route -start_incremental
-# scan_en is freed as at placement, since repair skips a net under case analysis and 99 of build8's
-# 104 slew violations at SS were scan enable pins
+# On build8's extracted route, 92 of 122 slew violations at SS were scan enable pins of nets with up to
+# 77 loads, which repair did not split on slew alone. A fanout limit splits them, and scan_en is freed
+# as at placement, since repair skips a net under case analysis.
 unset_case_analysis [get_ports scan_en]
+set_max_fanout $eco_max_fanout [current_design]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 # Removing a buffer merges the global routes of two nets, and on a detailed route the merge finds no

@@ -255,8 +255,8 @@ def marker_nets(paths):
 # The whole route of an ECO: batches of touched nets from west to east, each in a scratch session
 # that holds every other routed net, each spliced into the DEF that the next batch reads, then the
 # database from the last DEF. A held net cannot make way, so a marker left against one is cleared in
-# a further pass, in which every signal net that the markers name is routed again (clock nets only
-# where a marker names no other net).
+# a further pass, in which every signal net that the markers name is routed again. Clock nets are
+# among them, since on build8 a short against a leaf clock wire outlasted three passes of the other net.
 def route(args):
     base = args.base
     touched = read_names(base + ".touched")
@@ -308,8 +308,7 @@ def route(args):
             break
         again = set()
         for _, names in markers:
-            signal = [name for name in names if not name.startswith("clknet_")]
-            again.update(signal or names)
+            again.update(names)
         # A marker that names no net stays, since no later pass looks at it again
         carried += [block for block, names in markers if not names]
         remaining = sorted(again)
