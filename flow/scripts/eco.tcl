@@ -49,7 +49,8 @@ eco_save_wires
 set summary [open $reports/eco.txt w]
 global_route -start_incremental
 # On build8's extracted route, 92 of 122 slew violations at SS were scan enable pins of nets with up to
-# 77 loads, which repair did not split on slew alone. A fanout limit splits them, and scan_en is freed
+# 77 loads, which repair did not split on slew alone. A fanout limit splits them (a limit of 24 also
+# buffered 435 data nets and cost setup on 2,586 endpoints), and scan_en is freed
 # as at placement, since repair skips a net under case analysis.
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $eco_max_fanout [current_design]

@@ -33,6 +33,9 @@ proc read_extracted {label {input ""}} {
   foreach corner_name $timing_corners {
     read_spef -corner $corner_name $level_dir/eco_${label}_$corner_name.spef
   }
+  # The port budgets count from at_mean_arrival, which read before the SPEF took the tree without its
+  # wires (297.2 against sign-off's 310.6 ps, r34), so the SDC is read again
+  read_constraints
 }
 
 # Pins over a limit at one corner, from the report's lines. The counts must agree with the total

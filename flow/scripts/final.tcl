@@ -57,6 +57,7 @@ exec $::env(FLOW_PYTHON) scripts/spef_corners.py {*}$spef_args > $reports/final_
 foreach corner_name $timing_corners {
   read_spef -corner $corner_name $level_dir/final_$corner_name.spef
 }
+read_constraints
 
 # TIMING
 set summary [open $reports/final.txt w]
