@@ -1,5 +1,9 @@
 source flow/scripts/load.tcl
-load_stage placed.odb
+source flow/scripts/corners.tcl
+# Both corners are loaded so that hold is repaired at FF as well. Repaired at SS alone, the link
+# inputs kept +7.5 ps after the tree and missed by 22.3 ps at FF on the global route (build-top8b).
+load_corners placed.odb $timing_corners
+set slow_corner [lindex $timing_corners 0]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $level_dir/reports
@@ -359,11 +363,12 @@ estimate_parasitics -placement
 # gives neither the slices' insertion delay nor a usable pin arrival, so the strips are then balanced
 # among themselves and the offset to the slices is reported.
 proc arrival {pin} {
+  global slow_corner
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  if {![dict exists $times clk]} {
+  if {![dict exists $times clk $slow_corner]} {
     error "no clk arrival at $pin"
   }
-  return [expr {1e12 * [lindex [dict get $times clk] 1]}]
+  return [expr {1e12 * [dict get $times clk $slow_corner]}]
 }
 
 # Register clock pins and clock gates below a net, through the tree's buffers
@@ -532,7 +537,7 @@ print_groups $after after
 # build-top8), so an early port register gets pads ahead of its own clock pin.
 source flow/scripts/port_skew.tcl
 sta::worst_slack -max
-set mean [mean_clock_arrival clk]
+set mean [mean_clock_arrival clk $slow_corner]
 set port_pads 0
 set padded_registers {}
 dict for {link pins} [port_register_groups] {
@@ -572,12 +577,11 @@ estimate_parasitics -placement
 write_db $level_dir/cts_tree.odb
 report_checks -path_delay max -group_path_count 20 -format end > $reports/cts_tree_setup.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $reports/cts_tree_paths.txt
-puts [format "Tree built: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" [sta::worst_slack -max] \
-  [sta::total_negative_slack -max] [sta::worst_slack -min]]
+timing_summary stdout "Tree built,"
 repair_timing -setup -repair_tns $cts_repair_tns -skip_last_gasp
 set_wire_rc -signal -layer $cts_hold_wire_layer
 estimate_parasitics -placement
-puts [format "Hold with signal wires on %s: WNS %.1f ps" $cts_hold_wire_layer [sta::worst_slack -min]]
+timing_summary stdout "Signal wires on $cts_hold_wire_layer,"
 repair_timing -hold -hold_margin $cts_hold_margin
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $cts_wire_layer
@@ -594,10 +598,8 @@ report_checks -path_delay min -group_path_count 5 > $reports/cts_hold.txt
 
 # Port registers against the mean, and the link outputs against their budgets
 set summary [open $reports/cts.txt w]
-puts $summary [format "setup WNS %.1f ps, TNS %.1f ps (SS, func, propagated)" [sta::worst_slack -max] \
-  [sta::total_negative_slack -max]]
-puts $summary [format "hold WNS %.1f ps (SS, func, propagated)" [sta::worst_slack -min]]
-set mean [mean_clock_arrival clk]
+timing_summary $summary "after the tree, func, propagated,"
+set mean [mean_clock_arrival clk $slow_corner]
 puts $summary [format "mean clock arrival at the top's registers %.1f ps" $mean]
 puts $summary [format "slice insertion delay %.1f ps from %s" $slice_insertion $insertion_source]
 foreach group [lsort -real -index 1 $after] {
@@ -606,7 +608,7 @@ foreach group [lsort -real -index 1 $after] {
 }
 source flow/scripts/port_skew.tcl
 set skew_limit [expr {$cts_port_skew_share * [get_property [get_clocks clk] period]}]
-lassign [port_skew $skew_limit] skew over lines
+lassign [port_skew $skew_limit $slow_corner] skew over lines
 foreach line $lines {
   puts $summary $line
 }

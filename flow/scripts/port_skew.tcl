@@ -47,9 +47,10 @@ proc port_register_groups {} {
   return $groups
 }
 
-# Lines for a report, and the worst offset from the mean with the count over the limit
-proc port_skew {limit} {
-  set mean [mean_clock_arrival clk]
+# Lines for a report, and the worst offset from the mean with the count over the limit. A session
+# with several corners names the one that arrival reads.
+proc port_skew {limit {corner_name ""}} {
+  set mean [mean_clock_arrival clk $corner_name]
   set lines [list [format "mean clock arrival at the top's registers %.1f ps" $mean]]
   set worst 0.0
   set worst_pin ""
