@@ -136,23 +136,18 @@ set cts_pad_delay 25.0             ;# ps that one pad adds, from cts_trial
 set cts_pad_rounds 6
 set cts_port_skew_share 0.05       ;# of the period, the port registers' offset from the mean
 set cts_repair_tns 30              ;# percent of violating endpoints that setup repair works on
-# Hold at SS fell by 13.5 ps between the tree on the M6 estimate and the global route (+7.5 to
-# -6.0 ps, build-top8b), so the margin covers that drift.
-set cts_hold_margin 20.0           ;# ps
+set cts_hold_margin 10.0           ;# ps
 # Hold is repaired with the signal wires estimated on M6. The platform's average wire is 1.6 times
 # slower than M4 to M7, and the long link input wires that passed hold on it by 14 ps missed by
 # 22 ps once routed (push_flit[62], build-top8).
 set cts_hold_wire_layer M6
-# Registers clocked ahead of the balance target (name pattern, ps). The six ingress bypass flags
-# launch the worst paths of the global route into the steer's clock gate enables and slice_rf_flit,
-# and their own inputs come from the same steer decision and from one another. Each offset splits
-# the flag's input and output slack on build-top8b's global route about evenly.
-set cts_early_registers {
-  u_rf_ingress.u_forward.bypass*  120
-  u_rf_ingress.u_request.bypass*  125
-  u_rf_ingress.u_response.bypass* 140
-  u_ls_ingress.u_*.bypass*        60
-}
+# Registers clocked ahead of the balance target (name pattern, ps). Both ingress request flags launch
+# the worst paths of the global route, into the steer's clock gate enables and slice_rf_flit
+# (-109.7 and -34.3 ps), and keep 138.6 and 93.6 ps of setup on their own inputs (build-top8).
+# The other four flags were not moved, because rf_in's port register port_data_head launches into
+# the same gate enable at about the same slack and may not leave the port skew limit, and because
+# flags clocked 60 to 148 ps early needed hold buffers on their own outputs (build-top9/run1).
+set cts_early_registers {u_rf_ingress.u_request.bypass* 100 u_ls_ingress.u_request.bypass* 60}
 # A port register whose clock comes more than this ahead of the mean gets pads of its own
 set cts_port_register_lag 25.0     ;# ps
 
