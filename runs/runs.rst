@@ -135,6 +135,13 @@ again by make on the flow of r31, with the earlier stages marked old.
 build-top8b/trial_channel is a scratch global route of build-top8's clock tree
 with M2 taken out of the centre channel (r31).
 
+build-top9 is a copy of build-top8b whose clock tree and global route were run
+again by make with both corners in the clock tree stage and the centre channel
+change in the global route (r33). build-top9/run1 holds the first of these
+runs, with all six bypass flags clocked early and a 20 ps hold margin, whose
+global route failed on overflow. The global route of build-top9's own tree was
+stopped unfinished.
+
 One row per layout run that decided something. WNS, TNS and hold are at SS in mode
 func with ideal clocks before the clock tree, in ps; area is the standard-cell
 area in um2. From the clock tree on, clocks are propagated and hold is given at
@@ -958,3 +965,43 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -
      - -
      - r31
+   * - build-top9/run1
+     - rdc_top
+     - clock tree, six early bypass flags, hold at SS and FF with a 20 ps margin
+     - -223.8
+     - -50,680
+     - -36.0 (FF)
+     - -
+     - -
+     - -
+     - r33
+   * - build-top9/run1
+     - rdc_top
+     - global route of that tree, M2 0.9 in the centre channel, failed on overflow
+     - -175.5
+     - -22,105
+     - -32.5 (FF)
+     - 3
+     - -
+     - -
+     - r33
+   * - build-top9
+     - rdc_top
+     - clock tree, early request flags, hold at SS and FF with a 10 ps margin
+     - -223.8
+     - -48,401
+     - +6.2 (FF)
+     - -
+     - -
+     - -
+     - r33
+   * - build-top9
+     - rdc_top
+     - global route of that tree, stopped in its eighth round against overflow
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r33

@@ -96,7 +96,7 @@ detailed route shared the machine.
 | Top channels | at most 12 um | 11.988 um between columns, 10.260 um at the centre | build-s4t, r19 |
 | Top clock tree, strips against slices | strip leaf latency at the slice's insertion delay | within 5 ps (746.4, 741.9 and 745.1 ps mean arrival); every clock gate's and register tap's group within 706.0 to 731.5 ps and the slices at 717.4 ps on the tree of r24 | build-s4t, r19; build-clk/try3, r24 |
 | Top link outputs after the tree (DR15) | 540 ps (rf_out) and 450 ps (ls_out) from the mean arrival | slack +217.0 and +313.4 ps | build-s4t, r19 |
-| Top setup after the tree | met at 1.136 ns | -236.8 ps (TNS -59.4 ns, hold +9.7 ps at SS, 4,660 hold buffers) (open); on the post-freeze RTL -187.1 ps (TNS -75.7 ns, hold +9.3 ps, 4,388 hold buffers) (open); with the tree of r24 -192.6 ps (TNS -60.7 ns, hold +9.5 ps, 6,503 hold buffers), on the cross-die trunks (open); with the egress arbiter in one block of the east strip on one clock tap, -212.3 ps after the tree and -109.7 ps on the global route (TNS -1.95 ns), worst on the west strip's ingress (open); with two ingress bypass flags clocked early and hold repaired on M6, -223.8 ps after the tree and -105.1 ps on the global route (TNS -0.49 ns), worst into the rf-side steer clock gate (open) | build-s4t, r19; build-s5t, r21; build-clk/try3, r24; build-top8, r30; build-top8b, r31 |
+| Top setup after the tree | met at 1.136 ns | -236.8 ps (TNS -59.4 ns, hold +9.7 ps at SS, 4,660 hold buffers) (open); on the post-freeze RTL -187.1 ps (TNS -75.7 ns, hold +9.3 ps, 4,388 hold buffers) (open); with the tree of r24 -192.6 ps (TNS -60.7 ns, hold +9.5 ps, 6,503 hold buffers), on the cross-die trunks (open); with the egress arbiter in one block of the east strip on one clock tap, -212.3 ps after the tree and -109.7 ps on the global route (TNS -1.95 ns), worst on the west strip's ingress (open); with two ingress bypass flags clocked early and hold repaired on M6, -223.8 ps after the tree and -105.1 ps on the global route (TNS -0.49 ns), worst into the rf-side steer clock gate (open); with all six flags early, -175.5 ps on a global route with 3 overflows, worst from rf_in's port register port_data_head into the same gate (open); with hold repaired at SS and FF, -223.8 ps after the tree with hold +10.1 ps at SS and +6.2 ps at FF, global route not finished (open) | build-s4t, r19; build-s5t, r21; build-clk/try3, r24; build-top8, r30; build-top8b, r31; build-top9/run1, build-top9, r33 |
 | Top global route | no overflow | 3,715 overflows after 8 rounds, 3,397 of them on M6 under the M8 straps' via stacks, with every M6 track counted (open); 97,467 before the router counted them; 144 (59 on M6) with the slice-relative grid on the 2.26 outline; 1 (on M6, at slice 6's west edge) with the strip's drivers on their pins' rows and the centre-line cuts thinned (open); 0 with the egress arbiter on one tap (build-top8), not yet routed in detail | build-s5t, r21; build-s4t, r19; build-grid/g14, r23; build-grid7/p1w, r27; build-top8, r30 |
 | Top detailed route and GDS | no violation | one router round, 643,263 markers; GDS streamed with the slice's layout (open) | build-s4t, r19 |
 | Top M6 use per slice column (DR10) | at most 70% | 23.6 to 48.6%, on a route that still overflows by 1 (open) | build-grid7/p1w, r27 |
