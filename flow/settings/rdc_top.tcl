@@ -141,9 +141,12 @@ set cts_hold_margin 10.0           ;# ps
 # slower than M4 to M7, and the long link input wires that passed hold on it by 14 ps missed by
 # 22 ps once routed (push_flit[62], build-top8).
 set cts_hold_wire_layer M6
-# Registers clocked ahead of the balance target (name pattern, ps). Both ingress bypass flags launch
+# Registers clocked ahead of the balance target (name pattern, ps). Both ingress request flags launch
 # the worst paths of the global route, into the steer's clock gate enables and slice_rf_flit
 # (-109.7 and -34.3 ps), and keep 138.6 and 93.6 ps of setup on their own inputs (build-top8).
+# The other four flags were not moved, because rf_in's port register port_data_head launches into
+# the same gate enable at about the same slack and may not leave the port skew limit, and because
+# flags clocked 60 to 148 ps early needed hold buffers on their own outputs (build-top9/run1).
 set cts_early_registers {u_rf_ingress.u_request.bypass* 100 u_ls_ingress.u_request.bypass* 60}
 # A port register whose clock comes more than this ahead of the mean gets pads of its own
 set cts_port_register_lag 25.0     ;# ps
