@@ -95,6 +95,11 @@ proc eco_clock_round {handle} {
     }
     incr tried
     lassign [design_state] tns hold slews caps
+
+    # A round holds every clock cell with dont_touch, which swapMaster refuses with ODB-0368, so
+    # the leaf is released for its own resize only
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     set old_master [$inst getMaster]
     $inst swapMaster $new_master
     lassign [design_state] new_tns new_hold new_slews new_caps
@@ -106,6 +111,7 @@ proc eco_clock_round {handle} {
     } else {
       $inst swapMaster $old_master
     }
+    $inst setDoNotTouch $held
   }
   puts $handle "leaf clock buffers resized: $kept of $tried tried"
 }
