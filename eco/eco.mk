@@ -39,27 +39,35 @@ eco_held_route = $(FLOW_PYTHON) flow/scripts/eco_held.py route --base $(ECO_BUIL
   --logs $(ECO_BUILD)/$(1)/logs --report $(ECO_BUILD)/$(1)/reports/$(2)_route_drc.rpt \
   --odb $(ECO_BUILD)/$(1)/$(2)_routed.odb > $(ECO_BUILD)/$(1)/reports/$(2)_route.txt
 
+# One round: $(1) level, $(2) round, $(3) the step before it (start or round_<name>). Each round is
+# a target of its own, so a round that failed runs again on the database of the round before.
+define eco_round
+$(ECO_BUILD)/$(1)/round_$(2).odb: $(ECO_BUILD)/$(1)/$(3).odb $(eco_sdc_dir)/.patched eco/round.tcl $(eco_scripts)
+	@echo "$(1): ECO round $(2)"
+	@( $(call eco_env,$(1)) ROUND=$(2) ROUND_INPUT=$(ECO_BUILD)/$(1)/$(3).odb \
+	    ROUND_MARKERS=$(ECO_BUILD)/$(1)/reports/$(if $(filter start,$(3)),start_drc.rpt,$(3)_all_drc.rpt) \
+	    ROUND_OUTPUT=$$@ $(eco_openroad) eco/round.tcl \
+	  && if [ -s $(ECO_BUILD)/$(1)/round_$(2)_held.touched ]; then \
+	    $(call eco_env,$(1)) THREADS=$(THREADS) $(call eco_held_route,$(1),round_$(2)); fi \
+	  && $(call eco_env,$(1)) ROUND=$(2) \
+	    ROUND_MARKERS=$(ECO_BUILD)/$(1)/reports/$(if $(filter start,$(3)),start_drc.rpt,$(3)_all_drc.rpt) \
+	    ROUND_OUTPUT=$$@ $(eco_openroad) eco/round_after.tcl ) \
+	  > $(ECO_BUILD)/$(1)/logs/round_$(2).log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/$(1)/logs/round_$(2).log; echo "$(1): ECO round $(2) failed"; exit 1; }
+endef
+
+eco_steps := start $(addprefix round_,$(ECO92_ROUNDS))
+
 define eco_level
 $(ECO_BUILD)/$(1)/start.odb: $(ECO92_START_$(1))
 	@mkdir -p $(ECO_BUILD)/$(1)/logs $(ECO_BUILD)/$(1)/reports
 	cp $(ECO92_START_$(1)) $$@
 	cp $(ECO92_MARKERS_$(1)) $(ECO_BUILD)/$(1)/reports/start_drc.rpt
 
-$(ECO_BUILD)/$(1)/rounds.done: $(ECO_BUILD)/$(1)/start.odb $(eco_sdc_dir)/.patched eco/round.tcl $(eco_scripts)
-	@input=$(ECO_BUILD)/$(1)/start.odb; markers=$(ECO_BUILD)/$(1)/reports/start_drc.rpt; \
-	for round in $(ECO92_ROUNDS); do \
-	  echo "$(1): ECO round $$$$round"; \
-	  ( $(call eco_env,$(1)) ROUND=$$$$round ROUND_INPUT=$$$$input ROUND_MARKERS=$$$$markers \
-	    ROUND_OUTPUT=$(ECO_BUILD)/$(1)/round_$$$$round.odb $(eco_openroad) eco/round.tcl \
-	    && if [ -s $(ECO_BUILD)/$(1)/round_$$$${round}_held.touched ]; then \
-	      $(call eco_env,$(1)) THREADS=$(THREADS) $(call eco_held_route,$(1),round_$$$${round}); fi \
-	    && $(call eco_env,$(1)) ROUND=$$$$round ROUND_MARKERS=$$$$markers \
-	      ROUND_OUTPUT=$(ECO_BUILD)/$(1)/round_$$$$round.odb $(eco_openroad) eco/round_after.tcl ) \
-	    > $(ECO_BUILD)/$(1)/logs/round_$$$$round.log 2>&1 \
-	    || { tail -n 20 $(ECO_BUILD)/$(1)/logs/round_$$$$round.log; echo "$(1): ECO round $$$$round failed"; exit 1; }; \
-	  input=$(ECO_BUILD)/$(1)/round_$$$$round.odb; markers=$(ECO_BUILD)/$(1)/reports/round_$$$${round}_all_drc.rpt; \
-	done; \
-	cp $$$$input $(ECO_BUILD)/$(1)/eco.odb
+$(foreach index,$(shell seq $(words $(ECO92_ROUNDS))),$(eval $(call eco_round,$(1),$(word $(index),$(ECO92_ROUNDS)),$(word $(index),$(eco_steps)))))
+
+$(ECO_BUILD)/$(1)/rounds.done: $(ECO_BUILD)/$(1)/$(lastword $(eco_steps)).odb
+	cp $$< $(ECO_BUILD)/$(1)/eco.odb
 	@touch $$@
 
 $(ECO_BUILD)/$(1)/final.odb: $(ECO_BUILD)/$(1)/rounds.done eco/final.tcl
