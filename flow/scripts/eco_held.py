@@ -227,50 +227,99 @@ def splice_nets(def_path, routed_path, touched, out_path):
     return 0 if replaced == len(touched) else 1
 
 
+MARKER = re.compile(r"^violation type:")
+SOURCES = re.compile(r"^\s*srcs:\s*(.*)$")
+
+
+def marker_blocks(path):
+    """The text of each marker of a router report, with the nets that it names."""
+    blocks = []
+    with open(path) as handle:
+        for line in handle:
+            if MARKER.match(line):
+                blocks.append([line, set()])
+            elif blocks:
+                blocks[-1][0] += line
+                found = SOURCES.match(line)
+                if found:
+                    blocks[-1][1] = {word[4:] for word in found.group(1).split() if word.startswith("net:")}
+    return blocks
+
+
 # The whole route of an ECO: batches of touched nets from west to east, each in a scratch session
 # that holds every other routed net, each spliced into the DEF that the next batch reads, then the
 # database from the last DEF
 def route(args):
     base = args.base
     touched = read_names(base + ".touched")
-    remaining = list(touched)
-    def_path = base + ".def"
+    state = {"def": base + ".def", "index": 0}
     reports = []
     blocked = []
-    batch_index = 0
     start = time.time()
     environment = dict(os.environ, HELD_LEFS=base + ".lefs", HELD_GUIDES=base + ".guide",
                        HELD_ITERATIONS=str(args.iterations), HELD_BATCH=str(args.batch))
     openroad = ["openroad", "-threads", os.environ["THREADS"], "-no_init", "-no_splash", "-exit",
                 "flow/scripts/run.tcl"]
-    while remaining:
-        step = f"{base}_{batch_index}"
-        prefix = f"{args.prefix}_{batch_index}"
-        with open(step + ".touched", "w") as handle:
-            handle.write("\n".join(remaining) + "\n")
-        held, count = write_shapes(def_path, args.tech_lef, set(remaining), step + ".shapes")
-        log = os.path.join(args.logs, f"{prefix}_held.log")
-        with open(log, "w") as handle:
-            result = subprocess.run(openroad, stdout=handle, stderr=subprocess.STDOUT,
-                                    env=dict(environment, STAGE="eco_held", HELD_PREFIX=prefix, HELD_DEF=def_path,
-                                             HELD_SHAPES=step + ".shapes", HELD_TOUCHED=step + ".touched",
-                                             HELD_ROUTED=step + "_routed.def"))
-        if result.returncode:
-            sys.exit(f"eco_held: the route of batch {batch_index} failed, see {log}")
-        batch = read_names(step + "_routed.def.nets")
-        if not batch:
-            sys.exit(f"eco_held: batch {batch_index} routed no net")
-        with open(log) as handle:
-            found = re.search(r"eco_held: nets rerouted after DRT-1231: (.*)", handle.read())
-        if found:
-            blocked.extend(found.group(1).split())
-        if splice_nets(def_path, step + "_routed.def", set(batch), step + "_spliced.def"):
-            sys.exit(f"eco_held: batch {batch_index} could not be spliced")
-        reports.append(os.path.join(args.reports, f"{prefix}_drc.rpt"))
-        print(f"eco_held: batch {batch_index}, {held} nets held with {count} shapes, {len(batch)} routed")
-        remaining = [name for name in remaining if name not in set(batch)]
-        def_path = step + "_spliced.def"
-        batch_index += 1
+
+    def route_batches(names):
+        remaining = list(names)
+        batch_reports = []
+        while remaining:
+            batch_index = state["index"]
+            def_path = state["def"]
+            step = f"{base}_{batch_index}"
+            prefix = f"{args.prefix}_{batch_index}"
+            with open(step + ".touched", "w") as handle:
+                handle.write("\n".join(remaining) + "\n")
+            held, count = write_shapes(def_path, args.tech_lef, set(remaining), step + ".shapes")
+            log = os.path.join(args.logs, f"{prefix}_held.log")
+            with open(log, "w") as handle:
+                result = subprocess.run(openroad, stdout=handle, stderr=subprocess.STDOUT,
+                                        env=dict(environment, STAGE="eco_held", HELD_PREFIX=prefix,
+                                                 HELD_DEF=def_path, HELD_SHAPES=step + ".shapes",
+                                                 HELD_TOUCHED=step + ".touched", HELD_ROUTED=step + "_routed.def"))
+            if result.returncode:
+                sys.exit(f"eco_held: the route of batch {batch_index} failed, see {log}")
+            batch = read_names(step + "_routed.def.nets")
+            if not batch:
+                sys.exit(f"eco_held: batch {batch_index} routed no net")
+            with open(log) as handle:
+                found = re.search(r"eco_held: nets rerouted after DRT-1231: (.*)", handle.read())
+            if found:
+                blocked.extend(found.group(1).split())
+            if splice_nets(def_path, step + "_routed.def", set(batch), step + "_spliced.def"):
+                sys.exit(f"eco_held: batch {batch_index} could not be spliced")
+            batch_reports.append(os.path.join(args.reports, f"{prefix}_drc.rpt"))
+            print(f"eco_held: batch {batch_index}, {held} nets held with {count} shapes, {len(batch)} routed")
+            remaining = [name for name in remaining if name not in set(batch)]
+            state["def"] = step + "_spliced.def"
+            state["index"] = batch_index + 1
+        return batch_reports
+
+    reports = route_batches(touched)
+
+    # REPAIR PASSES
+    # A held wire cannot give way, so a new cell placed under one (where fill stood) ends its route
+    # with a short to it at the cell's pin. The nets that the markers name, held ones among them,
+    # lose their wires and are routed again together, while every other net stays held.
+    routable = {net_name(text) for text in sections(state["def"])[2]
+                if "USE POWER" not in text and "USE GROUND" not in text}
+    for repair in range(args.repairs):
+        markers = [block for report in reports for block in marker_blocks(report)]
+        names = sorted({name for _, nets in markers for name in nets} & routable)
+        if not names:
+            break
+        released = [name for name in names if name not in set(touched)]
+        print(f"eco_held: repair {repair + 1}, {len(markers)} markers, {len(names)} nets routed again, "
+              f"{len(released)} of them held before")
+        kept = os.path.join(args.reports, f"{args.prefix}_kept_{repair}.rpt")
+        with open(kept, "w") as out:
+            for text, nets in markers:
+                if not nets & set(names):
+                    out.write(text)
+        reports = [kept] + route_batches(names)
+        touched = touched + released
+
     with open(args.report, "w") as out:
         for report in reports:
             with open(report) as handle:
@@ -278,10 +327,11 @@ def route(args):
     log = os.path.join(args.logs, f"{args.prefix}_splice.log")
     with open(log, "w") as handle:
         result = subprocess.run(openroad, stdout=handle, stderr=subprocess.STDOUT,
-                                env=dict(environment, STAGE="eco_splice", HELD_SPLICED=def_path, HELD_ODB=args.odb))
+                                env=dict(environment, STAGE="eco_splice", HELD_SPLICED=state["def"],
+                                         HELD_ODB=args.odb))
     if result.returncode or not os.path.exists(args.odb):
-        sys.exit(f"eco_held: no database from {def_path}, see {log}")
-    print(f"eco_held: {len(touched)} nets routed in {batch_index} batches, {(time.time() - start) / 60:.1f} minutes")
+        sys.exit(f"eco_held: no database from {state['def']}, see {log}")
+    print(f"eco_held: {len(touched)} nets routed in {state['index']} batches, {(time.time() - start) / 60:.1f} minutes")
     if blocked:
         print(f"eco_held: nets rerouted after DRT-1231: {' '.join(blocked)}")
     return 0
@@ -310,6 +360,7 @@ def main():
     command.add_argument("--logs", required=True)
     command.add_argument("--report", required=True, help="the markers of every batch")
     command.add_argument("--odb", required=True)
+    command.add_argument("--repairs", type=int, default=2, help="passes over the nets that markers name")
     args = parser.parse_args()
     return {"hold": hold, "splice": splice, "route": route}[args.command](args)
 

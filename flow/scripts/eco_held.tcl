@@ -71,13 +71,18 @@ read_guides $::env(HELD_GUIDES)
 # BATCH
 # The router's memory grows with every window that has a net to route, so a large change is routed
 # in batches of HELD_BATCH nets from west to east. Touched nets that are not yet routed and not in
-# this batch are set aside as special nets without wires.
+# this batch are set aside as special nets without wires. A touched net that has wires is one that a
+# repair pass routes again, so it loses them here.
 set waiting {}
 foreach name [split [string trim [exec cat $::env(HELD_TOUCHED)]] "\n"] {
   set net [find_net $name]
-  if {[$net getWire] eq "NULL" && ![$net isSpecial]} {
-    lappend waiting [list [[$net getTermBBox] xCenter] $net]
+  if {[$net isSpecial]} {
+    continue
   }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend waiting [list [[$net getTermBBox] xCenter] $net]
 }
 set waiting [lsort -integer -index 0 $waiting]
 set batch [lrange $waiting 0 [expr {$::env(HELD_BATCH) - 1}]]
