@@ -49,9 +49,9 @@ $(ECO_BUILD)/$(1)/round_$(2).odb: $(ECO_BUILD)/$(1)/$(3).odb $(eco_sdc_dir)/.pat
 	    ROUND_OUTPUT=$$@ $(eco_openroad) eco/round.tcl \
 	  && if [ -s $(ECO_BUILD)/$(1)/round_$(2)_held.touched ]; then \
 	    $(call eco_env,$(1)) THREADS=$(THREADS) $(call eco_held_route,$(1),round_$(2)); fi \
-	  && $(call eco_env,$(1)) ROUND=$(2) \
+	  && ( $(call eco_env,$(1)) ROUND=$(2) \
 	    ROUND_MARKERS=$(ECO_BUILD)/$(1)/reports/$(if $(filter start,$(3)),start_drc.rpt,$(3)_all_drc.rpt) \
-	    ROUND_OUTPUT=$$@ $(eco_openroad) eco/round_after.tcl ) \
+	    ROUND_OUTPUT=$$@ $(eco_openroad) eco/round_after.tcl ) ) \
 	  > $(ECO_BUILD)/$(1)/logs/round_$(2).log 2>&1 \
 	  || { tail -n 20 $(ECO_BUILD)/$(1)/logs/round_$(2).log; echo "$(1): ECO round $(2) failed"; exit 1; }
 endef

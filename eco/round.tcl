@@ -84,7 +84,7 @@ switch $round {
       -skip_last_gasp
   }
   size {
-    repair_timing -setup -sequence "sizeup,swap_pins" -repair_tns $eco_round_setup_tns \
+    repair_timing -setup -sequence "sizeup,swap" -repair_tns $eco_round_setup_tns \
       -max_passes $eco_round_setup_passes -skip_last_gasp
   }
   buffer {
