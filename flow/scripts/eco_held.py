@@ -257,11 +257,11 @@ def route(args):
     blocked = []
     start = time.time()
     environment = dict(os.environ, HELD_LEFS=base + ".lefs", HELD_GUIDES=base + ".guide",
-                       HELD_ITERATIONS=str(args.iterations), HELD_BATCH=str(args.batch))
+                       HELD_ITERATIONS=str(args.iterations))
     openroad = ["openroad", "-threads", os.environ["THREADS"], "-no_init", "-no_splash", "-exit",
                 "flow/scripts/run.tcl"]
 
-    def route_batches(names):
+    def route_batches(names, size):
         remaining = list(names)
         batch_reports = []
         while remaining:
@@ -275,7 +275,7 @@ def route(args):
             log = os.path.join(args.logs, f"{prefix}_held.log")
             with open(log, "w") as handle:
                 result = subprocess.run(openroad, stdout=handle, stderr=subprocess.STDOUT,
-                                        env=dict(environment, STAGE="eco_held", HELD_PREFIX=prefix,
+                                        env=dict(environment, STAGE="eco_held", HELD_PREFIX=prefix, HELD_BATCH=str(size),
                                                  HELD_DEF=def_path, HELD_SHAPES=step + ".shapes",
                                                  HELD_TOUCHED=step + ".touched", HELD_ROUTED=step + "_routed.def"))
             if result.returncode:
@@ -296,12 +296,21 @@ def route(args):
             state["index"] = batch_index + 1
         return batch_reports
 
-    reports = route_batches(touched)
+    # A route stopped after some batches goes on from the last spliced DEF
+    if args.resume:
+        state = {"def": f"{base}_{args.resume - 1}_spliced.def", "index": args.resume}
+        reports = [os.path.join(args.reports, f"{args.prefix}_{index}_drc.rpt") for index in range(args.resume)]
+        print(f"eco_held: batches 0 to {args.resume - 1} taken as routed")
+    else:
+        reports = route_batches(touched, args.batch)
+    strips = -(-len(touched) // args.batch)
 
     # REPAIR PASSES
     # A held wire cannot give way, so a new cell placed under one (where fill stood) ends its route
     # with a short to it at the cell's pin. The nets that the markers name, held ones among them,
-    # lose their wires and are routed again together, while every other net stays held.
+    # lose their wires and are routed again together, while every other net stays held. They lie all
+    # over the slice, and one session over all of them passed 10 GB, so they go in as many batches
+    # from west to east as the first pass had.
     routable = {net_name(text) for text in sections(state["def"])[2]
                 if "USE POWER" not in text and "USE GROUND" not in text}
     for repair in range(args.repairs):
@@ -317,7 +326,7 @@ def route(args):
             for text, nets in markers:
                 if not nets & set(names):
                     out.write(text)
-        reports = [kept] + route_batches(names)
+        reports = [kept] + route_batches(names, -(-len(names) // strips))
         touched = touched + released
 
     with open(args.report, "w") as out:
@@ -361,6 +370,7 @@ def main():
     command.add_argument("--report", required=True, help="the markers of every batch")
     command.add_argument("--odb", required=True)
     command.add_argument("--repairs", type=int, default=2, help="passes over the nets that markers name")
+    command.add_argument("--resume", type=int, default=0, help="batches already routed by a stopped run")
     args = parser.parse_args()
     return {"hold": hold, "splice": splice, "route": route}[args.command](args)
 
