@@ -246,103 +246,156 @@ def marker_blocks(path):
     return blocks
 
 
-# The whole route of an ECO: batches of touched nets from west to east, each in a scratch session
-# that holds every other routed net, each spliced into the DEF that the next batch reads, then the
-# database from the last DEF
-def route(args):
-    base = args.base
-    touched = read_names(base + ".touched")
-    state = {"def": base + ".def", "index": 0}
-    reports = []
-    blocked = []
-    start = time.time()
-    environment = dict(os.environ, HELD_LEFS=base + ".lefs", HELD_GUIDES=base + ".guide",
-                       HELD_ITERATIONS=str(args.iterations))
-    openroad = ["openroad", "-threads", os.environ["THREADS"], "-no_init", "-no_splash", "-exit",
-                "flow/scripts/run.tcl"]
+OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit", "flow/scripts/run.tcl"]
 
-    def route_batches(names, size):
+
+class Route:
+    """A held route in progress: the DEF that the next batch reads, and the batches so far."""
+
+    def __init__(self, args, def_path, index):
+        self.args = args
+        self.def_path = def_path
+        self.index = index
+        self.blocked = []
+        self.environment = dict(os.environ, HELD_LEFS=args.base + ".lefs", HELD_GUIDES=args.base + ".guide",
+                                HELD_ITERATIONS=str(args.iterations))
+        self.openroad = OPENROAD[:1] + ["-threads", os.environ["THREADS"]] + OPENROAD[1:]
+
+    # Batches of at most size nets from west to east. The touched nets of later batches wait as
+    # special nets without wires.
+    def batches(self, names, size):
+        args = self.args
         remaining = list(names)
-        batch_reports = []
+        reports = []
         while remaining:
-            batch_index = state["index"]
-            def_path = state["def"]
-            step = f"{base}_{batch_index}"
-            prefix = f"{args.prefix}_{batch_index}"
+            step = f"{args.base}_{self.index}"
+            prefix = f"{args.prefix}_{self.index}"
             with open(step + ".touched", "w") as handle:
                 handle.write("\n".join(remaining) + "\n")
-            held, count = write_shapes(def_path, args.tech_lef, set(remaining), step + ".shapes")
+            held, count = write_shapes(self.def_path, args.tech_lef, set(remaining), step + ".shapes")
             log = os.path.join(args.logs, f"{prefix}_held.log")
             with open(log, "w") as handle:
-                result = subprocess.run(openroad, stdout=handle, stderr=subprocess.STDOUT,
-                                        env=dict(environment, STAGE="eco_held", HELD_PREFIX=prefix, HELD_BATCH=str(size),
-                                                 HELD_DEF=def_path, HELD_SHAPES=step + ".shapes",
-                                                 HELD_TOUCHED=step + ".touched", HELD_ROUTED=step + "_routed.def"))
+                result = subprocess.run(self.openroad, stdout=handle, stderr=subprocess.STDOUT,
+                                        env=dict(self.environment, STAGE="eco_held", HELD_PREFIX=prefix,
+                                                 HELD_BATCH=str(size), HELD_DEF=self.def_path,
+                                                 HELD_SHAPES=step + ".shapes", HELD_TOUCHED=step + ".touched",
+                                                 HELD_ROUTED=step + "_routed.def"))
             if result.returncode:
-                sys.exit(f"eco_held: the route of batch {batch_index} failed, see {log}")
+                sys.exit(f"eco_held: the route of batch {self.index} failed, see {log}")
             batch = read_names(step + "_routed.def.nets")
             if not batch:
-                sys.exit(f"eco_held: batch {batch_index} routed no net")
+                sys.exit(f"eco_held: batch {self.index} routed no net")
             with open(log) as handle:
                 found = re.search(r"eco_held: nets rerouted after DRT-1231: (.*)", handle.read())
             if found:
-                blocked.extend(found.group(1).split())
-            if splice_nets(def_path, step + "_routed.def", set(batch), step + "_spliced.def"):
-                sys.exit(f"eco_held: batch {batch_index} could not be spliced")
-            batch_reports.append(os.path.join(args.reports, f"{prefix}_drc.rpt"))
-            print(f"eco_held: batch {batch_index}, {held} nets held with {count} shapes, {len(batch)} routed")
+                self.blocked.extend(found.group(1).split())
+            if splice_nets(self.def_path, step + "_routed.def", set(batch), step + "_spliced.def"):
+                sys.exit(f"eco_held: batch {self.index} could not be spliced")
+            reports.append(os.path.join(args.reports, f"{prefix}_drc.rpt"))
+            print(f"eco_held: batch {self.index}, {held} nets held with {count} shapes, {len(batch)} routed",
+                  flush=True)
             remaining = [name for name in remaining if name not in set(batch)]
-            state["def"] = step + "_spliced.def"
-            state["index"] = batch_index + 1
-        return batch_reports
-
-    # A route stopped after some batches goes on from the last spliced DEF
-    if args.resume:
-        state = {"def": f"{base}_{args.resume - 1}_spliced.def", "index": args.resume}
-        reports = [os.path.join(args.reports, f"{args.prefix}_{index}_drc.rpt") for index in range(args.resume)]
-        print(f"eco_held: batches 0 to {args.resume - 1} taken as routed")
-    else:
-        reports = route_batches(touched, args.batch)
-    strips = -(-len(touched) // args.batch)
+            self.def_path = step + "_spliced.def"
+            self.index += 1
+        return reports
 
     # REPAIR PASSES
     # A held wire cannot give way, so a new cell placed under one (where fill stood) ends its route
     # with a short to it at the cell's pin. The nets that the markers name, held ones among them,
-    # lose their wires and are routed again together, while every other net stays held. They lie all
-    # over the slice, and one session over all of them passed 10 GB, so they go in as many batches
-    # from west to east as the first pass had.
-    routable = {net_name(text) for text in sections(state["def"])[2]
-                if "USE POWER" not in text and "USE GROUND" not in text}
-    for repair in range(args.repairs):
-        markers = [block for report in reports for block in marker_blocks(report)]
-        names = sorted({name for _, nets in markers for name in nets} & routable)
-        if not names:
-            break
-        released = [name for name in names if name not in set(touched)]
-        print(f"eco_held: repair {repair + 1}, {len(markers)} markers, {len(names)} nets routed again, "
-              f"{len(released)} of them held before")
-        kept = os.path.join(args.reports, f"{args.prefix}_kept_{repair}.rpt")
-        with open(kept, "w") as out:
-            for text, nets in markers:
-                if not nets & set(names):
-                    out.write(text)
-        reports = [kept] + route_batches(names, -(-len(names) // strips))
-        touched = touched + released
+    # lose their wires and are routed again, while every other net stays held. They lie all over the
+    # slice, and one session over the 106 nets of a pass passed 10 GB, so they go in as many batches
+    # from west to east as the first pass had. The nets of one marker go in the same batch, since a
+    # net routed alone against its partner's new wire shorted to it again.
+    def repair(self, reports, touched, strips, passes, first=0):
+        args = self.args
+        routable = {net_name(text) for text in sections(self.def_path)[2]
+                    if "USE POWER" not in text and "USE GROUND" not in text}
+        for repair in range(first, first + passes):
+            markers = [block for report in reports for block in marker_blocks(report)]
+            names = {name for _, nets in markers for name in nets} & routable
+            if not names:
+                break
+            released = sorted(names - set(touched))
+            print(f"eco_held: repair {repair + 1}, {len(markers)} markers, {len(names)} nets routed again, "
+                  f"{len(released)} of them held before", flush=True)
+            kept = os.path.join(args.reports, f"{args.prefix}_kept_{repair}.rpt")
+            with open(kept, "w") as out:
+                for text, nets in markers:
+                    if not nets & names:
+                        out.write(text)
+            reports = [kept]
+            for group in marker_groups(markers, names, -(-len(names) // strips)):
+                reports += self.batches(group, len(group))
+            touched = touched + released
+        return reports, touched
 
-    with open(args.report, "w") as out:
-        for report in reports:
-            with open(report) as handle:
-                out.write(handle.read())
-    log = os.path.join(args.logs, f"{args.prefix}_splice.log")
-    with open(log, "w") as handle:
-        result = subprocess.run(openroad, stdout=handle, stderr=subprocess.STDOUT,
-                                env=dict(environment, STAGE="eco_splice", HELD_SPLICED=state["def"],
-                                         HELD_ODB=args.odb))
-    if result.returncode or not os.path.exists(args.odb):
-        sys.exit(f"eco_held: no database from {state['def']}, see {log}")
-    print(f"eco_held: {len(touched)} nets routed in {state['index']} batches, {(time.time() - start) / 60:.1f} minutes")
-    if blocked:
-        print(f"eco_held: nets rerouted after DRT-1231: {' '.join(blocked)}")
+    def finish(self, reports, touched, start):
+        args = self.args
+        with open(args.report, "w") as out:
+            for report in reports:
+                with open(report) as handle:
+                    out.write(handle.read())
+        log = os.path.join(args.logs, f"{args.prefix}_splice.log")
+        with open(log, "w") as handle:
+            result = subprocess.run(self.openroad, stdout=handle, stderr=subprocess.STDOUT,
+                                    env=dict(self.environment, STAGE="eco_splice", HELD_SPLICED=self.def_path,
+                                             HELD_ODB=args.odb))
+        if result.returncode or not os.path.exists(args.odb):
+            sys.exit(f"eco_held: no database from {self.def_path}, see {log}")
+        print(f"eco_held: {len(touched)} nets routed in {self.index} batches, {(time.time() - start) / 60:.1f} minutes")
+        if self.blocked:
+            print(f"eco_held: nets rerouted after DRT-1231: {' '.join(self.blocked)}")
+
+
+# The nets of the markers in west-to-east batches of about size nets, each marker's nets together
+def marker_groups(markers, names, size):
+    parent = {name: name for name in names}
+
+    def find(name):
+        while parent[name] != name:
+            parent[name] = parent[parent[name]]
+            name = parent[name]
+        return name
+
+    west = {}
+    for text, nets in markers:
+        nets = sorted(nets & names)
+        box = re.search(r"bbox = \(([-\d.]+),", text)
+        x = float(box.group(1)) if box else 0.0
+        for name in nets[1:]:
+            parent[find(name)] = find(nets[0])
+        for name in nets:
+            west[name] = min(west.get(name, x), x)
+    groups = {}
+    for name in sorted(names):
+        groups.setdefault(find(name), []).append(name)
+    batches = [[]]
+    for group in sorted(groups.values(), key=lambda members: min(west[name] for name in members)):
+        if batches[-1] and len(batches[-1]) + len(group) > size:
+            batches.append([])
+        batches[-1].extend(group)
+    return batches
+
+
+# The whole route of an ECO: batches of touched nets from west to east, each in a scratch session
+# that holds every other routed net, each spliced into the DEF that the next batch reads, then the
+# repair passes and the database from the last DEF. A route stopped after some batches goes on from
+# the last spliced DEF (--resume, the batches done), and one whose repair passes ended with markers
+# can be given more passes on its last DEF (--repair-from, the reports that stand).
+def route(args):
+    start = time.time()
+    touched = read_names(args.base + ".touched")
+    strips = -(-len(touched) // args.batch)
+    if args.resume:
+        work = Route(args, f"{args.base}_{args.resume - 1}_spliced.def", args.resume)
+        reports = args.repair_from or [os.path.join(args.reports, f"{args.prefix}_{index}_drc.rpt")
+                                       for index in range(args.resume)]
+        print(f"eco_held: batches 0 to {args.resume - 1} taken as routed", flush=True)
+    else:
+        work = Route(args, args.base + ".def", 0)
+        reports = work.batches(touched, args.batch)
+    reports, touched = work.repair(reports, touched, strips, args.repairs, args.first_repair)
+    work.finish(reports, touched, start)
     return 0
 
 
@@ -369,8 +422,10 @@ def main():
     command.add_argument("--logs", required=True)
     command.add_argument("--report", required=True, help="the markers of every batch")
     command.add_argument("--odb", required=True)
-    command.add_argument("--repairs", type=int, default=2, help="passes over the nets that markers name")
+    command.add_argument("--repairs", type=int, default=3, help="passes over the nets that markers name")
     command.add_argument("--resume", type=int, default=0, help="batches already routed by a stopped run")
+    command.add_argument("--repair-from", nargs="*", help="with --resume, the marker reports that stand")
+    command.add_argument("--first-repair", type=int, default=0, help="with --repair-from, passes already run")
     args = parser.parse_args()
     return {"hold": hold, "splice": splice, "route": route}[args.command](args)
 
