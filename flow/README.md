@@ -120,7 +120,7 @@ The eco stage repairs the routed database and routes the changes incrementally. 
 - Every cell whose footprint is unchanged is locked during detailed placement, so only new and resized cells move.
 - repair_timing can destroy the wires of the nets of a cell that it changes, a Vt swap's too, and `global_route -end_incremental` destroys those of every net that its callbacks marked. Every wire is therefore copied into its net's global wire before repair and again before the global route, and a net whose pins and cells kept their shapes and places gets its copy back after each. On int_dirty's repair this gave 1,192 wires back after the global route, and 1,472 nets were left to route (build-eco6).
 - Between `global_route -start_incremental` and `-end_incremental`, the wires of every net whose pins changed or whose cells were added, resized or moved are destroyed. detailed_route then routes those nets.
-- The stage runs in three steps, so that the router has the memory to itself. `eco.tcl` repairs and writes its database to DEF, its guides and the list of touched nets. `eco_held.py route` then routes the touched nets in batches of 200 from west to east (`eco_held_batch` in `flow.mk`), each for at most five iterations (`ECO_ROUTE_ITERATIONS`), since the sixth enlarges its windows for stubborn markers and took a batch past 7.8 GB. For each batch, `eco_held.py` turns the regular wiring of every routed net outside the batch into rectangles and vias as odb draws them (half the width beyond each point unless the point gives its own extension, the non-default rule's width unless the segment is tapered, RECT patches from their point). A scratch session (`eco_held.tcl`) reads the DEF, makes those nets special nets whose wires are those shapes as special wires, sets the touched nets of later batches aside as special nets without wires, reads the guides and routes the batch. The batch's wiring is spliced into the DEF that the next batch reads, and `eco_splice.tcl` writes the database from the last one. `eco_after.tcl` reads that database and reports. detailed_route loads fewer shapes into its windows this way, but its memory still grows with the windows that it visits (to 4.9 GB at 80% of the first iteration for a batch of 250 nets on int_dirty, and 7.5 GB for 300 nets in the middle of the slice), hence the batches.
+- The stage runs in three steps, so that the router has the memory to itself. `eco.tcl` repairs and writes its database to DEF, its guides and the list of touched nets. `eco_held.py route` then routes the touched nets in batches of 200 from west to east (`eco_held_batch` in `flow.mk`), each for at most five iterations (`ECO_ROUTE_ITERATIONS`), since the sixth enlarges its windows for stubborn markers and took a batch past 7.8 GB. For each batch, `eco_held.py` turns the regular wiring of every routed net outside the batch into rectangles and vias as odb draws them (half the width beyond each point unless the point gives its own extension, the non-default rule's width unless the segment is tapered, RECT patches from their point). A scratch session (`eco_held.tcl`) reads the DEF, makes those nets special nets whose wires are those shapes as special wires, sets the touched nets of later batches aside as special nets without wires, reads the guides and routes the batch. The batch's wiring is spliced into the DEF that the next batch reads, and `eco_splice.tcl` writes the database from the last one. A held wire cannot give way, so a cell placed where fill stood, under a held net's M2 wire, ends its route with a short to that net at its pin. Up to three repair passes therefore follow: every net that a marker names, held or routed, loses its wires and is routed again while the rest stay held, the nets of one marker in the same batch and the batches from west to east, as many as the first pass had (one session over 106 such nets passed 10 GB). `--resume` goes on from a stopped route's last spliced batch. `eco_after.tcl` reads that database and reports. detailed_route loads fewer shapes into its windows this way, but its memory still grows with the windows that it visits (to 4.9 GB at 80% of the first iteration for a batch of 250 nets on int_dirty, and 7.5 GB for 300 nets in the middle of the slice), hence the batches.
 - detailed_route can stop with DRT-1231 (a pin without an access point) on a net that was not touched. The error carries only its code, so the scratch session reads the pins from the route's own log (`reports/<prefix>_route_N.log`), destroys their nets' wires as well and routes again, up to four times.
 - `eco_markers.py` then compares the router's markers with those of `reports/droute_drc.rpt`. A marker is old when one of the same rule and layer lay within 0.1 um of it before the ECO, and new otherwise. The report also counts markers on the touched nets and within 2 um of their pins, before and after. The router takes the held nets as fixed and reports no marker between two of them, so only the counts on the touched nets compare before and after. The stage fails on any new marker and keeps its database as `eco_violations.odb`, so a route that was unfinished before the ECO can still be judged by what the ECO adds.
 - The slice's final stage reads `eco.odb`. `make final-slice SLICE_ECO=0` reads `routed.odb` instead, for a trial on an unfinished route.
@@ -159,14 +159,14 @@ The ECO raises the clock from 1,136 to 1,086 ps on the routed databases, which s
 
 - **Start.** `ECO92_START_<level>` names the frozen database (default `build/<level>/final.odb`) and `ECO92_MARKERS_<level>` the router's marker report of its route. The [frozen] table of each configuration names the same file through `[vars]`, so `-D frozen_slice=PATH` points sign-off at the signed-off database once it exists.
 - **Constraints.** `eco/constraints.patch` is applied to a copy of `flow/constraints/` in `build/eco92/constraints/`. It changes the func period to 1,086 ps, the top's three bounds of one core period to 1,086 ps, and the top's func file to read the patched shared file. Port budgets stay in ps, and shift mode is unchanged.
-- **Rounds.** `eco/round.tcl` runs once for each name in `ECO92_ROUNDS` (default `swap size buffer clock`), each round on the database of the round before. A round reads SLVT beside LVT and RVT, extracts each corner in a session of its own, holds the clock tree cells and macros with dont_touch, repairs setup at SS with one lever, legalizes with every unchanged footprint locked, and routes what it changed in held batches as the eco stage does (`eco/round.tcl`, `eco_held.py route`, `eco/round_after.tcl`). The levers are Vt swaps (`swap`), sizing and pin swaps (`size`), and buffering, load splitting and gate cloning (`buffer`). The `clock` round resizes leaf clock buffers (`clkbuf_leaf_*`), the one change that the frozen clock tree allows, by one step of BUFx4f, 6f, 8, 10, 12f and 16f: down where the leaf's registers capture a failing path and launch with room to spare, up in the reverse case. Each resize is timed at once and kept only if it lowers TNS at SS, leaves hold at FF no worse and adds no slew or capacitance violation. On base7's clock-tree database with placement parasitics it kept 3 of 5 resizes, all up to BUFx10, and took TNS from -0.08 to -0.03 ns (eco/clock_round.tcl alone, outside a round, with no new estimate of the resized nets after each swap). It has not run inside a round on a routed database. Hold repair runs in the rounds that route anyway. A round keeps and gives back the wires of unchanged nets as the eco stage does (Routing, above), so the swap round has nothing to route. Without the global router's incremental mode, its callbacks stop repair_timing with a segmentation fault, so every round starts it. A round fails when SLVT passes 32% of the level's cells or when its route adds a router marker.
+- **Rounds.** `eco/round.tcl` runs once for each name in `ECO92_ROUNDS` (default `swap size buffer clock`), each round on the database of the round before and each a make target of its own (`round_<name>.odb`). A round reads SLVT beside LVT and RVT, extracts each corner in a session of its own, holds the clock tree cells and macros with dont_touch, repairs setup at SS with one lever, legalizes with every unchanged footprint locked, and routes what it changed in held batches as the eco stage does (`eco/round.tcl`, `eco_held.py route`, `eco/round_after.tcl`). The levers are Vt swaps (`swap`), sizing and pin swaps (`size`), and buffering, load splitting and gate cloning (`buffer`). The `clock` round resizes leaf clock buffers (`clkbuf_leaf_*`), the one change that the frozen clock tree allows, by one step of BUFx4f, 6f, 8, 10, 12f and 16f: down where the leaf's registers capture a failing path and launch with room to spare, up in the reverse case. Each resize is timed at once and kept only if it lowers TNS at SS, leaves hold at FF no worse and adds no slew or capacitance violation. On base7's clock-tree database with placement parasitics it kept 3 of 5 resizes, all up to BUFx10, and took TNS from -0.08 to -0.03 ns (eco/clock_round.tcl alone, outside a round, with no new estimate of the resized nets after each swap). Inside a round it releases each leaf's dont_touch for its own resize, since swapMaster refuses a dont_touch instance (ODB-0368). On the size round's database of build-eco9 it tried 2 leaves and kept none (r34). Hold repair runs in the rounds that route anyway. A round keeps and gives back the wires of unchanged nets as the eco stage does (Routing, above), so the swap round has nothing to route. Without the global router's incremental mode, its callbacks stop repair_timing with a segmentation fault, so every round starts it. A round fails when SLVT passes 32% of the level's cells or when its route adds a router marker.
 - **Figures.** Each round writes `reports/round_<name>.txt`: setup WNS and TNS at SS and hold WNS at FF before the round, after repair on estimated parasitics for the changed nets, and after its own extraction, the slack of the specification's known risk (below), and the cells added, removed, resized, swapped and moved.
 - **Final.** `eco/final.tcl` places fill of all three Vt, writes `final.odb`, `final.def` and `final.v` and extracts each corner as the final stage does. The GDS merges the SLVT cell layouts too.
 - **Change check.** `scripts/eco_check.tcl` reads the frozen and the ECO databases and counts, over the frozen level's instances without fill and taps, the cells added, removed, resized (another cell) and swapped (the same cell in another Vt), and the start cells moved. It fails over 4% changed, 2% moved or 32% SLVT, on a moved macro, on supply wiring that differs, and on a signal net without wires once the frozen database is routed. With `ECO_TIMING=1` it reads the ECO's SDC, extracts each corner as sign-off does, and reports setup WNS and TNS at SS and hold WNS at FF in func, and the known risk. `make eco-check-selftest` builds four small databases from `tests/cases/eco_check_small.v` (`scripts/eco_check_case.tcl`) and must see the check pass one of them and reject the others with the lines in `tests/cases/eco_check_*.expect`.
 
 The known risk is the loop from the pending-request buffer and the writeback table through the match and the decision back into their entries (Irkutsk-RDC plan, section Slice). The match results are captured in registers that synthesis names after the slice's nets (`prb_*`, `u_engine.wb_*`). `eco/risk.tcl` reports the worst setup path that starts at one of these registers or at an entry of either block, and ends at one of them or at an entry's clock gate.
 
-Not written yet: the small legal moves and leaf clock-buffer resizing rounds, the ECO slice's timing views that the top's ECO must read, and the views and SDC stages of the ECO databases.
+Not written yet: the small legal moves round, the ECO slice's timing views that the top's ECO must read, and the views and SDC stages of the ECO databases.
 
 ## Power grid
 
