@@ -130,6 +130,13 @@ stages up to placement and build-slice8/s3's tree and global route, whose
 detailed route ran with ``DROUTE_ITERATIONS=11`` and ended clean in its tenth
 iteration (r32).
 
+build-eco9 holds the 0.92 GHz ECO of the slice on build8's clean route (r34):
+frozen is the copy of build8's final database and router report that it
+starts from, rdc_slice the rounds, the final stage, GDS and change check of
+the swap and size rounds, with the buffer round's failed session and the
+clock round tried on the size round's database, and signoff/eco9_frozen and
+signoff/eco9_slack sign-off's frozen and slack checks of that final database.
+
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.
 build-top8b/trial_channel is a scratch global route of build-top8's clock tree
@@ -878,6 +885,46 @@ is that of a global route without rounds against overflow, run on the placed dat
      - 0 (router)
      - -
      - r32
+   * - build-eco9
+     - rdc_slice
+     - build8's final database at 1.086 ns, the ECO's start
+     - -96.0
+     - -38,620
+     - -10.8 (FF)
+     - -
+     - 0 (router)
+     - -
+     - r34
+   * - build-eco9
+     - rdc_slice
+     - ECO round 1 (swap) at 1.086 ns
+     - -12.9
+     - -1,150
+     - -10.8 (FF)
+     - -
+     - 0 (router)
+     - -
+     - r34
+   * - build-eco9
+     - rdc_slice
+     - ECO round 2 (size) at 1.086 ns, routed with three repair passes
+     - -13.0
+     - -40
+     - +5.4 (FF)
+     - -
+     - 0 (router)
+     - -
+     - r34
+   * - build-eco9
+     - rdc_slice
+     - ECO final of the swap and size rounds, sign-off's slack check (eco9_slack)
+     - -26.7
+     - -1,755
+     - +5.6
+     - -
+     - -
+     - -
+     - r34
    * - build-top8
      - rdc_top
      - clock tree, arbiter in one block on one tap
