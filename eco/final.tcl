@@ -27,9 +27,7 @@ close $handle
 foreach corner_name $view_corners {
   extract_corner $corner_name $level_dir/final_$corner_name.spef
 }
-foreach corner_name $timing_corners {
-  read_spef -corner $corner_name $level_dir/final_$corner_name.spef
-}
+eco_read_spef $level_dir/final
 
 # TIMING
 set summary [open $reports/final.txt w]

@@ -35,6 +35,17 @@ proc eco_load {input} {
   set_routing
 }
 
+# The SDC counts its port budgets from at_mean_arrival, which measures the clock tree with whatever
+# parasitics are in place when it is read. Read before the SPEF, it took the tree without its wires,
+# 297.2 ps against sign-off's 310.6 ps, so the SDC is read again once the SPEF is in.
+proc eco_read_spef {prefix} {
+  global timing_corners
+  foreach corner_name $timing_corners {
+    read_spef -corner $corner_name ${prefix}_$corner_name.spef
+  }
+  read_sdc $::env(ECO_SDC)
+}
+
 proc eco_figures {handle label} {
   global timing_corners level eco_known_risk_levels
   set slow [sta::find_scene [lindex $timing_corners 0]]

@@ -10,9 +10,7 @@ proc read_extracted {label} {
   exec env ROUND_EXTRACT_INPUT=$level_dir/round_${round}_routed.odb ROUND_SPEF=$level_dir/round_${round}_$label \
     openroad -threads $::env(THREADS) -no_init -no_splash -exit eco/extract.tcl \
     > $level_dir/logs/round_${round}_extract_$label.log 2>@1
-  foreach corner_name $timing_corners {
-    read_spef -corner $corner_name $level_dir/round_${round}_${label}_$corner_name.spef
-  }
+  eco_read_spef $level_dir/round_${round}_$label
 }
 
 # MARKERS

@@ -222,11 +222,14 @@ if {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING)} {
       extract_corner $corner_name $level_dir/eco_check_$corner_name.spef 0
       read_spef -corner $corner_name $level_dir/eco_check_$corner_name.spef
     }
+    # Read again so that at_mean_arrival measures the extracted clock tree, as sign-off does
+    read_sdc $::env(ECO_SDC)
     say "parasitics: extracted here with the kit's rules unscaled"
   } else {
     foreach corner_name $timing_corners {
       read_spef -corner $corner_name $::env(ECO_SPEF)_$corner_name.spef
     }
+    read_sdc $::env(ECO_SDC)
     say "parasitics: $::env(ECO_SPEF)_<corner>.spef"
   }
   set period [sta::time_sta_ui [[lindex [all_clocks] 0] period]]
