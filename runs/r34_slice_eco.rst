@@ -236,14 +236,15 @@ The change check passes::
    known risk 41.3 ps at SS, u_engine.wb_valid[4]$_SDFFE_PN0P_/QN to u_writeback_table.g_key[6].u_gate.u_cell/ENA
    eco_check: PASS
 
-Setup still misses at 1,086 ps. report_checks lists three failing endpoints
-(the buffer round's repair_timing counted 8 on the same database). All three
-are the reset input ``rst_n`` into ``u_input_queue.yielding[1]``, ``[2]`` and
-``[4]``, which arrive through the reset's buffer tree (five SLVT buffers) and
-an AO22x1 of 104 ps, after the 700 ps port budget, which leaves these paths
-386 ps at the new period. The known risk meets setup with 41.3 ps to spare. The register to
-register paths of the writeback data (``home_entry[38]`` into
-``u_engine.wb_data_held``, -96.0 ps before) meet.
+Setup still misses at 1,086 ps on 8 endpoints, and the five worst start at
+input ports (``rst_n`` four times, then ``in_rf_valid`` into the first clock
+gate of the remote request queue at -2.4 ps). The worst three are the reset
+input ``rst_n`` into ``u_input_queue.yielding[1]``, ``[2]`` and ``[4]``,
+which arrive through the reset's buffer tree (five SLVT buffers) and an AO22x1
+of 104 ps, after the 700 ps port budget, which leaves these paths 386 ps at
+the new period. The known risk meets setup with 41.3 ps to spare. The
+writeback data path (``home_entry[38]`` into ``u_engine.wb_data_held``, -96.0
+ps before) is no longer among the five worst.
 
 The ECO's final stage reads setup -64.3 ps at SS and TNS -7.85 ns on its own
 SPEF, whose SS resistance is scaled to the corner's temperature (r26), with
@@ -275,17 +276,24 @@ kept none), and its pending row now says so.
    figures: period_ns=1.086 setup_slack_ns=-0.026695 hold_slack_ns=0.005595
 
 Hold is met in every mode and corner (+5.6 ps). Setup fails on 393 endpoints
-where our own check sees 3. On the worst path the cells and wires agree to
+where our own check sees 8. On the worst path the cells and wires agree to
 within a picosecond, and the difference lies in the input budget's reference:
 sign-off counts the 700 ps from a clock arrival of 310.9 ps
 (``job_data0[487]``), while the rounds and the change check count it from
-297.2 ps. We take the cause to be the order of ``eco/load.tcl``, which reads
-the SDC, and with it ``at_mean_arrival``, before any parasitics are read, so
-that the mean arrival is taken on the clock tree without its wires. If so,
-every input and output budget of the rounds is about 14 ps off sign-off's, and
-the rounds repaired against inputs that were too loose. This has not been
-tested, and eco/load.tcl is unchanged. In r32 the eco stage's figures before
-its repair matched sign-off's slack check (-46.0 ps at 1,136 ps).
+297.2 ps. The SDC counts its budgets from ``at_mean_arrival``, which
+measures the clock tree with the parasitics in place when the SDC is read, and
+``eco/load.tcl`` read it before any SPEF. A session on the ECO's final
+database with the change check's SPEF shows it (build-eco9/sdc_order)::
+
+   SDC read before the SPEF: setup WNS -13.0 ps, TNS -0.043 ns, 8 endpoints under 0
+   SDC read again after the SPEF: setup WNS -26.3 ps, TNS -1.612 ns, 377 endpoints under 0
+
+The second reading is within 0.4 ps of sign-off's. Every input and output
+budget of the rounds and of the change check was therefore about 13 ps looser
+than sign-off's, and the rounds repaired against those budgets. The rounds,
+the ECO's final stage and the change check now read the SDC again once the
+SPEF is in (``eco_read_spef``). The change check's self-test passes with it,
+but no round has run with it yet.
 
 Round 3 (buffer)
 ----------------
@@ -323,8 +331,8 @@ or capacitance violation)::
    leaf clock buffers resized: 0 of 2 tried
    nets rerouted: 0, 0 of them with changed pins or cells
 
-The three failing endpoints are fed from an input port, so the round can only
-reach them through a later capture clock.
+The worst endpoints are fed from input ports, so the round can only reach
+them through a later capture clock.
 On its own extraction the round's database reads as the size round's::
 
    after: setup WNS -13.0 ps, TNS -0.04 ns at SS, hold WNS 5.4 ps at FF, known risk 41.3 ps
@@ -332,14 +340,16 @@ On its own extraction the round's database reads as the size round's::
 Not done
 --------
 
-- Setup is not met at 1,086 ps, neither by our check (-13.0 ps, 3 endpoints)
+- Setup is not met at 1,086 ps, neither by our check (-13.0 ps, 8 endpoints)
   nor by sign-off's slack check (-26.7 ps, 393 endpoints). The rounds worked on
   10% of the violating endpoints each, as ``eco_round_setup_tns`` sets.
 - The buffer round fails in the global router's incremental update, and no
   workaround has been tried. No final database holds a buffer or clock round.
-- eco/load.tcl reads the SDC before the parasitics. That this makes the
-  rounds' input budgets 14 ps looser than sign-off's is read from one path
-  and not tested.
+- The rounds ran with the SDC read before the parasitics, so their figures and
+  the change check's count the port budgets about 13 ps looser than sign-off.
+  The fix is committed but no round, final stage or change check has run
+  with it. Read as sign-off reads it, the ECO's final database misses setup
+  by 26.3 ps on 377 endpoints.
 - The ECO started from build8's final database without post-route repair,
   because build8's eco stage failed. The eco stage has not been run with the
   repair passes. build8's folder was only read.
