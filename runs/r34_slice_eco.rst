@@ -67,6 +67,9 @@ Changes
   its repair session had failed, because ``eco_env`` ends with ``;``. It is now
   a subshell of its own, and each round is a make target of its own on the
   database of the round before, so a round that fails runs again alone.
+- The rounds, the ECO's final stage and the change check read the SDC again
+  once the SPEF is in (Sign-off, below). This came last, and nothing in the
+  tables ran with it.
 - The clock round resizes leaf buffers with ``swapMaster``, which refuses a
   dont_touch instance (ODB-0368), and every round holds the clock cells with
   dont_touch. The clock round now releases each leaf for its own resize.

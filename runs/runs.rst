@@ -135,7 +135,9 @@ frozen is the copy of build8's final database and router report that it
 starts from, rdc_slice the rounds, the final stage, GDS and change check of
 the swap and size rounds, with the buffer round's failed session and the
 clock round tried on the size round's database, and signoff/eco9_frozen and
-signoff/eco9_slack sign-off's frozen and slack checks of that final database.
+signoff/eco9_slack sign-off's frozen and slack checks of that final database,
+and sdc_order a timing session of it with the SDC read before and after the
+SPEF.
 
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.

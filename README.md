@@ -104,7 +104,7 @@ detailed route shared the machine.
 | SLVT share | at most 32% per level | 0% in the slice (LVT and RVT only) | ci-trial 59f5066 |
 | Top static IR drop | at most 1.5% | 3.36% on VDD and 3.60% on VSS, worst at the slices' supply pins (open); 1.11% and 1.29% (7.0 and 8.1 mV) for the slice-relative grid by our own model, not by sign-off's check, which needs a routed top (open) | top_full, r21; r23 |
 | Top port skew | at most 56.8 ps at the port registers | 166.2 ps at SS on a one-round route (open); with the tree of r24, 15.9, 14.8 and 18.6 ps at SS, TT and FF after the tree and 31.4, 34.7 and 37.6 ps on the global route, by OpenSTA, since sign-off reads only a routed database (open); 54.8 ps at SS after the tree on the placement of r27 (open); 55.0 ps after the tree and 58.0 ps on the global route at SS with the arbiter on one tap (open); with early port registers padded, 18.5, 17.5 and 19.9 ps after the tree and 26.9, 15.7 and 11.7 ps on the global route at SS, TT and FF (met by OpenSTA, open until sign-off reads a routed top) | top_full, r21; build-clk/try3, r24; build-grid7/p1, r27; build-top8, r30; build-top8b, r31 |
-| ECO at 0.92 GHz | at most 4% changed, 2% moved, SLVT at most 32% per level | slice, Vt swap round on int_dirty at 1.086 ns: 1,028 swaps (2.29%), none moved, SLVT 2.29%, setup -207.3 to -147.3 ps at SS, hold -21.5 ps at FF unchanged, known risk -2.3 to +24.8 ps (open); on build8's clean route the swap and size rounds change 2.96% and move 0.01% (SLVT 2.13%), setup -96.0 to -13.0 ps at SS and hold -10.8 to +5.4 ps at FF by our check, 0 new router markers, known risk +41.3 ps, but sign-off's slack check reads -26.7 ps on 393 endpoints, the buffer round stops openroad and the clock round keeps no resize (open); top not started | build-eco6/eco92, r26; build-eco9, r34 |
+| ECO at 0.92 GHz | at most 4% changed, 2% moved, SLVT at most 32% per level | slice, Vt swap round on int_dirty at 1.086 ns: 1,028 swaps (2.29%), none moved, SLVT 2.29%, setup -207.3 to -147.3 ps at SS, hold -21.5 ps at FF unchanged, known risk -2.3 to +24.8 ps (open); on build8's clean route the swap and size rounds change 2.96% and move 0.01% (SLVT 2.13%), setup -96.0 to -13.0 ps at SS and hold -10.8 to +5.4 ps at FF by our check, 0 new router markers, known risk +41.3 ps, but sign-off's slack check reads -26.7 ps on 393 endpoints (the rounds read their SDC before the SPEF, now fixed and not rerun), the buffer round stops openroad and the clock round keeps no resize (open); top not started | build-eco6/eco92, r26; build-eco9, r34 |
 
 The top's runs before top_place4 and the slice's runs in build-slice before
 r13 were made on the RTL before the request split. Every other figure is on
@@ -185,8 +185,9 @@ short:
   build8's clean route the swap and size rounds ran and routed with no new
   router marker, and the change check passes, but setup still misses at
   1,086 ps (-13.0 ps by our check on the reset input, -26.7 ps on 393
-  endpoints by sign-off, whose input budgets count from a later clock
-  arrival). The buffer round stops openroad in the global router, and the
+  endpoints by sign-off). The rounds had read the SDC before the SPEF, which
+  made their port budgets 13 ps looser than sign-off's. That is fixed but the
+  rounds have not run again. The buffer round stops openroad in the global router, and the
   clock round kept none of its 2 resizes (build-eco9, r34). The ECO slice's
   views for the top's ECO have not run.
 - **Not done yet:** a clean route of the top, sign-off's IR drop on the
