@@ -309,17 +309,17 @@ stopped openroad in its first repair pass::
    [INFO RSZ-0094] Found 8 endpoints with setup violations.
    [WARNING RSZ-0075] makeBufferedNet failed for driver rebuffer6913/Y
    [WARNING RSZ-0075] makeBufferedNet failed for driver _49714_/Y
-   .../stl_vector.h:1149: ... operator[](size_type) const ... Assertion
+   .../stl_vector.h:1149: ... operator[](size_type) const [with _Tp = int; ...]: Assertion '__n < this->size()' failed.
    Signal 6 received
     7# grt::GlobalRouter::removeWireUsage(odb::dbWire*)
     8# grt::GlobalRouter::updateDirtyNets(...)
    10# est::EstimateParasitics::updateParasitics()
    11# rsz::RepairSetup::repairSetup_Legacy(...)
 
-Both drivers belong to the reset tree of the failing paths. The global
-router's incremental mode, which every round starts, takes the detailed
-wires of a net that the buffering marked dirty out of its grid, and an index
-runs past its vector there. We have not found a workaround in the time left.
+Both drivers belong to the reset tree of the failing paths. By the stack, the
+global router's incremental mode, which every round starts, was taking the
+wires of a net that the buffering had marked dirty out of its grid when an
+index ran past its vector. We have not looked for a workaround yet.
 The round's report session did not run after the failure, as it should not.
 
 Round 4 (clock)
@@ -335,8 +335,7 @@ or capacitance violation)::
    nets rerouted: 0, 0 of them with changed pins or cells
 
 The worst endpoints are fed from input ports, so the round can only reach
-them through a later capture clock.
-On its own extraction the round's database reads as the size round's::
+them through a later capture clock. On its own extraction the round's database reads as the size round's::
 
    after: setup WNS -13.0 ps, TNS -0.04 ns at SS, hold WNS 5.4 ps at FF, known risk 41.3 ps
 
