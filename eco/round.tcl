@@ -34,9 +34,7 @@ proc read_extracted {label} {
     openroad -threads $::env(THREADS) -no_init -no_splash -exit eco/extract.tcl \
     > $level_dir/logs/round_${round}_extract_$label.log 2>@1
   file delete $scratch
-  foreach corner_name $timing_corners {
-    read_spef -corner $corner_name $level_dir/round_${round}_${label}_$corner_name.spef
-  }
+  eco_read_spef $level_dir/round_${round}_$label
 }
 
 foreach {layer adjustment} $eco_layer_adjustments {
@@ -84,7 +82,7 @@ switch $round {
       -skip_last_gasp
   }
   size {
-    repair_timing -setup -sequence "sizeup,swap_pins" -repair_tns $eco_round_setup_tns \
+    repair_timing -setup -sequence "sizeup,swap" -repair_tns $eco_round_setup_tns \
       -max_passes $eco_round_setup_passes -skip_last_gasp
   }
   buffer {
