@@ -363,3 +363,10 @@ Not done
   LVS, electrical, equivalence and the rest have not run on it.
 - The 74 markers of build8's eco stage were read 31 of 74 against its
   database. The size round's were classed by their nets only.
+- The repair passes described above (batches by strip, ``--resume`` and
+  ``--repair-from``) were written on this record's branch at the same time as
+  the eco stage's own passes (r35). The integration kept the eco stage's
+  version of ``eco_held.py``, which the eco stage of build8 was running, so
+  the merged flow routes a round's nets in one batch with up to three passes
+  over the nets that the markers name, and has no ``--resume``. No round has
+  run on the merged script.
