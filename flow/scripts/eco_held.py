@@ -270,8 +270,21 @@ def route(args):
                        HELD_ITERATIONS=str(args.iterations), HELD_BATCH=str(args.batch))
     openroad = ["openroad", "-threads", os.environ["THREADS"], "-no_init", "-no_splash", "-exit",
                 "flow/scripts/run.tcl"]
-    for route_pass in range(1, args.passes + 1):
-        reports = []
+    route_pass = 1
+    reports = []
+    # A stopped or failed route goes on after its last batch. Each pass is one batch when every touched
+    # net fits in one, so the last batch's report holds the markers that the next pass starts from.
+    if args.resume:
+        if len(touched) > args.batch:
+            sys.exit("eco_held: --resume needs every touched net in one batch")
+        batch_index = route_pass = args.resume
+        def_path = f"{base}_{batch_index - 1}_spliced.def"
+        reports = [os.path.join(args.reports, f"{args.prefix}_{batch_index - 1}_drc.rpt")]
+        remaining = []
+        print(f"eco_held: passes 1 to {route_pass} taken from batches 0 to {batch_index - 1}")
+    while True:
+        if remaining:
+            reports = []
         while remaining:
             step = f"{base}_{batch_index}"
             prefix = f"{args.prefix}_{batch_index}"
@@ -304,7 +317,7 @@ def route(args):
             batch_index += 1
         markers = marker_nets(reports)
         print(f"eco_held: pass {route_pass} leaves {len(markers)} markers")
-        if not markers or route_pass == args.passes:
+        if not markers or route_pass >= args.passes:
             break
         again = set()
         for _, names in markers:
@@ -312,7 +325,8 @@ def route(args):
         # A marker that names no net stays, since no later pass looks at it again
         carried += [block for block, names in markers if not names]
         remaining = sorted(again)
-        print(f"eco_held: pass {route_pass + 1} routes {len(remaining)} nets named by the markers")
+        route_pass += 1
+        print(f"eco_held: pass {route_pass} routes {len(remaining)} nets named by the markers")
     with open(args.report, "w") as out:
         for block in carried:
             out.write(block)
@@ -351,6 +365,7 @@ def main():
     command.add_argument("--iterations", type=int, required=True)
     command.add_argument("--batch", type=int, required=True)
     command.add_argument("--passes", type=int, default=1, help="routes of the nets that markers name")
+    command.add_argument("--resume", type=int, default=0, help="batches already routed and spliced")
     command.add_argument("--reports", required=True)
     command.add_argument("--logs", required=True)
     command.add_argument("--report", required=True, help="the markers of every batch")
