@@ -48,12 +48,10 @@ eco_save_wires
 # both corners, so that hold repair sees the setup slack that it must keep
 set summary [open $reports/eco.txt w]
 global_route -start_incremental
-# On build8's extracted route, 92 of 122 slew violations at SS were scan enable pins of nets with up to
-# 77 loads, which repair did not split on slew alone. A fanout limit splits them (a limit of 24 also
-# buffered 435 data nets and cost setup on 2,586 endpoints), and scan_en is freed
-# as at placement, since repair skips a net under case analysis.
+# scan_en is freed as at placement, since repair skips a net under case analysis. On build8 a fanout
+# limit of 40 split its nets but also put small buffers into the repeater chains of 263 data nets and
+# took setup from -46.0 to -100.9 ps after the route, so there is none (r35).
 unset_case_analysis [get_ports scan_en]
-set_max_fanout $eco_max_fanout [current_design]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 # Removing a buffer merges the global routes of two nets, and on a detailed route the merge finds no

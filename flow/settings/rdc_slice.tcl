@@ -156,7 +156,6 @@ set eco_layer_adjustments $groute_layer_adjustments
 set eco_clock_layers $clock_route_layers
 set eco_slew_margin 10             ;# percent, for wires longer than their estimate
 set eco_cap_margin 0
-set eco_max_fanout 40               ;# the scan enable nets that broke slew had 77 loads
 set eco_setup_margin 20            ;# ps, build8 lost 19.8 ps from estimate to extraction
 set eco_setup_tns 100              ;# percent of violating endpoints
 set eco_setup_passes 10
