@@ -139,6 +139,15 @@ signoff/eco9_slack sign-off's frozen and slack checks of that final database,
 and sdc_order a timing session of it with the SDC read before and after the
 SPEF.
 
+The eco stage trials of r35 ran in build8 with ``make eco-slice THREADS=8``;
+build8 and its reports were lost when the machine was replaced during trial
+7. drc_b8 is sign-off's drc check alone on a copy of build8's final GDS
+without post-route repair. b10s is a new build folder on 841f814, in which
+the slice was rebuilt from synthesis to its detailed route (r35). ci-s9 and
+ci-s10 are ``bash .ci/run`` on fresh clones of b08b869 and 841f814 with an
+empty HOME: both passed (23 and 29 minutes, mutants 29 of 30 and 19 of 20
+in each).
+
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.
 build-top8b/trial_channel is a scratch global route of build-top8's clock tree
@@ -934,6 +943,56 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -
      - -
      - r34
+   * - build8
+     - rdc_slice
+     - eco stage trial 2, batches of 200 nets
+     - -18.5
+     - -
+     - +5.6 (FF)
+     - -
+     - 74 new (router)
+     - -
+     - r35
+   * - build8
+     - rdc_slice
+     - eco stage trial 4, one batch and repair passes
+     - -17.8
+     - -
+     - +5.6 (FF)
+     - -
+     - 1 new (router)
+     - -
+     - r35
+   * - build8
+     - rdc_slice
+     - eco stage trial 6, SDC after SPEF, fanout 40
+     - -100.9
+     - -6,000
+     - +4.9 (FF)
+     - -
+     - 0 (router)
+     - -
+     - r35
+   * - drc_b8
+     - rdc_slice
+     - sign-off's drc check on build8's final GDS without post-route repair
+     - -
+     - -
+     - -
+     - -
+     - 0 judged, 73 of 361 windows
+     - -
+     - r35
+   * - b10s
+     - rdc_slice
+     - rebuilt from an empty folder on 841f814, detailed route clean in the tenth iteration
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - -
+     - r35
    * - build-top8
      - rdc_top
      - clock tree, arbiter in one block on one tap
