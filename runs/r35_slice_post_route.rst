@@ -124,6 +124,13 @@ Trials
      - -
      - -
      - -
+   * - 8 (b10s)
+     - trial 7's settings on the rebuilt route
+     - 353 added, 26 resized, 123 swapped, 11 moved; 770
+     - 1 new (62 after the batch, 0 passes left it at 1)
+     - -43.8 ps (TNS -2.3 ns, 165 endpoints)
+     - +4.3 ps
+     - 104, 205
 
 DRC on the clean route
 ----------------------
@@ -164,11 +171,31 @@ repeat build8's exactly::
    22106  6055  5581  631  231  48  8  7  7  0
    [INFO ANT-0002] Found 0 net violations.
 
-So the slice's clean route rebuilds from committed files. The eco stage of
-841f814 (trial 8, the settings of trial 7) then started on b10s with eight
-threads, followed by the final, views and sdc stages and a whole sign-off
-run (slice10). None of them had ended when this record was written, so no
-figure of trial 7's settings stands here yet.
+So the slice's clean route rebuilds from committed files. The eco stage's
+figures before repair on b10s equal build8's (setup -46.0 ps on 75
+endpoints at SS, hold -10.8 ps on 19 at FF, 203 and 263 pins over max slew).
+
+Trial 8 ran the eco stage of 841f814 (trial 7's settings) on b10s at eight
+threads, in 44 minutes. The repair estimated setup +8.4 ps and hold +6.0 ps
+at FF on the changed nets, with 304 hold buffers. The batch of 770 nets left
+62 markers, and the repair passes ended with one new marker, an M2 short
+between _01653_ and net10544 at (87.97, 139.77) um, so the stage failed
+(reports/eco_markers.txt)::
+
+   after SS: setup WNS -43.8 ps, TNS -2333.6 ps, hold WNS 16.0 ps
+   after FF: setup WNS 65.7 ps, TNS 0.0 ps, hold WNS 4.3 ps
+   after: 0 hold endpoints and 165 setup endpoints violated
+   after SS: 104 pins over max slew, 0 over max capacitance
+   after FF: 205 pins over max slew, 0 over max capacitance
+
+The worst path starts at rst_n, whose input delay is 700 ps, and loses
+120.3 ps in one repair buffer (rebuffer6913, BUFx12f) driving a long wire to
+u_engine.wb_valid[7]; trial 4's worst was the move class into u_data7. So
+without the fanout limit setup after the route is again about 44 ps short of
+the repair's estimate on a few long nets, and the stage's 20 ps margin does
+not cover it. Make then started the failed stage again for the final stage;
+that copy was stopped, and the final stage ran on the route without the
+post-route repair (``SLICE_ECO=0``) for a whole sign-off run (slice10).
 
 Not done
 --------
