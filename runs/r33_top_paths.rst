@@ -328,3 +328,29 @@ Not done
 - Moving port_data_head and the ingress head registers early was not tried.
 - No detailed route, so no extracted timing and no sign-off check.
 - Shift mode was not timed, including the flags' scan hold in run1.
+
+The flow's global route on a new machine (b10t)
+-----------------------------------------------
+
+The committed top flow of 841f814 (hold repaired at SS and FF in the tree
+stage) ran again from synthesis to its global route in b10t, at three
+threads, on the slice views written from the tree stage of the rebuilt slice
+(``make views-slice SLICE_VIEW_STAGE=cts``, b10s's cts.odb copied with its
+keys), since the routed slice's views were not ready. Its stages read::
+
+   after the tree, func, propagated, SS: setup WNS -226.1 ps, TNS -51974.3 ps, hold WNS 10.1 ps
+   after the tree, func, propagated, FF: setup WNS 81.8 ps, TNS 0.0 ps, hold WNS 6.2 ps
+   [INFO RSZ-0032] Inserted 12560 hold buffers.
+   global route 19.5 minutes, overflow 3
+   overflow on M2 1, on M4 1, on M6 1
+   column 0 to 3 horizontal M6 use 23.8%, 35.9%, 48.3% and 35.4% (limit 70%)
+   global route, func, propagated, SS: setup WNS -241.6 ps, TNS -55719.0 ps, hold WNS -6.0 ps
+   global route, func, propagated, FF: setup WNS 293.9 ps, TNS 0.0 ps, hold WNS -3.3 ps
+
+So the route that build-top9 did not finish ends with 3 overflows, as run1's
+did, and the stage fails on them. Hold repaired at both corners after the
+tree loses 16.1 and 9.5 ps to the global route's parasitics, and setup is
+15.5 ps worse on the route than after the tree. These views come from the
+slice's tree stage, whose clock latency differs from the routed slice's, so
+the figures are not those of the final views. The worst paths and the
+overflows' places were not read.
