@@ -4,7 +4,7 @@ Whole sign-off run of the slice's clean route
 The slice's route rebuilt on a new machine (b10s, r35) ended clean, and its
 post-route repair failed (trial 8, one new marker). The final, views and sdc
 stages then ran on the route without the repair (``make final-slice
-views-slice sdc-slice SLICE_ECO=0 THREADS=8``, 841f814, 23 minutes), and a
+views-slice sdc-slice SLICE_ECO=0 THREADS=8``, 841f814, 13 minutes), and a
 whole sign-off run read it (``signoff run signoff/rdc_slice.toml -j 8
 --record``, slice10, on 89fda2e, whose flow files equal 841f814's; 46
 minutes). The final stage read setup -92.9 ps and hold +9.5 ps at SS and

@@ -96,7 +96,7 @@ passed in 29 minutes (mutants 29 of 30 and 19 of 20).
 | Slice global route | no overflow in the data pin channels (DR9) | 0 in every channel and in all; 0 after 10 rounds on floorplan G4, whose pairs hold one half of two ways side by side (r22) | build-slice, r13; build-phys/e5, r14; build-fp7/g4, r22 |
 | Slice hold buffers after the clock tree | about 8,000 budgeted (DR13) | 3,234; 3,309 on the post-freeze RTL | build-phys/e5, r14; build-s5s, r21 |
 | Slice setup after the tree, SS, 1.136 ns | met | -43.0 ps after repair, -64.8 ps on global routes (TNS -2.5 ns) (open); with the beat gates of the post-freeze RTL, -50.8 ps after repair and -95.3 ps on global routes (TNS -22.0 ns), worst from the data array's move class into the writeback macro (open); on floorplan G4 +14.0 ps after repair and -155.0 ps on global routes (TNS -15.7 ns), worst in the lookup, with the writeback path at -36.2 ps (open); with the port budgets read on the final tree and setup repaired again on a trial global route, -1.5 ps on global routes (TNS -1.7 ps), hold -14.0 ps at FF before the post-route repair (open) | build-phys/e5, r14; build-s5s, r21; build-fp7/g4, r22; build-slice8/s3, r29 |
-| Slice detailed route | no violation | 4,574 violations after the second iteration, stopped in the third at 4,343 (open); on the tree of r14, 23,420 after the first, stopped in the second (open); on the post-freeze RTL 22,707, 5,923 and 5,115 after the first three iterations (open); on floorplan G4 22,618 after the first (open); run on, 494 after the fourth and 21 after the tenth, stopped in the eleventh without a database (open); with the tree of r29, 0 after the tenth iteration, not yet read by sign-off (open); rebuilt from an empty folder with the same counts, 0 after the tenth (open until sign-off reads it) | build-slice, r13; build-s4, r20; base7, r28; build-fp7/g4, r22; full8, r32; build8, r32; b10s, r35 |
+| Slice detailed route | no violation | 4,574 violations after the second iteration, stopped in the third at 4,343 (open); on the tree of r14, 23,420 after the first, stopped in the second (open); on the post-freeze RTL 22,707, 5,923 and 5,115 after the first three iterations (open); on floorplan G4 22,618 after the first (open); run on, 494 after the fourth and 21 after the tenth, stopped in the eleventh without a database (open); with the tree of r29, 0 after the tenth iteration, not yet read by sign-off (open); rebuilt from an empty folder with the same counts, 0 after the tenth; sign-off's routing, lvs and drc checks find no violation on it (met, without the post-route repair) | build-slice, r13; build-s4, r20; base7, r28; build-fp7/g4, r22; full8, r32; build8, r32; b10s, r35; slice10, r36 |
 | Slice sign-off timing, routed | met at SS and FF | setup -157.3 ps at SS, hold -21.5 ps at FF, on int_slice's tree and an unfinished route (open); on the post-freeze RTL setup -94.4 ps at SS and hold -25.8 ps at SS and -15.1 ps at FF on scan inputs, on a route stopped after three iterations with no eco stage (open); on the clean route of r29's tree, setup -46.0 ps at SS (75 endpoints) and hold -10.8 ps at FF (19 endpoints), by sign-off's slack check alone, with no post-route repair (open); the same in a whole sign-off run of the rebuilt route (open) | slice_dirty, r17; slice_record, r20; slice_record7, r28; slack_build8, r32; slice10, r36 |
 | Slice post-route ECO | hold and slew met | hold met at SS and FF, slew pins 170 to 52 at SS, setup -131.4 ps, but the router's markers doubled (open); with unchanged nets held and routed in batches: hold +19.3 ps at SS and +3.8 ps at FF, slew pins 42 at SS and 76 at FF, setup -132.4 ps, 157 markers on the 1,472 rerouted nets against 72 before and 155 new, so the stage fails (open); on build8's clean route, one batch with repair passes: hold +5.6 ps at FF, slew pins 122 and 201 at SS and FF (from 203 and 263), setup -17.8 ps, 1 new marker; with a fanout limit of 40: no new marker, hold +4.9 ps, slew pins 97 and 27, setup -100.9 ps (open); without the limit on the rebuilt route: hold +4.3 ps, slew pins 104 and 205, setup -43.8 ps, 1 new marker (open) | build-eco, r18; build-eco6/eco_stage, r26; build8, r35; b10s, r35 |
 | Slice static IR drop | at most 1.0% | 0.88% (VSS), 0.85% (VDD), with ideal supplies on the M5 pins | slice_dirty, r17 |
