@@ -48,11 +48,18 @@ openroad_run = STAGE=$(1) $(OPENROAD) -threads $(THREADS) -no_init -no_splash -e
 eco_held_batch ?= 2000
 held_route = $(FLOW_PYTHON) flow/scripts/eco_held.py route --base $(FLOW_BUILD)/$(1)/$(2)_held \
   --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --prefix $(2)_route \
-  --iterations $(ECO_ROUTE_ITERATIONS) --batch $(eco_held_batch) --passes $(ECO_ROUTE_PASSES) --reports $(FLOW_BUILD)/$(1)/reports \
+  --iterations $(ECO_ROUTE_ITERATIONS) --batch $(eco_held_batch) --passes $(ECO_ROUTE_PASSES) \
+  --neighbours $(ECO_ROUTE_NEIGHBOURS) --reports $(FLOW_BUILD)/$(1)/reports \
   --logs $(FLOW_BUILD)/$(1)/logs --report $(FLOW_BUILD)/$(1)/reports/$(2)_route_drc.rpt \
   --odb $(FLOW_BUILD)/$(1)/$(2)_routed.odb > $(FLOW_BUILD)/$(1)/reports/$(2)_route.txt
 ECO_ROUTE_ITERATIONS ?= 5
 ECO_ROUTE_PASSES ?= 4
+# From the second repair pass on, nets whose wires come within this many um of a marker are routed
+# again with the marker's own nets
+ECO_ROUTE_NEIGHBOURS ?= 1.0
+# $(1) level, $(2) round, $(3) its prefix, $(4) 1 for the last round
+eco_round = ECO_ROUND=$(2) $(call openroad_run,eco) && $(call held_route,$(1),$(3)) \
+  && ECO_ROUND=$(2) ECO_LAST=$(4) $(call openroad_run,eco_after)
 
 # LEVELS
 sdc_files = $(wildcard flow/constraints/$(1).*sdc)
@@ -110,17 +117,21 @@ $(call flow_stage,$(1),droute,routed.odb,DETAILED ROUTE,$(FLOW_BUILD)/$(1)/grout
 # The ECO reads the detailed route's marker report too, since its route may not end with more markers
 $(FLOW_BUILD)/$(1)/reports/droute_drc.rpt: $(FLOW_BUILD)/$(1)/routed.odb ;
 
-# The eco stage repairs in one session, routes in batches with every untouched net held
-# (eco_held.py route), and reads the routed database in a third session
+# The eco stage runs in rounds. Each repairs in one session, routes in batches with every untouched
+# net held (eco_held.py route), and reads the routed database in a third session. Round 2 repairs
+# what round 1 left on the extraction of its route, and routes again the nets of any marker that
+# round 1 added; only the last round's route may add none.
 $(call flow_stage,$(1),eco,eco.odb,ECO,$(FLOW_BUILD)/$(1)/routed.odb $(FLOW_BUILD)/$(1)/reports/droute_drc.rpt \
   flow/flow.mk flow/scripts/eco.tcl flow/scripts/eco_after.tcl flow/scripts/eco_report.tcl flow/scripts/eco_route.tcl \
   flow/scripts/eco_extract.tcl flow/scripts/eco_markers.py flow/scripts/eco_held.py flow/scripts/eco_held.tcl \
-  flow/scripts/eco_splice.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl $(call sdc_files,$(1)),\
-  export FLOW_PYTHON=$(FLOW_PYTHON); $(call openroad_run,eco) && $(call held_route,$(1),eco) \
-  && $(call openroad_run,eco_after))
+  flow/scripts/eco_splice.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/post_route_cells.tcl \
+  $(call sdc_files,$(1)),\
+  export FLOW_PYTHON=$(FLOW_PYTHON); rm -f $(FLOW_BUILD)/$(1)/eco_r*.odb \
+  && $(call eco_round,$(1),1,eco,0) && $(call eco_round,$(1),2,eco2,1) \
+  && cp $(FLOW_BUILD)/$(1)/eco_r2.odb $(FLOW_BUILD)/$(1)/eco.tmp.odb && mv $(FLOW_BUILD)/$(1)/eco.tmp.odb $(FLOW_BUILD)/$(1)/eco.odb)
 
 $(call flow_stage,$(1),final,final.odb,FINAL,$(FLOW_BUILD)/$(1)/$(final_input_$(1)) flow/scripts/final.tcl \
-  flow/scripts/corners.tcl flow/scripts/extract.tcl scripts/spef_corners.py flow/scripts/image.py $(call sdc_files,$(1)),\
+  flow/scripts/post_route_cells.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl scripts/spef_corners.py flow/scripts/image.py $(call sdc_files,$(1)),\
   FINAL_INPUT=$(final_input_$(1)) FLOW_PYTHON=$(FLOW_PYTHON) $(call openroad_run,final))
 
 $(call flow_stage,$(1),gds,final.gds,FINAL,$(FLOW_BUILD)/$(1)/final.odb flow/scripts/gds.py $($(1)_block_gds),\
@@ -128,11 +139,11 @@ $(call flow_stage,$(1),gds,final.gds,FINAL,$(FLOW_BUILD)/$(1)/final.odb flow/scr
 endef
 
 # GDS
-# The cell layouts of every Vt in use are merged. The SRAM macros, which the kit ships without
-# layout, stay empty cells that sign-off takes as black boxes.
+# The cell layouts of every Vt in use are merged, SLVT too, which the post-route repair may use. The
+# SRAM macros, which the kit ships without layout, stay empty cells that sign-off takes as black boxes.
 gds_run = $(FLOW_PYTHON) flow/scripts/gds.py --def $(FLOW_BUILD)/$(1)/final.def \
   --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --lef-list $(FLOW_BUILD)/$(1)/final_lefs.txt \
-  $(addprefix --gds ,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LR]_*.gds)) \
+  $(addprefix --gds ,$(foreach vt,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_*.gds))) \
   $(addprefix --block-gds ,$($(1)_block_gds)) --top $(1) --allow-empty 'fake.*' $(FLOW_BUILD)/$(1)/final.tmp.gds \
   && mv $(FLOW_BUILD)/$(1)/final.tmp.gds $(FLOW_BUILD)/$(1)/final.gds
 
@@ -156,7 +167,7 @@ level_views = $(foreach corner,SS TT FF,$(FLOW_BUILD)/$(1)/views/$(1)_$(corner).
 # clock tree, on estimated parasitics, so that the top can start before the slice is routed.
 SLICE_VIEW_STAGE ?= final
 $(eval $(call flow_stage,rdc_slice,views,views/rdc_slice.lef,FINAL,$(FLOW_BUILD)/rdc_slice/$(SLICE_VIEW_STAGE).odb \
-  flow/scripts/abstract.tcl flow/scripts/corners.tcl $(call sdc_files,rdc_slice),\
+  flow/scripts/abstract.tcl flow/scripts/post_route_cells.tcl flow/scripts/corners.tcl $(call sdc_files,rdc_slice),\
   $(call views_run,rdc_slice,$(SLICE_VIEW_STAGE))))
 slice_views := $(call level_views,rdc_slice)
 $(slice_views): $(FLOW_BUILD)/rdc_slice/views/rdc_slice.lef ;
@@ -164,7 +175,7 @@ $(slice_views): $(FLOW_BUILD)/rdc_slice/views/rdc_slice.lef ;
 # The top reads the slice's views of each corner through the settings
 rdc_top_view_blocks := $(FLOW_BUILD)/rdc_slice/views/rdc_slice.lef $(slice_views)
 $(eval $(call flow_stage,rdc_top,views,views/rdc_top.lef,FINAL,$(FLOW_BUILD)/rdc_top/final.odb $(rdc_top_view_blocks) \
-  flow/scripts/abstract.tcl flow/scripts/corners.tcl $(call sdc_files,rdc_top),\
+  flow/scripts/abstract.tcl flow/scripts/post_route_cells.tcl flow/scripts/corners.tcl $(call sdc_files,rdc_top),\
   $(call views_run,rdc_top,final)))
 top_views := $(call level_views,rdc_top)
 $(top_views): $(FLOW_BUILD)/rdc_top/views/rdc_top.lef ;
@@ -178,7 +189,8 @@ sdc_run = HANDOFF_MODE=$(1) $(call openroad_run,handoff_sdc) \
 
 define handoff_sdc_stage
 $(call flow_stage,$(1),sdc,final.func.sdc,FINAL,$(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.v \
-  $($(1)_view_blocks) flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/scripts/corners.tcl \
+  $($(1)_view_blocks) flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl flow/scripts/post_route_cells.tcl \
+  flow/scripts/corners.tcl \
   $(call sdc_files,$(1)) /opt/signoff/sdc.tcl,\
   $(call sdc_run,shift) && $(call sdc_run,func))
 $(FLOW_BUILD)/$(1)/final.shift.sdc: $(FLOW_BUILD)/$(1)/final.func.sdc ;

@@ -24,6 +24,7 @@ if {[info exists ::env(FLAT_PREPARE)]} {
   set spef [need FLAT_SPEF]
   file delete -force $netlist $spef
   source flow/scripts/load.tcl
+  source flow/scripts/post_route_cells.tcl
   foreach lef $block_lefs {
     need_file $lef
   }

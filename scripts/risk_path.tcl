@@ -3,6 +3,7 @@
 # the decision back into those entries, at the base period and at the ECO period
 
 source flow/scripts/load.tcl
+source flow/scripts/post_route_cells.tcl
 source flow/scripts/corners.tcl
 set ::clock_tree_built 1
 load_corners $::env(RISK_DB) SS

@@ -3,6 +3,7 @@
 set ::timing_view 1
 set ::clock_tree_built 1
 source flow/scripts/load.tcl
+source flow/scripts/post_route_cells.tcl
 source flow/scripts/corners.tcl
 
 # One corner per session, so that no other corner's clock-to-output leaks into the view

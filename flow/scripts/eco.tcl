@@ -2,8 +2,17 @@ source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/eco_route.tcl
 source flow/scripts/eco_report.tcl
+source flow/scripts/post_route_cells.tcl
 set ::clock_tree_built 1
-load_corners routed.odb $timing_corners
+# ROUNDS
+# Round 1 repairs the detailed route. Its estimates of the nets that it changes miss the routed
+# wires (setup 44 ps short after the route of trial 8, r35), so round 2 repairs what is left on the
+# extraction of round 1's route, and so on. Each round's files carry its own prefix.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_prefix [eco_round_prefix $eco_round]
+set eco_input [expr {$eco_round == 1 ? "routed.odb" : "eco_r[expr {$eco_round - 1}].odb"}]
+puts "eco round $eco_round on $eco_input, prefix $eco_prefix"
+load_corners $eco_input $timing_corners
 set block [ord::get_db_block]
 set reports $level_dir/reports
 set stage_start [clock seconds]
@@ -35,9 +44,9 @@ foreach {layer adjustment} $eco_layer_adjustments {
 set_routing_layers -signal M2-$route_top_layer -clock $eco_clock_layers
 estimate_parasitics -placement
 read_extracted before
-eco_figures $reports/eco_before.txt "before" $markers_before
-report_checks -path_delay max -group_path_count 5 -scenes [lindex $timing_corners 0] > $reports/eco_before_setup.txt
-report_checks -path_delay min -group_path_count 5 > $reports/eco_before_hold.txt
+eco_figures $reports/${eco_prefix}_before.txt "before" $markers_before
+report_checks -path_delay max -group_path_count 5 -scenes [lindex $timing_corners 0] > $reports/${eco_prefix}_before_setup.txt
+report_checks -path_delay min -group_path_count 5 > $reports/${eco_prefix}_before_hold.txt
 
 # SNAPSHOT
 eco_snapshot
@@ -46,7 +55,8 @@ eco_save_wires
 # REPAIR
 # Slew and capacitance first, then setup in a few bounded passes at the slow corner, and hold last at
 # both corners, so that hold repair sees the setup slack that it must keep
-set summary [open $reports/eco.txt w]
+set summary [open $reports/${eco_prefix}.txt w]
+puts $summary "eco round $eco_round on $eco_input"
 global_route -start_incremental
 # scan_en is freed as at placement, since repair skips a net under case analysis. On build8 a fanout
 # limit of 40 split its nets but also put small buffers into the repeater chains of 263 data nets and
@@ -56,8 +66,12 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 set_case_analysis 0 [get_ports scan_en]
 # Removing a buffer merges the global routes of two nets, and on a detailed route the merge finds no
 # segment at the buffer's pin (GRT-0703), so buffers are kept
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns -max_passes $eco_setup_passes \
-  -skip_last_gasp -skip_buffer_removal
+# Setup is repaired by Vt swap and sizing alone. A repair buffer's new wire is only estimated, and on
+# b10s one such buffer on the long rst_n net lost 120 ps after the route (trial 8, r35); a Vt swap
+# keeps every wire, and a resize keeps the net's topology. The SLVT swaps of the 0.92 GHz ECO took
+# build8 from -96.0 to -12.9 ps at 1,086 ps with no wire changed (r34).
+repair_timing -setup -sequence $eco_setup_sequence -setup_margin $eco_setup_margin -repair_tns $eco_setup_tns \
+  -max_passes $eco_setup_passes -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
 tee -variable hold_log [list repair_timing -hold -hold_margin $eco_hold_margin \
   -max_buffer_percent $eco_hold_buffer_percent]
 set hold_buffers 0
@@ -78,7 +92,7 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count $eco_lefto
     continue
   }
   insert_buffer -load_pins [list $pin] -buffer_cell [lindex [get_lib_cells */$eco_delay_cell] 0] \
-    -buffer_name eco_hold_$leftovers -net_name eco_hold_$leftovers
+    -buffer_name ${eco_prefix}_hold_$leftovers -net_name ${eco_prefix}_hold_$leftovers
   incr leftovers
 }
 puts $summary "hold delay buffers by hand: $leftovers, endpoints left for want of setup slack: $skipped"
@@ -99,9 +113,42 @@ foreach kind {added removed resized swapped moved} {
 puts $summary "nets rerouted: [llength $touched]"
 flush $summary
 
+# MARKERS OF THE ROUND BEFORE
+# The nets of each marker that the round before added lose their wires and are routed again
+if {$eco_round > 1} {
+  set previous [eco_round_prefix [expr {$eco_round - 1}]]
+  set marker_nets {}
+  set handle [open $reports/${previous}_new_markers.txt]
+  foreach line [split [read $handle] "\n"] {
+    foreach name [split [string trim [lindex [split $line "\t"] 3]] " "] {
+      if {$name eq ""} {
+        continue
+      }
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        error "the marker list of round [expr {$eco_round - 1}] names $name, which the database does not hold"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend marker_nets [$net getName]
+    }
+  }
+  close $handle
+  set marker_nets [lsort -unique $marker_nets]
+  set touched [lsort -unique [concat $touched $marker_nets]]
+  puts $summary "nets of the markers of round [expr {$eco_round - 1}]: [llength $marker_nets]"
+}
+
 # GLOBAL ROUTE
 eco_save_wires
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_prefix}_congestion.rpt
 puts $summary "wires restored after the global route: [eco_restore_wires $touched]"
 set stripped [lsort -unique [concat $touched [unrouted_nets]]]
 puts $summary "nets without wires before the route: [llength $stripped]"
@@ -111,7 +158,7 @@ set touched $stripped
 # ROUTE INPUTS
 # The route runs after this session (eco_held.py route), so that the router has the memory to itself,
 # and eco_after.tcl reads its database
-set base $level_dir/eco_held
+set base $level_dir/${eco_prefix}_held
 write_def $base.def
 write_guides $base.guide
 set handle [open $base.touched w]
@@ -120,6 +167,6 @@ close $handle
 set handle [open $base.lefs w]
 puts $handle [join [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs] "\n"]
 close $handle
-write_touched $reports/eco_touched.txt $touched
+write_touched $reports/${eco_prefix}_touched.txt $touched
 puts $summary [format "repair %.1f minutes" [expr {([clock seconds] - $stage_start) / 60.0}]]
 close $summary

@@ -182,6 +182,39 @@ def write_shapes(def_path, tech_lef, touched, out):
     return held, count
 
 
+# Signal nets whose wires come within a distance of a box, from a DEF. A marker that outlives a pass
+# over its own nets lies where their held neighbours leave no room (trial 8 on b10s kept one M2
+# short through four passes, r35), so later passes route those neighbours again too.
+def nets_near(def_path, tech_lef, boxes, distance):
+    dbu, rules, nets = sections(def_path)
+    widths = layer_widths(tech_lef, dbu)
+    margin = round(distance * dbu)
+    scaled = [tuple(round(value * dbu) for value in box) for box in boxes]
+    found = set()
+    for text in nets:
+        name, items = shapes(text, widths, rules)
+        if plain(name) in ("VDD", "VSS"):
+            continue
+        for item in items:
+            if item[0] == "R":
+                x0, y0, x1, y1 = item[2:]
+            else:
+                x0 = x1 = item[2]
+                y0 = y1 = item[3]
+            if any(x0 - margin <= b[2] and b[0] - margin <= x1 and y0 - margin <= b[3] and b[1] - margin <= y1
+                   for b in scaled):
+                found.add(name)
+                break
+    return found
+
+
+def marker_box(block):
+    found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", block)
+    if not found:
+        sys.exit("eco_held: a marker has no box")
+    return tuple(float(found.group(index)) for index in range(1, 5))
+
+
 def hold(args):
     held, count = write_shapes(args.def_path, args.tech_lef, set(read_names(args.touched)), args.out)
     print(f"eco_held: {held} nets held, {count} shapes")
@@ -322,6 +355,11 @@ def route(args):
         again = set()
         for _, names in markers:
             again.update(names)
+        if args.neighbours and route_pass >= args.neighbours_from:
+            near = nets_near(def_path, args.tech_lef, [marker_box(block) for block, _ in markers], args.neighbours)
+            print(f"eco_held: pass {route_pass + 1} adds {len(near - again)} nets within {args.neighbours} um "
+                  f"of the markers")
+            again.update(near)
         # A marker that names no net stays, since no later pass looks at it again
         carried += [block for block, names in markers if not names]
         remaining = sorted(again)
@@ -366,6 +404,10 @@ def main():
     command.add_argument("--batch", type=int, required=True)
     command.add_argument("--passes", type=int, default=1, help="routes of the nets that markers name")
     command.add_argument("--resume", type=int, default=0, help="batches already routed and spliced")
+    command.add_argument("--neighbours", type=float, default=0.0,
+                         help="um around each marker within which other nets' wires are routed again too")
+    command.add_argument("--neighbours-from", type=int, default=2,
+                         help="the first pass whose markers bring their neighbours")
     command.add_argument("--reports", required=True)
     command.add_argument("--logs", required=True)
     command.add_argument("--report", required=True, help="the markers of every batch")

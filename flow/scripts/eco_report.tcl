@@ -18,20 +18,24 @@ proc count_markers {path} {
 # Extraction rewrites every wire and drops the detailed router's patches, which the incremental route
 # would then have to make again. It therefore runs in a session of its own on a copy of the database,
 # and this session reads back the SPEF.
+proc eco_round_prefix {round} {
+  return [expr {$round == 1 ? "eco" : "eco$round"}]
+}
+
 proc read_extracted {label {input ""}} {
-  global level_dir timing_corners
-  set scratch $level_dir/eco_$label.odb
+  global level_dir timing_corners eco_prefix
+  set scratch $level_dir/${eco_prefix}_$label.odb
   if {$input eq ""} {
     write_db $scratch
   } else {
     file copy -force $input $scratch
   }
-  exec env STAGE=eco_extract ECO_INPUT=[file tail $scratch] ECO_SPEF=$level_dir/eco_$label \
+  exec env STAGE=eco_extract ECO_INPUT=[file tail $scratch] ECO_SPEF=$level_dir/${eco_prefix}_$label \
     openroad -threads $::env(THREADS) -no_init -no_splash -exit flow/scripts/run.tcl \
-    > $level_dir/logs/eco_extract_$label.log 2>@1
+    > $level_dir/logs/${eco_prefix}_extract_$label.log 2>@1
   file delete $scratch
   foreach corner_name $timing_corners {
-    read_spef -corner $corner_name $level_dir/eco_${label}_$corner_name.spef
+    read_spef -corner $corner_name $level_dir/${eco_prefix}_${label}_$corner_name.spef
   }
   # The port budgets count from at_mean_arrival, which read before the SPEF took the tree without its
   # wires (297.2 against sign-off's 310.6 ps, r34), so the SDC is read again
@@ -65,5 +69,24 @@ proc eco_figures {path label markers} {
     puts $handle "$label $corner_name: $slew pins over max slew, $cap over max capacitance"
   }
   puts $handle "$label: $markers router markers"
+  lassign [slvt_share] slvt cells
+  puts $handle [format "%s: %d SLVT cells of %d (%.2f%%)" $label $slvt $cells [expr {100.0 * $slvt / $cells}]]
   close $handle
+}
+
+# SLVT cells among the level's cells, taps and fill aside, as the specification's share counts them
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [list $slvt $cells]
 }

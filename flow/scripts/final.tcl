@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+source flow/scripts/post_route_cells.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/extract.tcl
 set ::clock_tree_built 1

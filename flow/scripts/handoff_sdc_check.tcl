@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+source flow/scripts/post_route_cells.tcl
 source flow/scripts/corners.tcl
 set mode $::env(HANDOFF_MODE)
 set output $level_dir/final.$mode.sdc

@@ -157,6 +157,11 @@ set eco_clock_layers $clock_route_layers
 set eco_slew_margin 10             ;# percent, for wires longer than their estimate
 set eco_cap_margin 0
 set eco_setup_margin 20            ;# ps, build8 lost 19.8 ps from estimate to extraction
+# Setup is repaired by Vt swap and sizing, which keep each net's topology. SLVT, which the stages
+# before the route hold back, is open to the repair and read by every later stage (at most 32% of
+# the level's cells by the specification).
+set eco_setup_sequence "vt_swap,sizeup,swap"
+set post_route_vts {SL}
 set eco_setup_tns 100              ;# percent of violating endpoints
 set eco_setup_passes 10
 set eco_hold_margin 6              ;# ps, as after the tree

@@ -194,6 +194,7 @@ set eco_cap_margin 0
 set eco_setup_margin 0
 set eco_setup_tns 0                ;# worst endpoint only
 set eco_setup_passes 10
+set eco_setup_sequence "vt_swap,sizeup,swap"
 set eco_hold_margin 10.0           ;# ps, as after the tree
 set eco_hold_buffer_percent 5
 set eco_leftover_limit 100         ;# hold endpoints that may get a delay buffer by hand
