@@ -47,6 +47,7 @@ read_extracted before
 eco_figures $reports/${eco_prefix}_before.txt "before" $markers_before
 report_checks -path_delay max -group_path_count 5 -scenes [lindex $timing_corners 0] > $reports/${eco_prefix}_before_setup.txt
 report_checks -path_delay min -group_path_count 5 > $reports/${eco_prefix}_before_hold.txt
+report_check_types -max_slew -violators > $reports/${eco_prefix}_before_slew.txt
 
 # SNAPSHOT
 eco_snapshot

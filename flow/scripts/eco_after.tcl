@@ -33,6 +33,7 @@ read_extracted after $level_dir/${eco_prefix}_routed.odb
 eco_figures $reports/${eco_prefix}_after.txt "after" $markers_after
 report_checks -path_delay max -group_path_count 5 -scenes [lindex $timing_corners 0] > $reports/${eco_prefix}_after_setup.txt
 report_checks -path_delay min -group_path_count 5 > $reports/${eco_prefix}_after_hold.txt
+report_check_types -max_slew -violators > $reports/${eco_prefix}_after_slew.txt
 close $summary
 
 # The last round's route may add no marker; one that does is kept under another name
