@@ -12,7 +12,7 @@ set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_prefix [eco_round_prefix $eco_round]
 set eco_input [expr {$eco_round == 1 ? "routed.odb" : "eco_r[expr {$eco_round - 1}].odb"}]
 puts "eco round $eco_round on $eco_input, prefix $eco_prefix"
-load_corners $eco_input $timing_corners
+load_post_route $eco_input $timing_corners
 set block [ord::get_db_block]
 set reports $level_dir/reports
 set stage_start [clock seconds]

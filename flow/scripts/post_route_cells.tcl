@@ -24,3 +24,26 @@ proc use_post_route_cells {} {
   }
 }
 use_post_route_cells
+
+# A database from before the repair holds no cell library of those Vt flavours, and read_db drops
+# the libraries that load_corners read ahead of it (ORD-2056 then marks their Liberty cells
+# dont-use, and repair_design stopped in getBufferList). Such a database is read first, and the
+# LEFs that it lacks after it, before the Liberty.
+proc load_post_route {input corner_names} {
+  global cell_lefs platform_dir level_dir
+  source $platform_dir/liberty_suppressions.tcl
+  read_db $level_dir/$input
+  foreach lef $cell_lefs {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+      read_lef -library $lef
+    }
+  }
+  define_corners {*}$corner_names
+  foreach corner_name $corner_names {
+    foreach lib [corner_libraries $corner_name] {
+      read_liberty -corner $corner_name $lib
+    }
+  }
+  read_constraints
+  set_routing
+}
