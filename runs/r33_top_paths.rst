@@ -354,3 +354,38 @@ tree loses 16.1 and 9.5 ps to the global route's parasitics, and setup is
 slice's tree stage, whose clock latency differs from the routed slice's, so
 the figures are not those of the final views. The worst paths and the
 overflows' places were not read.
+
+The same flow on a third machine (b11t)
+---------------------------------------
+
+The machine was replaced again, and the committed top flow (ec73779's flow
+files) ran from synthesis to its global route in b11t at three threads, on
+the views of the tree stage of the slice rebuilt in b11s (``make
+views-slice SLICE_VIEW_STAGE=cts``, then ``make groute-top
+SLICE_VIEW_STAGE=cts``, with b11s's stage outputs and keys copied). Every
+figure repeats b10t's: -226.1 ps and hold +10.1 and +6.2 ps at SS and FF
+after the tree with 12,560 hold buffers, and on the global route (19.6
+minutes) 3 overflows, setup -241.6 ps (TNS -55.7 ns) and hold -6.0 and
+-3.3 ps (build/rdc_top/reports/groute.txt).
+
+This time the overflows' places and the worst path were read:
+
+- Two of the three overflows lie at the west edge of the die, in the gcells
+  at x = 4.0 to 4.6 um and y = 180.7 and 186.4 um, among the ls_in_flit
+  port nets and their input buffers (capacity 19 against 20 and 27 against
+  28); the third lies over a slice on M6 at (635.0, 290.1) um (capacity 7
+  against 8) (reports/groute_congestion.rpt).
+- The worst path starts at u_rf_ingress.u_response.bypass (clock at
+  674.6 ps) and ends at the enable of u_steer.g_link[0]'s clock gate
+  (clock at 461.5 ps, library setup 86.3 ps): 1,090.3 ps from the
+  launching clock to the enable, through 22 cells after the register, two
+  repair buffers among them. Clocked as late as its launching register, the
+  gate would still miss by about 71 ps before pessimism removal, so the gate
+  copies of scripts/gate_copy_trial.tcl, which take back part of the
+  213.1 ps clock difference, cannot close it alone: the enable's logic is
+  too deep for one cycle as placed. The next four paths (-129.3 to -123.1 ps) end at slice_ls_flit
+  registers behind the same ingress decode (reports/groute_setup.txt).
+
+Not done: no change was made to the top's flow in this session, so none of
+the overflows or paths above has been fixed; the top has not read the
+routed slice's views and has no detailed route.
