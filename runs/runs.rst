@@ -148,6 +148,14 @@ ci-s10 are ``bash .ci/run`` on fresh clones of b08b869 and 841f814 with an
 empty HOME: both passed (23 and 29 minutes, mutants 29 of 30 and 19 of 20
 in each).
 
+b11s and b11t are the build folders of a third machine (r33, r37): b11s the
+slice rebuilt from an empty folder on ec73779's flow up to its detailed
+route, then its eco stage in two rounds, final stage, views and hand-off
+SDC on f136dfd's; b11t the top from synthesis to its global route on b11s's
+tree-stage views. ci-s11 is ``bash .ci/run`` on a fresh clone of f136dfd
+with an empty HOME, which passed in 25.7 minutes (the top's mutants with the
+same two survivors as before).
+
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.
 build-top8b/trial_channel is a scratch global route of build-top8's clock tree
