@@ -64,6 +64,50 @@ global_route -start_incremental
 # took setup from -46.0 to -100.9 ps after the route, so there is none (r35).
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# SLOW LOADS
+# repair_design judges a net by its Steiner estimate, so a routed net whose far loads are over the
+# limit on their extracted wires keeps them: on b11s round 1 left 134 of 143 pins over max slew at
+# FF, all scan enable pins on nets of up to 77 loads driven by a BUFx24 whose own output slew was
+# 20 to 56 ps, with 296 to 380 ps at the far loads (r37). Every pin that is still over the limit
+# at a corner is moved, with the other such loads of its net, onto a buffer of its own at their
+# centre, in groups of at most eco_split_group loads taken along the net from west to east.
+set split_pins [dict create]
+foreach corner_name $timing_corners {
+  tee -quiet -variable text [list report_check_types -max_slew -violators -scenes $corner_name -no_line_splits]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] && [get_property $pin direction] eq "input"} {
+        dict set split_pins [get_full_name [get_nets -of_objects $pin]] $name 1
+      }
+    }
+  }
+}
+set split_buffers 0
+set split_master [lindex [get_lib_cells */$eco_split_cell] 0]
+dict for {net_name pins} $split_pins {
+  set placed {}
+  foreach name [dict keys $pins] {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set box [$iterm getBBox]
+    lappend placed [list [$box xCenter] [$box yCenter] $name]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  for {set first 0} {$first < [llength $placed]} {incr first $eco_split_group} {
+    set group [lrange $placed $first [expr {$first + $eco_split_group - 1}]]
+    set x 0
+    set y 0
+    foreach entry $group {
+      set x [expr {$x + [lindex $entry 0]}]
+      set y [expr {$y + [lindex $entry 1]}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {$x / double([llength $group]) / $dbu}] [expr {$y / double([llength $group]) / $dbu}]]
+    insert_buffer -buffer_cell $split_master -load_pins [get_pins [lmap entry $group {lindex $entry 2}]] \
+      -location $location -buffer_name ${eco_prefix}_split_$split_buffers -net_name ${eco_prefix}_split_$split_buffers
+    incr split_buffers
+  }
+}
 set_case_analysis 0 [get_ports scan_en]
 # Removing a buffer merges the global routes of two nets, and on a detailed route the merge finds no
 # segment at the buffer's pin (GRT-0703), so buffers are kept
@@ -78,6 +122,7 @@ tee -variable hold_log [list repair_timing -hold -hold_margin $eco_hold_margin \
 set hold_buffers 0
 regexp {Inserted (\d+) hold buffers} $hold_log -> hold_buffers
 puts $summary "hold buffers: $hold_buffers"
+puts $summary "buffers for loads still over max slew: $split_buffers on [dict size $split_pins] nets"
 
 # HOLD LEFTOVERS
 # repair_timing -hold can leave endpoints behind (RSZ-0064). Each such endpoint gets a delay buffer

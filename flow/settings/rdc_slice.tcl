@@ -169,6 +169,8 @@ set eco_hold_buffer_percent 5
 set eco_leftover_limit 100         ;# hold endpoints that may get a delay buffer by hand
 set eco_leftover_setup_room 20     ;# ps of setup slack that such a buffer needs
 set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_split_cell BUFx4_ASAP7_75t_R   ;# drives loads that stay over max slew after repair_design
+set eco_split_group 16
 
 # FINAL
 set fill_cells {FILLER FILLERxp5}
