@@ -49,14 +49,21 @@ eco_held_batch ?= 2000
 held_route = $(FLOW_PYTHON) flow/scripts/eco_held.py route --base $(FLOW_BUILD)/$(1)/$(2)_held \
   --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --prefix $(2)_route \
   --iterations $(ECO_ROUTE_ITERATIONS) --batch $(eco_held_batch) --passes $(ECO_ROUTE_PASSES) \
-  --neighbours $(ECO_ROUTE_NEIGHBOURS) --reports $(FLOW_BUILD)/$(1)/reports \
+  --neighbours $(ECO_ROUTE_NEIGHBOURS) --neighbour-iterations $(ECO_ROUTE_NEIGHBOUR_ITERATIONS) --reports $(FLOW_BUILD)/$(1)/reports \
   --logs $(FLOW_BUILD)/$(1)/logs --report $(FLOW_BUILD)/$(1)/reports/$(2)_route_drc.rpt \
   --odb $(FLOW_BUILD)/$(1)/$(2)_routed.odb > $(FLOW_BUILD)/$(1)/reports/$(2)_route.txt
 ECO_ROUTE_ITERATIONS ?= 5
+# The eco stage runs in one round by default. A second round (ECO_ROUNDS=2) stopped openroad in
+# global_route -end_incremental on round 1's spliced database (an assertion in removeWireUsage,
+# b11s, r37), as the 0.92 GHz ECO's buffer round did (r34), so it is left out until that is solved.
+ECO_ROUNDS ?= 1
 ECO_ROUTE_PASSES ?= 4
 # From the second repair pass on, nets whose wires come within this many um of a marker are routed
 # again with the marker's own nets
 ECO_ROUTE_NEIGHBOURS ?= 1.0
+# Such a pass rips up a few hundred nets at once, and on b11s its six iterations went from 1,448
+# markers to 23 without settling, where the slice's own route needed ten (r37)
+ECO_ROUTE_NEIGHBOUR_ITERATIONS ?= 12
 # $(1) level, $(2) round, $(3) its prefix, $(4) 1 for the last round
 eco_round = ECO_ROUND=$(2) $(call openroad_run,eco) && $(call held_route,$(1),$(3)) \
   && ECO_ROUND=$(2) ECO_LAST=$(4) $(call openroad_run,eco_after)
@@ -127,8 +134,9 @@ $(call flow_stage,$(1),eco,eco.odb,ECO,$(FLOW_BUILD)/$(1)/routed.odb $(FLOW_BUIL
   flow/scripts/eco_splice.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/post_route_cells.tcl \
   $(call sdc_files,$(1)),\
   export FLOW_PYTHON=$(FLOW_PYTHON); rm -f $(FLOW_BUILD)/$(1)/eco_r*.odb \
-  && $(call eco_round,$(1),1,eco,0) && $(call eco_round,$(1),2,eco2,1) \
-  && cp $(FLOW_BUILD)/$(1)/eco_r2.odb $(FLOW_BUILD)/$(1)/eco.tmp.odb && mv $(FLOW_BUILD)/$(1)/eco.tmp.odb $(FLOW_BUILD)/$(1)/eco.odb)
+  && $(if $(filter 2,$(ECO_ROUNDS)),$(call eco_round,$(1),1,eco,0) && $(call eco_round,$(1),2,eco2,1),$(call eco_round,$(1),1,eco,1)) \
+  && cp $(FLOW_BUILD)/$(1)/eco_r$(ECO_ROUNDS).odb $(FLOW_BUILD)/$(1)/eco.tmp.odb \
+  && mv $(FLOW_BUILD)/$(1)/eco.tmp.odb $(FLOW_BUILD)/$(1)/eco.odb)
 
 $(call flow_stage,$(1),final,final.odb,FINAL,$(FLOW_BUILD)/$(1)/$(final_input_$(1)) flow/scripts/final.tcl \
   flow/scripts/post_route_cells.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl scripts/spef_corners.py flow/scripts/image.py $(call sdc_files,$(1)),\

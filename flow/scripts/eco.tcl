@@ -84,6 +84,7 @@ foreach corner_name $timing_corners {
   }
 }
 set split_buffers 0
+set split_refused {}
 set split_master [lindex [get_lib_cells */$eco_split_cell] 0]
 dict for {net_name pins} $split_pins {
   set placed {}
@@ -103,8 +104,14 @@ dict for {net_name pins} $split_pins {
     }
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {$x / double([llength $group]) / $dbu}] [expr {$y / double([llength $group]) / $dbu}]]
-    insert_buffer -buffer_cell $split_master -load_pins [get_pins [lmap entry $group {lindex $entry 2}]] \
-      -location $location -buffer_name ${eco_prefix}_split_$split_buffers -net_name ${eco_prefix}_split_$split_buffers
+    # The resizer refuses some loads, such as the write bus buffers that the floorplan places
+    # (RSZ-3017 on write_mouth3_226/A on b11s); such a group keeps its driver and is counted
+    if {[catch {insert_buffer -buffer_cell $split_master -load_pins [get_pins [lmap entry $group {lindex $entry 2}]] \
+          -location $location -buffer_name ${eco_prefix}_split_$split_buffers \
+          -net_name ${eco_prefix}_split_$split_buffers} message]} {
+      lappend split_refused "$net_name ([llength $group] loads): $message"
+      continue
+    }
     incr split_buffers
   }
 }
@@ -123,6 +130,10 @@ set hold_buffers 0
 regexp {Inserted (\d+) hold buffers} $hold_log -> hold_buffers
 puts $summary "hold buffers: $hold_buffers"
 puts $summary "buffers for loads still over max slew: $split_buffers on [dict size $split_pins] nets"
+puts $summary "load groups that the resizer refused: [llength $split_refused]"
+foreach line $split_refused {
+  puts $summary "  refused $line"
+}
 
 # HOLD LEFTOVERS
 # repair_timing -hold can leave endpoints behind (RSZ-0064). Each such endpoint gets a delay buffer

@@ -356,6 +356,8 @@ def route(args):
         for _, names in markers:
             again.update(names)
         if args.neighbours and route_pass >= args.neighbours_from:
+            if args.neighbour_iterations:
+                environment["HELD_ITERATIONS"] = str(args.neighbour_iterations)
             near = nets_near(def_path, args.tech_lef, [marker_box(block) for block, _ in markers], args.neighbours)
             print(f"eco_held: pass {route_pass + 1} adds {len(near - again)} nets within {args.neighbours} um "
                   f"of the markers")
@@ -406,6 +408,8 @@ def main():
     command.add_argument("--resume", type=int, default=0, help="batches already routed and spliced")
     command.add_argument("--neighbours", type=float, default=0.0,
                          help="um around each marker within which other nets' wires are routed again too")
+    command.add_argument("--neighbour-iterations", type=int, default=0,
+                         help="router iterations of a pass that routes the markers' neighbours (0: --iterations)")
     command.add_argument("--neighbours-from", type=int, default=2,
                          help="the first pass whose markers bring their neighbours")
     command.add_argument("--reports", required=True)

@@ -156,7 +156,7 @@ set eco_layer_adjustments $groute_layer_adjustments
 set eco_clock_layers $clock_route_layers
 set eco_slew_margin 10             ;# percent, for wires longer than their estimate
 set eco_cap_margin 0
-set eco_setup_margin 20            ;# ps, build8 lost 19.8 ps from estimate to extraction
+set eco_setup_margin 40            ;# ps, b11s lost 21.8 ps from estimate to extraction (r37)
 # Setup is repaired by Vt swap and sizing, which keep each net's topology. SLVT, which the stages
 # before the route hold back, is open to the repair and read by every later stage (at most 32% of
 # the level's cells by the specification).
