@@ -74,6 +74,18 @@ leaves open slack (setup -46.0 ps at SS, hold -10.8 ps at FF) and electrical
 routing only on their stale pending rows, now removed.
 `bash .ci/run` on a fresh clone of 841f814 (ci-s10), with an empty HOME,
 passed in 29 minutes (mutants 29 of 30 and 19 of 20).
+On a third machine the slice's route rebuilt once more with the same
+markers after every iteration (b11s, r37). The post-route repair now
+repairs setup by Vt swap and sizing alone, with SLVT open from that stage
+on; its first round took setup from -46.0 to -1.5 ps and hold at FF from
+-10.8 to +2.9 ps, but its repair passes left 23 new router markers and
+143 pins over max slew at FF, nearly all scan enable pins whose far loads
+repair_design does not see; its second round stopped in the global router,
+so no eco database exists and sign-off has read none. The stage now runs one
+round with buffers for the loads that stay over max slew (b11s2, r37, not
+finished when this was written). The top's flow repeats its figures on the
+new machine (b11t, r33). `bash .ci/run` on a fresh clone of f136dfd
+(ci-s11), with an empty HOME, passed in 25.7 minutes.
 
 ## Targets and results
 
@@ -98,7 +110,7 @@ passed in 29 minutes (mutants 29 of 30 and 19 of 20).
 | Slice setup after the tree, SS, 1.136 ns | met | -43.0 ps after repair, -64.8 ps on global routes (TNS -2.5 ns) (open); with the beat gates of the post-freeze RTL, -50.8 ps after repair and -95.3 ps on global routes (TNS -22.0 ns), worst from the data array's move class into the writeback macro (open); on floorplan G4 +14.0 ps after repair and -155.0 ps on global routes (TNS -15.7 ns), worst in the lookup, with the writeback path at -36.2 ps (open); with the port budgets read on the final tree and setup repaired again on a trial global route, -1.5 ps on global routes (TNS -1.7 ps), hold -14.0 ps at FF before the post-route repair (open) | build-phys/e5, r14; build-s5s, r21; build-fp7/g4, r22; build-slice8/s3, r29 |
 | Slice detailed route | no violation | 4,574 violations after the second iteration, stopped in the third at 4,343 (open); on the tree of r14, 23,420 after the first, stopped in the second (open); on the post-freeze RTL 22,707, 5,923 and 5,115 after the first three iterations (open); on floorplan G4 22,618 after the first (open); run on, 494 after the fourth and 21 after the tenth, stopped in the eleventh without a database (open); with the tree of r29, 0 after the tenth iteration, not yet read by sign-off (open); rebuilt from an empty folder with the same counts, 0 after the tenth; sign-off's routing, lvs and drc checks find no violation on it (met, without the post-route repair) | build-slice, r13; build-s4, r20; base7, r28; build-fp7/g4, r22; full8, r32; build8, r32; b10s, r35; slice10, r36 |
 | Slice sign-off timing, routed | met at SS and FF | setup -157.3 ps at SS, hold -21.5 ps at FF, on int_slice's tree and an unfinished route (open); on the post-freeze RTL setup -94.4 ps at SS and hold -25.8 ps at SS and -15.1 ps at FF on scan inputs, on a route stopped after three iterations with no eco stage (open); on the clean route of r29's tree, setup -46.0 ps at SS (75 endpoints) and hold -10.8 ps at FF (19 endpoints), by sign-off's slack check alone, with no post-route repair (open); the same in a whole sign-off run of the rebuilt route (open) | slice_dirty, r17; slice_record, r20; slice_record7, r28; slack_build8, r32; slice10, r36 |
-| Slice post-route ECO | hold and slew met | hold met at SS and FF, slew pins 170 to 52 at SS, setup -131.4 ps, but the router's markers doubled (open); with unchanged nets held and routed in batches: hold +19.3 ps at SS and +3.8 ps at FF, slew pins 42 at SS and 76 at FF, setup -132.4 ps, 157 markers on the 1,472 rerouted nets against 72 before and 155 new, so the stage fails (open); on build8's clean route, one batch with repair passes: hold +5.6 ps at FF, slew pins 122 and 201 at SS and FF (from 203 and 263), setup -17.8 ps, 1 new marker; with a fanout limit of 40: no new marker, hold +4.9 ps, slew pins 97 and 27, setup -100.9 ps (open); without the limit on the rebuilt route: hold +4.3 ps, slew pins 104 and 205, setup -43.8 ps, 1 new marker (open) | build-eco, r18; build-eco6/eco_stage, r26; build8, r35; b10s, r35 |
+| Slice post-route ECO | hold and slew met | hold met at SS and FF, slew pins 170 to 52 at SS, setup -131.4 ps, but the router's markers doubled (open); with unchanged nets held and routed in batches: hold +19.3 ps at SS and +3.8 ps at FF, slew pins 42 at SS and 76 at FF, setup -132.4 ps, 157 markers on the 1,472 rerouted nets against 72 before and 155 new, so the stage fails (open); on build8's clean route, one batch with repair passes: hold +5.6 ps at FF, slew pins 122 and 201 at SS and FF (from 203 and 263), setup -17.8 ps, 1 new marker; with a fanout limit of 40: no new marker, hold +4.9 ps, slew pins 97 and 27, setup -100.9 ps (open); without the limit on the rebuilt route: hold +4.3 ps, slew pins 104 and 205, setup -43.8 ps, 1 new marker (open); with setup repaired by Vt swap and sizing alone and SLVT open, on the route rebuilt once more: setup -1.5 ps at SS, hold +2.9 ps at FF, slew pins 66 and 143 (134 of them scan enable pins), 23 new markers after its first round, and its second round stopped in the global router (open) | build-eco, r18; build-eco6/eco_stage, r26; build8, r35; b10s, r35; b11s, r37 |
 | Slice static IR drop | at most 1.0% | 0.88% (VSS), 0.85% (VDD), with ideal supplies on the M5 pins | slice_dirty, r17 |
 | Slice power | no limit | 56.3 mW at SS on test=workload, 52.9 mW of it in the SRAM macros (estimate) | slice_dirty, r17 |
 | Top placed | placed at 1.136 ns | legal, -53.8 ps (TNS -0.9 ns) against the routed slice's views (open) | build-s4t, r19 |
@@ -108,12 +120,12 @@ passed in 29 minutes (mutants 29 of 30 and 19 of 20).
 | Top channels | at most 12 um | 11.988 um between columns, 10.260 um at the centre | build-s4t, r19 |
 | Top clock tree, strips against slices | strip leaf latency at the slice's insertion delay | within 5 ps (746.4, 741.9 and 745.1 ps mean arrival); every clock gate's and register tap's group within 706.0 to 731.5 ps and the slices at 717.4 ps on the tree of r24 | build-s4t, r19; build-clk/try3, r24 |
 | Top link outputs after the tree (DR15) | 540 ps (rf_out) and 450 ps (ls_out) from the mean arrival | slack +217.0 and +313.4 ps | build-s4t, r19 |
-| Top setup after the tree | met at 1.136 ns | -236.8 ps (TNS -59.4 ns, hold +9.7 ps at SS, 4,660 hold buffers) (open); on the post-freeze RTL -187.1 ps (TNS -75.7 ns, hold +9.3 ps, 4,388 hold buffers) (open); with the tree of r24 -192.6 ps (TNS -60.7 ns, hold +9.5 ps, 6,503 hold buffers), on the cross-die trunks (open); with the egress arbiter in one block of the east strip on one clock tap, -212.3 ps after the tree and -109.7 ps on the global route (TNS -1.95 ns), worst on the west strip's ingress (open); with two ingress bypass flags clocked early and hold repaired on M6, -223.8 ps after the tree and -105.1 ps on the global route (TNS -0.49 ns), worst into the rf-side steer clock gate (open); with all six flags early, -175.5 ps on a global route with 3 overflows, worst from rf_in's port register port_data_head into the same gate (open); with hold repaired at SS and FF, -223.8 ps after the tree with hold +10.1 ps at SS and +6.2 ps at FF, global route not finished (open) | build-s4t, r19; build-s5t, r21; build-clk/try3, r24; build-top8, r30; build-top8b, r31; build-top9/run1, build-top9, r33 |
-| Top global route | no overflow | 3,715 overflows after 8 rounds, 3,397 of them on M6 under the M8 straps' via stacks, with every M6 track counted (open); 97,467 before the router counted them; 144 (59 on M6) with the slice-relative grid on the 2.26 outline; 1 (on M6, at slice 6's west edge) with the strip's drivers on their pins' rows and the centre-line cuts thinned (open); 0 with the egress arbiter on one tap (build-top8), not yet routed in detail | build-s5t, r21; build-s4t, r19; build-grid/g14, r23; build-grid7/p1w, r27; build-top8, r30 |
+| Top setup after the tree | met at 1.136 ns | -236.8 ps (TNS -59.4 ns, hold +9.7 ps at SS, 4,660 hold buffers) (open); on the post-freeze RTL -187.1 ps (TNS -75.7 ns, hold +9.3 ps, 4,388 hold buffers) (open); with the tree of r24 -192.6 ps (TNS -60.7 ns, hold +9.5 ps, 6,503 hold buffers), on the cross-die trunks (open); with the egress arbiter in one block of the east strip on one clock tap, -212.3 ps after the tree and -109.7 ps on the global route (TNS -1.95 ns), worst on the west strip's ingress (open); with two ingress bypass flags clocked early and hold repaired on M6, -223.8 ps after the tree and -105.1 ps on the global route (TNS -0.49 ns), worst into the rf-side steer clock gate (open); with all six flags early, -175.5 ps on a global route with 3 overflows, worst from rf_in's port register port_data_head into the same gate (open); with hold repaired at SS and FF, -223.8 ps after the tree with hold +10.1 ps at SS and +6.2 ps at FF, global route not finished (open); the same flow on a third machine repeats -226.1 ps after the tree and -241.6 ps on the global route; its worst path has 1,090.3 ps from its launching clock to the steer gate's enable (open) | build-s4t, r19; build-s5t, r21; build-clk/try3, r24; build-top8, r30; build-top8b, r31; build-top9/run1, build-top9, r33; b11t, r33 |
+| Top global route | no overflow | 3,715 overflows after 8 rounds, 3,397 of them on M6 under the M8 straps' via stacks, with every M6 track counted (open); 97,467 before the router counted them; 144 (59 on M6) with the slice-relative grid on the 2.26 outline; 1 (on M6, at slice 6's west edge) with the strip's drivers on their pins' rows and the centre-line cuts thinned (open); 0 with the egress arbiter on one tap (build-top8), not yet routed in detail; 3 again on a third machine, two at the west die edge among the ls_in_flit port nets and one on M6 over a slice (open) | build-s5t, r21; build-s4t, r19; build-grid/g14, r23; build-grid7/p1w, r27; build-top8, r30; b11t, r33 |
 | Top detailed route and GDS | no violation | one router round, 643,263 markers; GDS streamed with the slice's layout (open) | build-s4t, r19 |
 | Top M6 use per slice column (DR10) | at most 70% | 23.6 to 48.6%, on a route that still overflows by 1 (open) | build-grid7/p1w, r27 |
 | Flat timing, cross-block paths | met in func and shift at SS and FF | on both routed databases: shift met; func misses at SS (steer to slice -1,025.7 ps, output to east port -806.6 ps) and at FF; hold met everywhere (open); against the tree of r24 on the placement estimate, func misses at SS by up to 122.0 ps (grant to slice) and is met at FF (open) | flat_s4, r19; flat_try3, r24 |
-| SLVT share | at most 32% per level | 0% in the slice (LVT and RVT only) | ci-trial 59f5066 |
+| SLVT share | at most 32% per level | 0% in the slice (LVT and RVT only); 0.29% in the slice (131 of 45,328 cells) after the eco stage's first round, by the stage's count | ci-trial 59f5066; b11s, r37 |
 | Top static IR drop | at most 1.5% | 3.36% on VDD and 3.60% on VSS, worst at the slices' supply pins (open); 1.11% and 1.29% (7.0 and 8.1 mV) for the slice-relative grid by our own model, not by sign-off's check, which needs a routed top (open) | top_full, r21; r23 |
 | Top port skew | at most 56.8 ps at the port registers | 166.2 ps at SS on a one-round route (open); with the tree of r24, 15.9, 14.8 and 18.6 ps at SS, TT and FF after the tree and 31.4, 34.7 and 37.6 ps on the global route, by OpenSTA, since sign-off reads only a routed database (open); 54.8 ps at SS after the tree on the placement of r27 (open); 55.0 ps after the tree and 58.0 ps on the global route at SS with the arbiter on one tap (open); with early port registers padded, 18.5, 17.5 and 19.9 ps after the tree and 26.9, 15.7 and 11.7 ps on the global route at SS, TT and FF (met by OpenSTA, open until sign-off reads a routed top) | top_full, r21; build-clk/try3, r24; build-grid7/p1, r27; build-top8, r30; build-top8b, r31 |
 | ECO at 0.92 GHz | at most 4% changed, 2% moved, SLVT at most 32% per level | slice, Vt swap round on int_dirty at 1.086 ns: 1,028 swaps (2.29%), none moved, SLVT 2.29%, setup -207.3 to -147.3 ps at SS, hold -21.5 ps at FF unchanged, known risk -2.3 to +24.8 ps (open); on build8's clean route the swap and size rounds change 2.96% and move 0.01% (SLVT 2.13%), setup -96.0 to -13.0 ps at SS and hold -10.8 to +5.4 ps at FF by our check, 0 new router markers, known risk +41.3 ps, but sign-off's slack check reads -26.7 ps on 393 endpoints (the rounds read their SDC before the SPEF, now fixed and not rerun), the buffer round stops openroad and the clock round keeps no resize (open); top not started | build-eco6/eco92, r26; build-eco9, r34 |
