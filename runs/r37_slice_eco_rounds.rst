@@ -92,8 +92,7 @@ b11s has no eco database.
 b11s2: one round with buffers for slow loads
 --------------------------------------------
 
-The stage was changed on what b11s showed (d58e1a4 and the commits before
-it): one round by default (ECO_ROUNDS=1), a setup margin of 40 ps for the
+The stage was changed on what b11s showed (2c9d97a and 0a0900c): one round by default (ECO_ROUNDS=1), a setup margin of 40 ps for the
 21.8 ps that b11s lost from estimate to extraction, twelve router
 iterations for the passes that also route the markers' neighbours, and,
 after repair_design, a BUFx4 at the centre of each group of at most 16

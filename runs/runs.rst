@@ -152,7 +152,9 @@ b11s and b11t are the build folders of a third machine (r33, r37): b11s the
 slice rebuilt from an empty folder on ec73779's flow up to its detailed
 route, then its eco stage in two rounds, final stage, views and hand-off
 SDC on f136dfd's; b11t the top from synthesis to its global route on b11s's
-tree-stage views. ci-s11 is ``bash .ci/run`` on a fresh clone of f136dfd
+tree-stage views. b11s2 holds a copy of b11s's stages up to the detailed
+route with their keys, and the eco stage of 0a0900c run there (r37).
+ci-s11 is ``bash .ci/run`` on a fresh clone of f136dfd
 with an empty HOME, which passed in 25.7 minutes (the top's mutants with the
 same two survivors as before).
 
