@@ -156,7 +156,8 @@ tree-stage views. b11s2 holds a copy of b11s's stages up to the detailed
 route with their keys, and the eco stage of 0a0900c run there (r37).
 ci-s11 is ``bash .ci/run`` on a fresh clone of f136dfd
 with an empty HOME, which passed in 25.7 minutes (the top's mutants with the
-same two survivors as before).
+same two survivors as before). ci-s11b is the same on 545ff85, which
+passed in 30.5 minutes while the eco stage of b11s2 shared the machine.
 
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.

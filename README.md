@@ -84,8 +84,9 @@ repair_design does not see; its second round stopped in the global router,
 so no eco database exists and sign-off has read none. The stage now runs one
 round with buffers for the loads that stay over max slew (b11s2, r37, not
 finished when this was written). The top's flow repeats its figures on the
-new machine (b11t, r33). `bash .ci/run` on a fresh clone of f136dfd
-(ci-s11), with an empty HOME, passed in 25.7 minutes.
+new machine (b11t, r33). `bash .ci/run` on fresh clones of f136dfd
+(ci-s11) and 545ff85 (ci-s11b), with an empty HOME, passed in 25.7 and
+30.5 minutes.
 
 ## Targets and results
 
