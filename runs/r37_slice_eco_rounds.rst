@@ -112,9 +112,14 @@ there. The repair (reports/eco.txt)::
    nets rerouted: 778
 
 Its route left 73 markers after the batch and 14 after the first repair
-pass; the second repair pass added the 708 nets within 1 um of those
-markers, and its first two iterations read 4,314 and 1,286 markers, at
-about six minutes an iteration. The two refused groups are loads of input
+pass. The second repair pass added the 708 nets within 1 um of those
+markers and routed 722 nets in twelve iterations, reading 4,314, 1,286,
+1,122, 117, 53, 43, 43, 26 and 26 markers and ending at 25: 12
+Lef58EolKeepOut, 5 shorts and 4 spacing markers on M2, 3 on M3 and 1 on M5,
+all in the logic band between y = 108.9 and 148.9 um (b11s's stubborn
+markers lay there too). The third repair pass then took 983 nets within
+1 um of those 25 markers, 1,006 in all. The passes were not converging, so
+the run was stopped there, without a database. The two refused groups are loads of input
 port nets of the write data bus, whose first buffer the floorplan places;
 the resizer does not insert ahead of them, so those two pins keep their
 slew.
@@ -126,8 +131,11 @@ Not done
   database with the post-route repair passes slack or electrical.
 - The second round's stop in ``global_route -end_incremental`` on a spliced
   database was not traced to its cause; the stage runs one round instead.
-- The neighbour passes rip up many nets (708 for 14 markers on b11s2);
-  whether they settle in twelve iterations was not known when this was
-  written.
+- The neighbour passes do not settle: on b11s2 they ripped up 708 nets for
+  14 markers and left 25, then 983 for those 25, and the run was stopped.
+  The markers stand in one part of the logic band, where the repair's new
+  cells go into rows that the route had already filled; spreading the new
+  cells there, or leaving that band's cells to the first round's repair
+  only, has not been tried.
 - The write data bus's two input port nets whose load the resizer refused
   have no fix yet.

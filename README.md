@@ -82,8 +82,10 @@ on; its first round took setup from -46.0 to -1.5 ps and hold at FF from
 143 pins over max slew at FF, nearly all scan enable pins whose far loads
 repair_design does not see; its second round stopped in the global router,
 so no eco database exists and sign-off has read none. The stage now runs one
-round with buffers for the loads that stay over max slew (b11s2, r37, not
-finished when this was written). The top's flow repeats its figures on the
+round with buffers for the loads that stay over max slew; on b11s2 (r37) its
+repair estimated setup +36.7 ps and hold +6.0 ps at FF, but its route passes
+left 25 markers in the logic band and were not converging, so that run was
+stopped without a database. The top's flow repeats its figures on the
 new machine (b11t, r33). `bash .ci/run` on fresh clones of f136dfd
 (ci-s11) and 545ff85 (ci-s11b), with an empty HOME, passed in 25.7 and
 30.5 minutes.
