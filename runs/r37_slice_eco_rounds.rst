@@ -133,9 +133,8 @@ Not done
   database was not traced to its cause; the stage runs one round instead.
 - The neighbour passes do not settle: on b11s2 they ripped up 708 nets for
   14 markers and left 25, then 983 for those 25, and the run was stopped.
-  The markers stand in one part of the logic band, where the repair's new
-  cells go into rows that the route had already filled; spreading the new
-  cells there, or leaving that band's cells to the first round's repair
-  only, has not been tried.
+  The markers stand in one part of the logic band. Whether the repair's new
+  cells crowd rows there that the route had already filled was not checked,
+  and spreading them (placement padding on new cells) has not been tried.
 - The write data bus's two input port nets whose load the resizer refused
   have no fix yet.
