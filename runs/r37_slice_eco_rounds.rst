@@ -133,8 +133,11 @@ Not done
   database was not traced to its cause; the stage runs one round instead.
 - The neighbour passes do not settle: on b11s2 they ripped up 708 nets for
   14 markers and left 25, then 983 for those 25, and the run was stopped.
-  The markers stand in one part of the logic band. Whether the repair's new
-  cells crowd rows there that the route had already filled was not checked,
-  and spreading them (placement padding on new cells) has not been tried.
+  The markers stand in one part of the logic band. Counted from b11s2's
+  DEF before its route, the box that holds them (x 63 to 146 um, y 108 to
+  149 um) is 10.0% of the core and holds 13,212 of the 50,832 cells (26%)
+  and 70 of the 367 cells that the repair added (19%): the new cells go
+  where the logic is densest, but not more so than the cells already there.
+  Spreading them (placement padding on new cells) has not been tried.
 - The write data bus's two input port nets whose load the resizer refused
   have no fix yet.
