@@ -64,8 +64,15 @@ ECO_ROUTE_NEIGHBOURS ?= 1.0
 # Such a pass rips up a few hundred nets at once, and on b11s its six iterations went from 1,448
 # markers to 23 without settling, where the slice's own route needed ten (r37)
 ECO_ROUTE_NEIGHBOUR_ITERATIONS ?= 12
+# The repaired block is routed again in full from the guides of the repair's incremental global
+# route (ECO_ROUTE_MODE=full, eco_full_route.tcl), since the held route of the touched nets alone
+# left new markers on b11s and b11s2 (r37). ECO_ROUTE_MODE=held keeps that route, which the
+# 0.92 GHz ECO needs, as it may not move the frozen block's other wires.
+ECO_ROUTE_MODE ?= full
+full_route = ECO_PREFIX=$(2) $(call openroad_run,eco_full_route)
 # $(1) level, $(2) round, $(3) its prefix, $(4) 1 for the last round
-eco_round = ECO_ROUND=$(2) $(call openroad_run,eco) && $(call held_route,$(1),$(3)) \
+eco_round = ECO_ROUND=$(2) $(call openroad_run,eco) \
+  && $(if $(filter full,$(ECO_ROUTE_MODE)),$(call full_route,$(1),$(3)),$(call held_route,$(1),$(3))) \
   && ECO_ROUND=$(2) ECO_LAST=$(4) $(call openroad_run,eco_after)
 
 # LEVELS
@@ -131,7 +138,7 @@ $(FLOW_BUILD)/$(1)/reports/droute_drc.rpt: $(FLOW_BUILD)/$(1)/routed.odb ;
 $(call flow_stage,$(1),eco,eco.odb,ECO,$(FLOW_BUILD)/$(1)/routed.odb $(FLOW_BUILD)/$(1)/reports/droute_drc.rpt \
   flow/flow.mk flow/scripts/eco.tcl flow/scripts/eco_after.tcl flow/scripts/eco_report.tcl flow/scripts/eco_route.tcl \
   flow/scripts/eco_extract.tcl flow/scripts/eco_markers.py flow/scripts/eco_held.py flow/scripts/eco_held.tcl \
-  flow/scripts/eco_splice.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/post_route_cells.tcl \
+  flow/scripts/eco_splice.tcl flow/scripts/eco_full_route.tcl flow/scripts/extract.tcl flow/scripts/corners.tcl flow/scripts/post_route_cells.tcl \
   $(call sdc_files,$(1)),\
   export FLOW_PYTHON=$(FLOW_PYTHON); rm -f $(FLOW_BUILD)/$(1)/eco_r*.odb \
   && $(if $(filter 2,$(ECO_ROUNDS)),$(call eco_round,$(1),1,eco,0) && $(call eco_round,$(1),2,eco2,1),$(call eco_round,$(1),1,eco,1)) \

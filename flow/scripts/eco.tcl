@@ -85,6 +85,7 @@ foreach corner_name $timing_corners {
 }
 set split_buffers 0
 set split_refused {}
+set split_by_odb {}
 set split_master [lindex [get_lib_cells */$eco_split_cell] 0]
 dict for {net_name pins} $split_pins {
   set placed {}
@@ -104,13 +105,62 @@ dict for {net_name pins} $split_pins {
     }
     set dbu [$block getDbUnitsPerMicron]
     set location [list [expr {$x / double([llength $group]) / $dbu}] [expr {$y / double([llength $group]) / $dbu}]]
-    # The resizer refuses some loads, such as the write bus buffers that the floorplan places
-    # (RSZ-3017 on write_mouth3_226/A on b11s); such a group keeps its driver and is counted
-    if {[catch {insert_buffer -buffer_cell $split_master -load_pins [get_pins [lmap entry $group {lindex $entry 2}]] \
-          -location $location -buffer_name ${eco_prefix}_split_$split_buffers \
-          -net_name ${eco_prefix}_split_$split_buffers} message]} {
-      lappend split_refused "$net_name ([llength $group] loads): $message"
-      continue
+    # The resizer refuses some loads, such as the write bus feed's mouth buffers that the
+    # floorplan places and fixes (RSZ-3017 on write_mouth3_226/A on b11s2, whose foot buffer drives
+    # four mouths across the data row), even with their dont-touch marks lifted. Such a group gets
+    # its buffer from odb directly: a new cell and net, the loads moved onto the net, and the
+    # buffer legalized with the repair's other new cells. It is fixed, as the feed's cells are.
+    set load_pins [get_pins [lmap entry $group {lindex $entry 2}]]
+    set buffer_name ${eco_prefix}_split_$split_buffers
+    if {[catch {insert_buffer -buffer_cell $split_master -load_pins $load_pins -location $location \
+          -buffer_name $buffer_name -net_name $buffer_name} message]} {
+      # The net is found from a load pin, since odb keeps a bus bit's name escaped
+      set old_net [[sta::sta_to_db_pin [get_pins [lindex $group 0 2]]] getNet]
+      set master [[ord::get_db] findMaster $eco_split_cell]
+      if {$old_net eq "NULL" || $master eq "NULL" || [$block findInst $buffer_name] ne "NULL"
+          || [$block findNet $buffer_name] ne "NULL"} {
+        lappend split_refused "$net_name ([llength $group] loads): $message, and odb found no net, master or free name"
+        continue
+      }
+      # odb refuses to change the connections of a dont-touch net or cell, so the marks are
+      # lifted for the edit and set again after it
+      set fixed {}
+      if {[$old_net isDoNotTouch]} {
+        lappend fixed $old_net
+      }
+      set load_iterms [lmap entry $group {sta::sta_to_db_pin [get_pins [lindex $entry 2]]}]
+      foreach iterm $load_iterms {
+        if {[[$iterm getInst] isDoNotTouch]} {
+          lappend fixed [$iterm getInst]
+        }
+      }
+      foreach object $fixed {
+        $object setDoNotTouch 0
+      }
+      set inst [odb::dbInst_create $block $master $buffer_name]
+      set new_net [odb::dbNet_create $block $buffer_name]
+      $new_net setSigType SIGNAL
+      foreach iterm $load_iterms {
+        $iterm disconnect
+        $iterm connect $new_net
+      }
+      set input_term ""
+      set output_term ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input_term $iterm
+        } elseif {[$iterm isOutputSignal]} {
+          set output_term $iterm
+        }
+      }
+      $input_term connect $old_net
+      $output_term connect $new_net
+      $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+      $inst setPlacementStatus PLACED
+      foreach object [concat $fixed [list $inst $new_net]] {
+        $object setDoNotTouch 1
+      }
+      lappend split_by_odb "$net_name ([llength $group] loads): $message"
     }
     incr split_buffers
   }
@@ -130,6 +180,10 @@ set hold_buffers 0
 regexp {Inserted (\d+) hold buffers} $hold_log -> hold_buffers
 puts $summary "hold buffers: $hold_buffers"
 puts $summary "buffers for loads still over max slew: $split_buffers on [dict size $split_pins] nets"
+puts $summary "load groups that the resizer refused and odb buffered: [llength $split_by_odb]"
+foreach line $split_by_odb {
+  puts $summary "  by odb $line"
+}
 puts $summary "load groups that the resizer refused: [llength $split_refused]"
 foreach line $split_refused {
   puts $summary "  refused $line"
