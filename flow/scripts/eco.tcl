@@ -71,7 +71,12 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # 20 to 56 ps, with 296 to 380 ps at the far loads (r37). Every pin that is still over the limit
 # at a corner is moved, with the other such loads of its net, onto a buffer of its own at their
 # centre, in groups of at most eco_split_group loads taken along the net from west to east.
+# The full route after the repair draws every net again from its guide, and on b12s it left 60 scan
+# enable pins at FF over the limit (up to 373 ps) that had been under it on the route before (r38).
+# So loads are taken from eco_split_slew on, below the Liberty's 320 ps, while the design's
+# max transition is lowered to it for this query alone.
 set split_pins [dict create]
+set_max_transition $eco_split_slew [current_design]
 foreach corner_name $timing_corners {
   tee -quiet -variable text [list report_check_types -max_slew -violators -scenes $corner_name -no_line_splits]
   foreach line [split $text "\n"] {
@@ -83,6 +88,7 @@ foreach corner_name $timing_corners {
     }
   }
 }
+set_max_transition $eco_slew_limit [current_design]
 set split_buffers 0
 set split_refused {}
 set split_by_odb {}

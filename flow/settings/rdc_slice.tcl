@@ -154,7 +154,7 @@ set droute_report_step 1
 # Repair on the routed slice with extracted parasitics, then an incremental route of the changed nets
 set eco_layer_adjustments $groute_layer_adjustments
 set eco_clock_layers $clock_route_layers
-set eco_slew_margin 10             ;# percent, for wires longer than their estimate
+set eco_slew_margin 25             ;# percent, for wires longer than their estimate (10 left 2 repair buffers over on b12s, r38)
 set eco_cap_margin 0
 set eco_setup_margin 40            ;# ps, b11s lost 21.8 ps from estimate to extraction (r37)
 # Setup is repaired by Vt swap and sizing, which keep each net's topology. SLVT, which the stages
@@ -171,6 +171,8 @@ set eco_leftover_setup_room 20     ;# ps of setup slack that such a buffer needs
 set eco_delay_cell BUFx2_ASAP7_75t_R
 set eco_split_cell BUFx4_ASAP7_75t_R   ;# drives loads that stay over max slew after repair_design
 set eco_split_group 16
+set eco_slew_limit 320                ;# ps, the Liberty's max transition
+set eco_split_slew 240                ;# ps, loads from this slew on get a buffer of their own (r38)
 
 # FINAL
 set fill_cells {FILLER FILLERxp5}
