@@ -14,6 +14,19 @@ load_corners $final_input $timing_corners
 set block [ord::get_db_block]
 set reports $level_dir/reports
 
+# SUPPLY CONNECTIONS
+# The eco stage's full route reads its database from a DEF, which carries no global connection
+# rules, so the fill that this stage places joined no supply net (815,774 supply pins on no net in
+# sign-off's grid check, slice12, r38). Nor did the two slow-load buffers that the eco stage made
+# through odb (eco_split_5 and eco_split_8 there), since global_connect passes over dont-touch
+# cells and DEF keeps no dont-touch mark. Such a database gets the power grid stage's rules again;
+# global_connect after the fill then joins every cell.
+if {![llength [$block getGlobalConnects]]} {
+  puts "final stage: the input database holds no global connection rule, so the grid's rules are added again"
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+}
+
 # FILL
 # Each Vt has its own implant layer, so every row gap is filled from the cells of its neighbours' Vt
 set fill_masters {}
