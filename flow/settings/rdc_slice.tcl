@@ -154,7 +154,7 @@ set droute_report_step 1
 # Repair on the routed slice with extracted parasitics, then an incremental route of the changed nets
 set eco_layer_adjustments $groute_layer_adjustments
 set eco_clock_layers $clock_route_layers
-set eco_slew_margin 25             ;# percent, for wires longer than their estimate (10 left 2 repair buffers over on b12s, r38)
+set eco_slew_margin 10             ;# percent, for wires longer than their estimate; 25 made repair_design stop on a dont-touch write bus load (RSZ-3006, b12s2, r38)
 set eco_cap_margin 0
 set eco_setup_margin 40            ;# ps, b11s lost 21.8 ps from estimate to extraction (r37)
 # Setup is repaired by Vt swap and sizing, which keep each net's topology. SLVT, which the stages
