@@ -19,6 +19,14 @@ foreach lef [split [string trim [exec cat $base.lefs]] "\n"] {
 read_def $base.def
 read_guides $base.guide
 set block [ord::get_db_block]
+# DEF carries no routing layer range, and with none the router took M6 for 1,853 nets of b12s,
+# above the slice's top layer (sign-off's routing check, slice12, r38). The range is set as in
+# every other stage and checked.
+set_routing
+set top_level [[[ord::get_db_tech] findLayer $route_top_layer] getRoutingLevel]
+if {[$block getMaxRoutingLayer] != $top_level} {
+  error "eco_full_route: the block's top routing level is [$block getMaxRoutingLayer], not $top_level ($route_top_layer)"
+}
 set stripped 0
 set unguided {}
 foreach net [$block getNets] {

@@ -9,6 +9,9 @@ foreach lef [split [string trim [exec cat $::env(HELD_LEFS)]] "\n"] {
 }
 read_def $::env(HELD_DEF)
 set block [ord::get_db_block]
+# DEF carries no routing layer range, and with none the router may take layers above the level's
+# top layer (M6 on b12s's full route, r38), so it is set as in every other stage
+set_routing
 set tech [[ord::get_db] getTech]
 
 # HELD NETS
