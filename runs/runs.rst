@@ -159,6 +159,15 @@ with an empty HOME, which passed in 25.7 minutes (the top's mutants with the
 same two survivors as before). ci-s11b is the same on 545ff85, which
 passed in 30.5 minutes while the eco stage of b11s2 shared the machine.
 
+b12s and b12s2 each hold a copy of b11s2's stages up to the detailed route
+with their keys (r38). In b12s the eco stage of 68e8400 (full route from the
+repair's guides) ran, then the final, views and hand-off SDC stages on
+06459a6; slice12 is the whole sign-off run of that database on 68e8400's
+configuration (``signoff run signoff/rdc_slice.toml -j 5 --record``). In
+b12s2 the eco stage of 5203f1a (slow-load buffers from 240 ps on, and the
+routing layer range in the route session) ran. ci-s12 is ``bash .ci/run``
+on a fresh clone of 5203f1a with an empty HOME, niced beside b12s2's route.
+
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.
 build-top8b/trial_channel is a scratch global route of build-top8's clock tree
@@ -1124,3 +1133,13 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -
      - -
      - r33
+   * - b12s
+     - rdc_slice
+     - eco stage with the full route from the repair's guides, 0 markers, 1,853 nets on M6 (slice12)
+     - +20.6
+     - 0
+     - +3.6 (FF)
+     - -
+     - 0
+     - 6,252
+     - r38

@@ -86,7 +86,19 @@ round with buffers for the loads that stay over max slew; on b11s2 (r37) its
 repair estimated setup +36.7 ps and hold +6.0 ps at FF, but its route passes
 left 25 markers in the logic band and were not converging, so that run was
 stopped without a database. The top's flow repeats its figures on the
-new machine (b11t, r33). `bash .ci/run` on fresh clones of f136dfd
+new machine (b11t, r33).
+The eco stage now routes the whole repaired slice again from the guides of
+its incremental global route (r38). On b12s that route ended with no marker
+in six iterations, and a whole sign-off run of its database (slice12)
+passes 23 checks with every slack item met for the first time: setup
++20.6 ps at SS and hold +3.6 ps at FF, in func and shift. It is not signed
+off: 27, 27 and 60 scan enable pins stay over max slew at SS, TT and FF;
+the route, which read its database from a DEF without a routing layer
+range, put 1,853 nets on M6 above the slice's top layer; and the final
+stage's fill joined no supply net, since that DEF carries no global
+connection rule (grid and ir). The route sessions and the final stage are
+fixed for the last two (5203f1a, 197509b), and b12s2 runs the stage again
+with a buffer for every load from 240 ps on; sign-off has not read it. `bash .ci/run` on fresh clones of f136dfd
 (ci-s11) and 545ff85 (ci-s11b), with an empty HOME, passed in 25.7 and
 30.5 minutes.
 
@@ -112,8 +124,8 @@ new machine (b11t, r33). `bash .ci/run` on fresh clones of f136dfd
 | Slice hold buffers after the clock tree | about 8,000 budgeted (DR13) | 3,234; 3,309 on the post-freeze RTL | build-phys/e5, r14; build-s5s, r21 |
 | Slice setup after the tree, SS, 1.136 ns | met | -43.0 ps after repair, -64.8 ps on global routes (TNS -2.5 ns) (open); with the beat gates of the post-freeze RTL, -50.8 ps after repair and -95.3 ps on global routes (TNS -22.0 ns), worst from the data array's move class into the writeback macro (open); on floorplan G4 +14.0 ps after repair and -155.0 ps on global routes (TNS -15.7 ns), worst in the lookup, with the writeback path at -36.2 ps (open); with the port budgets read on the final tree and setup repaired again on a trial global route, -1.5 ps on global routes (TNS -1.7 ps), hold -14.0 ps at FF before the post-route repair (open) | build-phys/e5, r14; build-s5s, r21; build-fp7/g4, r22; build-slice8/s3, r29 |
 | Slice detailed route | no violation | 4,574 violations after the second iteration, stopped in the third at 4,343 (open); on the tree of r14, 23,420 after the first, stopped in the second (open); on the post-freeze RTL 22,707, 5,923 and 5,115 after the first three iterations (open); on floorplan G4 22,618 after the first (open); run on, 494 after the fourth and 21 after the tenth, stopped in the eleventh without a database (open); with the tree of r29, 0 after the tenth iteration, not yet read by sign-off (open); rebuilt from an empty folder with the same counts, 0 after the tenth; sign-off's routing, lvs and drc checks find no violation on it (met, without the post-route repair) | build-slice, r13; build-s4, r20; base7, r28; build-fp7/g4, r22; full8, r32; build8, r32; b10s, r35; slice10, r36 |
-| Slice sign-off timing, routed | met at SS and FF | setup -157.3 ps at SS, hold -21.5 ps at FF, on int_slice's tree and an unfinished route (open); on the post-freeze RTL setup -94.4 ps at SS and hold -25.8 ps at SS and -15.1 ps at FF on scan inputs, on a route stopped after three iterations with no eco stage (open); on the clean route of r29's tree, setup -46.0 ps at SS (75 endpoints) and hold -10.8 ps at FF (19 endpoints), by sign-off's slack check alone, with no post-route repair (open); the same in a whole sign-off run of the rebuilt route (open) | slice_dirty, r17; slice_record, r20; slice_record7, r28; slack_build8, r32; slice10, r36 |
-| Slice post-route ECO | hold and slew met | hold met at SS and FF, slew pins 170 to 52 at SS, setup -131.4 ps, but the router's markers doubled (open); with unchanged nets held and routed in batches: hold +19.3 ps at SS and +3.8 ps at FF, slew pins 42 at SS and 76 at FF, setup -132.4 ps, 157 markers on the 1,472 rerouted nets against 72 before and 155 new, so the stage fails (open); on build8's clean route, one batch with repair passes: hold +5.6 ps at FF, slew pins 122 and 201 at SS and FF (from 203 and 263), setup -17.8 ps, 1 new marker; with a fanout limit of 40: no new marker, hold +4.9 ps, slew pins 97 and 27, setup -100.9 ps (open); without the limit on the rebuilt route: hold +4.3 ps, slew pins 104 and 205, setup -43.8 ps, 1 new marker (open); with setup repaired by Vt swap and sizing alone and SLVT open, on the route rebuilt once more: setup -1.5 ps at SS, hold +2.9 ps at FF, slew pins 66 and 143 (134 of them scan enable pins), 23 new markers after its first round, and its second round stopped in the global router (open) | build-eco, r18; build-eco6/eco_stage, r26; build8, r35; b10s, r35; b11s, r37 |
+| Slice sign-off timing, routed | met at SS and FF | setup -157.3 ps at SS, hold -21.5 ps at FF, on int_slice's tree and an unfinished route (open); on the post-freeze RTL setup -94.4 ps at SS and hold -25.8 ps at SS and -15.1 ps at FF on scan inputs, on a route stopped after three iterations with no eco stage (open); on the clean route of r29's tree, setup -46.0 ps at SS (75 endpoints) and hold -10.8 ps at FF (19 endpoints), by sign-off's slack check alone, with no post-route repair (open); the same in a whole sign-off run of the rebuilt route (open); after the eco stage with its full route, setup +20.6 ps at SS and hold +3.6 ps at FF, every slack item met in func and shift, on a route with 1,853 nets on M6 (met on that database, open until a legal route is read) | slice_dirty, r17; slice_record, r20; slice_record7, r28; slack_build8, r32; slice10, r36; slice12, r38 |
+| Slice post-route ECO | hold and slew met | hold met at SS and FF, slew pins 170 to 52 at SS, setup -131.4 ps, but the router's markers doubled (open); with unchanged nets held and routed in batches: hold +19.3 ps at SS and +3.8 ps at FF, slew pins 42 at SS and 76 at FF, setup -132.4 ps, 157 markers on the 1,472 rerouted nets against 72 before and 155 new, so the stage fails (open); on build8's clean route, one batch with repair passes: hold +5.6 ps at FF, slew pins 122 and 201 at SS and FF (from 203 and 263), setup -17.8 ps, 1 new marker; with a fanout limit of 40: no new marker, hold +4.9 ps, slew pins 97 and 27, setup -100.9 ps (open); without the limit on the rebuilt route: hold +4.3 ps, slew pins 104 and 205, setup -43.8 ps, 1 new marker (open); with setup repaired by Vt swap and sizing alone and SLVT open, on the route rebuilt once more: setup -1.5 ps at SS, hold +2.9 ps at FF, slew pins 66 and 143 (134 of them scan enable pins), 23 new markers after its first round, and its second round stopped in the global router (open); in one round with the whole block routed again from the repair's guides: 0 markers after six iterations, setup +21.2 ps at SS and hold +3.6 ps at FF by the stage's own extraction, slew pins 27 and 60 at SS and FF, all on the scan enable tree (open) | build-eco, r18; build-eco6/eco_stage, r26; build8, r35; b10s, r35; b11s, r37; b12s, r38 |
 | Slice static IR drop | at most 1.0% | 0.88% (VSS), 0.85% (VDD), with ideal supplies on the M5 pins | slice_dirty, r17 |
 | Slice power | no limit | 56.3 mW at SS on test=workload, 52.9 mW of it in the SRAM macros (estimate) | slice_dirty, r17 |
 | Top placed | placed at 1.136 ns | legal, -53.8 ps (TNS -0.9 ns) against the routed slice's views (open) | build-s4t, r19 |
@@ -128,7 +140,7 @@ new machine (b11t, r33). `bash .ci/run` on fresh clones of f136dfd
 | Top detailed route and GDS | no violation | one router round, 643,263 markers; GDS streamed with the slice's layout (open) | build-s4t, r19 |
 | Top M6 use per slice column (DR10) | at most 70% | 23.6 to 48.6%, on a route that still overflows by 1 (open) | build-grid7/p1w, r27 |
 | Flat timing, cross-block paths | met in func and shift at SS and FF | on both routed databases: shift met; func misses at SS (steer to slice -1,025.7 ps, output to east port -806.6 ps) and at FF; hold met everywhere (open); against the tree of r24 on the placement estimate, func misses at SS by up to 122.0 ps (grant to slice) and is met at FF (open) | flat_s4, r19; flat_try3, r24 |
-| SLVT share | at most 32% per level | 0% in the slice (LVT and RVT only); 0.29% in the slice (131 of 45,328 cells) after the eco stage's first round, by the stage's count | ci-trial 59f5066; b11s, r37 |
+| SLVT share | at most 32% per level | 0% in the slice (LVT and RVT only); 0.29% in the slice (131 of 45,328 cells) after the eco stage's first round, by the stage's count; 1.20% (543 of 45,356) after the stage of r38 | ci-trial 59f5066; b11s, r37; b12s, r38 |
 | Top static IR drop | at most 1.5% | 3.36% on VDD and 3.60% on VSS, worst at the slices' supply pins (open); 1.11% and 1.29% (7.0 and 8.1 mV) for the slice-relative grid by our own model, not by sign-off's check, which needs a routed top (open) | top_full, r21; r23 |
 | Top port skew | at most 56.8 ps at the port registers | 166.2 ps at SS on a one-round route (open); with the tree of r24, 15.9, 14.8 and 18.6 ps at SS, TT and FF after the tree and 31.4, 34.7 and 37.6 ps on the global route, by OpenSTA, since sign-off reads only a routed database (open); 54.8 ps at SS after the tree on the placement of r27 (open); 55.0 ps after the tree and 58.0 ps on the global route at SS with the arbiter on one tap (open); with early port registers padded, 18.5, 17.5 and 19.9 ps after the tree and 26.9, 15.7 and 11.7 ps on the global route at SS, TT and FF (met by OpenSTA, open until sign-off reads a routed top) | top_full, r21; build-clk/try3, r24; build-grid7/p1, r27; build-top8, r30; build-top8b, r31 |
 | ECO at 0.92 GHz | at most 4% changed, 2% moved, SLVT at most 32% per level | slice, Vt swap round on int_dirty at 1.086 ns: 1,028 swaps (2.29%), none moved, SLVT 2.29%, setup -207.3 to -147.3 ps at SS, hold -21.5 ps at FF unchanged, known risk -2.3 to +24.8 ps (open); on build8's clean route the swap and size rounds change 2.96% and move 0.01% (SLVT 2.13%), setup -96.0 to -13.0 ps at SS and hold -10.8 to +5.4 ps at FF by our check, 0 new router markers, known risk +41.3 ps, but sign-off's slack check reads -26.7 ps on 393 endpoints (the rounds read their SDC before the SPEF, now fixed and not rerun), the buffer round stops openroad and the clock round keeps no resize (open); top not started | build-eco6/eco92, r26; build-eco9, r34 |
@@ -197,7 +209,11 @@ short:
   limit of 40 split those nets and ended with no marker but lost setup to
   -100.9 ps in the repeater chains of data nets (r35). The trial without the
   limit, run again on the rebuilt route, read -43.8 ps with one new marker
-(b10s, r35).
+(b10s, r35). The stage now repairs setup by Vt swap and sizing and routes
+the whole block again from its guides, and sign-off's slack check passes
+every item on its database (slice12, r38); that database is not legal
+(1,853 nets on M6, fill on no supply net) and keeps 27 to 60 slew pins,
+and the fixed stage (b12s2) has not been read by sign-off.
 - **Top timing, global route and grid.** With the egress arbiter gathered on
   one clock tap, the top's global route has no overflow and setup is -109.7 ps
   at SS, worst from the west strip's ingress into a steer clock gate
