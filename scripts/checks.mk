@@ -110,6 +110,8 @@ checks-selftest:
 	  --out $(selftest_dir)/scan_shift_broken; \
 	expect_failure four_state_no_reset $(CHECKS_PYTHON) scripts/four_state.py --level rdc_slice \
 	  --netlist tests/cases/four_state_no_reset.v --reset rst_n --out $(selftest_dir)/four_state_no_reset; \
+	expect_failure def_layers_m6 $(CHECKS_PYTHON) flow/scripts/def_layers.py --def tests/cases/def_layers_m6.def \
+	  --top M5 --layers M1,M2,M3,M4,M5,M6,M7,M8,M9; \
 	expect_failure spef_corners_copy $(CHECKS_PYTHON) scripts/spef_corners.py \
 	  SS=tests/cases/spef_corners_copy.spef TT=tests/cases/spef_corners_copy.spef; \
 	expect_failure flat_timing_seven_slices env MODE=func CORNER=SS \

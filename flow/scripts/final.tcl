@@ -56,6 +56,15 @@ puts "nets renamed apart from instances: $renamed"
 # Written before extraction, which drops the detailed router's patches from the database
 write_db $level_dir/final.tmp.odb
 write_def $level_dir/final.def
+# No regular net may have wiring above the level's top routing layer (flow/scripts/def_layers.py)
+set routing_layer_names {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing_layer_names [$layer getName]
+  }
+}
+exec $::env(FLOW_PYTHON) flow/scripts/def_layers.py --def $level_dir/final.def --top $route_top_layer \
+  --layers [join $routing_layer_names ,] > $reports/final_layers.txt 2>@1
 write_verilog -remove_cells $fill_masters $level_dir/final.v
 set handle [open $level_dir/final_lefs.txt w]
 puts $handle [join [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs] "\n"]
