@@ -135,7 +135,13 @@ Findings:
   on M6 over the slices, so this database cannot serve the top, and its
   slack figures, though every item passes, are on wires that a legal route
   would not have. eco_full_route.tcl and eco_held.tcl now set the range as
-  every other stage does, and the full route checks it (5203f1a).
+  every other stage does, and the full route checks it (5203f1a). The final
+  stage now also fails on any regular net with wiring above the level's top
+  layer (flow/scripts/def_layers.py on the final DEF, 235482a). Run by hand,
+  it fails on b12s's final DEF (``def_layers: FAIL, 1853 of 47179 nets have
+  wiring above M5: _00057_ on M6, ...``) and passes b11s's routed DEF
+  (``47151 nets, none with wiring above M5``); checks-selftest holds a bad
+  case with one M6 segment (tests/cases/def_layers_m6.def).
 - **ir** could not count the current of the two unconnected buffers, which
   the grid fix covers.
 - **electrical** is open on max slew: 27 pins at SS and TT and 60 at FF in
