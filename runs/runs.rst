@@ -166,7 +166,10 @@ repair's guides) ran, then the final, views and hand-off SDC stages on
 configuration (``signoff run signoff/rdc_slice.toml -j 5 --record``). In
 b12s2 the eco stage of 5203f1a (slow-load buffers from 240 ps on, and the
 routing layer range in the route session) ran. ci-s12 is ``bash .ci/run``
-on a fresh clone of 5203f1a with an empty HOME, niced beside b12s2's route.
+on a fresh clone of 5203f1a with an empty HOME, niced beside b12s2's route,
+which passed in 34 minutes (the top's mutants 29 of 30 and 19 of 20).
+ci-s12b is the same on 9ce32fd, which adds the final stage's layer check
+and its bad case to checks-selftest.
 
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.
