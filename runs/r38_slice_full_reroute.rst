@@ -179,4 +179,33 @@ Its first full route (22,337 markers after iteration 0) ran before the
 routing layer fix and was stopped for it; the route was started again on
 5203f1a.
 
-B12S2_ROUTE
+The full route on 5203f1a, with M2 to M5 only, against b12s's (which had
+M6 open) and the slice's own route of b11s (router markers after each
+iteration, reports/eco_route_route_1.log)::
+
+   b12s2:  24002  6647  6018  1012  590  281  209  189  125  96  ...
+   b12s:   21047  4593  3917   161    9    0                 (M6 open)
+   b11s:   22106  6055  5581   631  231   48    8    7    7    0
+
+At about nine minutes an iteration from the fourth on, b12s2's route had
+96 markers left after its tenth iteration (07:27) and was still running
+when this record was written, so it has no database, no figures after the
+route and no sign-off run. It converges more slowly than b11s's route of
+the same block before the repair, which had 48 markers after its sixth
+iteration where b12s2 had 281; the 253 cells that it adds over b12s, 106
+of them at the write bus mouths beside the data macros, are the likely
+cause, and where its markers lie has not been read.
+
+Not done
+--------
+
+- No slice database with the post-route repair passes sign-off. b12s's
+  slack items all pass, but on wires that leave the slice's top layer; the
+  fixes for its routing, grid and ir failures have landed and have not been
+  read by sign-off on a route made with them.
+- Slew: b12s2's buffers from 240 ps on are the stage's answer to b12s's 27
+  to 60 scan enable pins; their effect after a route has not been measured.
+- The 106 odb buffers on the write bus feed in b12s2 each drive two or
+  three mouths of one foot buffer; their timing has been read only on the
+  repair's estimate.
+- The top and the 0.92 GHz ECO saw no run in this record.
