@@ -146,7 +146,8 @@ $(call flow_stage,$(1),eco,eco.odb,ECO,$(FLOW_BUILD)/$(1)/routed.odb $(FLOW_BUIL
   && mv $(FLOW_BUILD)/$(1)/eco.tmp.odb $(FLOW_BUILD)/$(1)/eco.odb)
 
 $(call flow_stage,$(1),final,final.odb,FINAL,$(FLOW_BUILD)/$(1)/$(final_input_$(1)) flow/scripts/final.tcl \
-  flow/scripts/post_route_cells.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl scripts/spef_corners.py flow/scripts/image.py $(call sdc_files,$(1)),\
+  flow/scripts/post_route_cells.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl scripts/spef_corners.py flow/scripts/image.py \
+  flow/scripts/def_layers.py $(call sdc_files,$(1)),\
   FINAL_INPUT=$(final_input_$(1)) FLOW_PYTHON=$(FLOW_PYTHON) $(call openroad_run,final))
 
 $(call flow_stage,$(1),gds,final.gds,FINAL,$(FLOW_BUILD)/$(1)/final.odb flow/scripts/gds.py $($(1)_block_gds),\
