@@ -183,13 +183,14 @@ The full route on 5203f1a, with M2 to M5 only, against b12s's (which had
 M6 open) and the slice's own route of b11s (router markers after each
 iteration, reports/eco_route_route_1.log)::
 
-   b12s2:  24002  6647  6018  1012  590  281  209  189  125  96  ...
+   b12s2:  24002  6647  6018  1012  590  281  209  189  125  96  43  28  ...
    b12s:   21047  4593  3917   161    9    0                 (M6 open)
    b11s:   22106  6055  5581   631  231   48    8    7    7    0
 
 At about nine minutes an iteration from the fourth on, b12s2's route had
-96 markers left after its tenth iteration (07:27) and was still running
-when this record was written, so it has no database, no figures after the
+96 markers left after its tenth iteration (07:27), 43 after its eleventh
+and 28 after its twelfth (08:00), and was still running when this record
+was written, so it has no database, no figures after the
 route and no sign-off run. It converges more slowly than b11s's route of
 the same block before the repair, which had 48 markers after its sixth
 iteration where b12s2 had 281; the 253 cells that it adds over b12s, 106

@@ -170,7 +170,9 @@ on a fresh clone of 5203f1a with an empty HOME, niced beside b12s2's route,
 which passed in 34 minutes (the top's mutants 29 of 30 and 19 of 20).
 ci-s12b is the same on 9ce32fd, which adds the final stage's layer check
 and its bad case to checks-selftest; it passed in 39 minutes, with
-def_layers rejecting its bad case.
+def_layers rejecting its bad case. ci-s12c is the same on 36b47b3, which
+lists def_layers.py among the final stage's inputs, and passed in 25
+minutes.
 
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.

@@ -99,9 +99,10 @@ stage's fill joined no supply net, since that DEF carries no global
 connection rule (grid and ir). The route sessions and the final stage are
 fixed for the last two (5203f1a, 197509b), and b12s2 runs the stage again
 with a buffer for every load from 240 ps on and M2 to M5 only; its route
-had 96 markers after its tenth iteration and had not ended at this landing,
+had 28 markers after its twelfth iteration and had not ended at this landing,
 so sign-off has not read it. `bash .ci/run` on fresh clones of 5203f1a (ci-s12) and 9ce32fd (ci-s12b),
-with an empty HOME, passed in 34 and 39 minutes. `bash .ci/run` on fresh clones of f136dfd
+with an empty HOME, passed in 34 and 39 minutes, and on 36b47b3 (ci-s12c)
+in 25 minutes. `bash .ci/run` on fresh clones of f136dfd
 (ci-s11) and 545ff85 (ci-s11b), with an empty HOME, passed in 25.7 and
 30.5 minutes.
 
