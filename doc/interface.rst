@@ -153,19 +153,21 @@ return a credit in the same cycle.
   link. It returns its initial credits, four pulses per class, only after reset
   has ended and every slice has finished its reset walk (see "Resets"). A flit
   sent without a credit is lost and is reported in the ERROR register
-  (bit 8 for ls_in, bit 9 for rf_in).
+  (bit 8 for ls_in, bit 9 for rf_in). A flit of class 3 holds no credit and
+  counts as a flit without credit (bit 8 or 9). No credit is returned for it.
 - Transmit side (ls_out, rf_out): the block's credit counts leave reset at zero.
   The link partner must return its initial credits after rst_n is released. The
   block sends a flit only against a credit of its class, and counts at most
-  15 credits per class.
+  15 credits per class. The partner must return at least two credits in each
+  class, because the block sends a packet only while it holds two.
 - A message with data (PutM, MemWr, Data, CopyBack) is two flits. The block
   sends both flits of a message on consecutive cycles, and the partner must do
   the same. Both flits carry the same header, with the beat bit set in the
   second.
-- The round trip from a credit pulse leaving the block to the flit that uses it
-  arriving at the port must be at most 8 cycles for the receive side to run at
-  half a flit per cycle in each class, which is what the stated throughput
-  needs.
+- The partner's part of the credit loop must be at most 7 cycles, from the
+  clock edge that drives the credit pulse to the edge at which the port
+  register takes the flit that uses it. The receive side then runs at half a
+  flit per cycle in each class, which is what the stated throughput needs.
 
 Flit format
 -----------
@@ -202,10 +204,13 @@ Flit format
      - receiving socket, on the local-socket link only
    * - 23:20
      - req_node
-     - requester to which data goes (forwards), copied in responses
+     - requester to which data goes (forwards), copied in responses, free in
+       Inv and Recall to a socket and in messages that answer no forward,
+       apart from Data on the fabric
    * - 25:24
      - req_socket
-     - requester socket, on the local-socket link only
+     - requester socket, on the local-socket link only, free where req_node
+       is free
    * - 65:26
      - line
      - line address, physical address bits 45:6

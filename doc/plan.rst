@@ -363,8 +363,7 @@ These rules settle cases that the tables leave open. Each was needed by the
 RTL, the testbench or the protocol model.
 
 - A message is two flits exactly when its opcode carries data (PutM, MemWr,
-  Data, CopyBack). A flit of class 3 or with an unused opcode is dropped with
-  an error.
+  Data, CopyBack). A flit with an unused opcode is dropped with an error.
 - A message on the wrong link is an error: requests for remote lines come only
   from sockets, requests for local lines only from the fabric, and forwards only
   from the fabric and only for remote lines. InvAck that answers a Recall is an
