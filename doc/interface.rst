@@ -421,25 +421,35 @@ reg_clk and a 1.136 ns clk.
 
 A read or write of any other address, a write to a read-only register, and a
 transfer that meets a clk-side reset end with reg_error high and reg_rdata 0,
-and change nothing. SLICE_IN_k counts in the cycle that the flit passes the
-steer register. SLICE_OUT_k counts one cycle later than the flit passes the
-east port register, that is in the cycle after the flit is on ls_out or
-rf_out, because the sent flag is registered once more beside the counters.
+and change nothing. An error that arrives after the clearing write to ERROR is
+acknowledged stays set. One that arrives during that transfer may be kept or
+cleared.
+
+SLICE_IN_k counts in the cycle that the flit passes the steer register.
+SLICE_OUT_k counts one cycle later than the flit passes the east port register,
+that is in the cycle after the flit is on ls_out or rf_out, because the sent
+flag is registered once more beside the counters.
 
 Resets
 ------
 
+- At power-up both rst_n and reg_rst_n must be applied. Later, each may be
+  applied alone.
 - rst_n alone resets the whole clk domain: links, slices and registers. Every
   line and directory entry is dropped, and the link partners must reset their
   own state for this node at the same time. Each slice walks its 128 sets for
   about 130 cycles and then returns its credits, and after that the block
   returns its link credits. No ls_in or rf_in flit can be sent before then,
   because no credit is held. The reg_clk side ends an open transfer, and any
-  transfer started while the clk side is in reset, with reg_error.
+  transfer started while the clk side is in reset, with reg_error. A transfer
+  started in the first three reg_clk cycles after rst_n rises may still end
+  with reg_error. The register port works during the walk, and STATUS[0] reads
+  0 until it ends.
 - reg_rst_n alone resets the reg_clk side of the register port. reg_ack,
   reg_error and reg_rdata go low, the clk side keeps working, and a transfer
   that was open is lost; its write may or may not have taken effect. The clk
   side acts only on a new rise of the request after it has seen the request low.
+- The links do not need reg_clk. With reg_clk stopped the node id stays 0.
 - A transfer may start in the first reg_clk cycle after reg_rst_n is released,
   and a link flit may be sent in the first cycle after its credit arrives.
 - rst_n must be held low for at least four clk cycles and reg_rst_n for at least
