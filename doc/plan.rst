@@ -180,8 +180,11 @@ and o is the owning socket when the owned bit is set.
      - any other
      - PutAck to s, data dropped (stale writeback)
 
-A miss picks its way in this order: a way in I that is not pinned, then the
-pseudo-LRU order over ways that are S or M, not busy and not pinned. When the
+A miss picks its way in this order, each time skipping pinned and busy ways:
+the lowest way in I, then the way that the pseudo-LRU tree names, the other way
+of its pair, then the other pair with that pair's bit first. A hit that sends
+Data, the way that a miss takes, and a fill each point the tree away from that
+way. The reset walk clears the tree. When the
 chosen victim has socket holders, K (Inv to sv, or Recall to the owner) is
 opened for the victim and the request waits. A victim in S is dropped silently.
 A victim in M takes a writeback buffer entry of kind evict at once, its data is
@@ -323,7 +326,9 @@ class, because its data has no place in the table.
      - PutAck to n, data dropped (stale)
 
 Home transactions end as follows. Each answer that matches no open transaction
-is an error.
+is an error. An answer is matched by line and kind, and a Done or an InvAck by
+its sender too. The sender of a Data or CopyBack and the time of a Done are not
+checked.
 
 - H (GetS) or H (GetM) ends on Done from the requester, and, where a CopyBack
   is due, once it has arrived. InvAck from a node in the Inv set removes it
@@ -391,7 +396,8 @@ RTL, the testbench or the protocol model.
   and CopyBack carries the forward's requester.
 - node_id is registered at the slice input, so a write of the node id takes
   effect one cycle later in the slices. It must be written while no traffic is
-  open.
+  open and while this node caches no line and no other node holds one of its
+  lines, for example right after the reset walk.
 
 Slice pipeline
 --------------
@@ -547,7 +553,8 @@ The limit of eleven cycles is met with none to spare.
   line has been read into a 512-bit staging register, because the buffer's read
   port gives 64 bits a cycle.
 - The top grants one packet at a time on grant[5:0] (one bit per output and
-  class, in the ready encoding). The slice sends the packet's first flit three
+  class, in the ready encoding, bit 3o + c, with o 0 for ls_out and 1 for
+  rf_out, and c the class). The slice sends the packet's first flit three
   cycles after the grant and its second flit, if it has data, in the next
   cycle. A slice is never granted twice in two consecutive cycles.
 
