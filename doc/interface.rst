@@ -300,7 +300,7 @@ in the CONTROL register.
      - no
      - rf_in, rf_out
 
-A flit whose class field does not match its opcode, an unused opcode, or a
+A flit of class 0 to 2 whose class does not match its opcode, an unused opcode, or a
 message that the line's state does not expect, is a protocol error. The slice
 that holds the line drops the message, returns its credit and sets its bit in
 the ERROR register. The full action table is in the plan.
