@@ -95,7 +95,17 @@ reason = "the response is held stable while acknowledge is high, and the reg_clk
 
 [[crossing]]
 scheme = "static"
-from = ["u_slice*.out_flit"]
+from = [
+  "u_slice*.out_flit[7]", "u_slice*.out_flit[12]", "u_slice*.out_flit[13]", "u_slice*.out_flit[66]",
+  "u_slice*.out_flit[67]", "u_slice*.out_flit[68]", "u_slice*.out_flit[69]", "u_slice*.out_flit[70]",
+  "u_slice*.out_flit[71]", "u_slice*.out_flit[72]", "u_slice*.out_flit[73]", "u_slice*.out_flit[74]",
+  "u_slice*.out_flit[75]", "u_slice*.out_flit[76]", "u_slice*.out_flit[77]", "u_slice*.out_flit[78]",
+  "u_slice*.out_flit[79]", "u_slice*.out_flit[80]", "u_slice*.out_flit[81]", "u_slice*.out_flit[82]",
+  "u_slice*.out_flit[83]", "u_slice*.out_flit[84]", "u_slice*.out_flit[85]", "u_slice*.out_flit[86]",
+  "u_slice*.out_flit[87]", "u_slice*.out_flit[88]", "u_slice*.out_flit[89]", "u_slice*.out_flit[90]",
+  "u_slice*.out_flit[91]", "u_slice*.out_flit[92]", "u_slice*.out_flit[93]", "u_slice*.out_flit[94]",
+  "u_slice*.out_flit[95]"
+]
 to = ["ls_out_flit", "rf_out_flit"]
 reason = "a slice ties bits 7, 13:12 and 95:66 of its output flit to zero (the slice's constant outputs), so its timing view gives those pins no arc and they never change"
 
