@@ -13,6 +13,13 @@
  set scan_enable 0
 -source flow/constraints/rdc_top.sdc
 +source [file join [file dirname [info script]] rdc_top.sdc]
+--- a/rdc_top.shift.sdc
++++ b/rdc_top.shift.sdc
+@@ -1,3 +1,3 @@
+ set core_period 10000
+ set scan_enable 1
+-source flow/constraints/rdc_top.sdc
++source [file join [file dirname [info script]] rdc_top.sdc]
 --- a/rdc_top.sdc
 +++ b/rdc_top.sdc
 @@ -77,14 +77,14 @@

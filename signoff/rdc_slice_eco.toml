@@ -19,7 +19,8 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 except = ["clkbuf_leaf_*"]
 reason = "the ECO may resize the leaf clock buffers (clkbuf_leaf_*) to move a register's clock edge by a few ps where a path that ends there misses setup; the tree's other cells, its places and its sinks stay as frozen"
 
-# The ECO's func SDC is the frozen one at 1,086 ps (eco/constraints.patch). Shift mode is unchanged.
+# The ECO's func SDC is the frozen one at 1,086 ps (eco/constraints.patch). The slice has one clock
+# and no set_max_delay, so its shift SDC holds nothing that follows the core period and stays as frozen.
 [[mode]]
 name = "func"
 sdc = ["build/eco92/constraints/rdc_slice.func.sdc"]

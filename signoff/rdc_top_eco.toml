@@ -19,15 +19,15 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 except = ["clkbuf_leaf_*"]
 reason = "the ECO may resize the leaf clock buffers (clkbuf_leaf_*) to move a register's clock edge by a few ps where a path that ends there misses setup; the tree's other cells, its places and its sinks stay as frozen"
 
-# The ECO's func SDC is the frozen one at 1,086 ps, with the bounds of one core period at 1,086 ps
-# (eco/constraints.patch). Shift mode is unchanged.
+# Both modes read the frozen SDC patched on a copy (eco/constraints.patch): the func period is
+# 1,086 ps, and the reset and clock crossing bounds of one core period are 1,086 ps in either mode.
 [[mode]]
 name = "func"
 sdc = ["build/eco92/constraints/rdc_top.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["flow/constraints/rdc_top.shift.sdc"]
+sdc = ["build/eco92/constraints/rdc_top.shift.sdc"]
 
 # MACROS
 [[macro]]
