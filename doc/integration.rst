@@ -35,8 +35,10 @@ these points:
   drivers apply at the ports.
 - The SDC is in ps and fF, and its port delays carry a ``-reference_pin``
   (section Port budgets).
-- The three SPEF files hold the same values, because the kit has one set of
-  extraction rules.
+- The three SPEF files are one extraction with the kit's rules, unscaled,
+  because sign-off extracts every corner that way. The kit gives no
+  temperature dependence for its wires, so the SS file does not model the
+  higher wire resistance at 100 C.
 - The SRAM macros are empty cells in the GDS (section SRAM views).
 - The hand-off in build-handoff was made from commit 57bd177 with local
   changes, on the dirty routes. Its files prove the stages and are not for

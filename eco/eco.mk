@@ -70,7 +70,7 @@ $(ECO_BUILD)/$(1)/rounds.done: $(ECO_BUILD)/$(1)/$(lastword $(eco_steps)).odb
 	cp $$< $(ECO_BUILD)/$(1)/eco.odb
 	@touch $$@
 
-$(ECO_BUILD)/$(1)/final.odb: $(ECO_BUILD)/$(1)/rounds.done eco/final.tcl
+$(ECO_BUILD)/$(1)/final.odb: $(ECO_BUILD)/$(1)/rounds.done eco/final.tcl flow/scripts/extract.tcl scripts/spef_corners.py
 	( $(call eco_env,$(1)) ECO_INPUT=$(ECO_BUILD)/$(1)/eco.odb $(eco_openroad) eco/final.tcl ) \
 	  > $(ECO_BUILD)/$(1)/logs/final.log 2>&1 \
 	  || { tail -n 20 $(ECO_BUILD)/$(1)/logs/final.log; exit 1; }

@@ -24,9 +24,7 @@ puts $handle [join [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs] 
 close $handle
 
 # PARASITICS
-foreach corner_name $view_corners {
-  extract_corner $corner_name $level_dir/final_$corner_name.spef
-}
+extract_corners $level_dir/final $view_corners $reports/final_spef_corners.txt
 eco_read_spef $level_dir/final
 
 # TIMING

@@ -93,6 +93,8 @@ targets:
 # Each check runs on its committed bad case and must fail, with the line that the case's .expect
 # file gives
 selftest_dir := $(CHECKS_BUILD)/selftest
+spef_good := tests/cases/spef_corners_one.spef
+spef_check := $(CHECKS_PYTHON) scripts/spef_corners.py --design spef_corners_case --nets 2
 
 checks-selftest:
 	@mkdir -p $(selftest_dir)
@@ -112,8 +114,15 @@ checks-selftest:
 	  --netlist tests/cases/four_state_no_reset.v --reset rst_n --out $(selftest_dir)/four_state_no_reset; \
 	expect_failure def_layers_m6 $(CHECKS_PYTHON) flow/scripts/def_layers.py --def tests/cases/def_layers_m6.def \
 	  --top M5 --layers M1,M2,M3,M4,M5,M6,M7,M8,M9; \
-	expect_failure spef_corners_copy $(CHECKS_PYTHON) scripts/spef_corners.py \
-	  SS=tests/cases/spef_corners_copy.spef TT=tests/cases/spef_corners_copy.spef; \
+	expect_failure spef_corners_scaled $(spef_check) TT=$(spef_good) SS=tests/cases/spef_corners_scaled.spef; \
+	expect_failure spef_corners_cut $(spef_check) SS=tests/cases/spef_corners_cut.spef; \
+	expect_failure spef_corners_nets $(spef_check) --nets 3 SS=$(spef_good); \
+	expect_failure spef_corners_design $(spef_check) --design rdc_slice SS=$(spef_good); \
+	expect_failure spef_corners_stale $(spef_check) --after 4102444800 SS=$(spef_good); \
+	expect_failure spef_corners_missing $(spef_check) SS=$(spef_good) FF=$(selftest_dir)/none.spef; \
+	$(spef_check) SS=$(spef_good) TT=$(spef_good) FF=$(spef_good) > $(selftest_dir)/spef_corners_good.log 2>&1 \
+	  || { echo "checks-selftest: spef_corners rejects a good set, see $(selftest_dir)/spef_corners_good.log"; exit 1; }; \
+	echo "checks-selftest: spef_corners passes a good set: $$(tail -n 1 $(selftest_dir)/spef_corners_good.log)"; \
 	expect_failure flat_timing_seven_slices env MODE=func CORNER=SS \
 	  TOP_NETLIST=tests/cases/flat_timing_seven_slices.v SLICE_NETLIST=tests/cases/flat_timing_slice.v \
 	  TOP_SPEF=$(selftest_dir)/none.spef SLICE_SPEF=$(selftest_dir)/none.spef PARASITICS=none \

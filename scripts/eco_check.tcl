@@ -207,8 +207,8 @@ if {$frozen_routed} {
 
 # TIMING
 # Setup at the slow corner and hold at the fast one, in func at the ECO period. ECO_SPEF=extract
-# extracts each corner as sign-off does, with the kit's rules unscaled, and ECO_SPEF=none times the
-# self-test's unrouted cases on placement estimates. Either says so.
+# extracts as sign-off does, with the kit's rules unscaled, and ECO_SPEF=none times the self-test's
+# unrouted cases on placement estimates. Either says so.
 if {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING)} {
   set ::clock_tree_built 1
   read_sdc $::env(ECO_SDC)
@@ -218,8 +218,8 @@ if {[info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING)} {
     say "parasitics: placement estimates (no routing)"
   } elseif {$::env(ECO_SPEF) eq "extract"} {
     source flow/scripts/extract.tcl
+    extract_corners $level_dir/eco_check $timing_corners
     foreach corner_name $timing_corners {
-      extract_corner $corner_name $level_dir/eco_check_$corner_name.spef 0
       read_spef -corner $corner_name $level_dir/eco_check_$corner_name.spef
     }
     # Read again so that at_mean_arrival measures the extracted clock tree, as sign-off does

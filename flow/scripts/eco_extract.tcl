@@ -5,6 +5,4 @@ source flow/scripts/post_route_cells.tcl
 set ::clock_tree_built 1
 load_corners $::env(ECO_INPUT) $timing_corners
 
-foreach corner_name $timing_corners {
-  extract_corner $corner_name $::env(ECO_SPEF)_$corner_name.spef 0
-}
+extract_corners $::env(ECO_SPEF) $timing_corners

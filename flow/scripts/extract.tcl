@@ -1,48 +1,46 @@
-# RC CORNERS
-# The kit ships one set of extraction rules, which we take as typical at 25 C. Each corner is
-# extracted on its own, and its wire resistance is scaled to the temperature of the corner's
-# Liberty with copper's bulk coefficient. Narrow wires change less with temperature than bulk
-# copper, so the slow corner errs towards more resistance. Capacitance stays as extracted.
-# Sign-off extracts every corner with the kit's rules unscaled, so the repair stages extract as it
-# does (scaled 0) and only the final stage's SPEF, which the views and the hand-off carry, is scaled.
-set rc_reference_temperature 25.0
-set rc_resistance_coefficient 0.0039   ;# per kelvin
-
-proc corner_temperature {corner_name} {
-  set lib [lindex [corner_libraries $corner_name] 0]
-  set handle [open $lib rb]
-  if {[string match *.gz $lib]} {
-    zlib push gunzip $handle
-  }
-  set text [read $handle 20000]
-  close $handle
-  if {![regexp {nom_temperature\s*:\s*(-?[0-9.]+)} $text -> temperature]} {
-    error "no nom_temperature in $lib"
-  }
-  return $temperature
-}
-
-proc corner_resistance_factor {corner_name} {
-  global rc_reference_temperature rc_resistance_coefficient
-  set temperature [corner_temperature $corner_name]
-  return [expr {1.0 + $rc_resistance_coefficient * ($temperature - $rc_reference_temperature)}]
-}
-
-# One extraction for each corner, written to its own SPEF. write_spef only warns when it has nothing
-# to write, so a missing file stops the stage here.
-proc extract_corner {corner_name spef {scaled 1}} {
+# RC EXTRACTION
+# Every corner takes one extraction with the kit's rules unscaled, because sign-off extracts each
+# corner that way and the kit gives no temperature dependence for its wires. The first corner's
+# SPEF is extracted and the others are copies of it. With a report, scripts/spef_corners.py then
+# checks every file against the database.
+proc extract_corners {prefix corner_names {report ""}} {
   global platform_dir
-  set factor [expr {$scaled ? [corner_resistance_factor $corner_name] : 1.0}]
-  puts [format "extraction %s: resistance x %.3f" $corner_name $factor]
   if {![info exists ::rc_rules_defined]} {
     define_process_corner -ext_model_index 0 rules
     set ::rc_rules_defined 1
   }
-  file delete $spef
+  set block [ord::get_db_block]
+  set extracted ${prefix}_[lindex $corner_names 0].spef
+  foreach corner_name $corner_names {
+    file delete ${prefix}_$corner_name.spef
+  }
+
+  # Every net with wires except the supplies is written
+  set wired_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      incr wired_nets
+    }
+  }
+
+  set start [clock seconds]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  adjust_rc -res_factor $factor
-  write_spef $spef
-  if {![file exists $spef]} {
-    error "extraction of $corner_name wrote no $spef"
+  write_spef $extracted
+  # write_spef only warns when it has nothing to write
+  if {![file exists $extracted]} {
+    error "extraction wrote no $extracted"
+  }
+  foreach corner_name [lrange $corner_names 1 end] {
+    file copy -force $extracted ${prefix}_$corner_name.spef
+  }
+  puts "extraction: [file tail $extracted] of $wired_nets nets, copied to the other corners"
+
+  if {$report ne ""} {
+    set spef_args {}
+    foreach corner_name $corner_names {
+      lappend spef_args $corner_name=${prefix}_$corner_name.spef
+    }
+    exec $::env(FLOW_PYTHON) scripts/spef_corners.py --design [$block getName] --nets $wired_nets \
+      --after $start {*}$spef_args > $report 2>@1
   }
 }

@@ -71,12 +71,7 @@ puts $handle [join [concat [list $tech_lef] $cell_lefs $macro_lefs $block_lefs] 
 close $handle
 
 # PARASITICS
-set spef_args {}
-foreach corner_name $view_corners {
-  extract_corner $corner_name $level_dir/final_$corner_name.spef
-  lappend spef_args $corner_name=$level_dir/final_$corner_name.spef
-}
-exec $::env(FLOW_PYTHON) scripts/spef_corners.py {*}$spef_args > $reports/final_spef_corners.txt 2>@1
+extract_corners $level_dir/final $view_corners $reports/final_spef_corners.txt
 foreach corner_name $timing_corners {
   read_spef -corner $corner_name $level_dir/final_$corner_name.spef
 }

@@ -127,7 +127,7 @@ The eco stage repairs the routed database and routes the changes incrementally. 
 
 A plain incremental route on the slice's database passed 7.8 GB at three threads within five minutes of its first iteration, with and without `MALLOC_ARENA_MAX=2` and with every other net's wires FIXED, and the whole iteration took 20.7 GB at four threads (r18, r26). With the untouched nets held, 40 rerouted nets took 6.2 minutes at 3.5 GB. The DEF round trip keeps the supply wiring and the connectivity as `scripts/eco_check.tcl` compares them, but odb's own data that DEF does not carry (guides, access points, properties) is not kept.
 
-The final stage places filler cells, writes `final.odb`, `final.def` and `final.v`, and extracts each of SS, TT and FF on its own into a SPEF of that corner (`extract.tcl`). The kit has one set of extraction rules, which we take as typical at 25 C. Each corner's wire resistance is scaled to the temperature of its Liberty (`nom_temperature`, 100 C at SS and 0 C at FF) with copper's bulk coefficient of 0.39% per kelvin, which gives 1.29 at SS and 0.90 at FF. Narrow wires change less with temperature than bulk copper, so SS errs towards more resistance. Capacitance is the same at every corner. Sign-off extracts every corner with the kit's rules unscaled, so the final stage's SS slack reads worse than sign-off's (-184.0 against -157.3 ps on int_dirty's route, build-eco6), and the repair stages (eco, the ECO rounds and their change check) extract as sign-off does, so that what they repair is what sign-off judges. The views and the hand-off carry the scaled SPEF. `scripts/spef_corners.py` then fails the stage if two SPEFs share their date line or their parasitics. Nets that share their name with an instance (the write bus buffers of the floorplan) are renamed first, because the SPEF reader takes their nodes for that instance's pins and drops their parasitics. The SS and FF files are read with `read_spef -corner` for the final timing report. The database is written before extraction, which drops the detailed router's patches.
+The final stage places filler cells, writes `final.odb`, `final.def` and `final.v`, and extracts the design once with the kit's rules, unscaled, into `final_SS.spef`, which is copied to `final_TT.spef` and `final_FF.spef` (`extract.tcl`). We use this one RC model everywhere: in the eco stage, the ECO rounds and their change check, flat timing, the timing views and the hand-off. Sign-off extracts every corner with the same unscaled rules, so the views that the top is timed against agree with the slice that sign-off judges. The kit gives no temperature dependence for its wires, so the higher wire resistance of the slow corner (100 C) is not modelled, and every slack in this flow and in sign-off shares that weakness. `scripts/spef_corners.py` then fails the stage unless each corner's SPEF exists, names the block, closes every net with `*END`, holds one net for each signal net of the database that has wires, is no older than the extraction and holds the same parasitics as the others. Nets that share their name with an instance (the write bus buffers of the floorplan) are renamed first, because the SPEF reader takes their nodes for that instance's pins and drops their parasitics. The SS and FF files are read with `read_spef -corner` for the final timing report. The database is written before extraction, which drops the detailed router's patches.
 
 The gds stage streams `final.def` with KLayout and the platform's `.lyt`, giving every LEF by its absolute path, since the `.lyt` finds its LEFs from the DEF's folder and a DEF streamed from elsewhere loses its vias with a warning only. The LVT and RVT cell layouts are merged. The SRAM macros have no layout in the kit and stay empty cells.
 
@@ -143,7 +143,7 @@ The views stage writes each level's LEF abstract and one Liberty timing view for
 | `<level>.lef` | abstract with the pins and the obstructions of every layer in use | views |
 | `<level>_SS.lib`, `<level>_TT.lib`, `<level>_FF.lib` | timing model of each corner, from that corner's SPEF | views |
 | `<level>.v` | netlist without filler cells | final |
-| `<level>_SS.spef`, `<level>_TT.spef`, `<level>_FF.spef` | extracted parasitics, each corner on its own with its wire resistance scaled to the corner's temperature | final |
+| `<level>_SS.spef`, `<level>_TT.spef`, `<level>_FF.spef` | extracted parasitics, one unscaled extraction under each corner's name | final |
 | `<level>.func.sdc`, `<level>.shift.sdc` | constraints of each mode as plain SDC | sdc |
 | `manifest.txt` | size and SHA-256 of every file above, and the commit that they were built from | `scripts/handoff.py` |
 
@@ -159,10 +159,10 @@ The ECO raises the clock from 1,136 to 1,086 ps on the routed databases, which s
 
 - **Start.** `ECO92_START_<level>` names the frozen database (default `build/<level>/final.odb`) and `ECO92_MARKERS_<level>` the router's marker report of its route. The [frozen] table of each configuration names the same file through `[vars]`, so `-D frozen_slice=PATH` points sign-off at the signed-off database once it exists.
 - **Constraints.** `eco/constraints.patch` is applied to a copy of `flow/constraints/` in `build/eco92/constraints/`. It changes the func period to 1,086 ps, the top's three bounds of one core period to 1,086 ps, and the top's func and shift files to read the patched shared file, so the bounds are 1,086 ps in both modes and sign-off's shift mode reads the patched copy too. Port budgets stay in ps, and the shift period stays at 10 ns. The slice's SDC sets no bound, so its shift file is read as frozen.
-- **Rounds.** `eco/round.tcl` runs once for each name in `ECO92_ROUNDS` (default `swap size buffer clock`), each round on the database of the round before and each a make target of its own (`round_<name>.odb`). A round reads SLVT beside LVT and RVT, extracts each corner in a session of its own, holds the clock tree cells and macros with dont_touch, repairs setup at SS with one lever, legalizes with every unchanged footprint locked, and routes what it changed in held batches as the eco stage does (`eco/round.tcl`, `eco_held.py route`, `eco/round_after.tcl`). The levers are Vt swaps (`swap`), sizing and pin swaps (`size`), and buffering, load splitting and gate cloning (`buffer`). The `clock` round resizes leaf clock buffers (`clkbuf_leaf_*`), the one change that the frozen clock tree allows, by one step of BUFx4f, 6f, 8, 10, 12f and 16f: down where the leaf's registers capture a failing path and launch with room to spare, up in the reverse case. Each resize is timed at once and kept only if it lowers TNS at SS, leaves hold at FF no worse and adds no slew or capacitance violation. On base7's clock-tree database with placement parasitics it kept 3 of 5 resizes, all up to BUFx10, and took TNS from -0.08 to -0.03 ns (eco/clock_round.tcl alone, outside a round, with no new estimate of the resized nets after each swap). Inside a round it releases each leaf's dont_touch for its own resize, since swapMaster refuses a dont_touch instance (ODB-0368). On the size round's database of build-eco9 it tried 2 leaves and kept none (r34). Hold repair runs in the rounds that route anyway. A round keeps and gives back the wires of unchanged nets as the eco stage does (Routing, above), so the swap round has nothing to route. Without the global router's incremental mode, its callbacks stop repair_timing with a segmentation fault, so every round starts it. A round fails when SLVT passes 32% of the level's cells or when its route adds a router marker.
+- **Rounds.** `eco/round.tcl` runs once for each name in `ECO92_ROUNDS` (default `swap size buffer clock`), each round on the database of the round before and each a make target of its own (`round_<name>.odb`). A round reads SLVT beside LVT and RVT, extracts once in a session of its own and reads the SPEF at both corners, holds the clock tree cells and macros with dont_touch, repairs setup at SS with one lever, legalizes with every unchanged footprint locked, and routes what it changed in held batches as the eco stage does (`eco/round.tcl`, `eco_held.py route`, `eco/round_after.tcl`). The levers are Vt swaps (`swap`), sizing and pin swaps (`size`), and buffering, load splitting and gate cloning (`buffer`). The `clock` round resizes leaf clock buffers (`clkbuf_leaf_*`), the one change that the frozen clock tree allows, by one step of BUFx4f, 6f, 8, 10, 12f and 16f: down where the leaf's registers capture a failing path and launch with room to spare, up in the reverse case. Each resize is timed at once and kept only if it lowers TNS at SS, leaves hold at FF no worse and adds no slew or capacitance violation. On base7's clock-tree database with placement parasitics it kept 3 of 5 resizes, all up to BUFx10, and took TNS from -0.08 to -0.03 ns (eco/clock_round.tcl alone, outside a round, with no new estimate of the resized nets after each swap). Inside a round it releases each leaf's dont_touch for its own resize, since swapMaster refuses a dont_touch instance (ODB-0368). On the size round's database of build-eco9 it tried 2 leaves and kept none (r34). Hold repair runs in the rounds that route anyway. A round keeps and gives back the wires of unchanged nets as the eco stage does (Routing, above), so the swap round has nothing to route. Without the global router's incremental mode, its callbacks stop repair_timing with a segmentation fault, so every round starts it. A round fails when SLVT passes 32% of the level's cells or when its route adds a router marker.
 - **Figures.** Each round writes `reports/round_<name>.txt`: setup WNS and TNS at SS and hold WNS at FF before the round, after repair on estimated parasitics for the changed nets, and after its own extraction, the slack of the specification's known risk (below), and the cells added, removed, resized, swapped and moved.
-- **Final.** `eco/final.tcl` places fill of all three Vt, writes `final.odb`, `final.def` and `final.v` and extracts each corner as the final stage does. The GDS merges the SLVT cell layouts too.
-- **Change check.** `scripts/eco_check.tcl` reads the frozen and the ECO databases and counts, over the frozen level's instances without fill and taps, the cells added, removed, resized (another cell) and swapped (the same cell in another Vt), and the start cells moved. It fails over 4% changed, 2% moved or 32% SLVT, on a moved macro, on supply wiring that differs, and on a signal net without wires once the frozen database is routed. With `ECO_TIMING=1` it reads the ECO's SDC, extracts each corner as sign-off does, and reports setup WNS and TNS at SS and hold WNS at FF in func, and the known risk. `make eco-check-selftest` builds four small databases from `tests/cases/eco_check_small.v` (`scripts/eco_check_case.tcl`) and must see the check pass one of them and reject the others with the lines in `tests/cases/eco_check_*.expect`.
+- **Final.** `eco/final.tcl` places fill of all three Vt, writes `final.odb`, `final.def` and `final.v` and extracts and checks its SPEFs as the final stage does. The GDS merges the SLVT cell layouts too.
+- **Change check.** `scripts/eco_check.tcl` reads the frozen and the ECO databases and counts, over the frozen level's instances without fill and taps, the cells added, removed, resized (another cell) and swapped (the same cell in another Vt), and the start cells moved. It fails over 4% changed, 2% moved or 32% SLVT, on a moved macro, on supply wiring that differs, and on a signal net without wires once the frozen database is routed. With `ECO_TIMING=1` it reads the ECO's SDC, extracts as sign-off does, and reports setup WNS and TNS at SS and hold WNS at FF in func, and the known risk. `make eco-check-selftest` builds four small databases from `tests/cases/eco_check_small.v` (`scripts/eco_check_case.tcl`) and must see the check pass one of them and reject the others with the lines in `tests/cases/eco_check_*.expect`.
 
 The known risk is the loop from the pending-request buffer and the writeback table through the match and the decision back into their entries (Irkutsk-RDC plan, section Slice). The match results are captured in registers that synthesis names after the slice's nets (`prb_*`, `u_engine.wb_*`). `eco/risk.tcl` reports the worst setup path that starts at one of these registers or at an entry of either block, and ends at one of them or at an entry's clock gate.
 
