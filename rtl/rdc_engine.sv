@@ -66,6 +66,7 @@ module rdc_engine
 
   // WRITEBACK ENTRIES
   input  logic [7:0]                          wb_evict_match,
+  input  logic                                wb_evict_open,
   input  logic                                wb_data_held,
   input  logic [7:0]                          wb_free_first,
   input  logic                                wb_any_free,
@@ -885,17 +886,19 @@ module rdc_engine
           push_rf_response.node           = home_node;
           push_rf_response.req_node       = node_id;
         end
-      end else if ((message.opcode == OP_PUTACK) && buffer_busy) begin
+      end else if ((message.opcode == OP_PUTACK) && wb_evict_open) begin
         wb_close[buffer_index] = 1'b1;
       end else begin
         outcome_error = 1'b1;
       end
 
     // HOME ROLE, ANSWERS
+    // An answer counts only once the transaction has asked for it. Memory Data must wait for the FwdGetM
+    // that follows the last InvAck, and Done for the relayed Data, or they are errors.
     end else begin
       if (!home_open) begin
         outcome_error = 1'b1;
-      end else if ((message.opcode == OP_DONE) && message.link && home_entry.done_due &&
+      end else if ((message.opcode == OP_DONE) && message.link && home_entry.done_due && !home_entry.relay_due &&
                    (home_entry.node == message.src_node) && (home_entry.kind != KIND_HOME_EVICT)) begin
         updated.done_due = 1'b0;
       end else if ((message.opcode == OP_INVACK) && message.link && ((home_entry.vector & node_bit) != 16'd0)) begin
@@ -920,7 +923,8 @@ module rdc_engine
         end else begin
           updated.copy_due = 1'b0;
         end
-      end else if ((message.opcode == OP_DATA) && !message.link && home_entry.relay_due) begin
+      end else if ((message.opcode == OP_DATA) && !message.link && home_entry.relay_due &&
+                   !home_entry.forward_after_inv && (message.src_socket == memory_socket)) begin
         if (!room_one[QUEUE_RF_RESPONSE]) begin
           outcome_wait = 1'b1;
         end else begin

@@ -268,6 +268,7 @@ module rdc_slice
 
   // WRITEBACK ENTRIES
   logic [7:0]       wb_evict_match;
+  logic             wb_evict_open;
   logic             wb_data_held;
   logic [7:0]       wb_free_first;
   logic             wb_any_free;
@@ -300,6 +301,7 @@ module rdc_slice
     .capture           (capture),
     .lookup_key        (message.key),
     .evict_match       (wb_evict_match),
+    .evict_open        (wb_evict_open),
     .data_held         (wb_data_held),
     .free_first        (wb_free_first),
     .any_free          (wb_any_free),
@@ -468,6 +470,7 @@ module rdc_slice
     .prb_allocate_socket           (prb_allocate_socket),
     .prb_release                   (prb_release),
     .wb_evict_match                (wb_evict_match),
+    .wb_evict_open                 (wb_evict_open),
     .wb_data_held                  (wb_data_held),
     .wb_free_first                 (wb_free_first),
     .wb_any_free                   (wb_any_free),

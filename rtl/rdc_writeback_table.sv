@@ -10,6 +10,7 @@ module rdc_writeback_table
   input  logic                  capture,
   input  logic [36:0]           lookup_key,
   output logic [7:0]            evict_match,
+  output logic                  evict_open,       // evict entry of the line still without PutAck
   output logic                  data_held,
   output logic [7:0]            free_first,
   output logic                  any_free,
@@ -77,6 +78,7 @@ module rdc_writeback_table
       for (int i = 0; i < 8; i++) begin
         evict_match[i] <= entry_valid[i] && evict[i] && key_equal[i];
       end
+      evict_open <= |(entry_valid & evict & ~closed & key_equal);
       data_held  <= |held_now;
       free_first <= first_free_now;
       any_free   <= |first_free_now;
