@@ -345,6 +345,14 @@ a response never waits at all except for a free egress slot. Responses free
 entries, so a full PRB, home table or writeback buffer stalls only the request
 class (design reviews DR1 and DR2). The home never refuses a request.
 
+An evict entry of the writeback buffer is freed by a PutAck, which the line's
+home sends only when it takes the PutM, itself a request. A dirty victim
+therefore takes a writeback entry only while two are free, and at most seven
+entries hold evictions. The last entry is left for the home's relay, copy and
+memory-write entries, which responses and the memory socket free. Without it,
+two nodes that evict lines homed at each other can fill both buffers with
+evictions while each home waits for an entry to take the other's PutM.
+
 Requests from the local sockets (remote lines, on ls_in) and requests from the
 fabric (local lines, on rf_in) have their own input slots in the slice and their
 own slice credits in the top, because shared ones deadlock. Take the same

@@ -70,6 +70,7 @@ module rdc_engine
   input  logic                                wb_data_held,
   input  logic [7:0]                          wb_free_first,
   input  logic                                wb_any_free,
+  input  logic                                wb_two_free,
   input  logic [7:0]                          wb_valid,
   output logic                                wb_allocate,
   output logic                                wb_allocate_evict,
@@ -993,7 +994,9 @@ module rdc_engine
         socket_operation_way    = victim;
         socket_operation_key    = victim_key;
         socket_operation_vector = way_holders[victim];
-      end else if ((way_state[victim] == STATE_M) ? (!wb_any_free || !room_two) : !room_one[QUEUE_RF_REQUEST]) begin
+      end else if ((way_state[victim] == STATE_M) ? (!wb_two_free || !room_two) : !room_one[QUEUE_RF_REQUEST]) begin
+        // A dirty victim leaves one writeback entry free. Its PutAck comes only when the line's home takes
+        // the PutM, and a home built like this one needs an entry for that.
         outcome_wait = 1'b1;
       end else begin
         prb_allocate      = 1'b1;

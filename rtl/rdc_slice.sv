@@ -272,6 +272,7 @@ module rdc_slice
   logic             wb_data_held;
   logic [7:0]       wb_free_first;
   logic             wb_any_free;
+  logic             wb_two_free;
   logic             wb_allocate;
   logic             wb_allocate_evict;
   logic [36:0]      wb_allocate_key;
@@ -305,6 +306,7 @@ module rdc_slice
     .data_held         (wb_data_held),
     .free_first        (wb_free_first),
     .any_free          (wb_any_free),
+    .two_free          (wb_two_free),
     .allocate          (wb_allocate),
     .allocate_evict    (wb_allocate_evict),
     .allocate_key      (wb_allocate_key),
@@ -474,6 +476,7 @@ module rdc_slice
     .wb_data_held                  (wb_data_held),
     .wb_free_first                 (wb_free_first),
     .wb_any_free                   (wb_any_free),
+    .wb_two_free                   (wb_two_free),
     .wb_valid                      (wb_valid),
     .wb_allocate                   (wb_allocate),
     .wb_allocate_evict             (wb_allocate_evict),

@@ -14,6 +14,7 @@ module rdc_writeback_table
   output logic                  data_held,
   output logic [7:0]            free_first,
   output logic                  any_free,
+  output logic                  two_free,
 
   // DECISION
   input  logic                  allocate,
@@ -82,6 +83,7 @@ module rdc_writeback_table
       data_held  <= |held_now;
       free_first <= first_free_now;
       any_free   <= |first_free_now;
+      two_free   <= |(~entry_valid & ~first_free_now);
     end
   end
 
