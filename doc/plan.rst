@@ -287,7 +287,8 @@ class, because its data has no place in the table.
      - Action
    * - GetS
      - absent, no free way
-     - H (evict) for the other way's line, the request is queued behind it
+     - the request is queued, and its replay opens H (evict) for the other
+       way's line and is queued again behind it
    * - GetS
      - I, S or absent with a free way
      - take a relay entry of the writeback buffer, H (GetS), FwdGetS to the
@@ -345,6 +346,14 @@ a response never waits at all except for a free egress slot. Responses free
 entries, so a full PRB, home table or writeback buffer stalls only the request
 class (design reviews DR1 and DR2). The home never refuses a request.
 
+A new request takes at most one entry of the home and forward table, and only
+while four are free. This holds for queued requests, home transactions and the
+socket operations that requests open. Two of the three entries left are those
+kept for forwards, and the third is for the directory eviction of a replay,
+which keeps its own entry and takes one more. Queued requests therefore hold
+at most 13 entries, and once the open transactions end a replay can always
+open its eviction.
+
 An evict entry of the writeback buffer is freed by a PutAck, which the line's
 home sends only when it takes the PutM, itself a request. A dirty victim
 therefore takes a writeback entry only while two are free, and at most seven
@@ -380,12 +389,18 @@ RTL, the testbench or the protocol model.
 - A PRB entry holds set, way, kind and socket. The line itself is the tag of its
   way, which is in state P until the fill.
 - The directory victim is the way that the set's LRU bit names, or the other
-  way if that one has an open home transaction. If both have one, the request
+  way if that one has an open home transaction. If both have one, the replay
   waits. GetM evicts a directory entry in the same way as GetS. An S entry with
   an empty vector is dropped at once and the request tried again.
 - A replayed request that meets an eviction of its own line is queued again
   behind it. After a request has waited, a ready replay goes ahead of new
-  requests, so that the table always drains.
+  requests, so that the table always drains. Ready replays take turns, the
+  next being the first ready entry above the last one picked, so that a replay
+  which keeps waiting cannot hold back the others.
+- An answer counts only once the transaction has asked for it. Memory Data is
+  expected after the FwdGetM to the memory socket (after the last InvAck for a
+  GetM with other sharers), Done after the relayed Data, and one PutAck for
+  each eviction.
 - A miss waits while any way of its set has an open socket operation or an array
   write in progress, rather than taking a second victim. An upgrade (GetM on S
   with no holders) waits while its way is pinned.

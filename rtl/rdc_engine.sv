@@ -441,8 +441,9 @@ module rdc_engine
     fresh.way   = {1'b0, directory_found ? directory_index : free_way};
     fresh.entry = free_buffer;
 
-    // Replays convert their own entry, new requests take a free one and leave two for forwards.
-    home_slot_ok = replay || home_free_three;
+    // Replays convert their own entry. Every new request leaves three entries free, two for forwards and
+    // one for the eviction of a replay, so that queued requests can never fill the table against it.
+    home_slot_ok = replay || home_free_four;
 
     if (!r_valid) begin
       outcome_wait = 1'b0;
@@ -568,7 +569,7 @@ module rdc_engine
       end else if ((message.opcode == OP_GETS) || (message.opcode == OP_GETM)) begin
         if (!replay && chain_exists) begin
           // Queue behind the last transaction or request of the line.
-          if (!home_free_three) begin
+          if (!home_free_four) begin
             outcome_wait = 1'b1;
           end else begin
             home_write0             = 1'b1;
@@ -599,7 +600,7 @@ module rdc_engine
         end else if (wb_data_held) begin
           // A MemWr or relayed Data of the line is still in the buffer, and no forward to the memory socket
           // may overtake it. A new request is queued ready to replay, and a replay simply tries again.
-          if (replay || !home_free_three) begin
+          if (replay || !home_free_four) begin
             outcome_wait = 1'b1;
           end else begin
             home_write0            = 1'b1;
@@ -710,9 +711,19 @@ module rdc_engine
           directory_edit       = 1'b1;
           directory_edit_way   = evict_way;
           directory_edit_value = {4'd0, 16'd0, STATE_I, 30'd0};
+        end else if (!replay) begin
+          // No free directory way: a new request is queued ready to replay, and the replay opens the eviction,
+          // so that a new request never takes more than one entry.
+          if (!home_free_four) begin
+            outcome_wait = 1'b1;
+          end else begin
+            home_write0            = 1'b1;
+            home_write0_entry      = fresh;
+            home_write0_entry.kind = (message.opcode == OP_GETM) ? KIND_QUEUED_GETM : KIND_QUEUED_GETS;
+          end
         end else begin
-          // No free directory way: evict one and queue the request behind the eviction.
-          if (!evict_possible || !room_one[QUEUE_RF_FORWARD] || (replay ? !home_free_three : !home_free_four) ||
+          // Evict a directory way and queue the replay again behind the eviction.
+          if (!evict_possible || !room_one[QUEUE_RF_FORWARD] || !home_free_three ||
               ((directory_state[evict_way] == STATE_M) && !wb_any_free)) begin
             outcome_wait = 1'b1;
           end else begin
@@ -740,7 +751,7 @@ module rdc_engine
               push_rf_forward_vector      = directory_vector[evict_way];
             end
             home_write1                = 1'b1;
-            home_write1_entries        = replay ? replay_slot : home_free_second;
+            home_write1_entries        = replay_slot;
             home_write1_entry          = fresh;
             home_write1_entry.kind     = (message.opcode == OP_GETM) ? KIND_QUEUED_GETM : KIND_QUEUED_GETS;
             home_write1_entry.waits_on = free_home_index;
@@ -1032,7 +1043,7 @@ module rdc_engine
     // SOCKET OPERATION: INV OR RECALL TO SOCKETS, THE MESSAGE WAITS
     if (socket_operation) begin
       outcome_wait = 1'b1;
-      if ((socket_operation_forward ? home_free_one : home_free_three) && room_one[QUEUE_LS_FORWARD]) begin
+      if ((socket_operation_forward ? home_free_one : home_free_four) && room_one[QUEUE_LS_FORWARD]) begin
         home_write0             = 1'b1;
         home_write0_entries     = home_free_first;
         home_write0_entry       = '0;

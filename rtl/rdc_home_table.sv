@@ -208,12 +208,37 @@ module rdc_home_table
   // REPLAY CANDIDATE
   // The candidate feeds the lookup address, so the queued requests that may replay are kept in a register
   // of their own, and the candidate is picked without the block, which only withholds it.
+  // Ready entries take turns: after a pick the first ready entry above it goes next, so that a replay
+  // which keeps waiting cannot hide the others. A pick shows as the rise of replay_block.
   logic [15:0] candidate;
   home_entry_t candidate_entry;
+  logic [15:0] turn;               // entries above the last pick
+  logic [15:0] ready_turn;
+  logic [3:0]  picked_index;
+  logic        block_last;
 
-  assign candidate    = lowest_one16(replay_ready);
+  assign ready_turn   = replay_ready & turn;
+  assign candidate    = (|ready_turn) ? lowest_one16(ready_turn) : lowest_one16(replay_ready);
   assign replay_valid = (|replay_ready) && !replay_block;
-  assign replay_index = lowest_index16(replay_ready);
+  assign replay_index = (|ready_turn) ? lowest_index16(ready_turn) : lowest_index16(replay_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      turn       <= '0;
+      block_last <= 1'b0;
+    end else begin
+      block_last <= replay_block;
+      if (replay_block && !block_last) begin
+        for (int i = 0; i < 16; i++) begin
+          turn[i] <= 4'(i) > picked_index;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    picked_index <= replay_index;
+  end
 
   always_comb begin
     candidate_entry = '0;
