@@ -687,10 +687,12 @@ requests, one way, no egress queues or credits, and no data array.
      - The victim is the other way then, and the request waits when both are
        open (Protocol details).
    * - The home table can fill with queued requests that each need an eviction
-     - The model keeps one entry for evictions. The RTL instead opens an
-       eviction only when two entries are free and otherwise leaves the request
-       at the head of its class, which holds no entry. That rule is not
-       model-checked.
+     - A new request leaves one entry for the eviction of a replay (three in
+       the RTL, with the two kept for forwards), and a new request that needs
+       an eviction is queued and evicts on its replay. The message model
+       checks this rule with two entries, where the earlier rule deadlocks.
+       With only the oldest ready replay tried, the model still passes at
+       that size, so it does not show that the turns are needed.
    * - The same-set bypass applied after the tag compare would let a decision
        use a way from the old row
      - The RTL applies the bypass to the rows before the compare.

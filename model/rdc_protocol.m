@@ -23,16 +23,17 @@
 --   - pinning of ways by queued packets and pseudo-LRU order (one way)
 --   - the slice pipeline, which the pipeline model covers
 --
--- The five constants below select the proposed specification changes. With
--- all five false the model follows the Irkutsk-RDC plan and the Irkutsk-RDC
--- interface note as written.
+-- The constants below select the specification changes that the model
+-- found. With each set to false the model follows the rule that the change
+-- replaced.
 
 const
   MEMWR_IN_FORWARD_CLASS: true;  -- MemWr goes in the forward class to the memory socket
   RECALL_WAITS_FOR_DATA: true;   -- a socket holds a Recall that overtook its Data
   GETM_EVICTS_DIRECTORY: true;   -- GetM on an absent line with a full set evicts as GetS does
   VICTIM_WAITS_FOR_HOME: true;   -- a directory victim with an open transaction is not evicted
-  EVICTION_ENTRY_KEPT: true;     -- one home table entry is kept for directory evictions
+  REPLAY_EVICTION_MARGIN: true;  -- a new request leaves one entry for the eviction of a replay
+  REPLAY_TURNS: true;            -- any ready replay may go, not only the oldest
 
   NODE_COUNT: 2;
   SOCKET_COUNT: 2;
@@ -41,7 +42,7 @@ const
   DIRECTORY_WAYS: 1;
   PRB_ENTRIES: 1;
   EVICT_ENTRIES: 1;
-  HOME_ENTRIES: 3;
+  HOME_ENTRIES: 2;
   HOME_BUFFERS: 1;
   TICKET_COUNT: 4;
   LINK_DEPTH: 2;
@@ -784,48 +785,41 @@ begin
   return HOME_ENTRIES;
 end;
 
-function Kept(): 0..1;
+function Margin(): 0..1;
 begin
-  if EVICTION_ENTRY_KEPT then return 1; endif;
+  if REPLAY_EVICTION_MARGIN then return 1; endif;
   return 0;
 end;
 
-function Evictions(): 0..LINE_COUNT;
-var count: 0..LINE_COUNT;
-begin
-  count := 0;
-  for l: LineId do
-    if home.transaction[l].active then
-      if home.transaction[l].kind = HomeEvict then count := count + 1; endif;
-    endif;
-  endfor;
-  return count;
-end;
-
--- entries in use outside the one kept for directory evictions
-function GeneralUsed(): 0..HOME_ENTRIES*2;
-var count: 0..HOME_ENTRIES*2;
+function Used(): 0..HOME_ENTRIES+LINE_COUNT;
+var count: 0..HOME_ENTRIES+LINE_COUNT;
 begin
   count := home.queueCount;
   for l: LineId do
     if home.transaction[l].active then count := count + 1; endif;
   endfor;
-  if Evictions() > 0 then count := count - Kept(); endif;
   return count;
 end;
 
-function RequestEntryFree(needed: 1..2): boolean;
+-- A replay may take the last entry for its eviction, and a new request must
+-- leave the margin.
+function EntryFree(needed: 1..2; fromQueue: boolean): boolean;
 begin
-  return GeneralUsed() + needed <= HOME_ENTRIES - Kept();
+  if fromQueue then return Used() + needed <= HOME_ENTRIES; endif;
+  return Used() + needed + Margin() <= HOME_ENTRIES;
 end;
 
--- an eviction for the head request also queues the request
-function EvictionEntryFree(fromQueue: boolean): boolean;
-var needed: 0..2;
+-- the only request that may replay when replays do not take turns
+function OldestReady(): QueueSearch;
 begin
-  if fromQueue then needed := 0; else needed := 1; endif;
-  if Evictions() >= Kept() then needed := needed + 1; endif;
-  return needed = 0 | RequestEntryFree(needed);
+  for q: QueueIndex do
+    if q < home.queueCount then
+      if !home.transaction[home.queue[q].line].active & FirstQueued(home.queue[q].line) = q then
+        return q;
+      endif;
+    endif;
+  endfor;
+  return HOME_ENTRIES;
 end;
 
 procedure Enqueue(n: NodeId; l: LineId; op: Opcode; ticket: Ticket);
@@ -930,7 +924,7 @@ var d: DirectorySearch; present: boolean; o: NodeId;
 begin
   -- queue behind an open transaction or earlier queued requests
   if !fromQueue & (home.transaction[l].active | FirstQueued(l) != HOME_ENTRIES) then
-    if RequestEntryFree(1) then
+    if EntryFree(1, false) then
       Enqueue(n, l, op, ticket);
       ClearHomeHead();
     endif;
@@ -954,13 +948,25 @@ begin
         if !VICTIM_WAITS_FOR_HOME then
           error "directory victim has an open home transaction";
         endif;
-        if !fromQueue & RequestEntryFree(1) then
+        if !fromQueue & EntryFree(1, false) then
           Enqueue(n, l, op, ticket);
           ClearHomeHead();
         endif;
         return;
       endif;
-      if !EvictionEntryFree(fromQueue) then return; endif;
+      if !fromQueue & REPLAY_EVICTION_MARGIN then
+        -- queued, and the replay opens the eviction
+        if EntryFree(1, false) then
+          Enqueue(n, l, op, ticket);
+          ClearHomeHead();
+        endif;
+        return;
+      endif;
+      if fromQueue then
+        if !EntryFree(1, true) then return; endif;
+      elsif !EntryFree(2, false) then
+        return;
+      endif;
       if home.directory[d].state = DirM & home.buffersUsed = HOME_BUFFERS then return; endif;
       OpenEvict(d);
       if !fromQueue then
@@ -972,7 +978,7 @@ begin
   endif;
 
   -- entries: a queued request turns its own entry into the transaction
-  if !fromQueue & !RequestEntryFree(1) then return; endif;
+  if !fromQueue & !EntryFree(1, false) then return; endif;
   if !(op = GetM & present & home.directory[d].state = DirM) then
     if home.buffersUsed = HOME_BUFFERS then return; endif;
   endif;
@@ -1451,6 +1457,7 @@ endruleset;
 ruleset l: LineId do
   rule "home replay"
     !home.transaction[l].active & FirstQueued(l) != HOME_ENTRIES
+    & (REPLAY_TURNS | OldestReady() = FirstQueued(l))
   ==>
   var q: QueueIndex;
   begin
