@@ -290,7 +290,8 @@ class, because its data has no place in the table.
      - Action
    * - GetS
      - absent, no free way
-     - H (evict) for the other way's line, the request is queued behind it
+     - the request is queued, and its replay opens H (evict) for the other
+       way's line and is queued again behind it
    * - GetS
      - I, S or absent with a free way
      - take a relay entry of the writeback buffer, H (GetS), FwdGetS to the
@@ -350,6 +351,22 @@ a response never waits at all except for a free egress slot. Responses free
 entries, so a full PRB, home table or writeback buffer stalls only the request
 class (design reviews DR1 and DR2). The home never refuses a request.
 
+A new request takes at most one entry of the home and forward table, and only
+while four are free. This holds for queued requests, home transactions and the
+socket operations that requests open. Two of the three entries left are those
+kept for forwards, and the third is for the directory eviction of a replay,
+which keeps its own entry and takes one more. Queued requests therefore hold
+at most 13 entries, and once the open transactions end a replay can always
+open its eviction.
+
+An evict entry of the writeback buffer is freed by a PutAck, which the line's
+home sends only when it takes the PutM, itself a request. A dirty victim
+therefore takes a writeback entry only while two are free, and at most seven
+entries hold evictions. The last entry is left for the home's relay, copy and
+memory-write entries, which responses and the memory socket free. Without it,
+two nodes that evict lines homed at each other can fill both buffers with
+evictions while each home waits for an entry to take the other's PutM.
+
 Requests from the local sockets (remote lines, on ls_in) and requests from the
 fabric (local lines, on rf_in) have their own input slots in the slice and their
 own slice credits in the top, because shared ones deadlock. Take the same
@@ -376,12 +393,18 @@ RTL, the testbench or the protocol model.
 - A PRB entry holds set, way, kind and socket. The line itself is the tag of its
   way, which is in state P until the fill.
 - The directory victim is the way that the set's LRU bit names, or the other
-  way if that one has an open home transaction. If both have one, the request
+  way if that one has an open home transaction. If both have one, the replay
   waits. GetM evicts a directory entry in the same way as GetS. An S entry with
   an empty vector is dropped at once and the request tried again.
 - A replayed request that meets an eviction of its own line is queued again
   behind it. After a request has waited, a ready replay goes ahead of new
-  requests, so that the table always drains.
+  requests, so that the table always drains. Ready replays take turns, the
+  next being the first ready entry above the last one picked, so that a replay
+  which keeps waiting cannot hold back the others.
+- An answer counts only once the transaction has asked for it. Memory Data is
+  expected after the FwdGetM to the memory socket (after the last InvAck for a
+  GetM with other sharers), Done after the relayed Data, and one PutAck for
+  each eviction.
 - A miss waits while any way of its set has an open socket operation or an array
   write in progress, rather than taking a second victim. An upgrade (GetM on S
   with no holders) waits while its way is pinned.
@@ -670,10 +693,12 @@ requests, one way, no egress queues or credits, and no data array.
      - The victim is the other way then, and the request waits when both are
        open (Protocol details).
    * - The home table can fill with queued requests that each need an eviction
-     - The model keeps one entry for evictions. The RTL instead opens an
-       eviction only when two entries are free and otherwise leaves the request
-       at the head of its class, which holds no entry. That rule is not
-       model-checked.
+     - A new request leaves one entry for the eviction of a replay (three in
+       the RTL, with the two kept for forwards), and a new request that needs
+       an eviction is queued and evicts on its replay. The message model
+       checks this rule with two entries, where the earlier rule deadlocks.
+       With only the oldest ready replay tried, the model still passes at
+       that size, so it does not show that the turns are needed.
    * - The same-set bypass applied after the tag compare would let a decision
        use a way from the old row
      - The RTL applies the bypass to the rows before the compare.

@@ -66,9 +66,11 @@ module rdc_engine
 
   // WRITEBACK ENTRIES
   input  logic [7:0]                          wb_evict_match,
+  input  logic                                wb_evict_open,
   input  logic                                wb_data_held,
   input  logic [7:0]                          wb_free_first,
   input  logic                                wb_any_free,
+  input  logic                                wb_two_free,
   input  logic [7:0]                          wb_valid,
   output logic                                wb_allocate,
   output logic                                wb_allocate_evict,
@@ -439,8 +441,9 @@ module rdc_engine
     fresh.way   = {1'b0, directory_found ? directory_index : free_way};
     fresh.entry = free_buffer;
 
-    // Replays convert their own entry, new requests take a free one and leave two for forwards.
-    home_slot_ok = replay || home_free_three;
+    // Replays convert their own entry. Every new request leaves three entries free, two for forwards and
+    // one for the eviction of a replay, so that queued requests can never fill the table against it.
+    home_slot_ok = replay || home_free_four;
 
     if (!r_valid) begin
       outcome_wait = 1'b0;
@@ -566,7 +569,7 @@ module rdc_engine
       end else if ((message.opcode == OP_GETS) || (message.opcode == OP_GETM)) begin
         if (!replay && chain_exists) begin
           // Queue behind the last transaction or request of the line.
-          if (!home_free_three) begin
+          if (!home_free_four) begin
             outcome_wait = 1'b1;
           end else begin
             home_write0             = 1'b1;
@@ -597,7 +600,7 @@ module rdc_engine
         end else if (wb_data_held) begin
           // A MemWr or relayed Data of the line is still in the buffer, and no forward to the memory socket
           // may overtake it. A new request is queued ready to replay, and a replay simply tries again.
-          if (replay || !home_free_three) begin
+          if (replay || !home_free_four) begin
             outcome_wait = 1'b1;
           end else begin
             home_write0            = 1'b1;
@@ -708,9 +711,19 @@ module rdc_engine
           directory_edit       = 1'b1;
           directory_edit_way   = evict_way;
           directory_edit_value = {4'd0, 16'd0, STATE_I, 30'd0};
+        end else if (!replay) begin
+          // No free directory way: a new request is queued ready to replay, and the replay opens the eviction,
+          // so that a new request never takes more than one entry.
+          if (!home_free_four) begin
+            outcome_wait = 1'b1;
+          end else begin
+            home_write0            = 1'b1;
+            home_write0_entry      = fresh;
+            home_write0_entry.kind = (message.opcode == OP_GETM) ? KIND_QUEUED_GETM : KIND_QUEUED_GETS;
+          end
         end else begin
-          // No free directory way: evict one and queue the request behind the eviction.
-          if (!evict_possible || !room_one[QUEUE_RF_FORWARD] || (replay ? !home_free_three : !home_free_four) ||
+          // Evict a directory way and queue the replay again behind the eviction.
+          if (!evict_possible || !room_one[QUEUE_RF_FORWARD] || !home_free_three ||
               ((directory_state[evict_way] == STATE_M) && !wb_any_free)) begin
             outcome_wait = 1'b1;
           end else begin
@@ -738,7 +751,7 @@ module rdc_engine
               push_rf_forward_vector      = directory_vector[evict_way];
             end
             home_write1                = 1'b1;
-            home_write1_entries        = replay ? replay_slot : home_free_second;
+            home_write1_entries        = replay_slot;
             home_write1_entry          = fresh;
             home_write1_entry.kind     = (message.opcode == OP_GETM) ? KIND_QUEUED_GETM : KIND_QUEUED_GETS;
             home_write1_entry.waits_on = free_home_index;
@@ -885,17 +898,19 @@ module rdc_engine
           push_rf_response.node           = home_node;
           push_rf_response.req_node       = node_id;
         end
-      end else if ((message.opcode == OP_PUTACK) && buffer_busy) begin
+      end else if ((message.opcode == OP_PUTACK) && wb_evict_open) begin
         wb_close[buffer_index] = 1'b1;
       end else begin
         outcome_error = 1'b1;
       end
 
     // HOME ROLE, ANSWERS
+    // An answer counts only once the transaction has asked for it. Memory Data must wait for the FwdGetM
+    // that follows the last InvAck, and Done for the relayed Data, or they are errors.
     end else begin
       if (!home_open) begin
         outcome_error = 1'b1;
-      end else if ((message.opcode == OP_DONE) && message.link && home_entry.done_due &&
+      end else if ((message.opcode == OP_DONE) && message.link && home_entry.done_due && !home_entry.relay_due &&
                    (home_entry.node == message.src_node) && (home_entry.kind != KIND_HOME_EVICT)) begin
         updated.done_due = 1'b0;
       end else if ((message.opcode == OP_INVACK) && message.link && ((home_entry.vector & node_bit) != 16'd0)) begin
@@ -920,7 +935,8 @@ module rdc_engine
         end else begin
           updated.copy_due = 1'b0;
         end
-      end else if ((message.opcode == OP_DATA) && !message.link && home_entry.relay_due) begin
+      end else if ((message.opcode == OP_DATA) && !message.link && home_entry.relay_due &&
+                   !home_entry.forward_after_inv && (message.src_socket == memory_socket)) begin
         if (!room_one[QUEUE_RF_RESPONSE]) begin
           outcome_wait = 1'b1;
         end else begin
@@ -989,7 +1005,9 @@ module rdc_engine
         socket_operation_way    = victim;
         socket_operation_key    = victim_key;
         socket_operation_vector = way_holders[victim];
-      end else if ((way_state[victim] == STATE_M) ? (!wb_any_free || !room_two) : !room_one[QUEUE_RF_REQUEST]) begin
+      end else if ((way_state[victim] == STATE_M) ? (!wb_two_free || !room_two) : !room_one[QUEUE_RF_REQUEST]) begin
+        // A dirty victim leaves one writeback entry free. Its PutAck comes only when the line's home takes
+        // the PutM, and a home built like this one needs an entry for that.
         outcome_wait = 1'b1;
       end else begin
         prb_allocate      = 1'b1;
@@ -1025,7 +1043,7 @@ module rdc_engine
     // SOCKET OPERATION: INV OR RECALL TO SOCKETS, THE MESSAGE WAITS
     if (socket_operation) begin
       outcome_wait = 1'b1;
-      if ((socket_operation_forward ? home_free_one : home_free_three) && room_one[QUEUE_LS_FORWARD]) begin
+      if ((socket_operation_forward ? home_free_one : home_free_four) && room_one[QUEUE_LS_FORWARD]) begin
         home_write0             = 1'b1;
         home_write0_entries     = home_free_first;
         home_write0_entry       = '0;

@@ -268,9 +268,11 @@ module rdc_slice
 
   // WRITEBACK ENTRIES
   logic [7:0]       wb_evict_match;
+  logic             wb_evict_open;
   logic             wb_data_held;
   logic [7:0]       wb_free_first;
   logic             wb_any_free;
+  logic             wb_two_free;
   logic             wb_allocate;
   logic             wb_allocate_evict;
   logic [36:0]      wb_allocate_key;
@@ -300,9 +302,11 @@ module rdc_slice
     .capture           (capture),
     .lookup_key        (message.key),
     .evict_match       (wb_evict_match),
+    .evict_open        (wb_evict_open),
     .data_held         (wb_data_held),
     .free_first        (wb_free_first),
     .any_free          (wb_any_free),
+    .two_free          (wb_two_free),
     .allocate          (wb_allocate),
     .allocate_evict    (wb_allocate_evict),
     .allocate_key      (wb_allocate_key),
@@ -468,9 +472,11 @@ module rdc_slice
     .prb_allocate_socket           (prb_allocate_socket),
     .prb_release                   (prb_release),
     .wb_evict_match                (wb_evict_match),
+    .wb_evict_open                 (wb_evict_open),
     .wb_data_held                  (wb_data_held),
     .wb_free_first                 (wb_free_first),
     .wb_any_free                   (wb_any_free),
+    .wb_two_free                   (wb_two_free),
     .wb_valid                      (wb_valid),
     .wb_allocate                   (wb_allocate),
     .wb_allocate_evict             (wb_allocate_evict),
