@@ -406,24 +406,36 @@ module rdc_tb;
   // ==================== RUNS ====================
 
   // WORKLOAD
-  // Reads that hit lines shared here keep ls_out busy, and forwards for lines
-  // held here in M keep rf_out busy.
+  // Reads that hit lines shared here keep ls_out busy, and FwdGetM for lines
+  // held here in M keep rf_out busy. Each read picks one of 128 lines at
+  // random, so the hits fall on the slices by the address hash and not in turn.
+  localparam int WORKLOAD_SEED = 5;         // order of the hits, +workload_seed=N for another
+  localparam int WORKLOAD_WINDOWS = 6;
+  localparam int WORKLOAD_WINDOW = 1000;
+  localparam int WORKLOAD_FLOOR = 999;      // flits a window, 998.6 rounded up
+
   task automatic test_workload();
     line_t hits[$];
     line_t owned[$];
-    int window;
+    int seed;
     int settle;
-    longint unsigned ls_start, rf_start, ls_flits, rf_flits;
+    int short_windows;
+    longint unsigned ls_start, rf_start, ls_total, rf_total;
+    longint unsigned ls_flits[WORKLOAD_WINDOWS];
+    longint unsigned rf_flits[WORKLOAD_WINDOWS];
     real figure;
 
-    window = 2000;
     settle = 300;
-    for (int i = 0; i < 64; i++) hits.push_back(new_line(pick_home(i), i % 8, i / 8));
-    for (int i = 0; i < 760; i++) owned.push_back(new_line(pick_home(i + 1), i % 8, 8 + (i / 8) % 120));
+    for (int i = 0; i < 128; i++) hits.push_back(new_line(pick_home(i), i % 8, i / 8));
+    for (int i = 0; i < 3300; i++) owned.push_back(new_line(pick_home(i + 1), i % 8, 16 + (i / 8) % 112));
 
+    // Six windows of FwdGetM need about 3,200 lines in M, warmed in parts to bound each wait.
     warm_shared(hits, 0, "workload warm-up of shared lines");
-    warm_modified(owned, "workload warm-up of modified lines");
+    for (int first = 0; first < owned.size(); first += 660)
+      warm_modified(owned[first : first + 659], "workload warm-up of modified lines");
 
+    if (!$value$plusargs("workload_seed=%d", seed)) seed = WORKLOAD_SEED;
+    void'($urandom(seed));
     hit_next = 0;
     owned_next = 0;
     feeding = 1;
@@ -431,12 +443,11 @@ module rdc_tb;
       while (feeding) begin
         sync();
         for (int tries = 0; tries < 16 && ls_tx.depth(CLS_REQ) < 6; tries++) begin
-          void'(sockets.read_again((hit_next / hits.size()) % 4, hits[hit_next % hits.size()]));
+          void'(sockets.read_again(hit_next % 4, hits[urand_range(0, hits.size() - 1)]));
           hit_next++;
         end
         while (rf_tx.depth(CLS_FWD) < 6 && owned_next < owned.size() && fabric.forwards_out - fabric.forwards_done < 48) begin
-          void'(fabric.home_forward(owned[owned_next], owned_next % 4 == 3 ? OP_FWDGETM : OP_FWDGETS,
-                                    fabric.other_node(ref_model.node)));
+          void'(fabric.home_forward(owned[owned_next], OP_FWDGETM, fabric.other_node(ref_model.node)));
           owned_next++;
         end
       end
@@ -445,14 +456,31 @@ module rdc_tb;
     wait_cycles(settle);
     ls_start = ls_rx.total_flits;
     rf_start = rf_rx.total_flits;
-    wait_cycles(window);
-    ls_flits = ls_rx.total_flits - ls_start;
-    rf_flits = rf_rx.total_flits - rf_start;
-    if (owned_next >= owned.size()) tb_fail("workload: forward lines ran out before the window closed");
+    for (int w = 0; w < WORKLOAD_WINDOWS; w++) begin
+      ls_flits[w] = ls_rx.total_flits;
+      rf_flits[w] = rf_rx.total_flits;
+      wait_cycles(WORKLOAD_WINDOW);
+      ls_flits[w] = ls_rx.total_flits - ls_flits[w];
+      rf_flits[w] = rf_rx.total_flits - rf_flits[w];
+    end
+    ls_total = ls_rx.total_flits - ls_start;
+    rf_total = rf_rx.total_flits - rf_start;
+    if (owned_next >= owned.size()) tb_fail("workload: forward lines ran out before the last window closed");
     feeding = 0;
-    figure = 1000.0 * real'(ls_flits < rf_flits ? ls_flits : rf_flits) / real'(window);
-    $display("workload: ls_out %0d flits, rf_out %0d flits in %0d cycles", ls_flits, rf_flits, window);
+    figure = 1000.0 * real'(ls_total < rf_total ? ls_total : rf_total) / real'(WORKLOAD_WINDOWS * WORKLOAD_WINDOW);
+    $display("workload: ls_out %0d flits, rf_out %0d flits in %0d cycles", ls_total, rf_total, WORKLOAD_WINDOWS * WORKLOAD_WINDOW);
     $display("FIGURE out_beats_per_kcycle %0.1f", figure);
+
+    short_windows = 0;
+    for (int w = 0; w < WORKLOAD_WINDOWS; w++) begin
+      tb_note($sformatf("workload window %0d: ls_out %0d flits, rf_out %0d flits", w, ls_flits[w], rf_flits[w]));
+      if (ls_flits[w] < WORKLOAD_FLOOR || rf_flits[w] < WORKLOAD_FLOOR) begin
+        $display("BENCH FAIL workload: window %0d moved %0d flits on ls_out and %0d on rf_out in %0d cycles, below %0d",
+                 w, ls_flits[w], rf_flits[w], WORKLOAD_WINDOW, WORKLOAD_FLOOR);
+        short_windows++;
+      end
+    end
+    if (short_windows > 0) tb_fail($sformatf("workload: %0d of %0d windows below %0d flits", short_windows, WORKLOAD_WINDOWS, WORKLOAD_FLOOR));
     wait_idle(8000, "workload measurement");
 
     // Every other message kind, so that the run's activity covers the whole protocol.
