@@ -31,6 +31,8 @@ package rdc_fabric_pkg;
     int    drop_percent;
     int    max_open;
     int    node_open;
+    bit    hold_invack;           // remote nodes keep their InvAck until released
+    msg_t  invack_held[$];
 
     // activity
     longint unsigned home_requests;
@@ -59,11 +61,13 @@ package rdc_fabric_pkg;
       putm_percent = 30;
       drop_percent = 10;
       max_open = 12;
+      hold_invack = 0;
       reset();
     endfunction
 
     function void reset();
       timed.delete();
+      invack_held.delete();
       node_open = 0;
       home_requests = 0;
       putm_in = 0;
@@ -469,7 +473,8 @@ package rdc_fabric_pkg;
           ref_model.set_rnode(n, m.line, h);
           a = fabric_msg(OP_INVACK, n, m.line);
           a.req_node = m.req_node;
-          tx.push(a);
+          if (hold_invack) invack_held.push_back(a);
+          else tx.push(a);
         end
 
         OP_FWDGETS, OP_FWDGETM: begin
@@ -516,6 +521,12 @@ package rdc_fabric_pkg;
       endcase
     endfunction
 
+    // The held answers leave in the order their Inv arrived.
+    function void release_invacks();
+      hold_invack = 0;
+      while (invack_held.size() > 0) tx.push(invack_held.pop_front());
+    endfunction
+
     function void node_tick();
       bit [3:0] n;
       line_t line;
@@ -553,7 +564,7 @@ package rdc_fabric_pkg;
     function bit idle();
       line_t line;
       home_t h;
-      if (node_open != 0 || timed.size() != 0) return 0;
+      if (node_open != 0 || timed.size() != 0 || invack_held.size() != 0) return 0;
       if (ref_model.homes.first(line)) begin
         do begin
           h = ref_model.homes[line];

@@ -127,6 +127,11 @@ module rdc_tb;
   bit    rf_probe_armed = 0;
   longint unsigned rf_probe_cycle = 0;
 
+  // Data for this line on rf_out fails the run while armed
+  line_t data_guard_line = '0;
+  bit    data_guard_armed = 0;
+  string data_guard_reason = "";
+
   function automatic void reset_models();
     ref_model.reset_node();
     ref_model.node = 4'd0;
@@ -138,6 +143,7 @@ module rdc_tb;
     fabric.reset();
     probe_armed = 0;
     rf_probe_armed = 0;
+    data_guard_armed = 0;
   endfunction
 
   function automatic void check_quiet(string when);
@@ -214,6 +220,11 @@ module rdc_tb;
         if (rf_probe_armed && m.op == OP_DATA && m.line == rf_probe_line) begin
           rf_probe_cycle = first;
           rf_probe_armed = 0;
+        end
+        if (data_guard_armed && m.op == OP_DATA && m.line == data_guard_line) begin
+          data_guard_armed = 0;
+          tb_fail(data_guard_reason);
+          continue;
         end
         fabric.receive(m);
       end
@@ -358,6 +369,7 @@ module rdc_tb;
     fabric.hold_putack = 0;
     sockets.write_back_at_once = 0;
     sockets.release_memory();
+    fabric.release_invacks();
   endtask
 
   task automatic drain(string what);
@@ -1441,10 +1453,95 @@ module rdc_tb;
     reg_write_ok(REG_ERROR, 32'h01);
     reg_read_expect(REG_ERROR, 32'h0);
 
+    unsolicited_memory_data();
+
     // the block still works
     build_random_pools();
     random_phase(1500, 0);
     drain("traffic after errors");
+  endtask
+
+  // UNSOLICITED MEMORY DATA
+  // Node 10 shares a local line and node 14 asks for it in M, so the home
+  // must collect node 10's InvAck before it reads memory. Node 10 answers its
+  // Inv 400 cycles late, and 100 cycles after the Inv the memory socket sends
+  // a Data for the line that no forward asked for. That Data is a protocol
+  // error, and node 14 must get the memory's answer to the FwdGetM that
+  // follows the InvAck.
+  task automatic unsolicited_memory_data();
+    bit [3:0] nodes_before[$];
+    bit [3:0] sharer;
+    bit [3:0] writer;
+    bit [31:0] error_bits;
+    bit [31:0] expected;
+    bit error;
+    line_t line;
+    msg_t m;
+    longint unsigned start;
+    longint unsigned inv_cycle;
+    longint unsigned reads_before;
+
+    sharer = 4'd10;
+    writer = 4'd14;
+    nodes_before = ref_model.remote_nodes;
+    ref_model.remote_nodes.push_back(sharer);
+    ref_model.remote_nodes.push_back(writer);
+    line = new_line(ref_model.node, 2, 81);
+    expected = 32'h1 << slice_of(line);
+
+    sync();
+    if (!fabric.node_request(sharer, line, REQ_GETS)) tb_fail("bench: node read not possible");
+    wait_idle(2000, "unsolicited memory Data, warm-up");
+
+    // the Inv reaches node 10, whose InvAck is held
+    sync();
+    fabric.hold_invack = 1;
+    reads_before = sockets.memory_reads;
+    if (!fabric.node_request(writer, line, REQ_GETM)) tb_fail("bench: node write not possible");
+    start = cycle;
+    while (fabric.invack_held.size() == 0) begin
+      sync();
+      if (cycle - start > 500)
+        tb_fail($sformatf("unsolicited memory Data: no Inv to node %0d for the GetM of node %0d", sharer, writer));
+    end
+    inv_cycle = cycle;
+    data_guard_line = line;
+    data_guard_reason = $sformatf("unsolicited memory Data: node %0d was sent Data for line %010h before node %0d's InvAck, when the only memory Data was one that no forward asked for",
+                                  writer, line, sharer);
+    data_guard_armed = 1;
+
+    wait_cycles(100);
+    sync();
+    m = sockets.socket_msg(OP_DATA, int'(memory_socket_of(line)), line);
+    m.req_node = writer;
+    m.req_socket = 0;
+    m.data = value_of(line, 32'hbad);
+    ls_tx.push(m);
+    wait_cycles(150);
+
+    // dropped, credited and flagged, with no read of memory yet
+    if (sockets.memory_reads != reads_before)
+      tb_fail($sformatf("unsolicited memory Data: a forward for line %010h reached the memory socket before node %0d's InvAck", line, sharer));
+    if (ls_tx.credits[CLS_RSP] != RECEIVE_SLOTS)
+      tb_fail($sformatf("unsolicited memory Data: ls_in holds %0d response credits 150 cycles after the dropped Data, not %0d",
+                        ls_tx.credits[CLS_RSP], RECEIVE_SLOTS));
+    reg_access(0, REG_ERROR, 0, error_bits, error);
+    if (error || error_bits != expected)
+      tb_fail($sformatf("unsolicited memory Data: ERROR reads %08h after the Data that no forward asked for, expected %08h (slice %0d)",
+                        error_bits, expected, slice_of(line)));
+    while (cycle < inv_cycle + 400) sync();
+
+    // node 14 is served from memory once the InvAck is in
+    data_guard_armed = 0;
+    fabric.release_invacks();
+    wait_node(writer, line, 1000, "unsolicited memory Data after the InvAck");
+    if (sockets.memory_reads != reads_before + 1)
+      tb_fail($sformatf("unsolicited memory Data: %0d memory reads for the GetM of node %0d, expected the one FwdGetM after the InvAck",
+                        sockets.memory_reads - reads_before, writer));
+    wait_idle(2000, "unsolicited memory Data");
+    reg_write_ok(REG_ERROR, expected);
+    reg_read_expect(REG_ERROR, 32'h0);
+    ref_model.remote_nodes = nodes_before;
   endtask
 
   // ==================== SWEEPS AND CORNERS ====================
