@@ -2451,13 +2451,80 @@ module rdc_tb;
     drain("grant");
   endtask
 
+  // WRITEBACK BUFFER ACROSS TWO NODES
+  // Node 2 stands in for a second copy of this block. It owns eight local
+  // lines of slice 4, and this node holds 32 of its lines in M, filling eight
+  // sets of slice 4. Eight misses into those sets take every writeback entry
+  // of the slice with evictions to node 2, which holds their PutAck because
+  // its own writeback entries wait on ours. Node 2's PutM for the local lines
+  // must still be taken while those PutAck stay held.
+  task automatic review_writeback_two_nodes();
+    bit [3:0] peer;
+    line_t ours[$];
+    line_t theirs[$];
+    line_t misses[$];
+    holder_t h;
+    int taken;
+    longint unsigned writes_before;
+    longint unsigned start;
+
+    peer = ref_model.remote_nodes[0];
+    for (int j = 0; j < 8; j++) ours.push_back(new_line(ref_model.node, 4, 60 + j));
+    for (int set = 0; set < 8; set++) begin
+      for (int way = 0; way < 4; way++) theirs.push_back(new_line(peer, 4, 100 + set));
+      misses.push_back(new_line(peer, 4, 100 + set));
+    end
+    sync();
+    foreach (ours[j]) if (!fabric.node_request(peer, ours[j], REQ_GETM)) tb_fail("bench: node write not possible");
+    wait_idle(4000, "writeback across two nodes, warm-up of local lines");
+    warm_modified(theirs, "writeback across two nodes, warm-up of remote lines");
+
+    // our evictions fill the writeback buffer of slice 4
+    sync();
+    fabric.hold_putack = 1;
+    foreach (misses[i]) void'(sockets.request(i % 4, misses[i], REQ_GETS));
+    start = cycle;
+    while (fabric.putm_open < 8) begin
+      sync();
+      if (cycle - start > 2000)
+        tb_fail($sformatf("writeback across two nodes: only %0d of 8 evictions of slice 4 reached node %0d", fabric.putm_open, peer));
+    end
+    wait_cycles(50);
+
+    // node 2 writes back its lines
+    writes_before = sockets.memory_writes;
+    sync();
+    foreach (ours[j]) begin
+      fabric.node_write(peer, ours[j]);
+      if (!fabric.node_write_back(peer, ours[j])) tb_fail("bench: node writeback not possible");
+    end
+    start = cycle;
+    do begin
+      sync();
+      taken = 0;
+      foreach (ours[j]) begin
+        h = ref_model.rnode(peer, ours[j]);
+        if (!h.putm) taken++;
+      end
+      if (cycle - start > 1000)
+        tb_fail($sformatf("writeback across two nodes: %0d of 8 PutM from node %0d got PutAck and %0d MemWr left in 1000 cycles, while the 8 evictions of slice 4 to that node waited for their PutAck",
+                          taken, peer, sockets.memory_writes - writes_before));
+    end while (taken < 8 || sockets.memory_writes - writes_before < 8);
+    if (fabric.putm_open != 8) tb_fail("bench: a PutAck for an eviction left while PutAck was held");
+
+    sync();
+    fabric.hold_putack = 0;
+    drain("writeback across two nodes");
+  endtask
+
   task automatic review_case(int n);
     case (n)
       1: review_request_slots();
       2: review_pinned_way();
       3: review_victims();
       4: review_forward_entries();
-      default: review_grant_credit();
+      5: review_grant_credit();
+      default: review_writeback_two_nodes();
     endcase
   endtask
 
@@ -2468,10 +2535,12 @@ module rdc_tb;
     string cases;
     int ls_credits[3];
     int rf_credits[3];
+    bit [3:0] nodes[$];
 
     // +cases=2345 runs a subset, for measurements that need every run to pass
-    if (!$value$plusargs("cases=%s", cases)) cases = "12345";
-    for (int n = 1; n <= 5; n++) begin
+    if (!$value$plusargs("cases=%s", cases)) cases = "123456";
+    nodes = ref_model.remote_nodes;
+    for (int n = 1; n <= 6; n++) begin
       bit chosen;
       chosen = 0;
       for (int i = 0; i < cases.len(); i++) if (cases[i] == 8'h30 + 8'(n)) chosen = 1;
@@ -2507,6 +2576,7 @@ module rdc_tb;
       join
       if (case_missed) missed.push_back($sformatf("review case %0d: %s", n, case_miss));
       else tb_note($sformatf("review case %0d passed", n));
+      ref_model.remote_nodes = nodes;
     end
 
     // $finish ends the run at the end of this time step, so nothing may follow
