@@ -218,6 +218,13 @@ package rdc_link_pkg;
       to_give[c] += count;
     endfunction
 
+    // Returns some of the credits held back by stall_class.
+    function void return_owed(int c, int count);
+      if (count > owed[c]) count = owed[c];
+      owed[c] -= count;
+      to_give[c] += count;
+    endfunction
+
     function bit idle();
       return !have_first && inbox.size() == 0;
     endfunction

@@ -2517,6 +2517,135 @@ module rdc_tb;
     drain("writeback across two nodes");
   endtask
 
+  // RESPONSE BEHIND A STAGED PUTM
+  // Lines L1 and L2 of slice 5 are the pseudo-LRU victims of two full sets
+  // in M. While rf_out gives no request credit back, a miss evicts L1 with
+  // just enough credits for its PutM and GetS, and L1's home answers the PutM
+  // with a FwdGetS, which the fabric holds back. A second miss evicts L2,
+  // whose PutM then waits for a request credit. The forward is then let go
+  // and must be answered from the writeback buffer at once.
+  localparam int STAGED_LIMIT = 100;        // cycles from a forward or memory Data to its answer
+
+  task automatic review_staged_putm();
+    line_t first_set[$];
+    line_t second_set[$];
+    line_t others[$];
+    line_t first_miss;
+    line_t second_miss;
+    home_t h;
+    longint unsigned start;
+
+    for (int w = 0; w < 4; w++) first_set.push_back(new_line(pick_home(w), 5, 90));
+    for (int w = 0; w < 4; w++) second_set.push_back(new_line(pick_home(w + 1), 5, 91));
+    first_miss = new_line(pick_home(2), 5, 90);
+    second_miss = new_line(pick_home(3), 5, 91);
+    for (int k = 0; k < 16; k++) others.push_back(new_line(pick_home(k), k % 5, 92 + k / 5));
+    foreach (first_set[w]) warm_modified('{first_set[w]}, "staged PutM, warm-up");
+    foreach (second_set[w]) warm_modified('{second_set[w]}, "staged PutM, warm-up");
+
+    // misses of other slices spend the request credits of rf_out, one at a time
+    sync();
+    rf_rx.stall_class[CLS_REQ] = 1;
+    foreach (others[k]) begin
+      if (rf_rx.held[CLS_REQ] <= 1) break;
+      void'(sockets.request(k % 4, others[k], REQ_GETS));
+      wait_sockets(1000, "staged PutM, misses of other slices");
+    end
+    if (rf_rx.held[CLS_REQ] > 1) tb_fail("bench: staged PutM did not spend the rf_out request credits");
+
+    // L1 leaves, and its home's FwdGetS waits in the fabric
+    sync();
+    h = ref_model.home(first_set[0]);
+    h.putm_cross = 1;
+    ref_model.set_home(first_set[0], h);
+    fabric.cross_count = 1;
+    rf_tx.enable = 0;
+    void'(sockets.request(0, first_miss, REQ_GETS));
+    wait_cycles(60);
+    sync();
+    rf_rx.return_owed(CLS_REQ, 3);
+    start = cycle;
+    do begin
+      sync();
+      h = ref_model.home(first_set[0]);
+      if (cycle - start > 500) tb_fail("staged PutM: PutM of the first victim did not reach its home");
+    end while (!h.putm_waiting || ref_model.home(first_miss).txn != HOME_SERVE);
+    h.putm_cross = 0;
+    ref_model.set_home(first_set[0], h);
+
+    // L2's PutM has no credit
+    sync();
+    void'(sockets.request(1, second_miss, REQ_GETS));
+    wait_cycles(100);
+    if (ref_model.home(second_set[0]).node_state != ST_M || rf_rx.held[CLS_REQ] > 1)
+      tb_fail("bench: staged PutM has no second eviction waiting for an rf_out request credit");
+
+    // the forward arrives
+    sync();
+    rf_tx.probe_line = first_set[0];
+    rf_tx.probe_armed = 1;
+    rf_tx.enable = 1;
+    do begin
+      sync();
+      h = ref_model.home(first_set[0]);
+      if (!rf_tx.probe_armed && cycle - rf_tx.probe_cycle > STAGED_LIMIT)
+        tb_fail($sformatf("staged PutM: FwdGetS of line %010h not answered from the writeback buffer in %0d cycles (Data %0d, CopyBack %0d) while the PutM of line %010h waited for an rf_out request credit",
+                          first_set[0], STAGED_LIMIT, h.fwd_data, h.fwd_copy, second_set[0]));
+    end while (h.txn != HOME_IDLE);
+
+    sync();
+    rf_rx.stall_class[CLS_REQ] = 0;
+    drain("staged PutM");
+  endtask
+
+  // RELAY BEHIND A STAGED MEMWR
+  // The case starts with no ls_out request credit. A node writes back a local
+  // line of slice 3, so its MemWr waits, and another node then reads a second
+  // local line of the slice. The memory's Data must be relayed at once.
+  task automatic review_staged_memwr();
+    line_t written;
+    line_t read;
+    bit [3:0] writer;
+    bit [3:0] reader;
+    holder_t h;
+    longint unsigned writes_before;
+    longint unsigned start;
+
+    writer = ref_model.remote_nodes[0];
+    reader = ref_model.remote_nodes[1];
+    written = new_line(ref_model.node, 3, 40);
+    read = new_line(ref_model.node, 3, 41);
+    sync();
+    if (!fabric.node_request(writer, written, REQ_GETM)) tb_fail("bench: node write not possible");
+    wait_idle(2000, "staged MemWr, warm-up");
+
+    writes_before = sockets.memory_writes;
+    sync();
+    fabric.node_write(writer, written);
+    if (!fabric.node_write_back(writer, written)) tb_fail("bench: node writeback not possible");
+    wait_idle(2000, "staged MemWr, writeback");
+    wait_cycles(20);
+
+    sync();
+    ls_tx.probe_line = read;
+    ls_tx.probe_armed = 1;
+    if (!fabric.node_request(reader, read, REQ_GETS)) tb_fail("bench: node read not possible");
+    start = cycle;
+    do begin
+      sync();
+      h = ref_model.rnode(reader, read);
+      if (ls_tx.probe_armed && cycle - start > 500) tb_fail("staged MemWr: no memory Data for the GetS");
+      if (!ls_tx.probe_armed && cycle - ls_tx.probe_cycle > STAGED_LIMIT)
+        tb_fail($sformatf("staged MemWr: memory Data of line %010h not relayed to node %0d in %0d cycles while the MemWr of line %010h waited for an ls_out request credit",
+                          read, reader, STAGED_LIMIT, written));
+    end while (h.pending != REQ_NONE);
+    if (sockets.memory_writes != writes_before) tb_fail("staged MemWr: MemWr reached memory with no ls_out request credit given");
+
+    sync();
+    ls_rx.give_credits(CLS_REQ, 2);
+    drain("staged MemWr");
+  endtask
+
   task automatic review_case(int n);
     case (n)
       1: review_request_slots();
@@ -2524,7 +2653,9 @@ module rdc_tb;
       3: review_victims();
       4: review_forward_entries();
       5: review_grant_credit();
-      default: review_writeback_two_nodes();
+      6: review_writeback_two_nodes();
+      7: review_staged_putm();
+      default: review_staged_memwr();
     endcase
   endtask
 
@@ -2538,9 +2669,9 @@ module rdc_tb;
     bit [3:0] nodes[$];
 
     // +cases=2345 runs a subset, for measurements that need every run to pass
-    if (!$value$plusargs("cases=%s", cases)) cases = "123456";
+    if (!$value$plusargs("cases=%s", cases)) cases = "12345678";
     nodes = ref_model.remote_nodes;
-    for (int n = 1; n <= 6; n++) begin
+    for (int n = 1; n <= 8; n++) begin
       bit chosen;
       chosen = 0;
       for (int i = 0; i < cases.len(); i++) if (cases[i] == 8'h30 + 8'(n)) chosen = 1;
@@ -2554,6 +2685,7 @@ module rdc_tb;
         rf_credits[CLS_RSP] = 2;
       end
       if (n == 5) rf_credits[CLS_REQ] = 0;
+      if (n == 8) ls_credits[CLS_REQ] = 0;
 
       // leftovers of a missed case go with the reset
       keep_going = 1;
