@@ -2646,6 +2646,97 @@ module rdc_tb;
     drain("staged MemWr");
   endtask
 
+  // HOME TABLE FILL
+  // Fourteen remote nodes each keep one request open for one of three local
+  // lines of a single directory set of slice 4, chosen at random, and ask
+  // again one to three cycles after their Data. Memory and the fabric answer
+  // at once. Every request must be served.
+  localparam int FILL_SEED = 3;             // order of the requests, +fill_seed=N for another
+  localparam int FILL_CYCLES = 3000;
+  localparam int FILL_STALL = 1000;         // cycles without a served request that count as a hang
+
+  task automatic review_home_table_fill();
+    bit [3:0] nodes[$];
+    line_t lines[3];
+    line_t line;
+    holder_t h;
+    bit was_open[16];
+    longint unsigned next_request[16];
+    longint unsigned start;
+    longint unsigned last_served;
+    int served;
+    int open;
+    bit node_open;
+    int seed;
+
+    if (!$value$plusargs("fill_seed=%d", seed)) seed = FILL_SEED;
+    void'($urandom(seed));
+    for (int n = 0; n < 15; n++) if (n != ref_model.node) nodes.push_back(4'(n));
+    ref_model.remote_nodes = nodes;
+    foreach (lines[j]) lines[j] = new_line(ref_model.node, 4, 20);
+    foreach (was_open[n]) begin
+      was_open[n] = 0;
+      next_request[n] = 0;
+    end
+
+    // New requests stop after FILL_CYCLES, and the open ones must then finish.
+    served = 0;
+    open = 0;
+    start = cycle;
+    last_served = cycle;
+    while (cycle - start < FILL_CYCLES || open > 0) begin
+      sync();
+      open = 0;
+      foreach (nodes[i]) begin
+        node_open = 0;
+        foreach (lines[j]) begin
+          h = ref_model.rnode(nodes[i], lines[j]);
+          if (h.pending != REQ_NONE || h.putm) node_open = 1;
+        end
+        if (node_open) begin
+          open++;
+          continue;
+        end
+        if (was_open[nodes[i]]) begin
+          was_open[nodes[i]] = 0;
+          served++;
+          last_served = cycle;
+          next_request[nodes[i]] = cycle + longint'(urand_range(1, 3));
+          continue;
+        end
+        if (cycle < next_request[nodes[i]] || cycle - start >= FILL_CYCLES) continue;
+
+        // A node asks for a line it does not own and drops a shared copy before a read. It
+        // writes back only when it owns all three, because a PutM waits at the head of the
+        // request class and keeps the table from filling.
+        line = lines[urand_range(0, 2)];
+        h = ref_model.rnode(nodes[i], line);
+        for (int j = 0; j < 3 && h.state == ST_M; j++) begin
+          line = lines[j];
+          h = ref_model.rnode(nodes[i], line);
+        end
+        if (h.state == ST_M) begin
+          void'(fabric.node_write_back(nodes[i], line));
+        end else if (chance(50)) begin
+          void'(fabric.node_request(nodes[i], line, REQ_GETM));
+        end else begin
+          h.state = ST_I;
+          ref_model.set_rnode(nodes[i], line, h);
+          void'(fabric.node_request(nodes[i], line, REQ_GETS));
+        end
+        was_open[nodes[i]] = 1;
+        open++;
+      end
+      if (cycle - last_served > FILL_STALL) begin
+        fabric.report_open();
+        tb_fail($sformatf("home table fill: no request of %0d nodes for three lines of one directory set of slice 4 served in %0d cycles (%0d requests open, %0d served before, %0d more queued for rf_in)",
+                          nodes.size(), FILL_STALL, open, served, rf_tx.depth(CLS_REQ)));
+      end
+    end
+    tb_note($sformatf("home table fill: %0d requests served in %0d cycles", served, cycle - start));
+    drain("home table fill");
+  endtask
+
   task automatic review_case(int n);
     case (n)
       1: review_request_slots();
@@ -2655,7 +2746,8 @@ module rdc_tb;
       5: review_grant_credit();
       6: review_writeback_two_nodes();
       7: review_staged_putm();
-      default: review_staged_memwr();
+      8: review_staged_memwr();
+      default: review_home_table_fill();
     endcase
   endtask
 
@@ -2669,9 +2761,9 @@ module rdc_tb;
     bit [3:0] nodes[$];
 
     // +cases=2345 runs a subset, for measurements that need every run to pass
-    if (!$value$plusargs("cases=%s", cases)) cases = "12345678";
+    if (!$value$plusargs("cases=%s", cases)) cases = "123456789";
     nodes = ref_model.remote_nodes;
-    for (int n = 1; n <= 8; n++) begin
+    for (int n = 1; n <= 9; n++) begin
       bit chosen;
       chosen = 0;
       for (int i = 0; i < cases.len(); i++) if (cases[i] == 8'h30 + 8'(n)) chosen = 1;
