@@ -127,6 +127,11 @@ module rdc_tb;
   bit    rf_probe_armed = 0;
   longint unsigned rf_probe_cycle = 0;
 
+  // Data for this line on rf_out fails the run while armed
+  line_t data_guard_line = '0;
+  bit    data_guard_armed = 0;
+  string data_guard_reason = "";
+
   function automatic void reset_models();
     ref_model.reset_node();
     ref_model.node = 4'd0;
@@ -138,6 +143,7 @@ module rdc_tb;
     fabric.reset();
     probe_armed = 0;
     rf_probe_armed = 0;
+    data_guard_armed = 0;
   endfunction
 
   function automatic void check_quiet(string when);
@@ -214,6 +220,11 @@ module rdc_tb;
         if (rf_probe_armed && m.op == OP_DATA && m.line == rf_probe_line) begin
           rf_probe_cycle = first;
           rf_probe_armed = 0;
+        end
+        if (data_guard_armed && m.op == OP_DATA && m.line == data_guard_line) begin
+          data_guard_armed = 0;
+          tb_fail(data_guard_reason);
+          continue;
         end
         fabric.receive(m);
       end
@@ -358,6 +369,7 @@ module rdc_tb;
     fabric.hold_putack = 0;
     sockets.write_back_at_once = 0;
     sockets.release_memory();
+    fabric.release_invacks();
   endtask
 
   task automatic drain(string what);
@@ -406,24 +418,36 @@ module rdc_tb;
   // ==================== RUNS ====================
 
   // WORKLOAD
-  // Reads that hit lines shared here keep ls_out busy, and forwards for lines
-  // held here in M keep rf_out busy.
+  // Reads that hit lines shared here keep ls_out busy, and FwdGetM for lines
+  // held here in M keep rf_out busy. Each read picks one of 128 lines at
+  // random, so the hits fall on the slices by the address hash and not in turn.
+  localparam int WORKLOAD_SEED = 5;         // order of the hits, +workload_seed=N for another
+  localparam int WORKLOAD_WINDOWS = 6;
+  localparam int WORKLOAD_WINDOW = 1000;
+  localparam int WORKLOAD_FLOOR = 999;      // flits a window, 998.6 rounded up
+
   task automatic test_workload();
     line_t hits[$];
     line_t owned[$];
-    int window;
+    int seed;
     int settle;
-    longint unsigned ls_start, rf_start, ls_flits, rf_flits;
+    int short_windows;
+    longint unsigned ls_start, rf_start, ls_total, rf_total;
+    longint unsigned ls_flits[WORKLOAD_WINDOWS];
+    longint unsigned rf_flits[WORKLOAD_WINDOWS];
     real figure;
 
-    window = 2000;
     settle = 300;
-    for (int i = 0; i < 64; i++) hits.push_back(new_line(pick_home(i), i % 8, i / 8));
-    for (int i = 0; i < 760; i++) owned.push_back(new_line(pick_home(i + 1), i % 8, 8 + (i / 8) % 120));
+    for (int i = 0; i < 128; i++) hits.push_back(new_line(pick_home(i), i % 8, i / 8));
+    for (int i = 0; i < 3300; i++) owned.push_back(new_line(pick_home(i + 1), i % 8, 16 + (i / 8) % 112));
 
+    // Six windows of FwdGetM need about 3,200 lines in M, warmed in parts to bound each wait.
     warm_shared(hits, 0, "workload warm-up of shared lines");
-    warm_modified(owned, "workload warm-up of modified lines");
+    for (int first = 0; first < owned.size(); first += 660)
+      warm_modified(owned[first : first + 659], "workload warm-up of modified lines");
 
+    if (!$value$plusargs("workload_seed=%d", seed)) seed = WORKLOAD_SEED;
+    void'($urandom(seed));
     hit_next = 0;
     owned_next = 0;
     feeding = 1;
@@ -431,12 +455,11 @@ module rdc_tb;
       while (feeding) begin
         sync();
         for (int tries = 0; tries < 16 && ls_tx.depth(CLS_REQ) < 6; tries++) begin
-          void'(sockets.read_again((hit_next / hits.size()) % 4, hits[hit_next % hits.size()]));
+          void'(sockets.read_again(hit_next % 4, hits[urand_range(0, hits.size() - 1)]));
           hit_next++;
         end
         while (rf_tx.depth(CLS_FWD) < 6 && owned_next < owned.size() && fabric.forwards_out - fabric.forwards_done < 48) begin
-          void'(fabric.home_forward(owned[owned_next], owned_next % 4 == 3 ? OP_FWDGETM : OP_FWDGETS,
-                                    fabric.other_node(ref_model.node)));
+          void'(fabric.home_forward(owned[owned_next], OP_FWDGETM, fabric.other_node(ref_model.node)));
           owned_next++;
         end
       end
@@ -445,14 +468,31 @@ module rdc_tb;
     wait_cycles(settle);
     ls_start = ls_rx.total_flits;
     rf_start = rf_rx.total_flits;
-    wait_cycles(window);
-    ls_flits = ls_rx.total_flits - ls_start;
-    rf_flits = rf_rx.total_flits - rf_start;
-    if (owned_next >= owned.size()) tb_fail("workload: forward lines ran out before the window closed");
+    for (int w = 0; w < WORKLOAD_WINDOWS; w++) begin
+      ls_flits[w] = ls_rx.total_flits;
+      rf_flits[w] = rf_rx.total_flits;
+      wait_cycles(WORKLOAD_WINDOW);
+      ls_flits[w] = ls_rx.total_flits - ls_flits[w];
+      rf_flits[w] = rf_rx.total_flits - rf_flits[w];
+    end
+    ls_total = ls_rx.total_flits - ls_start;
+    rf_total = rf_rx.total_flits - rf_start;
+    if (owned_next >= owned.size()) tb_fail("workload: forward lines ran out before the last window closed");
     feeding = 0;
-    figure = 1000.0 * real'(ls_flits < rf_flits ? ls_flits : rf_flits) / real'(window);
-    $display("workload: ls_out %0d flits, rf_out %0d flits in %0d cycles", ls_flits, rf_flits, window);
+    figure = 1000.0 * real'(ls_total < rf_total ? ls_total : rf_total) / real'(WORKLOAD_WINDOWS * WORKLOAD_WINDOW);
+    $display("workload: ls_out %0d flits, rf_out %0d flits in %0d cycles", ls_total, rf_total, WORKLOAD_WINDOWS * WORKLOAD_WINDOW);
     $display("FIGURE out_beats_per_kcycle %0.1f", figure);
+
+    short_windows = 0;
+    for (int w = 0; w < WORKLOAD_WINDOWS; w++) begin
+      tb_note($sformatf("workload window %0d: ls_out %0d flits, rf_out %0d flits", w, ls_flits[w], rf_flits[w]));
+      if (ls_flits[w] < WORKLOAD_FLOOR || rf_flits[w] < WORKLOAD_FLOOR) begin
+        $display("BENCH FAIL workload: window %0d moved %0d flits on ls_out and %0d on rf_out in %0d cycles, below %0d",
+                 w, ls_flits[w], rf_flits[w], WORKLOAD_WINDOW, WORKLOAD_FLOOR);
+        short_windows++;
+      end
+    end
+    if (short_windows > 0) tb_fail($sformatf("workload: %0d of %0d windows below %0d flits", short_windows, WORKLOAD_WINDOWS, WORKLOAD_FLOOR));
     wait_idle(8000, "workload measurement");
 
     // Every other message kind, so that the run's activity covers the whole protocol.
@@ -1413,10 +1453,95 @@ module rdc_tb;
     reg_write_ok(REG_ERROR, 32'h01);
     reg_read_expect(REG_ERROR, 32'h0);
 
+    unsolicited_memory_data();
+
     // the block still works
     build_random_pools();
     random_phase(1500, 0);
     drain("traffic after errors");
+  endtask
+
+  // UNSOLICITED MEMORY DATA
+  // Node 10 shares a local line and node 14 asks for it in M, so the home
+  // must collect node 10's InvAck before it reads memory. Node 10 answers its
+  // Inv 400 cycles late, and 100 cycles after the Inv the memory socket sends
+  // a Data for the line that no forward asked for. That Data is a protocol
+  // error, and node 14 must get the memory's answer to the FwdGetM that
+  // follows the InvAck.
+  task automatic unsolicited_memory_data();
+    bit [3:0] nodes_before[$];
+    bit [3:0] sharer;
+    bit [3:0] writer;
+    bit [31:0] error_bits;
+    bit [31:0] expected;
+    bit error;
+    line_t line;
+    msg_t m;
+    longint unsigned start;
+    longint unsigned inv_cycle;
+    longint unsigned reads_before;
+
+    sharer = 4'd10;
+    writer = 4'd14;
+    nodes_before = ref_model.remote_nodes;
+    ref_model.remote_nodes.push_back(sharer);
+    ref_model.remote_nodes.push_back(writer);
+    line = new_line(ref_model.node, 2, 81);
+    expected = 32'h1 << slice_of(line);
+
+    sync();
+    if (!fabric.node_request(sharer, line, REQ_GETS)) tb_fail("bench: node read not possible");
+    wait_idle(2000, "unsolicited memory Data, warm-up");
+
+    // the Inv reaches node 10, whose InvAck is held
+    sync();
+    fabric.hold_invack = 1;
+    reads_before = sockets.memory_reads;
+    if (!fabric.node_request(writer, line, REQ_GETM)) tb_fail("bench: node write not possible");
+    start = cycle;
+    while (fabric.invack_held.size() == 0) begin
+      sync();
+      if (cycle - start > 500)
+        tb_fail($sformatf("unsolicited memory Data: no Inv to node %0d for the GetM of node %0d", sharer, writer));
+    end
+    inv_cycle = cycle;
+    data_guard_line = line;
+    data_guard_reason = $sformatf("unsolicited memory Data: node %0d was sent Data for line %010h before node %0d's InvAck, when the only memory Data was one that no forward asked for",
+                                  writer, line, sharer);
+    data_guard_armed = 1;
+
+    wait_cycles(100);
+    sync();
+    m = sockets.socket_msg(OP_DATA, int'(memory_socket_of(line)), line);
+    m.req_node = writer;
+    m.req_socket = 0;
+    m.data = value_of(line, 32'hbad);
+    ls_tx.push(m);
+    wait_cycles(150);
+
+    // dropped, credited and flagged, with no read of memory yet
+    if (sockets.memory_reads != reads_before)
+      tb_fail($sformatf("unsolicited memory Data: a forward for line %010h reached the memory socket before node %0d's InvAck", line, sharer));
+    if (ls_tx.credits[CLS_RSP] != RECEIVE_SLOTS)
+      tb_fail($sformatf("unsolicited memory Data: ls_in holds %0d response credits 150 cycles after the dropped Data, not %0d",
+                        ls_tx.credits[CLS_RSP], RECEIVE_SLOTS));
+    reg_access(0, REG_ERROR, 0, error_bits, error);
+    if (error || error_bits != expected)
+      tb_fail($sformatf("unsolicited memory Data: ERROR reads %08h after the Data that no forward asked for, expected %08h (slice %0d)",
+                        error_bits, expected, slice_of(line)));
+    while (cycle < inv_cycle + 400) sync();
+
+    // node 14 is served from memory once the InvAck is in
+    data_guard_armed = 0;
+    fabric.release_invacks();
+    wait_node(writer, line, 1000, "unsolicited memory Data after the InvAck");
+    if (sockets.memory_reads != reads_before + 1)
+      tb_fail($sformatf("unsolicited memory Data: %0d memory reads for the GetM of node %0d, expected the one FwdGetM after the InvAck",
+                        sockets.memory_reads - reads_before, writer));
+    wait_idle(2000, "unsolicited memory Data");
+    reg_write_ok(REG_ERROR, expected);
+    reg_read_expect(REG_ERROR, 32'h0);
+    ref_model.remote_nodes = nodes_before;
   endtask
 
   // ==================== SWEEPS AND CORNERS ====================
@@ -2326,13 +2451,303 @@ module rdc_tb;
     drain("grant");
   endtask
 
+  // WRITEBACK BUFFER ACROSS TWO NODES
+  // Node 2 stands in for a second copy of this block. It owns eight local
+  // lines of slice 4, and this node holds 32 of its lines in M, filling eight
+  // sets of slice 4. Eight misses into those sets take every writeback entry
+  // of the slice with evictions to node 2, which holds their PutAck because
+  // its own writeback entries wait on ours. Node 2's PutM for the local lines
+  // must still be taken while those PutAck stay held.
+  task automatic review_writeback_two_nodes();
+    bit [3:0] peer;
+    line_t ours[$];
+    line_t theirs[$];
+    line_t misses[$];
+    holder_t h;
+    int taken;
+    longint unsigned writes_before;
+    longint unsigned start;
+
+    peer = ref_model.remote_nodes[0];
+    for (int j = 0; j < 8; j++) ours.push_back(new_line(ref_model.node, 4, 60 + j));
+    for (int set = 0; set < 8; set++) begin
+      for (int way = 0; way < 4; way++) theirs.push_back(new_line(peer, 4, 100 + set));
+      misses.push_back(new_line(peer, 4, 100 + set));
+    end
+    sync();
+    foreach (ours[j]) if (!fabric.node_request(peer, ours[j], REQ_GETM)) tb_fail("bench: node write not possible");
+    wait_idle(4000, "writeback across two nodes, warm-up of local lines");
+    warm_modified(theirs, "writeback across two nodes, warm-up of remote lines");
+
+    // our evictions fill the writeback buffer of slice 4
+    sync();
+    fabric.hold_putack = 1;
+    foreach (misses[i]) void'(sockets.request(i % 4, misses[i], REQ_GETS));
+    start = cycle;
+    while (fabric.putm_open < 8) begin
+      sync();
+      if (cycle - start > 2000)
+        tb_fail($sformatf("writeback across two nodes: only %0d of 8 evictions of slice 4 reached node %0d", fabric.putm_open, peer));
+    end
+    wait_cycles(50);
+
+    // node 2 writes back its lines
+    writes_before = sockets.memory_writes;
+    sync();
+    foreach (ours[j]) begin
+      fabric.node_write(peer, ours[j]);
+      if (!fabric.node_write_back(peer, ours[j])) tb_fail("bench: node writeback not possible");
+    end
+    start = cycle;
+    do begin
+      sync();
+      taken = 0;
+      foreach (ours[j]) begin
+        h = ref_model.rnode(peer, ours[j]);
+        if (!h.putm) taken++;
+      end
+      if (cycle - start > 1000)
+        tb_fail($sformatf("writeback across two nodes: %0d of 8 PutM from node %0d got PutAck and %0d MemWr left in 1000 cycles, while the 8 evictions of slice 4 to that node waited for their PutAck",
+                          taken, peer, sockets.memory_writes - writes_before));
+    end while (taken < 8 || sockets.memory_writes - writes_before < 8);
+    if (fabric.putm_open != 8) tb_fail("bench: a PutAck for an eviction left while PutAck was held");
+
+    sync();
+    fabric.hold_putack = 0;
+    drain("writeback across two nodes");
+  endtask
+
+  // RESPONSE BEHIND A STAGED PUTM
+  // Lines L1 and L2 of slice 5 are the pseudo-LRU victims of two full sets
+  // in M. While rf_out gives no request credit back, a miss evicts L1 with
+  // just enough credits for its PutM and GetS, and L1's home answers the PutM
+  // with a FwdGetS, which the fabric holds back. A second miss evicts L2,
+  // whose PutM then waits for a request credit. The forward is then let go
+  // and must be answered from the writeback buffer at once.
+  localparam int STAGED_LIMIT = 100;        // cycles from a forward or memory Data to its answer
+
+  task automatic review_staged_putm();
+    line_t first_set[$];
+    line_t second_set[$];
+    line_t others[$];
+    line_t first_miss;
+    line_t second_miss;
+    home_t h;
+    longint unsigned start;
+
+    for (int w = 0; w < 4; w++) first_set.push_back(new_line(pick_home(w), 5, 90));
+    for (int w = 0; w < 4; w++) second_set.push_back(new_line(pick_home(w + 1), 5, 91));
+    first_miss = new_line(pick_home(2), 5, 90);
+    second_miss = new_line(pick_home(3), 5, 91);
+    for (int k = 0; k < 16; k++) others.push_back(new_line(pick_home(k), k % 5, 92 + k / 5));
+    foreach (first_set[w]) warm_modified('{first_set[w]}, "staged PutM, warm-up");
+    foreach (second_set[w]) warm_modified('{second_set[w]}, "staged PutM, warm-up");
+
+    // misses of other slices spend the request credits of rf_out, one at a time
+    sync();
+    rf_rx.stall_class[CLS_REQ] = 1;
+    foreach (others[k]) begin
+      if (rf_rx.held[CLS_REQ] <= 1) break;
+      void'(sockets.request(k % 4, others[k], REQ_GETS));
+      wait_sockets(1000, "staged PutM, misses of other slices");
+    end
+    if (rf_rx.held[CLS_REQ] > 1) tb_fail("bench: staged PutM did not spend the rf_out request credits");
+
+    // L1 leaves, and its home's FwdGetS waits in the fabric
+    sync();
+    h = ref_model.home(first_set[0]);
+    h.putm_cross = 1;
+    ref_model.set_home(first_set[0], h);
+    fabric.cross_count = 1;
+    rf_tx.enable = 0;
+    void'(sockets.request(0, first_miss, REQ_GETS));
+    wait_cycles(60);
+    sync();
+    rf_rx.return_owed(CLS_REQ, 3);
+    start = cycle;
+    do begin
+      sync();
+      h = ref_model.home(first_set[0]);
+      if (cycle - start > 500) tb_fail("staged PutM: PutM of the first victim did not reach its home");
+    end while (!h.putm_waiting || ref_model.home(first_miss).txn != HOME_SERVE);
+    h.putm_cross = 0;
+    ref_model.set_home(first_set[0], h);
+
+    // L2's PutM has no credit
+    sync();
+    void'(sockets.request(1, second_miss, REQ_GETS));
+    wait_cycles(100);
+    if (ref_model.home(second_set[0]).node_state != ST_M || rf_rx.held[CLS_REQ] > 1)
+      tb_fail("bench: staged PutM has no second eviction waiting for an rf_out request credit");
+
+    // the forward arrives
+    sync();
+    rf_tx.probe_line = first_set[0];
+    rf_tx.probe_armed = 1;
+    rf_tx.enable = 1;
+    do begin
+      sync();
+      h = ref_model.home(first_set[0]);
+      if (!rf_tx.probe_armed && cycle - rf_tx.probe_cycle > STAGED_LIMIT)
+        tb_fail($sformatf("staged PutM: FwdGetS of line %010h not answered from the writeback buffer in %0d cycles (Data %0d, CopyBack %0d) while the PutM of line %010h waited for an rf_out request credit",
+                          first_set[0], STAGED_LIMIT, h.fwd_data, h.fwd_copy, second_set[0]));
+    end while (h.txn != HOME_IDLE);
+
+    sync();
+    rf_rx.stall_class[CLS_REQ] = 0;
+    drain("staged PutM");
+  endtask
+
+  // RELAY BEHIND A STAGED MEMWR
+  // The case starts with no ls_out request credit. A node writes back a local
+  // line of slice 3, so its MemWr waits, and another node then reads a second
+  // local line of the slice. The memory's Data must be relayed at once.
+  task automatic review_staged_memwr();
+    line_t written;
+    line_t read;
+    bit [3:0] writer;
+    bit [3:0] reader;
+    holder_t h;
+    longint unsigned writes_before;
+    longint unsigned start;
+
+    writer = ref_model.remote_nodes[0];
+    reader = ref_model.remote_nodes[1];
+    written = new_line(ref_model.node, 3, 40);
+    read = new_line(ref_model.node, 3, 41);
+    sync();
+    if (!fabric.node_request(writer, written, REQ_GETM)) tb_fail("bench: node write not possible");
+    wait_idle(2000, "staged MemWr, warm-up");
+
+    writes_before = sockets.memory_writes;
+    sync();
+    fabric.node_write(writer, written);
+    if (!fabric.node_write_back(writer, written)) tb_fail("bench: node writeback not possible");
+    wait_idle(2000, "staged MemWr, writeback");
+    wait_cycles(20);
+
+    sync();
+    ls_tx.probe_line = read;
+    ls_tx.probe_armed = 1;
+    if (!fabric.node_request(reader, read, REQ_GETS)) tb_fail("bench: node read not possible");
+    start = cycle;
+    do begin
+      sync();
+      h = ref_model.rnode(reader, read);
+      if (ls_tx.probe_armed && cycle - start > 500) tb_fail("staged MemWr: no memory Data for the GetS");
+      if (!ls_tx.probe_armed && cycle - ls_tx.probe_cycle > STAGED_LIMIT)
+        tb_fail($sformatf("staged MemWr: memory Data of line %010h not relayed to node %0d in %0d cycles while the MemWr of line %010h waited for an ls_out request credit",
+                          read, reader, STAGED_LIMIT, written));
+    end while (h.pending != REQ_NONE);
+    if (sockets.memory_writes != writes_before) tb_fail("staged MemWr: MemWr reached memory with no ls_out request credit given");
+
+    sync();
+    ls_rx.give_credits(CLS_REQ, 2);
+    drain("staged MemWr");
+  endtask
+
+  // HOME TABLE FILL
+  // Fourteen remote nodes each keep one request open for one of three local
+  // lines of a single directory set of slice 4, chosen at random, and ask
+  // again one to three cycles after their Data. Memory and the fabric answer
+  // at once. Every request must be served.
+  localparam int FILL_SEED = 3;             // order of the requests, +fill_seed=N for another
+  localparam int FILL_CYCLES = 3000;
+  localparam int FILL_STALL = 1000;         // cycles without a served request that count as a hang
+
+  task automatic review_home_table_fill();
+    bit [3:0] nodes[$];
+    line_t lines[3];
+    line_t line;
+    holder_t h;
+    bit was_open[16];
+    longint unsigned next_request[16];
+    longint unsigned start;
+    longint unsigned last_served;
+    int served;
+    int open;
+    bit node_open;
+    int seed;
+
+    if (!$value$plusargs("fill_seed=%d", seed)) seed = FILL_SEED;
+    void'($urandom(seed));
+    for (int n = 0; n < 15; n++) if (n != ref_model.node) nodes.push_back(4'(n));
+    ref_model.remote_nodes = nodes;
+    foreach (lines[j]) lines[j] = new_line(ref_model.node, 4, 20);
+    foreach (was_open[n]) begin
+      was_open[n] = 0;
+      next_request[n] = 0;
+    end
+
+    // New requests stop after FILL_CYCLES, and the open ones must then finish.
+    served = 0;
+    open = 0;
+    start = cycle;
+    last_served = cycle;
+    while (cycle - start < FILL_CYCLES || open > 0) begin
+      sync();
+      open = 0;
+      foreach (nodes[i]) begin
+        node_open = 0;
+        foreach (lines[j]) begin
+          h = ref_model.rnode(nodes[i], lines[j]);
+          if (h.pending != REQ_NONE || h.putm) node_open = 1;
+        end
+        if (node_open) begin
+          open++;
+          continue;
+        end
+        if (was_open[nodes[i]]) begin
+          was_open[nodes[i]] = 0;
+          served++;
+          last_served = cycle;
+          next_request[nodes[i]] = cycle + longint'(urand_range(1, 3));
+          continue;
+        end
+        if (cycle < next_request[nodes[i]] || cycle - start >= FILL_CYCLES) continue;
+
+        // A node asks for a line it does not own and drops a shared copy before a read. It
+        // writes back only when it owns all three, because a PutM waits at the head of the
+        // request class and keeps the table from filling.
+        line = lines[urand_range(0, 2)];
+        h = ref_model.rnode(nodes[i], line);
+        for (int j = 0; j < 3 && h.state == ST_M; j++) begin
+          line = lines[j];
+          h = ref_model.rnode(nodes[i], line);
+        end
+        if (h.state == ST_M) begin
+          void'(fabric.node_write_back(nodes[i], line));
+        end else if (chance(50)) begin
+          void'(fabric.node_request(nodes[i], line, REQ_GETM));
+        end else begin
+          h.state = ST_I;
+          ref_model.set_rnode(nodes[i], line, h);
+          void'(fabric.node_request(nodes[i], line, REQ_GETS));
+        end
+        was_open[nodes[i]] = 1;
+        open++;
+      end
+      if (cycle - last_served > FILL_STALL) begin
+        fabric.report_open();
+        tb_fail($sformatf("home table fill: no request of %0d nodes for three lines of one directory set of slice 4 served in %0d cycles (%0d requests open, %0d served before, %0d more queued for rf_in)",
+                          nodes.size(), FILL_STALL, open, served, rf_tx.depth(CLS_REQ)));
+      end
+    end
+    tb_note($sformatf("home table fill: %0d requests served in %0d cycles", served, cycle - start));
+    drain("home table fill");
+  endtask
+
   task automatic review_case(int n);
     case (n)
       1: review_request_slots();
       2: review_pinned_way();
       3: review_victims();
       4: review_forward_entries();
-      default: review_grant_credit();
+      5: review_grant_credit();
+      6: review_writeback_two_nodes();
+      7: review_staged_putm();
+      8: review_staged_memwr();
+      default: review_home_table_fill();
     endcase
   endtask
 
@@ -2343,10 +2758,12 @@ module rdc_tb;
     string cases;
     int ls_credits[3];
     int rf_credits[3];
+    bit [3:0] nodes[$];
 
     // +cases=2345 runs a subset, for measurements that need every run to pass
-    if (!$value$plusargs("cases=%s", cases)) cases = "12345";
-    for (int n = 1; n <= 5; n++) begin
+    if (!$value$plusargs("cases=%s", cases)) cases = "123456789";
+    nodes = ref_model.remote_nodes;
+    for (int n = 1; n <= 9; n++) begin
       bit chosen;
       chosen = 0;
       for (int i = 0; i < cases.len(); i++) if (cases[i] == 8'h30 + 8'(n)) chosen = 1;
@@ -2360,6 +2777,7 @@ module rdc_tb;
         rf_credits[CLS_RSP] = 2;
       end
       if (n == 5) rf_credits[CLS_REQ] = 0;
+      if (n == 8) ls_credits[CLS_REQ] = 0;
 
       // leftovers of a missed case go with the reset
       keep_going = 1;
@@ -2382,6 +2800,7 @@ module rdc_tb;
       join
       if (case_missed) missed.push_back($sformatf("review case %0d: %s", n, case_miss));
       else tb_note($sformatf("review case %0d passed", n));
+      ref_model.remote_nodes = nodes;
     end
 
     // $finish ends the run at the end of this time step, so nothing may follow
