@@ -1,4 +1,4 @@
-// Egress of the slice: six descriptor queues, ready pulses, staging register and the output register.
+// Egress of the slice: six descriptor queues, ready pulses, staging registers and the output register.
 module rdc_egress
   import rdc_pkg::*;
 (
@@ -318,18 +318,27 @@ module rdc_egress
     return {key, slice ^ key[9:7]};
   endfunction
 
-  // STAGING REGISTER
-  // A packet whose data is in the writeback buffer is announced only once its line is staged here,
-  // because the buffer's read port gives 64 bits a cycle.
-  logic          staging_valid;
-  logic [2:0]    staging_entry;
+  // STAGING REGISTERS
+  // A packet whose data is in the writeback buffer is announced only once its line is staged, because
+  // the buffer's read port gives 64 bits a cycle. Responses have a register of their own, so that a
+  // PutM or MemWr waiting for its request credit never holds back a response.
+  logic          request_valid;
+  logic [2:0]    request_staged_entry;
+  logic          response_valid;
+  logic [2:0]    response_staged_entry;
   logic          loading;
+  logic          load_response;
   logic [3:0]    read_count;
   logic          chunk_valid;
+  logic          chunk_response;
   logic [2:0]    chunk_index;
-  logic [511:0]  staging;
-  logic [3:0]    buffer_outstanding;
-  logic [3:0]    buffer_outstanding_next;
+  logic [511:0]  request_staging;
+  logic [511:0]  response_staging;
+  logic [1:0]    request_outstanding;
+  logic [1:0]    request_outstanding_next;
+  logic [3:0]    response_outstanding;
+  logic [3:0]    response_outstanding_next;
+  logic          sent_response;
   logic [2:0]    request_entry;
   logic [2:0]    ls_request_entry;
   logic [2:0]    rf_request_entry;
@@ -337,7 +346,8 @@ module rdc_egress
   logic          ls_request_wants;
   logic          rf_request_wants;
   logic          rf_response_wants;
-  logic          start_load;
+  logic          start_request_load;
+  logic          start_response_load;
 
   assign ls_request_entry  = ls_request_announce.entry;
   assign rf_request_entry  = rf_request_announce.key[2:0];
@@ -350,72 +360,104 @@ module rdc_egress
     return valid && (held == entry);
   endfunction
 
+  // A response load takes the read port from a request load, which starts again later.
+  assign start_response_load = !(loading && load_response) && (response_outstanding == 4'd0) &&
+                               rf_response_wants && !staged(rf_response_entry, response_valid, response_staged_entry) &&
+                               wb_data_ready[rf_response_entry];
+
   always_comb begin
-    start_load    = 1'b0;
-    request_entry = rf_response_entry;
-    if (!loading && (buffer_outstanding == 4'd0) &&
-        !(rf_response_wants && staged(rf_response_entry, staging_valid, staging_entry)) &&
-        !(rf_request_wants && staged(rf_request_entry, staging_valid, staging_entry)) &&
-        !(ls_request_wants && staged(ls_request_entry, staging_valid, staging_entry))) begin
-      if (rf_response_wants && wb_data_ready[rf_response_entry]) begin
-        start_load    = 1'b1;
-        request_entry = rf_response_entry;
-      end else if (rf_request_wants && wb_data_ready[rf_request_entry]) begin
-        start_load    = 1'b1;
-        request_entry = rf_request_entry;
+    start_request_load = 1'b0;
+    request_entry      = rf_request_entry;
+    if (!loading && !start_response_load && (request_outstanding == 2'd0) &&
+        !(rf_request_wants && staged(rf_request_entry, request_valid, request_staged_entry)) &&
+        !(ls_request_wants && staged(ls_request_entry, request_valid, request_staged_entry))) begin
+      if (rf_request_wants && wb_data_ready[rf_request_entry]) begin
+        start_request_load = 1'b1;
+        request_entry      = rf_request_entry;
       end else if (ls_request_wants && wb_data_ready[ls_request_entry]) begin
-        start_load    = 1'b1;
-        request_entry = ls_request_entry;
+        start_request_load = 1'b1;
+        request_entry      = ls_request_entry;
       end
     end
   end
 
   assign buffer_read         = loading && (read_count < 4'd8);
-  assign buffer_read_address = {staging_entry, read_count[2:0]};
+  assign buffer_read_address = {load_response ? response_staged_entry : request_staged_entry, read_count[2:0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      loading       <= 1'b0;
-      staging_valid <= 1'b0;
-      chunk_valid   <= 1'b0;
+      loading        <= 1'b0;
+      request_valid  <= 1'b0;
+      response_valid <= 1'b0;
+      chunk_valid    <= 1'b0;
     end else begin
-      chunk_valid <= buffer_read;
-      chunk_index <= read_count[2:0];
-      if (start_load) begin
+      chunk_valid    <= buffer_read;
+      chunk_response <= load_response;
+      chunk_index    <= read_count[2:0];
+      if (start_response_load || start_request_load) begin
         loading       <= 1'b1;
-        staging_valid <= 1'b0;
-        staging_entry <= request_entry;
+        load_response <= start_response_load;
         read_count    <= 4'd0;
-      end else begin
-        if (buffer_read) begin
-          read_count <= read_count + 4'd1;
-        end
-        if (chunk_valid && (chunk_index == 3'd7)) begin
-          loading       <= 1'b0;
-          staging_valid <= 1'b1;
-        end else if (sent && (buffer_outstanding_next == 4'd0)) begin
-          staging_valid <= 1'b0;
-        end
+      end else if (buffer_read) begin
+        read_count <= read_count + 4'd1;
+      end
+
+      // The last chunk of a request load cut short by a response load is ignored.
+      if (chunk_valid && (chunk_index == 3'd7) && (chunk_response == load_response) &&
+          !start_response_load && !start_request_load) begin
+        loading <= 1'b0;
+      end
+
+      if (start_request_load) begin
+        request_valid        <= 1'b0;
+        request_staged_entry <= request_entry;
+      end else if (chunk_valid && (chunk_index == 3'd7) && !chunk_response && !load_response) begin
+        request_valid <= 1'b1;
+      end else if (sent && !sent_response && (request_outstanding_next == 2'd0)) begin
+        request_valid <= 1'b0;
+      end
+
+      if (start_response_load) begin
+        response_valid        <= 1'b0;
+        response_staged_entry <= rf_response_entry;
+      end else if (chunk_valid && (chunk_index == 3'd7) && chunk_response) begin
+        response_valid <= 1'b1;
+      end else if (sent && sent_response && (response_outstanding_next == 4'd0)) begin
+        response_valid <= 1'b0;
       end
     end
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_staging
-    logic        gated_clk;
-    logic [63:0] chunk_q;
+    logic        request_clk;
+    logic        response_clk;
+    logic [63:0] request_chunk;
+    logic [63:0] response_chunk;
 
-    rdc_clock_gate u_gate (
+    rdc_clock_gate u_request_gate (
       .clk        (clk),
-      .enable     (chunk_valid && (chunk_index == 3'(k))),
+      .enable     (chunk_valid && !chunk_response && (chunk_index == 3'(k))),
       .test_enable(scan_en),
-      .gated_clk  (gated_clk)
+      .gated_clk  (request_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      chunk_q <= buffer_read_data;
+    rdc_clock_gate u_response_gate (
+      .clk        (clk),
+      .enable     (chunk_valid && chunk_response && (chunk_index == 3'(k))),
+      .test_enable(scan_en),
+      .gated_clk  (response_clk)
+    );
+
+    always_ff @(posedge request_clk) begin
+      request_chunk <= buffer_read_data;
     end
 
-    assign staging[64 * k +: 64] = chunk_q;
+    always_ff @(posedge response_clk) begin
+      response_chunk <= buffer_read_data;
+    end
+
+    assign request_staging[64 * k +: 64]  = request_chunk;
+    assign response_staging[64 * k +: 64] = response_chunk;
   end
 
   // ANNOUNCE
@@ -423,19 +465,19 @@ module rdc_egress
   logic [5:0][4:0] announce_packets;
 
   always_comb begin
-    ready_to_announce[QUEUE_LS_REQUEST]  = staged(ls_request_entry, staging_valid, staging_entry);
+    ready_to_announce[QUEUE_LS_REQUEST]  = staged(ls_request_entry, request_valid, request_staged_entry);
     ready_to_announce[QUEUE_LS_FORWARD]  = 1'b1;
     ready_to_announce[QUEUE_LS_RESPONSE] = ls_response_announce.put_ack ||
                                            !array_write_pending(ls_response_announce.key[6:0], ls_response_announce.way,
                                                                 pending_array, pending_target);
     ready_to_announce[QUEUE_RF_REQUEST]  = (rf_request_announce.op != OP_PUTM[1:0]) ||
-                                           staged(rf_request_entry, staging_valid, staging_entry);
+                                           staged(rf_request_entry, request_valid, request_staged_entry);
     ready_to_announce[QUEUE_RF_FORWARD]  = 1'b1;
     case (rf_response_announce.source)
       DATA_ARRAY:  ready_to_announce[QUEUE_RF_RESPONSE] =
                      !array_write_pending(rf_response_announce.key[6:0], rf_response_announce.way,
                                           pending_array, pending_target);
-      DATA_BUFFER: ready_to_announce[QUEUE_RF_RESPONSE] = staged(rf_response_entry, staging_valid, staging_entry);
+      DATA_BUFFER: ready_to_announce[QUEUE_RF_RESPONSE] = staged(rf_response_entry, response_valid, response_staged_entry);
       default:     ready_to_announce[QUEUE_RF_RESPONSE] = 1'b1;
     endcase
 
@@ -450,28 +492,35 @@ module rdc_egress
 
   end
 
-  // Packets announced from the staging register and not yet sent.
-  logic [3:0] buffer_announced;
+  // PACKETS ANNOUNCED FROM THE STAGING REGISTERS AND NOT YET SENT
+  logic [1:0] request_announced;
+  logic [3:0] response_announced;
 
   always_comb begin
-    buffer_announced = '0;
-    if (announce[QUEUE_LS_REQUEST]) begin
-      buffer_announced = buffer_announced + 4'd1;
-    end
-    if (announce[QUEUE_RF_REQUEST] && (rf_request_announce.op == OP_PUTM[1:0])) begin
-      buffer_announced = buffer_announced + 4'd1;
-    end
+    request_announced = {1'b0, announce[QUEUE_LS_REQUEST]} +
+                        {1'b0, announce[QUEUE_RF_REQUEST] && (rf_request_announce.op == OP_PUTM[1:0])};
+    response_announced = '0;
     if (announce[QUEUE_RF_RESPONSE] && (rf_response_announce.source == DATA_BUFFER)) begin
-      buffer_announced = buffer_announced + 4'd1 + {3'd0, rf_response_announce_vector[1]};
+      response_announced = 4'd1 + {3'd0, rf_response_announce_vector[1]};
     end
-    buffer_outstanding_next = buffer_outstanding + buffer_announced - {3'd0, sent};
+    request_outstanding_next  = request_outstanding + request_announced - {1'b0, sent && !sent_response};
+    response_outstanding_next = response_outstanding + response_announced - {3'd0, sent_response};
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      buffer_outstanding <= '0;
+      request_outstanding  <= '0;
+      response_outstanding <= '0;
     end else begin
-      buffer_outstanding <= buffer_outstanding_next;
+      request_outstanding  <= request_outstanding_next;
+      response_outstanding <= response_outstanding_next;
+    end
+  end
+
+  // One staged line never has more than three request packets announced
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((3'(request_outstanding) + 3'(request_announced)) <= 3'd3);
     end
   end
 
@@ -658,8 +707,9 @@ module rdc_egress
     send       = sending ? grant_register : '0;
   end
 
-  assign sent       = sending && (packet_source == DATA_BUFFER);
-  assign sent_entry = packet_entry;
+  assign sent          = sending && (packet_source == DATA_BUFFER);
+  assign sent_response = sent && grant_register[QUEUE_RF_RESPONSE];
+  assign sent_entry    = packet_entry;
 
   // SEND REGISTER
   logic        send_valid;
@@ -725,7 +775,13 @@ module rdc_egress
   always_comb begin
     case (send_source)
       DATA_ARRAY:  beat_data = {array_read_data[2 * send_way + 1], array_read_data[2 * send_way]};
-      DATA_BUFFER: beat_data = send_beat ? staging[511:256] : staging[255:0];
+      DATA_BUFFER: begin
+        if (send_header[5:4] == CLASS_RESPONSE) begin
+          beat_data = send_beat ? response_staging[511:256] : response_staging[255:0];
+        end else begin
+          beat_data = send_beat ? request_staging[511:256] : request_staging[255:0];
+        end
+      end
       default:     beat_data = '0;
     endcase
   end
