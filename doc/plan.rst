@@ -546,7 +546,10 @@ The limit of eleven cycles is met with none to spare.
   waits.
 - A packet whose data is in the writeback buffer is announced only after its
   line has been read into a 512-bit staging register, because the buffer's read
-  port gives 64 bits a cycle.
+  port gives 64 bits a cycle. Requests (PutM, MemWr) and responses (Data,
+  CopyBack) have a staging register each, so that a request waiting for its
+  credit never holds back a response. A response's load takes the read port
+  from a request's load, which starts again later.
 - The top grants one packet at a time on grant[5:0] (one bit per output and
   class, in the ready encoding). The slice sends the packet's first flit three
   cycles after the grant and its second flit, if it has data, in the next
