@@ -320,144 +320,105 @@ module rdc_egress
 
   // STAGING REGISTERS
   // A packet whose data is in the writeback buffer is announced only once its line is staged, because
-  // the buffer's read port gives 64 bits a cycle. Responses have a register of their own, so that a
-  // PutM or MemWr waiting for its request credit never holds back a response.
-  logic          request_valid;
-  logic [2:0]    request_staged_entry;
-  logic          response_valid;
-  logic [2:0]    response_staged_entry;
-  logic          loading;
-  logic          load_response;
-  logic [3:0]    read_count;
-  logic          chunk_valid;
-  logic          chunk_response;
-  logic [2:0]    chunk_index;
-  logic [511:0]  request_staging;
-  logic [511:0]  response_staging;
-  logic [1:0]    request_outstanding;
-  logic [1:0]    request_outstanding_next;
-  logic [3:0]    response_outstanding;
-  logic [3:0]    response_outstanding_next;
-  logic          sent_response;
-  logic [2:0]    request_entry;
-  logic [2:0]    ls_request_entry;
-  logic [2:0]    rf_request_entry;
-  logic [2:0]    rf_response_entry;
-  logic          ls_request_wants;
-  logic          rf_request_wants;
-  logic          rf_response_wants;
-  logic          start_request_load;
-  logic          start_response_load;
+  // the buffer's read port gives 64 bits a cycle. MemWr, PutM and buffer responses each have a register
+  // of their own, so that a packet waiting for its credit never holds back a packet of another stream.
+  localparam int STAGE_LS_REQUEST  = 0;
+  localparam int STAGE_RF_REQUEST  = 1;
+  localparam int STAGE_RF_RESPONSE = 2;
 
-  assign ls_request_entry  = ls_request_announce.entry;
-  assign rf_request_entry  = rf_request_announce.key[2:0];
-  assign rf_response_entry = rf_response_announce.key[2:0];
-  assign ls_request_wants  = !all_announced[QUEUE_LS_REQUEST];
-  assign rf_request_wants  = !all_announced[QUEUE_RF_REQUEST] && (rf_request_announce.op == OP_PUTM[1:0]);
-  assign rf_response_wants = !all_announced[QUEUE_RF_RESPONSE] && (rf_response_announce.source == DATA_BUFFER);
+  logic [2:0]         stage_wants;          // next descriptor to announce takes its line from the buffer
+  logic [2:0][2:0]    stage_want_entry;
+  logic [2:0]         stage_ready;
+  logic [2:0]         stage_start;
+  logic [2:0]         stage_loading;
+  logic [2:0]         stage_valid;
+  logic [2:0][2:0]    stage_entry;
+  logic [2:0][3:0]    stage_read_count;
+  logic [2:0]         stage_read;           // one-hot, owner of the read port
+  logic [2:0]         chunk_stream;
+  logic [2:0]         chunk_index;
+  logic [2:0][511:0]  stage_line;
+  logic [2:0][3:0]    stage_outstanding;
+  logic [2:0][3:0]    stage_outstanding_next;
+  logic [2:0][3:0]    stage_announced;
+  logic [2:0]         stage_sent;
 
-  function automatic logic staged(input logic [2:0] entry, input logic valid, input logic [2:0] held);
-    return valid && (held == entry);
-  endfunction
+  assign stage_want_entry[STAGE_LS_REQUEST]  = ls_request_announce.entry;
+  assign stage_want_entry[STAGE_RF_REQUEST]  = rf_request_announce.key[2:0];
+  assign stage_want_entry[STAGE_RF_RESPONSE] = rf_response_announce.key[2:0];
+  assign stage_wants[STAGE_LS_REQUEST]       = !all_announced[QUEUE_LS_REQUEST];
+  assign stage_wants[STAGE_RF_REQUEST]       = !all_announced[QUEUE_RF_REQUEST] &&
+                                               (rf_request_announce.op == OP_PUTM[1:0]);
+  assign stage_wants[STAGE_RF_RESPONSE]      = !all_announced[QUEUE_RF_RESPONSE] &&
+                                               (rf_response_announce.source == DATA_BUFFER);
 
-  // A response load takes the read port from a request load, which starts again later.
-  assign start_response_load = !(loading && load_response) && (response_outstanding == 4'd0) &&
-                               rf_response_wants && !staged(rf_response_entry, response_valid, response_staged_entry) &&
-                               wb_data_ready[rf_response_entry];
-
+  // A register loads once every packet announced from it has been sent. The read port goes to a
+  // response load first, then PutM, then MemWr (the last stream in the loop wins). A load that loses
+  // the port keeps its chunks and goes on later, and a register cannot load again before its own
+  // packet has been sent, so every load ends.
   always_comb begin
-    start_request_load = 1'b0;
-    request_entry      = rf_request_entry;
-    if (!loading && !start_response_load && (request_outstanding == 2'd0) &&
-        !(rf_request_wants && staged(rf_request_entry, request_valid, request_staged_entry)) &&
-        !(ls_request_wants && staged(ls_request_entry, request_valid, request_staged_entry))) begin
-      if (rf_request_wants && wb_data_ready[rf_request_entry]) begin
-        start_request_load = 1'b1;
-        request_entry      = rf_request_entry;
-      end else if (ls_request_wants && wb_data_ready[ls_request_entry]) begin
-        start_request_load = 1'b1;
-        request_entry      = ls_request_entry;
+    stage_read          = '0;
+    buffer_read_address = '0;
+    for (int s = 0; s < 3; s++) begin
+      stage_ready[s] = stage_valid[s] && (stage_entry[s] == stage_want_entry[s]);
+      stage_start[s] = stage_wants[s] && !stage_loading[s] && !stage_ready[s] && (stage_outstanding[s] == 4'd0) &&
+                       wb_data_ready[stage_want_entry[s]];
+      if (stage_loading[s] && !stage_read_count[s][3]) begin
+        stage_read          = 3'(1 << s);
+        buffer_read_address = {stage_entry[s], stage_read_count[s][2:0]};
       end
     end
   end
 
-  assign buffer_read         = loading && (read_count < 4'd8);
-  assign buffer_read_address = {load_response ? response_staged_entry : request_staged_entry, read_count[2:0]};
+  assign buffer_read = stage_read != '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      loading        <= 1'b0;
-      request_valid  <= 1'b0;
-      response_valid <= 1'b0;
-      chunk_valid    <= 1'b0;
+      stage_loading <= '0;
+      stage_valid   <= '0;
+      chunk_stream  <= '0;
     end else begin
-      chunk_valid    <= buffer_read;
-      chunk_response <= load_response;
-      chunk_index    <= read_count[2:0];
-      if (start_response_load || start_request_load) begin
-        loading       <= 1'b1;
-        load_response <= start_response_load;
-        read_count    <= 4'd0;
-      end else if (buffer_read) begin
-        read_count <= read_count + 4'd1;
-      end
-
-      // The last chunk of a request load cut short by a response load is ignored.
-      if (chunk_valid && (chunk_index == 3'd7) && (chunk_response == load_response) &&
-          !start_response_load && !start_request_load) begin
-        loading <= 1'b0;
-      end
-
-      if (start_request_load) begin
-        request_valid        <= 1'b0;
-        request_staged_entry <= request_entry;
-      end else if (chunk_valid && (chunk_index == 3'd7) && !chunk_response && !load_response) begin
-        request_valid <= 1'b1;
-      end else if (sent && !sent_response && (request_outstanding_next == 2'd0)) begin
-        request_valid <= 1'b0;
-      end
-
-      if (start_response_load) begin
-        response_valid        <= 1'b0;
-        response_staged_entry <= rf_response_entry;
-      end else if (chunk_valid && (chunk_index == 3'd7) && chunk_response) begin
-        response_valid <= 1'b1;
-      end else if (sent && sent_response && (response_outstanding_next == 4'd0)) begin
-        response_valid <= 1'b0;
+      chunk_stream <= stage_read;
+      chunk_index  <= buffer_read_address[2:0];
+      for (int s = 0; s < 3; s++) begin
+        if (stage_start[s]) begin
+          stage_loading[s]    <= 1'b1;
+          stage_valid[s]      <= 1'b0;
+          stage_entry[s]      <= stage_want_entry[s];
+          stage_read_count[s] <= 4'd0;
+        end else begin
+          if (stage_read[s]) begin
+            stage_read_count[s] <= stage_read_count[s] + 4'd1;
+          end
+          if (chunk_stream[s] && (chunk_index == 3'd7)) begin
+            stage_loading[s] <= 1'b0;
+            stage_valid[s]   <= 1'b1;
+          end else if (stage_sent[s] && (stage_outstanding_next[s] == 4'd0)) begin
+            stage_valid[s] <= 1'b0;
+          end
+        end
       end
     end
   end
 
-  for (genvar k = 0; k < 8; k++) begin : g_staging
-    logic        request_clk;
-    logic        response_clk;
-    logic [63:0] request_chunk;
-    logic [63:0] response_chunk;
+  for (genvar s = 0; s < 3; s++) begin : g_stage
+    for (genvar k = 0; k < 8; k++) begin : g_chunk
+      logic        gated_clk;
+      logic [63:0] chunk_q;
 
-    rdc_clock_gate u_request_gate (
-      .clk        (clk),
-      .enable     (chunk_valid && !chunk_response && (chunk_index == 3'(k))),
-      .test_enable(scan_en),
-      .gated_clk  (request_clk)
-    );
+      rdc_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (chunk_stream[s] && (chunk_index == 3'(k))),
+        .test_enable(scan_en),
+        .gated_clk  (gated_clk)
+      );
 
-    rdc_clock_gate u_response_gate (
-      .clk        (clk),
-      .enable     (chunk_valid && chunk_response && (chunk_index == 3'(k))),
-      .test_enable(scan_en),
-      .gated_clk  (response_clk)
-    );
+      always_ff @(posedge gated_clk) begin
+        chunk_q <= buffer_read_data;
+      end
 
-    always_ff @(posedge request_clk) begin
-      request_chunk <= buffer_read_data;
+      assign stage_line[s][64 * k +: 64] = chunk_q;
     end
-
-    always_ff @(posedge response_clk) begin
-      response_chunk <= buffer_read_data;
-    end
-
-    assign request_staging[64 * k +: 64]  = request_chunk;
-    assign response_staging[64 * k +: 64] = response_chunk;
   end
 
   // ANNOUNCE
@@ -465,19 +426,18 @@ module rdc_egress
   logic [5:0][4:0] announce_packets;
 
   always_comb begin
-    ready_to_announce[QUEUE_LS_REQUEST]  = staged(ls_request_entry, request_valid, request_staged_entry);
+    ready_to_announce[QUEUE_LS_REQUEST]  = stage_ready[STAGE_LS_REQUEST];
     ready_to_announce[QUEUE_LS_FORWARD]  = 1'b1;
     ready_to_announce[QUEUE_LS_RESPONSE] = ls_response_announce.put_ack ||
                                            !array_write_pending(ls_response_announce.key[6:0], ls_response_announce.way,
                                                                 pending_array, pending_target);
-    ready_to_announce[QUEUE_RF_REQUEST]  = (rf_request_announce.op != OP_PUTM[1:0]) ||
-                                           staged(rf_request_entry, request_valid, request_staged_entry);
+    ready_to_announce[QUEUE_RF_REQUEST]  = (rf_request_announce.op != OP_PUTM[1:0]) || stage_ready[STAGE_RF_REQUEST];
     ready_to_announce[QUEUE_RF_FORWARD]  = 1'b1;
     case (rf_response_announce.source)
       DATA_ARRAY:  ready_to_announce[QUEUE_RF_RESPONSE] =
                      !array_write_pending(rf_response_announce.key[6:0], rf_response_announce.way,
                                           pending_array, pending_target);
-      DATA_BUFFER: ready_to_announce[QUEUE_RF_RESPONSE] = staged(rf_response_entry, response_valid, response_staged_entry);
+      DATA_BUFFER: ready_to_announce[QUEUE_RF_RESPONSE] = stage_ready[STAGE_RF_RESPONSE];
       default:     ready_to_announce[QUEUE_RF_RESPONSE] = 1'b1;
     endcase
 
@@ -493,34 +453,32 @@ module rdc_egress
   end
 
   // PACKETS ANNOUNCED FROM THE STAGING REGISTERS AND NOT YET SENT
-  logic [1:0] request_announced;
-  logic [3:0] response_announced;
-
   always_comb begin
-    request_announced = {1'b0, announce[QUEUE_LS_REQUEST]} +
-                        {1'b0, announce[QUEUE_RF_REQUEST] && (rf_request_announce.op == OP_PUTM[1:0])};
-    response_announced = '0;
+    stage_announced                    = '0;
+    stage_announced[STAGE_LS_REQUEST]  = {3'd0, announce[QUEUE_LS_REQUEST]};
+    stage_announced[STAGE_RF_REQUEST]  = {3'd0, announce[QUEUE_RF_REQUEST] && (rf_request_announce.op == OP_PUTM[1:0])};
     if (announce[QUEUE_RF_RESPONSE] && (rf_response_announce.source == DATA_BUFFER)) begin
-      response_announced = 4'd1 + {3'd0, rf_response_announce_vector[1]};
+      stage_announced[STAGE_RF_RESPONSE] = 4'd1 + {3'd0, rf_response_announce_vector[1]};
     end
-    request_outstanding_next  = request_outstanding + request_announced - {1'b0, sent && !sent_response};
-    response_outstanding_next = response_outstanding + response_announced - {3'd0, sent_response};
+    for (int s = 0; s < 3; s++) begin
+      stage_outstanding_next[s] = stage_outstanding[s] + stage_announced[s] - {3'd0, stage_sent[s]};
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      request_outstanding  <= '0;
-      response_outstanding <= '0;
+      stage_outstanding <= '0;
     end else begin
-      request_outstanding  <= request_outstanding_next;
-      response_outstanding <= response_outstanding_next;
+      stage_outstanding <= stage_outstanding_next;
     end
   end
 
-  // One staged line never has more than three request packets announced
+  // A packet leaves only from the register that holds its line
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert ((3'(request_outstanding) + 3'(request_announced)) <= 3'd3);
+      for (int s = 0; s < 3; s++) begin
+        assert (!stage_sent[s] || (stage_valid[s] && (stage_entry[s] == sent_entry) && (stage_outstanding[s] != 4'd0)));
+      end
     end
   end
 
@@ -618,6 +576,7 @@ module rdc_egress
   logic [1:0]  packet_source;
   logic [1:0]  packet_way;
   logic [2:0]  packet_entry;
+  logic [1:0]  packet_stage;
   logic        packet_two;
   logic        packet_bit0;
 
@@ -632,6 +591,7 @@ module rdc_egress
     packet_source     = DATA_NONE;
     packet_way        = 2'd0;
     packet_entry      = 3'd0;
+    packet_stage      = 2'(STAGE_RF_RESPONSE);
     packet_bit0       = rf_response_head_vector[0];
     sending           = 1'b0;
     send              = '0;
@@ -641,6 +601,7 @@ module rdc_egress
         packet_opcode     = OP_MEMWR;
         packet_class      = CLASS_REQUEST;
         packet_entry      = ls_request_head.entry;
+        packet_stage      = 2'(STAGE_LS_REQUEST);
         packet_key        = wb_key[ls_request_head.entry];
         packet_dst_socket = slice_id[1:0] ^ packet_key[8:7];
         packet_source     = DATA_BUFFER;
@@ -667,6 +628,7 @@ module rdc_egress
         packet_opcode   = {2'd0, rf_request_head.op};
         packet_class    = CLASS_REQUEST;
         packet_entry    = rf_request_head.key[2:0];
+        packet_stage    = 2'(STAGE_RF_REQUEST);
         if (rf_request_head.op == OP_PUTM[1:0]) begin
           packet_key    = wb_key[rf_request_head.key[2:0]];
           packet_source = DATA_BUFFER;
@@ -707,15 +669,16 @@ module rdc_egress
     send       = sending ? grant_register : '0;
   end
 
-  assign sent          = sending && (packet_source == DATA_BUFFER);
-  assign sent_response = sent && grant_register[QUEUE_RF_RESPONSE];
-  assign sent_entry    = packet_entry;
+  assign sent       = sending && (packet_source == DATA_BUFFER);
+  assign sent_entry = packet_entry;
+  assign stage_sent = sent ? 3'(1 << packet_stage) : 3'd0;
 
   // SEND REGISTER
   logic        send_valid;
   logic        send_beat;
   logic        send_two;
   logic [1:0]  send_source;
+  logic [1:0]  send_stage;
   logic [1:0]  send_way;
   logic [57:0] send_header;
   logic [6:0]  send_set;
@@ -749,6 +712,7 @@ module rdc_egress
   always_ff @(posedge send_clk) begin
     send_two    <= packet_two;
     send_source <= packet_source;
+    send_stage  <= packet_stage;
     send_way    <= packet_way;
     send_set    <= packet_key[6:0];
     send_header <= {full_line(packet_key, slice_id), packet_req_socket, packet_req_node, packet_dst_socket,
@@ -769,19 +733,20 @@ module rdc_egress
   end
 
   // OUTPUT REGISTER
+  logic [511:0] send_line;
   logic [255:0] beat_data;
   logic         output_clk;
 
   always_comb begin
+    case (send_stage)
+      2'(STAGE_LS_REQUEST): send_line = stage_line[STAGE_LS_REQUEST];
+      2'(STAGE_RF_REQUEST): send_line = stage_line[STAGE_RF_REQUEST];
+      default:              send_line = stage_line[STAGE_RF_RESPONSE];
+    endcase
+
     case (send_source)
       DATA_ARRAY:  beat_data = {array_read_data[2 * send_way + 1], array_read_data[2 * send_way]};
-      DATA_BUFFER: begin
-        if (send_header[5:4] == CLASS_RESPONSE) begin
-          beat_data = send_beat ? response_staging[511:256] : response_staging[255:0];
-        end else begin
-          beat_data = send_beat ? request_staging[511:256] : request_staging[255:0];
-        end
-      end
+      DATA_BUFFER: beat_data = send_beat ? send_line[511:256] : send_line[255:0];
       default:     beat_data = '0;
     endcase
   end
