@@ -546,10 +546,11 @@ The limit of eleven cycles is met with none to spare.
   waits.
 - A packet whose data is in the writeback buffer is announced only after its
   line has been read into a 512-bit staging register, because the buffer's read
-  port gives 64 bits a cycle. Requests (PutM, MemWr) and responses (Data,
-  CopyBack) have a staging register each, so that a request waiting for its
-  credit never holds back a response. A response's load takes the read port
-  from a request's load, which starts again later.
+  port gives 64 bits a cycle. MemWr, PutM and the buffer's responses (Data,
+  CopyBack) have a staging register each, so that a packet waiting for its
+  credit never holds back a packet of another stream. The read port serves a
+  response's load first, then a PutM's, then a MemWr's. A load that loses the
+  port keeps the chunks it has read and goes on later.
 - The top grants one packet at a time on grant[5:0] (one bit per output and
   class, in the ready encoding). The slice sends the packet's first flit three
   cycles after the grant and its second flit, if it has data, in the next
