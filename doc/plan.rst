@@ -574,7 +574,11 @@ The limit of eleven cycles is met with none to spare.
   waits.
 - A packet whose data is in the writeback buffer is announced only after its
   line has been read into a 512-bit staging register, because the buffer's read
-  port gives 64 bits a cycle.
+  port gives 64 bits a cycle. MemWr, PutM and the buffer's responses (Data,
+  CopyBack) have a staging register each, so that a packet waiting for its
+  credit never holds back a packet of another stream. The read port serves a
+  response's load first, then a PutM's, then a MemWr's. A load that loses the
+  port keeps the chunks it has read and goes on later.
 - The top grants one packet at a time on grant[5:0] (one bit per output and
   class, in the ready encoding, bit 3o + c, with o 0 for ls_out and 1 for
   rf_out, and c the class). The slice sends the packet's first flit three
