@@ -1,5 +1,7 @@
 // Receive side of one link with its port register, class buffers and credits.
-module rdc_link_ingress (
+module rdc_link_ingress #(
+  parameter int REQUEST_DATA_CREDITS = 2     // slice credits that a data request needs
+) (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 scan_en,
@@ -7,6 +9,7 @@ module rdc_link_ingress (
   input  logic [351:0]         link_flit,
   output logic [2:0]           link_credit,
   input  logic                 slices_ready,         // every slice has ended its reset walk
+  input  logic [7:0][2:0]      request_credit,       // each slice's request credits at the next edge
   input  logic [2:0]           pop,
   output logic [351:0]         push_flit,            // port register, the candidate of an empty buffer
   output logic [2:0][351:0]    head_flit,
@@ -88,8 +91,11 @@ module rdc_link_ingress (
   end
 
   // CLASS BUFFERS
+  // A request whose slice has no credit lets requests for other slices pass
   rdc_ingress_buffer #(
-    .WIDTH(352)
+    .WIDTH       (352),
+    .REORDER     (1'b1),
+    .DATA_CREDITS(REQUEST_DATA_CREDITS)
   ) u_request (
     .clk                (clk),
     .reset              (reset),
@@ -98,6 +104,7 @@ module rdc_link_ingress (
     .push_flit          (push_flit),
     .push_target        (port_target[0]),
     .push_data_head     (port_data_head),
+    .target_credit      (request_credit),
     .pop                (pop[0]),
     .head_flit          (head_flit[0]),
     .head_stored        (head_stored[0]),
@@ -116,6 +123,7 @@ module rdc_link_ingress (
     .push_flit          (push_flit[95:0]),
     .push_target        (port_target[1]),
     .push_data_head     (port_data_head),
+    .target_credit      ('0),
     .pop                (pop[1]),
     .head_flit          (forward_head),
     .head_stored        (head_stored[1]),
@@ -135,6 +143,7 @@ module rdc_link_ingress (
     .push_flit          (push_flit),
     .push_target        (port_target[2]),
     .push_data_head     (port_data_head),
+    .target_credit      ('0),
     .pop                (pop[2]),
     .head_flit          (head_flit[2]),
     .head_stored        (head_stored[2]),

@@ -10,6 +10,7 @@ module rdc_steer (
   input  logic [1:0][2:0][7:0]     candidate_target,
   input  logic [1:0][2:0]          candidate_data_head,
   output logic [1:0][2:0]          pop,
+  output logic [1:0][7:0][2:0]     request_credit,  // request credits per slice at the next edge, before any take
   // slice side
   input  logic [7:0][3:0]          slice_credit,    // bit 3 for requests from the fabric
   output logic [7:0]               slice_ls_valid,
@@ -67,6 +68,14 @@ module rdc_steer (
         walk_done[s] <= walk_done[s] | (|credit_return[s]);
       end
       slices_ready <= &walk_done;
+    end
+  end
+
+  // Request counts for the buffers' next candidate
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      request_credit[0][s] = credit_count[s][0] + {2'b0, credit_return[s][0]};
+      request_credit[1][s] = credit_count[s][3] + {2'b0, credit_return[s][3]};
     end
   end
 

@@ -38,6 +38,7 @@ module rdc_top (
   logic [1:0][2:0]         head_stored;
   logic [1:0][2:0][7:0]    candidate_target;
   logic [1:0][2:0]         candidate_data_head;
+  logic [1:0][7:0][2:0]    request_credit;
   logic                    ls_drop;
   logic                    rf_drop;
   logic                    slices_ready;
@@ -86,7 +87,9 @@ module rdc_top (
   end
 
   // WEST
-  rdc_link_ingress u_ls_ingress (
+  rdc_link_ingress #(
+    .REQUEST_DATA_CREDITS(3)
+  ) u_ls_ingress (
     .clk                (clk),
     .reset              (reset),
     .scan_en            (scan_en),
@@ -94,6 +97,7 @@ module rdc_top (
     .link_flit          (ls_in_flit),
     .link_credit        (ls_in_credit),
     .slices_ready       (slices_ready),
+    .request_credit     (request_credit[0]),
     .pop                (pop[0]),
     .push_flit          (push_flit[0]),
     .head_flit          (head_flit[0]),
@@ -103,7 +107,9 @@ module rdc_top (
     .drop               (ls_drop)
   );
 
-  rdc_link_ingress u_rf_ingress (
+  rdc_link_ingress #(
+    .REQUEST_DATA_CREDITS(2)
+  ) u_rf_ingress (
     .clk                (clk),
     .reset              (reset),
     .scan_en            (scan_en),
@@ -111,6 +117,7 @@ module rdc_top (
     .link_flit          (rf_in_flit),
     .link_credit        (rf_in_credit),
     .slices_ready       (slices_ready),
+    .request_credit     (request_credit[1]),
     .pop                (pop[1]),
     .push_flit          (push_flit[1]),
     .head_flit          (head_flit[1]),
@@ -130,6 +137,7 @@ module rdc_top (
     .candidate_target   (candidate_target),
     .candidate_data_head(candidate_data_head),
     .pop                (pop),
+    .request_credit     (request_credit),
     .slice_credit       (slice_credit),
     .slice_ls_valid     (slice_ls_valid),
     .slice_ls_flit      (slice_ls_flit),
