@@ -13,7 +13,8 @@ module rdc_egress_scheduler (
   output logic [351:0]           ls_out_flit,
   output logic                   rf_out_valid,
   output logic [351:0]           rf_out_flit,
-  output logic [7:0]             slice_sent        // one flit of the slice reached an east port register
+  output logic [7:0]             slice_sent,       // one flit of the slice reached an east port register
+  input  logic [7:0]             socket_full       // every socket request slot of the slice is taken
 );
 
   logic [7:0][5:0]        ready_capture;
@@ -39,6 +40,8 @@ module rdc_egress_scheduler (
   logic [1:0][7:0]        pick;
   logic [1:0][2:0]        pick_class;
   logic                   winner;           // output whose pick stands on a conflict
+  logic [7:0]             full_first;       // ls_out round that starts at the lowest full slice
+  logic [1:0]             favoured;         // ls_out grants in a row after such a start
   logic [7:0][5:0]        grant_next;
 
   logic [1:0][7:0]        slot1;
@@ -200,6 +203,13 @@ module rdc_egress_scheduler (
     end
   end
 
+  // LS_OUT ROUND START
+  // A slice with no free socket request slot holds up ls_in, and its hits
+  // wait for room in its ls_out queue. After a grant ls_out therefore starts
+  // its next round at the lowest such slice, for three grants in a row at
+  // most, so that the other slices still get their turn.
+  assign full_first = ~((socket_full & (~socket_full + 8'd1)) - 8'd1);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       slice_grant <= '0;
@@ -207,6 +217,7 @@ module rdc_egress_scheduler (
       granted_class <= '0;
       winner <= 1'b0;
       rotate_mask <= '1;
+      favoured <= 2'd0;
     end else begin
       slice_grant <= grant_next;
       granted <= pick;
@@ -219,6 +230,14 @@ module rdc_egress_scheduler (
           for (int s = 0; s < 8; s++) begin
             rotate_mask[o][s] <= (granted[o] & ((8'b1 << s) - 8'b1)) != 8'b0;
           end
+        end
+      end
+      if (busy[0]) begin
+        if ((socket_full != 8'b0) && (favoured != 2'd3)) begin
+          rotate_mask[0] <= full_first;
+          favoured <= favoured + 2'd1;
+        end else begin
+          favoured <= 2'd0;
         end
       end
     end

@@ -17,7 +17,8 @@ module rdc_steer (
   output logic [351:0]             slice_ls_flit,
   output logic [7:0]               slice_rf_valid,
   output logic [351:0]             slice_rf_flit,
-  output logic                     slices_ready
+  output logic                     slices_ready,
+  output logic [7:0]               socket_full      // no socket request credit left
 );
 
   logic [7:0][3:0]       credit_return;
@@ -71,11 +72,12 @@ module rdc_steer (
     end
   end
 
-  // Request counts for the buffers' next candidate
+  // Request counts for the buffers' next candidate and the ls_out round start
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       request_credit[0][s] = credit_count[s][0] + {2'b0, credit_return[s][0]};
       request_credit[1][s] = credit_count[s][3] + {2'b0, credit_return[s][3]};
+      socket_full[s] = credit_count[s][0] == 3'd0;
     end
   end
 

@@ -55,6 +55,7 @@ module rdc_top (
   logic [7:0]              slice_error;
   logic [7:0][15:0]        slice_scan_out;
   logic [7:0]              slice_sent;
+  logic [7:0]              socket_full;
 
   logic                    request;
   logic                    request_write;
@@ -143,7 +144,8 @@ module rdc_top (
     .slice_ls_flit      (slice_ls_flit),
     .slice_rf_valid     (slice_rf_valid),
     .slice_rf_flit      (slice_rf_flit),
-    .slices_ready       (slices_ready)
+    .slices_ready       (slices_ready),
+    .socket_full        (socket_full)
   );
 
   // REGISTERS
@@ -203,7 +205,8 @@ module rdc_top (
     .ls_out_flit    (ls_out_flit),
     .rf_out_valid   (rf_out_valid),
     .rf_out_flit    (rf_out_flit),
-    .slice_sent     (slice_sent)
+    .slice_sent     (slice_sent),
+    .socket_full     (socket_full)
   );
 
   // SLICES
