@@ -564,6 +564,13 @@ Top
 - The port register is the candidate of every empty buffer, so the steer
   takes the flit from the port register and the three buffer heads in one
   AND-OR.
+- The forward and response buffers are in order. A request buffer picks its
+  next candidate one cycle ahead, in a register: the oldest entry whose slice
+  will hold the credits it needs and that has no older entry for the same
+  slice. A request for a slice without credit therefore does not hold back
+  requests for other slices, while requests for one slice, and so for one
+  line, keep their arrival order. The second flit of a data message is always
+  the next candidate after its first.
 - Each cycle, each link's arbiter sends at most one flit to one slice,
   preferring responses, then forwards, then requests, and only against that
   slice's credit for the class. The steer keeps four credit counts per slice,
@@ -587,7 +594,12 @@ Top
   has two or more packets waiting if it has fewer on the other, and otherwise
   to each output in turn. With turns alone, a slice kept busy on one output
   fell behind on the other, its egress queue filled, and its waiting socket
-  requests then held the ls_in request buffer for every slice behind them.
+  requests then took the slots of the ls_in request buffer.
+- A slice with no free socket request slot holds up ls_in, and its hits wait
+  for room in its ls_out queue. After an ls_out grant, the next ls_out round
+  therefore starts at the lowest such slice, for three grants in a row at
+  most. A slice still gets only one grant per grant slot, on one output,
+  because it sends one flit a cycle on its single output bus.
 - The 8-to-1 selects take the granted slice's output register into the east
   port register three cycles after the grant.
 - The register block keeps the registers of the interface note in the clk
