@@ -10,13 +10,15 @@ module rdc_steer (
   input  logic [1:0][2:0][7:0]     candidate_target,
   input  logic [1:0][2:0]          candidate_data_head,
   output logic [1:0][2:0]          pop,
+  output logic [1:0][7:0][2:0]     request_credit,  // request credits per slice at the next edge, before any take
   // slice side
   input  logic [7:0][3:0]          slice_credit,    // bit 3 for requests from the fabric
   output logic [7:0]               slice_ls_valid,
   output logic [351:0]             slice_ls_flit,
   output logic [7:0]               slice_rf_valid,
   output logic [351:0]             slice_rf_flit,
-  output logic                     slices_ready
+  output logic                     slices_ready,
+  output logic [7:0]               socket_full      // no socket request credit left
 );
 
   logic [7:0][3:0]       credit_return;
@@ -67,6 +69,15 @@ module rdc_steer (
         walk_done[s] <= walk_done[s] | (|credit_return[s]);
       end
       slices_ready <= &walk_done;
+    end
+  end
+
+  // Request counts for the buffers' next candidate and the ls_out round start
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      request_credit[0][s] = credit_count[s][0] + {2'b0, credit_return[s][0]};
+      request_credit[1][s] = credit_count[s][3] + {2'b0, credit_return[s][3]};
+      socket_full[s] = credit_count[s][0] == 3'd0;
     end
   end
 
