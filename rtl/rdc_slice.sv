@@ -14,13 +14,13 @@ module rdc_slice
   input  logic [351:0]  in_rf_flit,
   input  logic [5:0]    grant,
   input  logic          scan_en,
-  input  logic [15:0]   scan_in,
+  input  logic [19:0]   scan_in,
   output logic          out_valid,
   output logic [351:0]  out_flit,
   output logic [5:0]    ready,
   output logic [3:0]    in_credit,
   output logic          error,
-  output logic [15:0]   scan_out
+  output logic [19:0]   scan_out
 );
 
   logic reset;

@@ -96,7 +96,7 @@ set pdn_strap_pitch 5.4
 set pdn_strap_offset 0.3
 
 # SCAN
-set scan_chains {clk {0 15}}        ;# clock, first and last chain port
+set scan_chains {clk {0 19}}        ;# clock, first and last chain port
 set scan_max_length 400
 set scan_sync_first_stage {\.stage1(\\?\[[0-9]+\\?\])?\$}   ;# regular expression on flop names
 set scan_stripe 8.0                 ;# height of the serpentine stripes that order a chain
