@@ -24,8 +24,8 @@ module rdc_top (
   output logic [31:0]  reg_rdata,
   output logic         reg_error,
   input  logic         scan_en,
-  input  logic [155:0] scan_in,
-  output logic [155:0] scan_out
+  input  logic [187:0] scan_in,
+  output logic [187:0] scan_out
 );
 
   logic                    reset;
@@ -52,7 +52,7 @@ module rdc_top (
   logic [7:0][5:0]         slice_ready;
   logic [7:0][3:0]         slice_credit;
   logic [7:0]              slice_error;
-  logic [7:0][15:0]        slice_scan_out;
+  logic [7:0][19:0]        slice_scan_out;
   logic [7:0]              slice_sent;
 
   logic                    request;
@@ -211,7 +211,7 @@ module rdc_top (
     .in_rf_flit (slice_rf_flit),
     .grant      (slice_grant[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:0]),
+    .scan_in    (scan_in[19:0]),
     .out_valid  (slice_out_valid[0]),
     .out_flit   (slice_out_flit[0]),
     .ready      (slice_ready[0]),
@@ -231,7 +231,7 @@ module rdc_top (
     .in_rf_flit (slice_rf_flit),
     .grant      (slice_grant[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:16]),
+    .scan_in    (scan_in[39:20]),
     .out_valid  (slice_out_valid[1]),
     .out_flit   (slice_out_flit[1]),
     .ready      (slice_ready[1]),
@@ -251,7 +251,7 @@ module rdc_top (
     .in_rf_flit (slice_rf_flit),
     .grant      (slice_grant[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[47:32]),
+    .scan_in    (scan_in[59:40]),
     .out_valid  (slice_out_valid[2]),
     .out_flit   (slice_out_flit[2]),
     .ready      (slice_ready[2]),
@@ -271,7 +271,7 @@ module rdc_top (
     .in_rf_flit (slice_rf_flit),
     .grant      (slice_grant[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[63:48]),
+    .scan_in    (scan_in[79:60]),
     .out_valid  (slice_out_valid[3]),
     .out_flit   (slice_out_flit[3]),
     .ready      (slice_ready[3]),
@@ -291,7 +291,7 @@ module rdc_top (
     .in_rf_flit (slice_rf_flit),
     .grant      (slice_grant[4]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[79:64]),
+    .scan_in    (scan_in[99:80]),
     .out_valid  (slice_out_valid[4]),
     .out_flit   (slice_out_flit[4]),
     .ready      (slice_ready[4]),
@@ -311,7 +311,7 @@ module rdc_top (
     .in_rf_flit (slice_rf_flit),
     .grant      (slice_grant[5]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[95:80]),
+    .scan_in    (scan_in[119:100]),
     .out_valid  (slice_out_valid[5]),
     .out_flit   (slice_out_flit[5]),
     .ready      (slice_ready[5]),
@@ -331,7 +331,7 @@ module rdc_top (
     .in_rf_flit (slice_rf_flit),
     .grant      (slice_grant[6]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[111:96]),
+    .scan_in    (scan_in[139:120]),
     .out_valid  (slice_out_valid[6]),
     .out_flit   (slice_out_flit[6]),
     .ready      (slice_ready[6]),
@@ -351,7 +351,7 @@ module rdc_top (
     .in_rf_flit (slice_rf_flit),
     .grant      (slice_grant[7]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[127:112]),
+    .scan_in    (scan_in[159:140]),
     .out_valid  (slice_out_valid[7]),
     .out_flit   (slice_out_flit[7]),
     .ready      (slice_ready[7]),
@@ -361,8 +361,8 @@ module rdc_top (
   );
 
   // SCAN
-  // Top chains 128 to 155 are stitched after placement
+  // Top chains 160 to 187 are stitched after placement
   assign scan_out = {28'b0, slice_scan_out};
-  assign unused_scan_in = scan_in[155:128];
+  assign unused_scan_in = scan_in[187:160];
 
 endmodule

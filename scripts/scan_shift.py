@@ -504,7 +504,7 @@ def main():
         raise CheckError(f"{options.level} has no scan_in and scan_out ports")
     width = top.ports["scan_in"][1]
 
-    # Expected chains: the level's own from its report, and at the top chain 16 * k + j is chain j
+    # Expected chains: the level's own from its report, and at the top chain 20 * k + j is chain j
     # of u_slice k, passed through to the top's ports
     expected = dict(report)
     slice_chains = None

@@ -51,8 +51,8 @@ module rdc_tb;
   logic         reg_error;
   logic [31:0]  reg_rdata;
   logic         scan_en = 0;
-  logic [155:0] scan_in = '0;
-  logic [155:0] scan_out;
+  logic [187:0] scan_in = '0;
+  logic [187:0] scan_out;
 
   rdc_top dut (
     .clk           (clk),

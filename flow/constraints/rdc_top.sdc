@@ -57,11 +57,11 @@ set_output_delay {*}$register_side -max 2000 [get_ports {reg_ack reg_rdata[*] re
 set_output_delay {*}$register_side -min 0 [get_ports {reg_ack reg_rdata[*] reg_error}]
 
 # SCAN
-# A fifth of the mode's period. Chain 155 belongs to reg_clk and all others to clk.
+# A fifth of the mode's period. Chain 187 belongs to reg_clk and all others to clk.
 set scan_budget [expr {0.2 * $core_period}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 155} {incr chain} {
+for {set chain 0} {$chain < 187} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -69,10 +69,10 @@ set_input_delay {*}$core_side -max $scan_budget [get_ports [concat $core_scan_in
 set_input_delay {*}$core_side -min 0 [get_ports [concat $core_scan_in scan_en]]
 set_output_delay {*}$core_side -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_side -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$register_side -max 2000 [get_ports {scan_in[155]}]
-set_input_delay {*}$register_side -min 0 [get_ports {scan_in[155]}]
-set_output_delay {*}$register_side -max 2000 [get_ports {scan_out[155]}]
-set_output_delay {*}$register_side -min 0 [get_ports {scan_out[155]}]
+set_input_delay {*}$register_side -max 2000 [get_ports {scan_in[187]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[187]}]
+set_output_delay {*}$register_side -max 2000 [get_ports {scan_out[187]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[187]}]
 
 # ASYNCHRONOUS RESETS
 # rst_n and reg_rst_n are asynchronous at the pins and enter two-flop synchronizers, so their paths

@@ -30,7 +30,7 @@ proc port_register_groups {} {
   set scan_ports {scan_in {} scan_out {}}
   foreach kind {scan_in scan_out} {
     foreach port [get_ports ${kind}*] {
-      if {[get_full_name $port] ne "${kind}\[155\]"} {
+      if {[get_full_name $port] ne "${kind}\[187\]"} {
         dict lappend scan_ports $kind $port
       }
     }

@@ -67,7 +67,7 @@ set pdn_bump_pitch 50.0
 set pdn_bump_pad 16.0
 
 # SCAN
-set scan_chains {clk {128 154} reg_clk {155 155}}
+set scan_chains {clk {160 186} reg_clk {187 187}}
 set scan_max_length 400
 set scan_sync_first_stage {\.stage1(\\?\[[0-9]+\\?\])?\$}   ;# regular expression on flop names
 set scan_stripe 8.0

@@ -192,9 +192,9 @@ The scan stage replaces every flop with its scan twin (DFFHQNxN by SDFHxN) under
 
 | Level | Domain | Ports |
 | --- | --- | --- |
-| rdc_slice | clk | 0 to 15 |
-| rdc_top | clk | 128 to 154 |
-| rdc_top | reg_clk | 155 |
+| rdc_slice | clk | 0 to 19 |
+| rdc_top | clk | 160 to 186 |
+| rdc_top | reg_clk | 187 |
 
 ## Constraints
 
