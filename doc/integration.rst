@@ -117,20 +117,26 @@ when the floorplans change.
      - M5, M7 (clk)
      - x 452.27, 452.75 and 652.62
    * - north
-     - scan_in[127:0] (slice chains)
-     - 128
-     - 64 M5, 64 M7
-     - x 54.6 to 654.6
+     - scan_in[159:0] (slice chains)
+     - 160
+     - not yet placed
+     - not yet placed
    * - south
-     - scan_out[127:0] (slice chains)
-     - 128
-     - M5
-     - x 241.5 to 840.9
+     - scan_out[159:0] (slice chains)
+     - 160
+     - not yet placed
+     - not yet placed
    * - north and south
-     - scan_in[155:128], scan_out[155:128] (the top's chains)
-     - 27 north, 29 south
+     - scan_in[187:160], scan_out[187:160] (the top's chains)
+     - 56
      - M5
-     - x 7.0 to 892.0
+     - moved at placement
+
+No top floorplan has been made with 20 chains a slice, so the rows of the slice
+chains give no layers or positions. In build-handoff, with 16 chains a slice,
+the 128 inputs stood at x 54.6 to 654.6 (64 on M5, 64 on M7), the 128 outputs
+on M5 at x 241.5 to 840.9, and the pins of the top's chains at x 7.0 to 892.0
+(27 north, 29 south).
 
 The pins of the top's chains are moved at placement to the nearer of the north
 and south edges, beside each chain's first and last flop, and they change with
@@ -162,9 +168,9 @@ each placement. The 712 link pins of each side edge are packed into about
      - M4
      - 154.0 to 155.6
    * - west
-     - scan_in[15:0]
+     - scan_in[19:0]
      - M2
-     - 167.4 to 169.7
+     - 166.8 to 169.7
    * - west
      - clk
      - M2
@@ -174,13 +180,16 @@ each placement. The 712 link pins of each side edge are packed into about
      - 158 M4, 195 M2
      - 99.7 to 134.1
    * - east
-     - ready[5:0], scan_out[15:0]
+     - ready[5:0], scan_out[19:0]
      - M4
-     - 101.1 to 133.3
+     - 101.2 to 132.5
    * - east
      - in_credit[3:0], error
      - M2
      - 99.7 to 100.3
+
+The two rows with scan ports come from the placed slice of h-scan, which has
+20 chains, and the other rows from int_dirty.
 
 The slice is 186.84 x 184.41 um. Its LEF obstructs M1 to M5, and M6 and M7
 over the slices belong to the top. The north row is mirrored, which turns the
@@ -305,12 +314,12 @@ the block's tree.
      -
      - 2,000
      - 8,000
-   * - scan_en, scan_in[154:0], scan_out[154:0]
+   * - scan_en, scan_in[186:0], scan_out[186:0]
      - clk
      - 227.2 in func, 2,000 in shift
      - 227.2 in func, 2,000 in shift
      - 908.8 in func
-   * - scan_in[155], scan_out[155]
+   * - scan_in[187], scan_out[187]
      - reg_clk
      - 2,000
      - 2,000
@@ -451,38 +460,45 @@ enable. In func the SDC holds scan_en at 0. In shift scan_en is 1 and both
 clocks run at 10 ns. Each chain holds one clock domain and at most 400 flops,
 and no chain ends on a synchronizer's first stage.
 
-.. list-table:: Scan chains (build-s4t, scan_top_s4t)
+.. list-table:: Scan chains (slice rows from h-scan, top rows from build-s4t and scan_top_s4t)
    :header-rows: 1
 
    * - Ports scan_in and scan_out
      - Chain
      - Clock
      - Flops
-   * - [16 k + j], k 0 to 7, j 0 to 15
+   * - [20 k + j], k 0 to 7, j 0 to 19
      - chain j of u_slice k
      - clk
-     - 399 or 400 (13 and 3 in each slice)
-   * - [150:128]
+     - 319 or 320 (13 and 7 in each slice)
+   * - [182:160]
      - the top's west strip
      - clk
      - 337 or 338
-   * - [154:151]
+   * - [186:183]
      - the top's east strip
      - clk
      - 291 or 292
-   * - [155]
+   * - [187]
      - the register port
      - reg_clk
      - 64
 
-The chains hold 60,090 flops, 51,096 in the slices and 8,994 in the top, and
-all 156 were traced and shifted through (scan_top_s4t). The scan twins have a
+In build-s4t, with 16 chains a slice, the chains held 60,090 flops, 51,096 in
+the slices and 8,994 in the top, and all 156 were traced and shifted through
+(scan_top_s4t). The scan twins have a
 QN output only, so a chain with an odd number of flops gives out the inverse
 of what it was given. In build-s4t that is 116 of the 156 chains, those of 399,
 337 or 291 flops. The slices' chains are fixed with the slice. The top's
 chains are stitched again at each placement, and their split, lengths and
 pins are the present state, and the post-freeze RTL gives the top 9,002 flops
 (build-rtl5).
+
+Each slice has 20 chains, so it can hold up to 8,000 flops. The third egress
+staging register takes the slice to about 7,430 flops, 371 or 372 a chain. The
+slice of h-scan still has the earlier egress and 6,387 flops. It is placed but
+not routed, and the top has been synthesized with its 188 chains but not
+placed or shifted through.
 
 SRAM views
 ----------

@@ -127,12 +127,12 @@ All link and register-port outputs leave a flop directly.
      - scan shift enable, 0 in mode func
    * - scan_in, scan_out
      - in, out
-     - 156, 156
+     - 188, 188
      - north, south
      - both
-     - scan chains (chains 0 to 127 are the slices' own, 16 * k + j for
-       chain j of u_slice k, chains 128 to 154 are the top's clk chains,
-       chain 155 is the top's reg_clk chain)
+     - scan chains (chains 0 to 159 are the slices' own, 20 * k + j for
+       chain j of u_slice k, chains 160 to 186 are the top's clk chains,
+       chain 187 is the top's reg_clk chain)
 
 Credit bits and class fields use one encoding at every port: bit 0 is the
 request class, bit 1 the forward class and bit 2 the response class. Inside the

@@ -774,8 +774,8 @@ each 128x64 and 0.5 mW for the two-port macro, at 0.92 GHz.
 Every flop is a scan flop, and every clock gate (ICGx1) takes scan_en on its
 test enable. Chains hold at most 400 flops and one clock domain each, and are
 stitched by location after global placement. No chain ends on a synchronizer's
-first stage. The slice has 16 chains, so it may hold at most 6,400 flops. The
-top has 27 clk chains and one reg_clk chain of its own, and passes the 128 slice
+first stage. The slice has 20 chains, so it may hold at most 8,000 flops. The
+top has 27 clk chains and one reg_clk chain of its own, and passes the 160 slice
 chains to its ports. Scan shift runs at 10 ns on both clocks.
 
 Timing
