@@ -497,8 +497,12 @@ pins are the present state, and the post-freeze RTL gives the top 9,002 flops
 Each slice has 20 chains, so it can hold up to 8,000 flops. The third egress
 staging register takes the slice to about 7,430 flops, 371 or 372 a chain. The
 slice of h-scan still has the earlier egress and 6,387 flops. It is placed but
-not routed, and the top has been synthesized with its 188 chains but not
-placed or shifted through.
+not routed, and its 20 chains were traced and shifted through on the placed
+netlist. The netlist that ``make scan-shift-slice`` writes from that database
+does not compile, because the floorplan gives 1,536 write buffers and nets
+the same name (``write_mouth3_940`` is both), so the nets were renamed for that
+run. The top
+has been synthesized with its 188 chains but not placed or shifted through.
 
 SRAM views
 ----------

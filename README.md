@@ -119,8 +119,8 @@ in 25 minutes. `bash .ci/run` on fresh clones of f136dfd
 | Mutants, the slice's own run | 85% of 30 and 70% of 20 caught | 26 of 30 and 19 of 20 | mut_slice_tb3, r16 |
 | Slice cells | 26,000 planned, 52,000 ceiling | 37,153 (44,812 placed with buffers, fill aside) | slice_dirty, r17 |
 | Top own cells | 16,000 planned, 32,000 ceiling | 30,591; 30,715 on the post-freeze RTL | ci-int2 8921b49; build-rtl5 |
-| Slice flops | at most 6,400 (16 chains of 400) | 6,387 on 16 chains, each shifted through | int_dirty, r17 |
-| Top scan chains | own chains plus the 128 slice chains, each shifted through | 156 chains (28 own, 8,994 flops; 60,090 flops in all), all pass | scan_top_mixed, r17; scan_top_s4t, r19 |
+| Slice flops | at most 8,000 (20 chains of 400) | 6,387 on 20 chains of 319 or 320, each shifted through on the placed netlist | h-scan |
+| Top scan chains | own chains plus the 160 slice chains, each shifted through | 188 ports synthesized, not yet placed or shifted; with 16 chains a slice, 156 chains (28 own, 8,994 flops; 60,090 flops in all), all pass | h-scan; scan_top_mixed, r17; scan_top_s4t, r19 |
 | Slice starting utilization | 53% | 52.99% (core 185.76 x 183.33 um) | int_slice, r11 |
 | Slice aspect | at most 1.5 | 1.01 | int_slice, r11 |
 | Slice placed setup WNS, SS, 1.136 ns | about -57 ps or better at placement | -27.8 ps (TNS -9.6 ns, hold +20.3 ps) | int_slice, r11 |
@@ -302,7 +302,8 @@ Known weaknesses of the frozen RTL:
   credit rule. A simulation assertion in the queue guards it.
 - The egress scheduler's tie-break between two outputs is fair by argument
   only.
-- The slice has 13 flops to spare under its ceiling of 6,400.
+- The slice's ceiling of 8,000 flops leaves about 570 to spare once the third
+  egress staging register is in (about 7,430 flops).
 - A relayed Data in a slice waits as long as a MemWr of the same slice has no
   ls_out request credit, because both need the one staging register, so a
   response can wait on a request credit of another output. No stated rule is
