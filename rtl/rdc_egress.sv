@@ -733,20 +733,26 @@ module rdc_egress
   end
 
   // OUTPUT REGISTER
-  logic [511:0] send_line;
-  logic [255:0] beat_data;
-  logic         output_clk;
+  logic [2:0][255:0] stage_beat;
+  logic [255:0]      buffer_beat;
+  logic [255:0]      beat_data;
+  logic              output_clk;
 
   always_comb begin
-    case (send_stage)
-      2'(STAGE_LS_REQUEST): send_line = stage_line[STAGE_LS_REQUEST];
-      2'(STAGE_RF_REQUEST): send_line = stage_line[STAGE_RF_REQUEST];
-      default:              send_line = stage_line[STAGE_RF_RESPONSE];
-    endcase
+    for (int s = 0; s < 3; s++) begin
+      stage_beat[s] = send_beat ? stage_line[s][511:256] : stage_line[s][255:0];
+    end
+    if (send_stage[1]) begin
+      buffer_beat = stage_beat[STAGE_RF_RESPONSE];
+    end else if (send_stage[0]) begin
+      buffer_beat = stage_beat[STAGE_RF_REQUEST];
+    end else begin
+      buffer_beat = stage_beat[STAGE_LS_REQUEST];
+    end
 
     case (send_source)
       DATA_ARRAY:  beat_data = {array_read_data[2 * send_way + 1], array_read_data[2 * send_way]};
-      DATA_BUFFER: beat_data = send_beat ? send_line[511:256] : send_line[255:0];
+      DATA_BUFFER: beat_data = buffer_beat;
       default:     beat_data = '0;
     endcase
   end
