@@ -722,6 +722,10 @@ module rdc_tb;
   endtask
 
   // WRITEBACK BUFFER FULL
+  // Dirty victims may take seven of the eight writeback entries, because the
+  // last one is kept for the home's relay, copy and memory-write entries.
+  localparam int EVICT_ENTRIES = 7;
+
   task automatic test_writeback_full();
     line_t dirty[$];
     line_t misses[$];
@@ -739,13 +743,14 @@ module rdc_tb;
     foreach (misses[i]) void'(sockets.request(i % 4, misses[i], i % 2 ? REQ_GETM : REQ_GETS));
     wait_cycles(800);
     tb_note($sformatf("writeback: %0d PutM open at homes, %0d fills done", fabric.putm_open, sockets.data_in - data_before));
-    if (fabric.putm_open != 8)
-      tb_fail($sformatf("writeback: %0d evictions open with PutAck held, expected the 8 writeback entries", fabric.putm_open));
+    if (fabric.putm_open != EVICT_ENTRIES)
+      tb_fail($sformatf("writeback: %0d evictions open with PutAck held, expected the %0d entries that evictions may take",
+                        fabric.putm_open, EVICT_ENTRIES));
     filled = int'(sockets.data_in - data_before);
-    if (filled < 8)
-      tb_fail($sformatf("writeback: only %0d fills done while the writeback buffer was full", filled));
-    if (filled > 8)
-      tb_fail($sformatf("writeback: %0d misses filled with only 8 writeback entries", filled));
+    if (filled < EVICT_ENTRIES)
+      tb_fail($sformatf("writeback: only %0d fills done while evictions held the writeback buffer", filled));
+    if (filled > EVICT_ENTRIES)
+      tb_fail($sformatf("writeback: %0d misses filled with only %0d writeback entries open to evictions", filled, EVICT_ENTRIES));
 
     sync();
     fabric.hold_putack = 0;
@@ -1607,8 +1612,8 @@ module rdc_tb;
 
   // WRITEBACK BUFFER OF EVERY SLICE
   // Ten dirty victims a slice each meet a forward while their PutAck is held,
-  // so all eight writeback entries serve a forward from the buffer at once and
-  // the last two misses must wait. Tags are nearly all ones in the first round
+  // so the seven entries open to evictions serve a forward from the buffer at
+  // once and the last three misses must wait. Tags are nearly all ones in the first round
   // and nearly all zeros in the second, so every stored address bit is matched
   // in both polarities.
   task automatic writeback_sweep();
@@ -1648,7 +1653,7 @@ module rdc_tb;
       fabric.hold_putack = 1;
       foreach (misses[i]) void'(sockets.request(i % 4, misses[i], i % 2 ? REQ_GETM : REQ_GETS));
 
-      // all 64 entries held, then time for a wrongly taken entry to show
+      // every eviction entry held, then time for a wrongly taken entry to show
       start = cycle;
       do begin
         wait_cycles(16);
@@ -1658,8 +1663,8 @@ module rdc_tb;
           if (h.putack_pending) total++;
         end
         if (cycle - start > 6000)
-          tb_fail($sformatf("writeback sweep: only %0d of 64 evictions reached their held PutAck", total));
-      end while (total < 64);
+          tb_fail($sformatf("writeback sweep: only %0d of %0d evictions reached their held PutAck", total, 8 * EVICT_ENTRIES));
+      end while (total < 8 * EVICT_ENTRIES);
       wait_cycles(300);
 
       foreach (filled[k]) begin
@@ -1675,9 +1680,9 @@ module rdc_tb;
         if (h.putack_pending) held[slice_of(dirty[i])]++;
       end
       for (int k = 0; k < 8; k++)
-        if (held[k] != 8 || filled[k] != 8)
-          tb_fail($sformatf("writeback sweep: slice %0d has %0d evictions and %0d fills with PutAck held, expected 8 and 8",
-                            k, held[k], filled[k]));
+        if (held[k] != EVICT_ENTRIES || filled[k] != EVICT_ENTRIES)
+          tb_fail($sformatf("writeback sweep: slice %0d has %0d evictions and %0d fills with PutAck held, expected %0d and %0d",
+                            k, held[k], filled[k], EVICT_ENTRIES, EVICT_ENTRIES));
 
       sync();
       foreach (dirty[i]) begin
@@ -2454,10 +2459,11 @@ module rdc_tb;
   // WRITEBACK BUFFER ACROSS TWO NODES
   // Node 2 stands in for a second copy of this block. It owns eight local
   // lines of slice 4, and this node holds 32 of its lines in M, filling eight
-  // sets of slice 4. Eight misses into those sets take every writeback entry
-  // of the slice with evictions to node 2, which holds their PutAck because
-  // its own writeback entries wait on ours. Node 2's PutM for the local lines
-  // must still be taken while those PutAck stay held.
+  // sets of slice 4. Misses into those sets take the seven writeback entries
+  // open to evictions with PutM to node 2, which holds their PutAck because
+  // its own writeback entries wait on ours, and the eighth miss must wait.
+  // Node 2's PutM for the local lines must still be taken while those PutAck
+  // stay held.
   task automatic review_writeback_two_nodes();
     bit [3:0] peer;
     line_t ours[$];
@@ -2484,12 +2490,16 @@ module rdc_tb;
     fabric.hold_putack = 1;
     foreach (misses[i]) void'(sockets.request(i % 4, misses[i], REQ_GETS));
     start = cycle;
-    while (fabric.putm_open < 8) begin
+    while (fabric.putm_open < EVICT_ENTRIES) begin
       sync();
       if (cycle - start > 2000)
-        tb_fail($sformatf("writeback across two nodes: only %0d of 8 evictions of slice 4 reached node %0d", fabric.putm_open, peer));
+        tb_fail($sformatf("writeback across two nodes: only %0d of %0d evictions of slice 4 reached node %0d",
+                          fabric.putm_open, EVICT_ENTRIES, peer));
     end
     wait_cycles(50);
+    if (fabric.putm_open != EVICT_ENTRIES)
+      tb_fail($sformatf("writeback across two nodes: %0d evictions of slice 4 open with PutAck held, expected %0d",
+                        fabric.putm_open, EVICT_ENTRIES));
 
     // node 2 writes back its lines
     writes_before = sockets.memory_writes;
@@ -2507,10 +2517,10 @@ module rdc_tb;
         if (!h.putm) taken++;
       end
       if (cycle - start > 1000)
-        tb_fail($sformatf("writeback across two nodes: %0d of 8 PutM from node %0d got PutAck and %0d MemWr left in 1000 cycles, while the 8 evictions of slice 4 to that node waited for their PutAck",
-                          taken, peer, sockets.memory_writes - writes_before));
+        tb_fail($sformatf("writeback across two nodes: %0d of 8 PutM from node %0d got PutAck and %0d MemWr left in 1000 cycles, while %0d evictions of slice 4 to that node waited for their PutAck",
+                          taken, peer, sockets.memory_writes - writes_before, EVICT_ENTRIES));
     end while (taken < 8 || sockets.memory_writes - writes_before < 8);
-    if (fabric.putm_open != 8) tb_fail("bench: a PutAck for an eviction left while PutAck was held");
+    if (fabric.putm_open != EVICT_ENTRIES) tb_fail("bench: a PutAck for an eviction left while PutAck was held");
 
     sync();
     fabric.hold_putack = 0;
