@@ -1458,12 +1458,150 @@ module rdc_tb;
     reg_write_ok(REG_ERROR, 32'h01);
     reg_read_expect(REG_ERROR, 32'h0);
 
-    unsolicited_memory_data();
+    // Each answer case ends at its first miss, and the run reports it at the end.
+    errors_missed.delete();
+    answer_case("unsolicited memory Data", 0);
+    answer_case("second PutAck", 1);
+    answer_case("Done before the relayed Data", 2);
+    if (errors_missed.size() > 0) begin
+      foreach (errors_missed[i]) $display("BENCH FAIL %s", errors_missed[i]);
+      $finish;
+      forever sync();
+    end
 
     // the block still works
     build_random_pools();
     random_phase(1500, 0);
     drain("traffic after errors");
+  endtask
+
+  string errors_missed[$];
+
+  // Leftovers of an earlier miss go with a clk reset.
+  task automatic answer_case(string name, int n);
+    int credits[3];
+    if (n > 0 && errors_missed.size() > 0) begin
+      foreach (credits[c]) credits[c] = MAX_CREDITS;
+      keep_going = 1;
+      reset_block(credits, credits);
+      wait_link_up();
+      set_node(4'd5);
+    end
+    keep_going = 1;
+    case_missed = 0;
+    fork
+      begin
+        fork
+          case (n)
+            0: unsolicited_memory_data();
+            1: second_putack();
+            default: done_before_data();
+          endcase
+          wait (case_missed);
+        join_any
+        disable fork;
+      end
+    join
+    if (case_missed) errors_missed.push_back($sformatf("protocol errors, %s: %s", name, case_miss));
+    else tb_note($sformatf("protocol errors, %s passed", name));
+    keep_going = 0;
+    case_missed = 0;
+  endtask
+
+  task automatic expect_error_bit(line_t line, string what);
+    bit [31:0] error_bits;
+    bit [31:0] expected;
+    bit error;
+    expected = 32'h1 << slice_of(line);
+    reg_access(0, REG_ERROR, 0, error_bits, error);
+    if (error || error_bits != expected)
+      tb_fail($sformatf("%s: ERROR reads %08h, expected %08h (slice %0d)", what, error_bits, expected, slice_of(line)));
+    reg_write_ok(REG_ERROR, expected);
+    reg_read_expect(REG_ERROR, 32'h0);
+  endtask
+
+  // SECOND PUTACK
+  // A dirty victim of slice 3 gets its PutAck, and a copy of it follows on
+  // the next cycle. The copy must be dropped as a protocol error.
+  task automatic second_putack();
+    line_t ways[$];
+    line_t miss;
+    line_t victim;
+    home_t h;
+    longint unsigned start;
+
+    for (int w = 0; w < 4; w++) ways.push_back(new_line(pick_home(w), 3, 83));
+    miss = new_line(pick_home(1), 3, 83);
+    foreach (ways[w]) warm_modified('{ways[w]}, "second PutAck, warm-up");
+
+    sync();
+    fabric.hold_putack = 1;
+    void'(sockets.request(0, miss, REQ_GETS));
+    start = cycle;
+    victim = '0;
+    while (victim == '0) begin
+      sync();
+      foreach (ways[w]) if (ref_model.home(ways[w]).putack_pending) victim = ways[w];
+      if (cycle - start > 1000) tb_fail("bench: second PutAck has no eviction at its home");
+    end
+    wait_cycles(20);
+
+    sync();
+    fabric.send_putack(victim);
+    rf_tx.push(fabric.fabric_msg(OP_PUTACK, home_of(victim), victim));
+    fabric.hold_putack = 0;
+    wait_idle(2000, "second PutAck");
+    expect_error_bit(victim, $sformatf("second PutAck: after a copy of the PutAck for the eviction of line %010h", victim));
+  endtask
+
+  // DONE BEFORE THE RELAYED DATA
+  // The block restarts with no rf_out response credit, so the memory's Data
+  // for a node's GetS waits in its relay entry. A Done from that node before
+  // the Data has left must be dropped as a protocol error, and the node is
+  // served once credits come.
+  task automatic done_before_data();
+    int ls_credits[3];
+    int rf_credits[3];
+    bit [3:0] reader;
+    line_t line;
+    longint unsigned reads_before;
+    longint unsigned start;
+    holder_t h;
+
+    for (int c = 0; c < 3; c++) begin
+      ls_credits[c] = MAX_CREDITS;
+      rf_credits[c] = MAX_CREDITS;
+    end
+    rf_credits[CLS_RSP] = 0;
+    reset_block(ls_credits, rf_credits);
+    wait_link_up();
+    set_node(4'd5);
+    rf_rx.initial_credits[CLS_RSP] = MAX_CREDITS;
+
+    reader = ref_model.remote_nodes[1];
+    line = new_line(ref_model.node, 6, 88);
+    reads_before = sockets.memory_reads;
+    sync();
+    if (!fabric.node_request(reader, line, REQ_GETS)) tb_fail("bench: node read not possible");
+    start = cycle;
+    while (sockets.memory_reads == reads_before) begin
+      sync();
+      if (cycle - start > 600) tb_fail("bench: Done before the relayed Data saw no memory read");
+    end
+    wait_cycles(100);
+    h = ref_model.rnode(reader, line);
+    if (h.pending == REQ_NONE) tb_fail("bench: the relayed Data left with no rf_out response credit");
+
+    sync();
+    rf_tx.push(fabric.fabric_msg(OP_DONE, reader, line));
+    wait_cycles(100);
+    expect_error_bit(line, $sformatf("Done before the relayed Data: after node %0d's Done for line %010h ahead of its Data", reader, line));
+
+    sync();
+    rf_rx.give_credits(CLS_RSP, MAX_CREDITS);
+    wait_node(reader, line, 1000, "Done before the relayed Data");
+    wait_idle(2000, "Done before the relayed Data");
+    reg_read_expect(REG_ERROR, 32'h0);
   endtask
 
   // UNSOLICITED MEMORY DATA
@@ -2656,6 +2794,66 @@ module rdc_tb;
     drain("staged MemWr");
   endtask
 
+  // MEMWR BEHIND A STAGED PUTM
+  // A miss in slice 6 evicts a dirty line while rf_out gives no request
+  // credit back, so its PutM waits. A node then writes back a local line of
+  // the same slice, and the MemWr of that writeback must reach the memory
+  // socket, which has credits, at once.
+  task automatic review_memwr_beside_putm();
+    line_t ways[$];
+    line_t others[$];
+    line_t miss;
+    line_t written;
+    bit [3:0] writer;
+    longint unsigned writes_before;
+    longint unsigned start;
+
+    writer = ref_model.remote_nodes[0];
+    for (int w = 0; w < 4; w++) ways.push_back(new_line(pick_home(w), 6, 93));
+    miss = new_line(pick_home(2), 6, 93);
+    written = new_line(ref_model.node, 6, 94);
+    for (int k = 0; k < 16; k++) others.push_back(new_line(pick_home(k), k % 5, 96 + k / 5));
+    foreach (ways[w]) warm_modified('{ways[w]}, "MemWr beside a staged PutM, warm-up");
+    sync();
+    if (!fabric.node_request(writer, written, REQ_GETM)) tb_fail("bench: node write not possible");
+    wait_idle(2000, "MemWr beside a staged PutM, warm-up");
+
+    // misses of other slices spend the request credits of rf_out
+    sync();
+    rf_rx.stall_class[CLS_REQ] = 1;
+    foreach (others[k]) begin
+      if (rf_rx.held[CLS_REQ] <= 1) break;
+      void'(sockets.request(k % 4, others[k], REQ_GETS));
+      wait_sockets(1000, "MemWr beside a staged PutM, misses of other slices");
+    end
+    if (rf_rx.held[CLS_REQ] > 1) tb_fail("bench: MemWr beside a staged PutM did not spend the rf_out request credits");
+
+    sync();
+    void'(sockets.request(1, miss, REQ_GETS));
+    wait_cycles(100);
+    if (ref_model.home(ways[0]).node_state != ST_M || rf_rx.held[CLS_REQ] > 1)
+      tb_fail("bench: MemWr beside a staged PutM has no eviction waiting for an rf_out request credit");
+
+    writes_before = sockets.memory_writes;
+    sync();
+    rf_tx.probe_line = written;
+    rf_tx.probe_armed = 1;
+    fabric.node_write(writer, written);
+    if (!fabric.node_write_back(writer, written)) tb_fail("bench: node writeback not possible");
+    start = cycle;
+    while (sockets.memory_writes == writes_before) begin
+      sync();
+      if (rf_tx.probe_armed && cycle - start > 500) tb_fail("bench: PutM of the node did not enter rf_in");
+      if (!rf_tx.probe_armed && cycle - rf_tx.probe_cycle > STAGED_LIMIT)
+        tb_fail($sformatf("MemWr beside a staged PutM: MemWr of line %010h did not reach memory in %0d cycles after node %0d's PutM, while the PutM of line %010h waited for an rf_out request credit",
+                          written, STAGED_LIMIT, writer, ways[0]));
+    end
+
+    sync();
+    rf_rx.stall_class[CLS_REQ] = 0;
+    drain("MemWr beside a staged PutM");
+  endtask
+
   // HOME TABLE FILL
   // Fourteen remote nodes each keep one request open for one of three local
   // lines of a single directory set of slice 4, chosen at random, and ask
@@ -2757,7 +2955,8 @@ module rdc_tb;
       6: review_writeback_two_nodes();
       7: review_staged_putm();
       8: review_staged_memwr();
-      default: review_home_table_fill();
+      9: review_home_table_fill();
+      default: review_memwr_beside_putm();
     endcase
   endtask
 
@@ -2770,13 +2969,13 @@ module rdc_tb;
     int rf_credits[3];
     bit [3:0] nodes[$];
 
-    // +cases=2345 runs a subset, for measurements that need every run to pass
-    if (!$value$plusargs("cases=%s", cases)) cases = "123456789";
+    // +cases=2345 runs a subset, for measurements that need every run to pass (0 is case 10)
+    if (!$value$plusargs("cases=%s", cases)) cases = "1234567890";
     nodes = ref_model.remote_nodes;
-    for (int n = 1; n <= 9; n++) begin
+    for (int n = 1; n <= 10; n++) begin
       bit chosen;
       chosen = 0;
-      for (int i = 0; i < cases.len(); i++) if (cases[i] == 8'h30 + 8'(n)) chosen = 1;
+      for (int i = 0; i < cases.len(); i++) if (cases[i] == 8'h30 + 8'(n % 10)) chosen = 1;
       if (!chosen) continue;
       for (int c = 0; c < 3; c++) begin
         ls_credits[c] = MAX_CREDITS;
