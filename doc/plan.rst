@@ -328,8 +328,8 @@ class, because its data has no place in the table.
 
 Home transactions end as follows. Each answer that matches no open transaction
 is an error. An answer is matched by line and kind, and a Done or an InvAck by
-its sender too. The sender of a Data or CopyBack and the time of a Done are not
-checked.
+its sender too. The sender of a Data or CopyBack is not checked, and neither is
+whether a message that the home has queued has left the block.
 
 - H (GetS) or H (GetM) ends on Done from the requester, and, where a CopyBack
   is due, once it has arrived. InvAck from a node in the Inv set removes it
@@ -403,8 +403,8 @@ RTL, the testbench or the protocol model.
   which keeps waiting cannot hold back the others.
 - An answer counts only once the transaction has asked for it. Memory Data is
   expected after the FwdGetM to the memory socket (after the last InvAck for a
-  GetM with other sharers), Done after the relayed Data, and one PutAck for
-  each eviction.
+  GetM with other sharers), Done only once the home has taken the memory Data
+  that it relays, and one PutAck for each eviction.
 - A miss waits while any way of its set has an open socket operation or an array
   write in progress, rather than taking a second victim. An upgrade (GetM on S
   with no holders) waits while its way is pinned.

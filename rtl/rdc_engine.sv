@@ -936,7 +936,7 @@ module rdc_engine
           updated.copy_due = 1'b0;
         end
       end else if ((message.opcode == OP_DATA) && !message.link && home_entry.relay_due &&
-                   !home_entry.forward_after_inv && (message.src_socket == memory_socket)) begin
+                   !home_entry.forward_after_inv) begin
         if (!room_one[QUEUE_RF_RESPONSE]) begin
           outcome_wait = 1'b1;
         end else begin
