@@ -10,8 +10,14 @@ model: model-protocol model-pipeline
 $(MODEL_BUILD):
 	mkdir -p $@
 
-$(MODEL_BUILD)/rdc_%.c: model/rdc_%.m | $(MODEL_BUILD)
-	rumur $(MODEL_RUMUR_FLAGS) --output $@ $<
+# Rumur comes from Debian's packages
+RUMUR := $(or $(shell command -v rumur),/usr/bin/rumur)
+
+$(RUMUR):
+	apt-get install -y -qq rumur
+
+$(MODEL_BUILD)/rdc_%.c: model/rdc_%.m | $(MODEL_BUILD) $(RUMUR)
+	$(RUMUR) $(MODEL_RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/rdc_%: $(MODEL_BUILD)/rdc_%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
@@ -33,10 +39,10 @@ model-protocol model-pipeline: model-%: $(MODEL_BUILD)/rdc_%
 define MODEL_FINDING
 model-findings: $(MODEL_BUILD)/finding_$(1).log
 
-$(MODEL_BUILD)/finding_$(1).log: model/rdc_$(2).m | $(MODEL_BUILD)
+$(MODEL_BUILD)/finding_$(1).log: model/rdc_$(2).m | $(MODEL_BUILD) $(RUMUR)
 	sed -e 's/^  $(1): true;/  $(1): false;/' $(3) $$< > $(MODEL_BUILD)/finding_$(1).m
 	grep -q "^  $(1): false;" $(MODEL_BUILD)/finding_$(1).m
-	rumur $(MODEL_RUMUR_FLAGS) --output $(MODEL_BUILD)/finding_$(1).c $(MODEL_BUILD)/finding_$(1).m
+	$(RUMUR) $(MODEL_RUMUR_FLAGS) --output $(MODEL_BUILD)/finding_$(1).c $(MODEL_BUILD)/finding_$(1).m
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/finding_$(1) $(MODEL_BUILD)/finding_$(1).c -lpthread
 	timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/finding_$(1) > $$@.run 2>&1; \
 	status=$$$$?; grep -A2 "error trace for" $$@.run; [ $$$$status -eq 1 ]
