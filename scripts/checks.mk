@@ -123,3 +123,30 @@ checks-selftest:
 	  TOP_DESIGN=$(selftest_dir)/none.odb TOP_PLACED=$(selftest_dir)/none.odb \
 	  BENCH_LOGS=tests/cases/targets_slow_hit.log \
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/targets.tcl
+
+# KNOWN MISSES
+# Bench cases that the block is known to fail, built with the sign-off bench's Verilator options.
+# The clock gate comes from a behavioural model in tb, since the kit's cell model is made by sign-off.
+KNOWN_MISSES_BUILD ?= build/known_misses
+VERILATOR ?= verilator
+known_misses_files = $(shell $(CHECKS_PYTHON) -c "import json; d = json.load(open('designs/rdc_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+.PHONY: known-misses
+known-misses:
+	@mkdir -p $(KNOWN_MISSES_BUILD)
+	@$(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(KNOWN_MISSES_BUILD)/obj --cc --main --exe \
+	  --prefix Vbench --top-module rdc_tb -o bench --x-initial unique --x-assign unique --output-groups 3 \
+	  --output-split-cfuncs 1000 -j $(THREADS) --build -MAKEFLAGS -j$(THREADS) -Itb -Irtl -I. \
+	  tb/rdc_icg_model.sv sim/*.v $(known_misses_files) > $(KNOWN_MISSES_BUILD)/build.log 2>&1 \
+	  || { tail -n 20 $(KNOWN_MISSES_BUILD)/build.log; echo "known-misses: bench build failed"; exit 1; }
+	@timeout 600 $(KNOWN_MISSES_BUILD)/obj/bench +test=known_misses +period_ns=1.136 \
+	  > $(KNOWN_MISSES_BUILD)/run.log 2>&1; status=$$?; \
+	if grep -q '^KNOWN MISS' $(KNOWN_MISSES_BUILD)/run.log; then \
+	  grep '^KNOWN MISS' $(KNOWN_MISSES_BUILD)/run.log; \
+	  echo "known-misses: FAIL, $$(grep -c '^KNOWN MISS' $(KNOWN_MISSES_BUILD)/run.log) known misses still show"; exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(KNOWN_MISSES_BUILD)/run.log; then \
+	  tail -n 5 $(KNOWN_MISSES_BUILD)/run.log; echo "known-misses: FAIL, run did not end (exit $$status)"; exit 1; \
+	fi; \
+	echo "known-misses: PASS, no known miss shows"
