@@ -174,6 +174,14 @@ def_layers rejecting its bad case. ci-s12c is the same on 36b47b3, which
 lists def_layers.py among the final stage's inputs, and passed in 25
 minutes.
 
+b13s and b13n are the build folders of a fourth machine (r39). b13s is the
+slice on 831de5d's RTL and 767b507's flow, taken from an empty folder to its
+global route. b13n is the slice on the mended RTL of 68cfc20 from an empty
+folder, {B13N_REACH}, and the top on the same commit against the slice's
+tree-stage views, {TOP_REACH}. ci-s13a is ``bash .ci/run`` on a fresh clone of 767b507
+with an empty HOME, which passed in 15.5 minutes, and ci-s13b the same on
+e4f9be7, the mended RTL with its tests, {CI_B}.
+
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.
 build-top8b/trial_channel is a scratch global route of build-top8's clock tree
@@ -1149,3 +1157,23 @@ is that of a global route without rounds against overflow, run on the placed dat
      - 0
      - 6,252
      - r38
+   * - b13s
+     - rdc_slice
+     - global route on 831de5d's RTL, the earlier figures repeated on a new machine
+     - -1.5
+     - -1.7
+     - +7.9 (SS), -14.0 (FF)
+     - 0
+     - -
+     - -
+     - r39
+   * - b13n
+     - rdc_slice
+     - global route of the mended RTL (68cfc20)
+     - -27.2
+     - -640
+     - -2.5 (SS), -11.9 (FF)
+     - 0
+     - -
+     - -
+     - r39
