@@ -154,18 +154,30 @@ the data array's move class into u_data6 (-27.2 ps) and rst_n into the
 egress's wb_data_ready (-25.9 ps), whose 700 ps input budget leaves 436 ps
 for a reset tree that now reaches 1,076 more flops.
 
-{DROUTE}
+``make route-slice THREADS=10`` on the global route started at 19:17 beside
+the top's run below; the router's markers after each iteration are
+20,728 after iteration 0 (b11s on 831de5d's RTL: 22,106), and it was
+still running at this landing.
+
+The top on the mended RTL (``make views-slice SLICE_VIEW_STAGE=cts`` then
+``make groute-top SLICE_VIEW_STAGE=cts THREADS=4`` in b13n) had reached its clock tree stage at this landing.
 
 CI
 --
 
 ci-s13a is ``bash .ci/run`` on a fresh clone of 767b507 (issue 23's
 documents and the one RC model) with an empty HOME, which passed in 15.5
-minutes. {CI_B}
+minutes. ci-s13b is the same on e4f9be7, the mended RTL with its tests,
+which passed in 22 minutes: bench 16 of 16 on rdc_top and 15 of 15 on
+rdc_slice, coverage 98.9% of lines and 98.6% of branches, the top's mutants
+27 of 30 and 17 of 20 with six survivors (the replay candidate pick, the
+next-flit decode of ls_in's forward buffer, a staging register chunk's
+clock, the busy-line queueing margin, the directory way of an ending
+eviction, and replay_busy).
 
 Not done
 --------
 
-The detailed route {DROUTE_STATE}, the post-route repair, the final stage and
+The end of the detailed route, the post-route repair, the final stage and
 the whole sign-off run of the mended slice, and any layout of the mended top
-beyond {TOP_STATE}.
+beyond the run above.

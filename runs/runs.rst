@@ -177,10 +177,11 @@ minutes.
 b13s and b13n are the build folders of a fourth machine (r39). b13s is the
 slice on 831de5d's RTL and 767b507's flow, taken from an empty folder to its
 global route. b13n is the slice on the mended RTL of 68cfc20 from an empty
-folder, {B13N_REACH}, and the top on the same commit against the slice's
-tree-stage views, {TOP_REACH}. ci-s13a is ``bash .ci/run`` on a fresh clone of 767b507
+folder, to its global route and into its detailed route, and the top on
+the same commit against the slice's tree-stage views, to its clock tree. ci-s13a is ``bash .ci/run`` on a fresh clone of 767b507
 with an empty HOME, which passed in 15.5 minutes, and ci-s13b the same on
-e4f9be7, the mended RTL with its tests, {CI_B}.
+e4f9be7, the mended RTL with its tests, which passed in 22 minutes
+(the top's mutants 27 of 30 and 17 of 20).
 
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.

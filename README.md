@@ -36,7 +36,7 @@ and the top 188 scan ports instead of 156.
 Every layout and sign-off figure of 831de5d's RTL and earlier must be made
 again on the mended RTL. The table below gives the latest figure of each
 target and marks those of the earlier RTL. The slice on the mended RTL has
-been taken through {B13N_STAGE} (b13n, r39). Its detailed route, post-route
+been taken through its global route (b13n, r39). Its detailed route, post-route
 repair, final stage and sign-off have not run. The top has not been laid out
 on the mended RTL.
 
@@ -45,8 +45,8 @@ unscaled, as sign-off extracts, in the final stage, the views, the hand-off,
 the repair stages and the ECO. The kit gives no temperature dependence for
 its wires, so the effect of temperature on wire resistance is not modelled.
 
-`bash .ci/run` on a fresh clone with an empty HOME passed in {CI_MIN}
-minutes on {CI_COMMIT} ({CI_RUN}).
+`bash .ci/run` on a fresh clone with an empty HOME passed in 22
+minutes on e4f9be7, the mended RTL with its tests (ci-s13b).
 
 ## Targets and results
 
@@ -62,7 +62,7 @@ the macros have a typical view only and carry a 10% derate.
 | One slice's beat rate | 1,000 beats per 1,000 cycles (a request every other cycle) | 1,000 | ci-s13b, test=one_slice |
 | Bench, 12 runs | all pass | 16 of 16 items on rdc_top, 15 of 15 on rdc_slice | ci-s13b |
 | Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | ci-s13b |
-| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | {MUT} | {MUT_RUN} |
+| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 27 of 30 and 17 of 20; survivors in the replay candidate pick, the next-flit decode of ls_in's forward buffer, a staging register chunk's clock, the busy-line queueing margin, the directory way of an ending eviction and replay_busy | ci-s13b |
 | Slice cells | 52,000 ceiling | 40,372 after synthesis, 49,169 instances placed with buffers | b13n, r39 |
 | Top own cells | 32,000 ceiling | 31,967 cells | ci-s13b |
 | Slice flops | at most 8,000 (20 chains of 400) | 7,463 on 20 chains of 373 | b13n, r39 |
@@ -121,7 +121,7 @@ Every miss stands in [signoff/pending](signoff/pending) with its figure. In
 short:
 
 - **The mended RTL's layout.** The slice has been taken through
-  {B13N_STAGE} (b13n, r39); its detailed route, post-route repair, final
+  its global route (b13n, r39); its detailed route, post-route repair, final
   stage and whole sign-off run have not run. The top has not been laid out on
   the mended RTL, and its 188 scan ports have not been placed.
 - **Slice, from the last layout of 831de5d's RTL** (b12s, slice12, r38): every
