@@ -1458,6 +1458,17 @@ module rdc_tb;
     reg_write_ok(REG_ERROR, 32'h01);
     reg_read_expect(REG_ERROR, 32'h0);
 
+    // sixth batch: forwards on ls_in that pile up in its forward buffer
+    // Slice 0 gets three, so that the flits behind them are steered from the
+    // buffer's second slot.
+    for (int k = 0; k < 7; k++) line[k] = new_line(pick_home(k), k < 3 ? 0 : (k < 5 ? k - 1 : k + 1), 74);
+    sync();
+    for (int k = 0; k < 7; k++) ls_tx.push(sockets.socket_msg(k % 2 ? OP_FWDGETM : OP_FWDGETS, k % 4, line[k]));
+    wait_idle(2000, "sixth error batch");
+    reg_read_expect(REG_ERROR, 32'hcd);
+    reg_write_ok(REG_ERROR, 32'hcd);
+    reg_read_expect(REG_ERROR, 32'h0);
+
     // Each answer case ends at its first miss, and the run reports it at the end.
     errors_missed.delete();
     answer_case("unsolicited memory Data", 0);
@@ -3037,6 +3048,122 @@ module rdc_tb;
     drain("home table fill");
   endtask
 
+  // READS BEHIND HELD MEMWRS, TWO LINES A SLICE
+  // ls_out starts with no request credit, so the MemWr of every writeback
+  // stays in the buffer and each read that follows is queued ready to replay.
+  // Each slice then holds two ready replays, and each must keep its own line
+  // and requester.
+  task automatic review_replays_behind_memwr();
+    line_t lines[$];
+    bit [3:0] writers[$];
+    bit [3:0] readers[$];
+    int answered;
+    longint unsigned start;
+
+    for (int k = 0; k < 16; k++) begin
+      lines.push_back(new_line(ref_model.node, k / 2, 50 + k % 2));
+      writers.push_back(ref_model.remote_nodes[k % 4]);
+      readers.push_back(ref_model.remote_nodes[(k + 1) % 4]);
+    end
+    sync();
+    foreach (lines[k]) void'(fabric.node_request(writers[k], lines[k], REQ_GETM));
+    wait_idle(4000, "replays behind held MemWrs, warm-up");
+
+    sync();
+    foreach (lines[k]) begin
+      fabric.node_write(writers[k], lines[k]);
+      if (!fabric.node_write_back(writers[k], lines[k])) tb_fail("bench: writeback not possible");
+    end
+    wait_cycles(200);
+    sync();
+    foreach (lines[k])
+      if (!fabric.node_request(readers[k], lines[k], REQ_GETS)) tb_fail("bench: read behind a writeback not possible");
+    wait_cycles(400);
+    if (nodes_answered(lines, readers) != 0)
+      tb_fail("replays behind held MemWrs: a GetS answered while the MemWr of its line had no ls_out request credit");
+
+    sync();
+    ls_rx.give_credits(CLS_REQ, 2);
+    start = cycle;
+    answered = 0;
+    while (answered < lines.size()) begin
+      sync();
+      answered = nodes_answered(lines, readers);
+      if (cycle - start > 3000) begin
+        fabric.report_open();
+        tb_fail($sformatf("replays behind held MemWrs: %0d of %0d GetS answered in 3000 cycles after ls_out got its request credits",
+                          answered, lines.size()));
+      end
+    end
+    drain("replays behind held MemWrs");
+  endtask
+
+  // REQUEST TO A BUSY B LINE WITH THREE HOME ENTRIES FREE
+  // Node B's GetM of line held keeps an Inv open while twelve GetS queue
+  // behind it, which leaves three of the sixteen entries of slice 6 free. A
+  // GetS for a line whose MemWr still waits must then stay at the head of the
+  // fabric requests, and a PutM behind it must wait too. Once the InvAck and
+  // the request credits are given, the replays must drain the table.
+  task automatic review_busy_line_three_free();
+    bit [3:0] nodes[$];
+    bit [3:0] sharer, taker, writer, reader, putter;
+    line_t held, written, put;
+    holder_t h;
+    longint unsigned start;
+
+    for (int n = 0; n < 16; n++) if (n != ref_model.node) nodes.push_back(4'(n));
+    ref_model.remote_nodes = nodes;
+    sharer = nodes[0];
+    taker = nodes[1];
+    writer = nodes[2];
+    reader = nodes[3];
+    putter = nodes[4];
+    held = new_line(ref_model.node, 6, 60);
+    written = new_line(ref_model.node, 6, 61);
+    put = new_line(ref_model.node, 6, 62);
+
+    // warm-up
+    sync();
+    void'(fabric.node_request(sharer, held, REQ_GETS));
+    void'(fabric.node_request(writer, written, REQ_GETM));
+    void'(fabric.node_request(putter, put, REQ_GETM));
+    wait_idle(4000, "busy line with three entries free, warm-up");
+
+    // one transaction and twelve queued requests
+    sync();
+    fabric.hold_invack = 1;
+    void'(fabric.node_request(taker, held, REQ_GETM));
+    wait_cycles(60);
+    sync();
+    for (int i = 2; i < 14; i++)
+      if (!fabric.node_request(nodes[i], held, REQ_GETS)) tb_fail("bench: queued read not possible");
+    wait_cycles(200);
+
+    // the MemWr of line written waits for an ls_out request credit
+    sync();
+    fabric.node_write(writer, written);
+    if (!fabric.node_write_back(writer, written)) tb_fail("bench: writeback not possible");
+    wait_cycles(100);
+
+    sync();
+    if (!fabric.node_request(nodes[14], written, REQ_GETS)) tb_fail("bench: read of a busy line not possible");
+    fabric.node_write(putter, put);
+    if (!fabric.node_write_back(putter, put)) tb_fail("bench: writeback behind the read not possible");
+    start = cycle;
+    while (cycle - start < 400) begin
+      sync();
+      h = ref_model.rnode(putter, put);
+      if (!h.putm)
+        tb_fail($sformatf("busy line with three entries free: PutM of node %0d answered while the GetS of busy line %010h ahead of it had only three free home table entries",
+                          putter, written));
+    end
+
+    sync();
+    ls_rx.give_credits(CLS_REQ, 2);
+    fabric.release_invacks();
+    drain("busy line with three entries free");
+  endtask
+
   task automatic review_case(int n);
     case (n)
       1: review_request_slots();
@@ -3048,7 +3175,9 @@ module rdc_tb;
       7: review_staged_putm();
       8: review_staged_memwr();
       9: review_home_table_fill();
-      default: review_memwr_beside_putm();
+      10: review_memwr_beside_putm();
+      11: review_replays_behind_memwr();
+      default: review_busy_line_three_free();
     endcase
   endtask
 
@@ -3061,13 +3190,15 @@ module rdc_tb;
     int rf_credits[3];
     bit [3:0] nodes[$];
 
-    // +cases=2345 runs a subset, for measurements that need every run to pass (0 is case 10)
-    if (!$value$plusargs("cases=%s", cases)) cases = "1234567890";
+    // +cases=2345 runs a subset, for measurements that need every run to pass (0 is case 10, a and b are 11 and 12)
+    if (!$value$plusargs("cases=%s", cases)) cases = "1234567890ab";
     nodes = ref_model.remote_nodes;
-    for (int n = 1; n <= 10; n++) begin
+    for (int n = 1; n <= 12; n++) begin
       bit chosen;
+      byte code;
       chosen = 0;
-      for (int i = 0; i < cases.len(); i++) if (cases[i] == 8'h30 + 8'(n % 10)) chosen = 1;
+      code = n > 10 ? 8'h61 + 8'(n - 11) : 8'h30 + 8'(n % 10);
+      for (int i = 0; i < cases.len(); i++) if (cases[i] == code) chosen = 1;
       if (!chosen) continue;
       for (int c = 0; c < 3; c++) begin
         ls_credits[c] = MAX_CREDITS;
@@ -3078,7 +3209,7 @@ module rdc_tb;
         rf_credits[CLS_RSP] = 2;
       end
       if (n == 5) rf_credits[CLS_REQ] = 0;
-      if (n == 8) ls_credits[CLS_REQ] = 0;
+      if (n == 8 || n == 11 || n == 12) ls_credits[CLS_REQ] = 0;
 
       // leftovers of a missed case go with the reset
       keep_going = 1;
