@@ -154,13 +154,87 @@ the data array's move class into u_data6 (-27.2 ps) and rst_n into the
 egress's wb_data_ready (-25.9 ps), whose 700 ps input budget leaves 436 ps
 for a reset tree that now reaches 1,076 more flops.
 
-``make route-slice THREADS=10`` on the global route started at 19:17 beside
-the top's run below; the router's markers after each iteration are
-20,728 after iteration 0 (b11s on 831de5d's RTL: 22,106), and it was
-still running at this landing.
+``make route-slice THREADS=10`` on that global route, beside the top's run
+below, ended clean in 64.5 minutes (reports/droute.txt: 0 violations, 0
+antenna violations after the global and the detailed route). The router's
+markers after iterations 0 to 20::
 
-The top on the mended RTL (``make views-slice SLICE_VIEW_STAGE=cts`` then
-``make groute-top SLICE_VIEW_STAGE=cts THREADS=4`` in b13n) had reached its clock tree stage at this landing.
+   b13n:  20728  4096  3441  171  21  7  7  2  2  2  2  1  1  1  1  1  1  1  1  1  0
+   b11s:  22106  6055  5581  631  231  48  8  7  7  0     (831de5d's RTL, r37)
+
+``make eco-slice THREADS=12`` (post-route repair and the full route from its
+guides) started on it at 20:28. A ``make check-floorplan-top THREADS=2`` in
+the same folder at 20:30 started a second eco stage, because the top's
+placement depends on the slice's final views, and its time-out stopped it at
+20:45 while both wrote the same files. The first stage was stopped as well,
+its outputs deleted, and ``make eco-slice THREADS=12`` started again at
+20:53. check-floorplan-top was not run on the mended top.
+
+The placed slice (reports/placed.png):
+
+.. image:: r39_b13n_placed.png
+   :width: 480
+
+The mended top
+--------------
+
+``make views-slice SLICE_VIEW_STAGE=cts`` and then ``make groute-top
+SLICE_VIEW_STAGE=cts THREADS=4`` in b13n, on 68cfc20 (60 minutes), against
+b11t on 831de5d's RTL (r33):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, func)
+     - b11t (831de5d)
+     - b13n (68cfc20)
+   * - placement setup WNS
+     - \-
+     - -79.9 ps (TNS -4.0 ns), 85% utilization of the strips' rows
+   * - after the tree
+     - -226.1 ps, hold +10.1 ps (FF +6.2)
+     - -209.0 ps, hold +6.7 ps (FF +6.6)
+   * - global route overflow
+     - 3
+     - 2 (M4 and M6, over a slice near x = 635 um)
+   * - global route setup, hold (FF)
+     - -241.6 ps, -6.0 ps (-3.3)
+     - -286.8 ps, -4.1 ps (-1.1)
+
+The stage fails on its overflow, as b11t's did, so no global route database
+was written. The worst path is the same as on 831de5d's RTL, from
+u_rf_ingress.u_response.bypass through the ingress decode to the enable of
+u_steer.g_link[0]'s clock gate, now 45.2 ps worse; the next is at -159.7 ps.
+The request buffers' new candidate registers were meant to leave that path
+as it was, and why it lengthened has not been read. The scan stage stitched the
+top's own 28 chains (9,038 flops) beside the 188 scan ports.
+
+Mutant survivors
+----------------
+
+ci-s13b's mutant run of the top left six survivors. Tests were added for
+three of them (e037635), each seen to fail with its mutant applied by hand to
+a copy of the RTL and to pass without it; the copies are close to sign-off's
+mutants but not identical, and the drawn mutant 3 lies in slice 2 only, where
+the hand copy changed every slice:
+
+- 3, the replay candidate's lowest-one pick: review case 11 gives every slice
+  two ready replays at once (MemWr held by the ls_out request credit); with
+  the mutant a FwdGetS goes out for a line that no node asked for.
+- 20, the slice decode of the next flit of ls_in's forward buffer: a sixth
+  protocol_errors batch sends ls_in forwards (protocol errors) to slices 0,
+  2, 3, 6 and 7; with the mutant ERROR reads 0x33 instead of 0xcd.
+- 94, the four-entry margin for a request to a busy line: review case 12
+  leaves three entries free and sends such a request with a PutM behind it;
+  with the mutant the PutM is answered at cycle 1049.
+
+The other three have no test. 21 inverts the clock of one 64-bit chunk of
+the MemWr staging register: the buffer's read data changes only on rising
+edges and the register's packet is announced only after its last chunk has
+loaded, so no output changes in a zero-delay simulation. 99 is the survivor
+argued in r08 (the directory way of an ending eviction equals the lookup's
+way). 100 holds replays off while any message is in the decide stages; they
+go at the next gap, and no case was found in which an output shows it.
 
 CI
 --
@@ -178,6 +252,5 @@ eviction, and replay_busy).
 Not done
 --------
 
-The end of the detailed route, the post-route repair, the final stage and
-the whole sign-off run of the mended slice, and any layout of the mended top
-beyond the run above.
+The post-route repair, the final stage and the whole sign-off run of the
+mended slice, and any layout of the mended top beyond its global route.

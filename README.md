@@ -198,6 +198,9 @@ the earlier rule deadlocks (`make model-findings`, REPLAY_EVICTION_MARGIN).
 - Some phases of r16 reach their mutants through the home table's entry
   numbers and the order in which free ways are taken, and would stop reaching
   them if that allocation order changed.
+- Three mutant survivors of the top's run have no test: a staging register
+  chunk's clock inverted, the directory way of an ending eviction, and
+  replay_busy raised for any message (r39).
 - The effect of temperature on wire resistance is not modelled (see Status).
 
 ## Scripts of earlier trials
