@@ -177,8 +177,8 @@ minutes.
 b13s and b13n are the build folders of a fourth machine (r39). b13s is the
 slice on 831de5d's RTL and 767b507's flow, taken from an empty folder to its
 global route. b13n is the slice on the mended RTL of 68cfc20 from an empty
-folder, to its global route and into its detailed route, and the top on
-the same commit against the slice's tree-stage views, to its clock tree. ci-s13a is ``bash .ci/run`` on a fresh clone of 767b507
+folder, to a clean detailed route and into its eco stage, and the top on
+the same commit against the slice's tree-stage views, to its global route. ci-s13a is ``bash .ci/run`` on a fresh clone of 767b507
 with an empty HOME, which passed in 15.5 minutes, and ci-s13b the same on
 e4f9be7, the mended RTL with its tests, which passed in 22 minutes
 (the top's mutants 27 of 30 and 17 of 20).
@@ -1175,6 +1175,26 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -640
      - -2.5 (SS), -11.9 (FF)
      - 0
+     - -
+     - -
+     - r39
+   * - b13n
+     - rdc_slice
+     - detailed route of the mended RTL, 0 violations after 21 iterations
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - r39
+   * - b13n
+     - rdc_top
+     - global route of the mended RTL against the slice's tree views, stage failed on overflow
+     - -286.8
+     - -81,009
+     - -4.1 (SS), -1.1 (FF)
+     - 2
      - -
      - -
      - r39

@@ -36,9 +36,11 @@ and the top 188 scan ports instead of 156.
 Every layout and sign-off figure of 831de5d's RTL and earlier must be made
 again on the mended RTL. The table below gives the latest figure of each
 target and marks those of the earlier RTL. The slice on the mended RTL has
-been taken through its global route (b13n, r39). Its detailed route, post-route
-repair, final stage and sign-off have not run. The top has not been laid out
-on the mended RTL.
+been taken through its detailed route, which ended with no violation (b13n,
+r39); its post-route repair was running at this landing, and its final stage
+and sign-off have not run. The mended top reaches its global route with 2
+overflows and misses setup there by 286.8 ps on the steer-gate path that it
+missed by 241.6 ps before (b13n, r39).
 
 Every corner's parasitics now come from one extraction with the kit's rules
 unscaled, as sign-off extracts, in the final stage, the views, the hand-off,
@@ -71,14 +73,14 @@ the macros have a typical view only and carry a 10% derate.
 | Slice placed setup WNS, SS, 1.136 ns | about -57 ps or better at placement | -61.7 ps (TNS -14.8 ns, hold +20.2 ps), worst from the data array's move class into the writeback macro; -17.8 ps on 831de5d's RTL on the same machine | b13n, b13s, r39 |
 | Slice setup after the tree and on the global route, SS | met | -69.0 ps after the tree stage's repair (TNS -4.8 ns), -27.2 ps on the global route (TNS -0.64 ns), hold -2.5 ps at SS and -11.9 ps at FF there, worst from the data array's move class into u_data6 and from rst_n into the egress; -1.5 ps on 831de5d's RTL | b13n, b13s, r39 |
 | Slice global route | no overflow | 0 (0.9 minutes, 4 congestion iterations) | b13n, r39 |
-| Slice detailed route | no violation | not run on the mended RTL; 0 markers after the eco stage's full route (831de5d) | b12s, r38 |
+| Slice detailed route | no violation | 0 violations after 21 iterations (20,728 after the first) in 64.5 minutes, 0 antenna violations | b13n, r39 |
 | Slice sign-off timing, routed | met at SS and FF | not run on the mended RTL; setup +20.6 ps at SS and hold +3.6 ps at FF on a route with 1,853 nets on M6 (831de5d) | slice12, r38 |
 | Slice slew after the post-route repair | no pin over 320 ps | not run on the mended RTL; 27, 27 and 60 pins over at SS, TT and FF, on the scan enable tree (831de5d) | slice12, r38 |
 | Slice static IR drop | at most 1.0% | 0.88% (VSS), 0.85% (VDD) (earlier RTL) | slice_dirty, r17 |
 | Slice power | no limit | 56.3 mW at SS on the old test=workload (earlier RTL) | slice_dirty, r17 |
 | SLVT share | at most 32% per level | 1.20% in the slice after the eco stage (831de5d) | b12s, r38 |
-| Top setup, SS, 1.136 ns | met | -241.6 ps on the global route, worst from rf_in's port register into a steer clock-gate enable (831de5d) | b11t, r33 |
-| Top global route | no overflow | 3 overflows (831de5d) | b11t, r33 |
+| Top setup, SS, 1.136 ns | met | -209.0 ps after the tree (hold +6.7 ps, FF +6.6 ps) and -286.8 ps on the global route, worst from u_rf_ingress.u_response.bypass into u_steer.g_link[0]'s clock-gate enable; -241.6 ps on 831de5d's RTL | b13n, r39; b11t, r33 |
+| Top global route | no overflow | 2 overflows, on M4 and M6 over a slice near x = 635 um; 3 on 831de5d's RTL | b13n, r39; b11t, r33 |
 | Top detailed route, sign-off | no violation, SIGNOFF PASS | one router round only, FAIL (earlier RTL) | build-s4t, r19; top_full, r21 |
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
 | Top port skew | at most 56.8 ps at the port registers | 26.9, 15.7 and 11.7 ps at SS, TT and FF on the global route by OpenSTA (earlier RTL); sign-off reads only a routed top | build-top8b, r31 |
@@ -120,16 +122,17 @@ only when the content of its inputs changes.
 Every miss stands in [signoff/pending](signoff/pending) with its figure. In
 short:
 
-- **The mended RTL's layout.** The slice has been taken through
-  its global route (b13n, r39); its detailed route, post-route repair, final
-  stage and whole sign-off run have not run. The top has not been laid out on
-  the mended RTL, and its 188 scan ports have not been placed.
+- **The mended RTL's layout.** The slice's detailed route ended clean
+  (b13n, r39); its post-route repair, final stage and whole sign-off run had
+  not ended at this landing. The top on the mended RTL stops at its global
+  route with 2 overflows and -286.8 ps of setup (b13n, r39).
 - **Slice, from the last layout of 831de5d's RTL** (b12s, slice12, r38): every
   slack item passed, but the database was not legal (1,853 nets on M6 and
   fill on no supply net, both fixed in the flow since) and 27 to 60 scan
   enable pins stayed over max slew.
-- **Top.** On 831de5d's RTL the top misses setup by 241.6 ps on its global
-  route with 3 overflows (b11t, r33). Its worst path, from rf_in's port
+- **Top.** The top misses setup by 286.8 ps on its global route with 2
+  overflows (b13n, r39), and by 241.6 ps with 3 on 831de5d's RTL (b11t,
+  r33). Its worst path, from rf_in's port
   register through the ingress decode into a steer clock-gate enable, has
   1,090.3 ps from its launching clock, so it is too deep for one cycle as
   placed. No top has been routed on the slice-relative grid, so sign-off has
