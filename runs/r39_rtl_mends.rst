@@ -170,6 +170,24 @@ placement depends on the slice's final views, and its time-out stopped it at
 its outputs deleted, and ``make eco-slice THREADS=12`` started again at
 20:53. check-floorplan-top was not run on the mended top.
 
+The restarted stage's repair (reports/eco_before.txt, eco.txt), by its own
+extraction of the routed slice::
+
+   before SS: setup WNS -63.0 ps, TNS -5270.5 ps, hold WNS 4.4 ps
+   before FF: setup WNS 84.9 ps, TNS 0.0 ps, hold WNS -6.9 ps
+   before SS: 33 pins over max slew; before FF: 41
+   hold buffers: 487
+   buffers for loads still over max slew: 288 on 227 nets
+   load groups that the resizer refused and odb buffered: 106
+   after repair, changed nets estimated SS: setup WNS -15.6 ps, TNS -119.3 ps, hold WNS 12.8 ps
+   after repair, changed nets estimated FF: setup WNS 89.7 ps, TNS 0.0 ps, hold WNS 6.0 ps
+   cells added 799 (1.45%), resized 60 (0.11%), swapped 872 (1.58%), moved 36 (0.07%)
+   repair 4.8 minutes
+
+So the repair does not reach setup on its own estimate (-15.6 ps), where on
+831de5d's RTL it reached +36.7 ps from -46.0 ps (b12s, r38). Its full route
+of all signal nets from the repair's guides was running at this landing.
+
 The placed slice (reports/placed.png):
 
 .. image:: r39_b13n_placed.png
