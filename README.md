@@ -74,7 +74,7 @@ the macros have a typical view only and carry a 10% derate.
 | Slice setup after the tree and on the global route, SS | met | -69.0 ps after the tree stage's repair (TNS -4.8 ns), -27.2 ps on the global route (TNS -0.64 ns), hold -2.5 ps at SS and -11.9 ps at FF there, worst from the data array's move class into u_data6 and from rst_n into the egress; -1.5 ps on 831de5d's RTL | b13n, b13s, r39 |
 | Slice global route | no overflow | 0 (0.9 minutes, 4 congestion iterations) | b13n, r39 |
 | Slice detailed route | no violation | 0 violations after 21 iterations (20,728 after the first) in 64.5 minutes, 0 antenna violations | b13n, r39 |
-| Slice sign-off timing, routed | met at SS and FF | not run on the mended RTL; setup +20.6 ps at SS and hold +3.6 ps at FF on a route with 1,853 nets on M6 (831de5d) | slice12, r38 |
+| Slice sign-off timing, routed | met at SS and FF | not run by sign-off on the mended RTL; the routed slice reads -63.0 ps at SS and hold -6.9 ps at FF by the eco stage's extraction, and its repair estimates -15.6 ps and +6.0 ps; setup +20.6 ps at SS and hold +3.6 ps at FF by sign-off on a route with 1,853 nets on M6 (831de5d) | b13n, r39; slice12, r38 |
 | Slice slew after the post-route repair | no pin over 320 ps | not run on the mended RTL; 27, 27 and 60 pins over at SS, TT and FF, on the scan enable tree (831de5d) | slice12, r38 |
 | Slice static IR drop | at most 1.0% | 0.88% (VSS), 0.85% (VDD) (earlier RTL) | slice_dirty, r17 |
 | Slice power | no limit | 56.3 mW at SS on the old test=workload (earlier RTL) | slice_dirty, r17 |
