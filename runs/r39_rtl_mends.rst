@@ -246,6 +246,11 @@ the hand copy changed every slice:
   leaves three entries free and sends such a request with a PutM behind it;
   with the mutant the PutM is answered at cycle 1049.
 
+ci-s13c, the whole CI on a fresh clone of b384ebf with these tests, catches
+20 but not 3 or 94 as drawn (28 of 30 and 17 of 20): the tests reach slices
+other than those of the drawn mutants (slice 2 for 3, slice 0 for 94), so
+they stay survivors that want a test in their own slice.
+
 The other three have no test. 21 inverts the clock of one 64-bit chunk of
 the MemWr staging register: the buffer's read data changes only on rising
 edges and the register's packet is announced only after its last chunk has
@@ -265,7 +270,9 @@ rdc_slice, coverage 98.9% of lines and 98.6% of branches, the top's mutants
 27 of 30 and 17 of 20 with six survivors (the replay candidate pick, the
 next-flit decode of ls_in's forward buffer, a staging register chunk's
 clock, the busy-line queueing margin, the directory way of an ending
-eviction, and replay_busy).
+eviction, and replay_busy). ci-s13c is the same on b384ebf, with the
+survivors' tests, which passed in 26 minutes (bench, coverage as before,
+mutants 28 of 30 and 17 of 20).
 
 Not done
 --------

@@ -181,7 +181,9 @@ folder, to a clean detailed route and into its eco stage, and the top on
 the same commit against the slice's tree-stage views, to its global route. ci-s13a is ``bash .ci/run`` on a fresh clone of 767b507
 with an empty HOME, which passed in 15.5 minutes, and ci-s13b the same on
 e4f9be7, the mended RTL with its tests, which passed in 22 minutes
-(the top's mutants 27 of 30 and 17 of 20).
+(the top's mutants 27 of 30 and 17 of 20). ci-s13c is the same on
+b384ebf, with the survivors' tests, which passed in 26 minutes (28 of 30
+and 17 of 20).
 
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.
