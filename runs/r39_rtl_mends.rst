@@ -185,8 +185,44 @@ extraction of the routed slice::
    repair 4.8 minutes
 
 So the repair does not reach setup on its own estimate (-15.6 ps), where on
-831de5d's RTL it reached +36.7 ps from -46.0 ps (b12s, r38). Its full route
-of all signal nets from the repair's guides was running at this landing.
+831de5d's RTL it reached +36.7 ps from -46.0 ps (b12s, r38).
+
+The full route of all signal nets from the repair's guides ended clean
+(reports/eco_route.txt: 50,143 nets in 68.6 minutes, 0 markers, 0 antenna
+violations; markers 22685, 4599, 3873, 223, 32, 16, 16, 5, 4, 3, 3, 2, 2 and
+1 to 0 after iteration 19), and the stage took 75.8 minutes. Its own
+extraction after the route (reports/eco_after.txt)::
+
+   after SS: setup WNS -1061.9 ps, TNS -87646.7 ps, hold WNS 13.8 ps
+   after FF: setup WNS -493.5 ps, TNS -13194.7 ps, hold WNS 1.2 ps
+   after SS: 223 pins over max slew; after FF: 215
+   after: 0 router markers; 932 SLVT cells of 50277 (1.85%)
+
+Every worst path runs through a write bus feed that the repair split with a
+buffer made through odb (106 such groups, RSZ-3006 on the feeds' dont-touch
+loads), for example::
+
+   write_head_624/Y (BUFx6f)          1046.60
+   write_foot_623/Y (BUFx12f)   80.54 1127.15
+   eco_split_225/Y (BUFx4)    1202.76 2329.91
+   write_mouth3_622/Y (BUFx4f)  50.42 2380.32
+   u_data6.u_macro/wd_in[103]         2387.46    slack -1061.87
+
+The foot at x = 15.2 um drives mouths at x = 37.7, 70.6 and 119.2 um and the
+new buffer beside the last mouth at x = 168.3 um, and the slew at those
+inputs is 1.9 to 2.4 ns (eco_split_130/A 2,401 ps, write_mouth2_621/A
+2,205 ps); 85 of the slew report's pins are eco_split inputs. On b12s, with
+two such buffers, the feeds kept their earlier global routes. Here 106 feed
+nets gained a pin, so the incremental global route drew their guides again,
+and the likely cause is that those new guides and wires lie on other layers
+or paths than the floorplan's feed routes; the wires themselves were not
+read. This is the stage of 5203f1a (slow-load buffers from 240 ps on), whose
+trial on 831de5d's RTL (b12s2, r38) never reached this point.
+
+The final stage, views and hand-off SDC and a whole sign-off run of this
+database (slice13) were started after the stage, mainly to read the grid,
+routing and ir items that the flow changes of r38 were meant to mend; its
+slack and electrical items cannot pass on this database.
 
 The placed slice (reports/placed.png):
 
