@@ -37,8 +37,10 @@ Every layout and sign-off figure of 831de5d's RTL and earlier must be made
 again on the mended RTL. The table below gives the latest figure of each
 target and marks those of the earlier RTL. The slice on the mended RTL has
 been taken through its detailed route, which ended with no violation (b13n,
-r39); its post-route repair was running at this landing, and its final stage
-and sign-off have not run. The mended top reaches its global route with 2
+r39). Its post-route repair routed clean too, but its buffers on 106 write
+bus feeds left them with input slews of about 2 ns, so the slice reads
+-1,061.9 ps of setup after that route, and no database of the mended slice
+can pass sign-off yet. The mended top reaches its global route with 2
 overflows and misses setup there by 286.8 ps on the steer-gate path that it
 missed by 241.6 ps before (b13n, r39).
 
@@ -74,7 +76,7 @@ the macros have a typical view only and carry a 10% derate.
 | Slice setup after the tree and on the global route, SS | met | -69.0 ps after the tree stage's repair (TNS -4.8 ns), -27.2 ps on the global route (TNS -0.64 ns), hold -2.5 ps at SS and -11.9 ps at FF there, worst from the data array's move class into u_data6 and from rst_n into the egress; -1.5 ps on 831de5d's RTL | b13n, b13s, r39 |
 | Slice global route | no overflow | 0 (0.9 minutes, 4 congestion iterations) | b13n, r39 |
 | Slice detailed route | no violation | 0 violations after 21 iterations (20,728 after the first) in 64.5 minutes, 0 antenna violations | b13n, r39 |
-| Slice sign-off timing, routed | met at SS and FF | not run by sign-off on the mended RTL; the routed slice reads -63.0 ps at SS and hold -6.9 ps at FF by the eco stage's extraction, and its repair estimates -15.6 ps and +6.0 ps; setup +20.6 ps at SS and hold +3.6 ps at FF by sign-off on a route with 1,853 nets on M6 (831de5d) | b13n, r39; slice12, r38 |
+| Slice sign-off timing, routed | met at SS and FF | not run by sign-off on the mended RTL; the routed slice reads -63.0 ps at SS and hold -6.9 ps at FF by the eco stage's extraction, and its repair estimates -15.6 ps and +6.0 ps, but after the repair's route it reads -1,061.9 ps through the write bus feeds that the repair split; setup +20.6 ps at SS and hold +3.6 ps at FF by sign-off on a route with 1,853 nets on M6 (831de5d) | b13n, r39; slice12, r38 |
 | Slice slew after the post-route repair | no pin over 320 ps | not run on the mended RTL; 27, 27 and 60 pins over at SS, TT and FF, on the scan enable tree (831de5d) | slice12, r38 |
 | Slice static IR drop | at most 1.0% | 0.88% (VSS), 0.85% (VDD) (earlier RTL) | slice_dirty, r17 |
 | Slice power | no limit | 56.3 mW at SS on the old test=workload (earlier RTL) | slice_dirty, r17 |
@@ -123,8 +125,10 @@ Every miss stands in [signoff/pending](signoff/pending) with its figure. In
 short:
 
 - **The mended RTL's layout.** The slice's detailed route ended clean
-  (b13n, r39); its post-route repair, final stage and whole sign-off run had
-  not ended at this landing. The top on the mended RTL stops at its global
+  (b13n, r39). Its post-route repair split 106 write bus feeds with buffers
+  made through odb, and after the repair's full route those feeds reach 1.9
+  to 2.4 ns of slew and setup reads -1,061.9 ps; the feeds' new routes were
+  not read. The top on the mended RTL stops at its global
   route with 2 overflows and -286.8 ps of setup (b13n, r39).
 - **Slice, from the last layout of 831de5d's RTL** (b12s, slice12, r38): every
   slack item passed, but the database was not legal (1,853 nets on M6 and
