@@ -74,16 +74,24 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # The full route after the repair draws every net again from its guide, and on b12s it left 60 scan
 # enable pins at FF over the limit (up to 373 ps) that had been under it on the route before (r38).
 # So loads are taken from eco_split_slew on, below the Liberty's 320 ps, while the design's
-# max transition is lowered to it for this query alone.
+# max transition is lowered to it for this query alone. The write bus feeds that the floorplan
+# fixes (dont-touch nets) are split only over the limit itself: on the mended RTL 106 of them were
+# split from 240 ps on, their routes were drawn again, and their mouths then saw about 2 ns (b13n, r39).
 set split_pins [dict create]
-set_max_transition $eco_split_slew [current_design]
-foreach corner_name $timing_corners {
-  tee -quiet -variable text [list report_check_types -max_slew -violators -scenes $corner_name -no_line_splits]
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-      set pin [get_pins -quiet $name]
-      if {[llength $pin] && [get_property $pin direction] eq "input"} {
-        dict set split_pins [get_full_name [get_nets -of_objects $pin]] $name 1
+foreach limit [list $eco_split_slew $eco_slew_limit] {
+  set_max_transition $limit [current_design]
+  foreach corner_name $timing_corners {
+    tee -quiet -variable text [list report_check_types -max_slew -violators -scenes $corner_name -no_line_splits]
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] && [get_property $pin direction] eq "input"} {
+          set net_name [get_full_name [get_nets -of_objects $pin]]
+          set fixed_net [[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch]
+          if {$limit == $eco_slew_limit || !$fixed_net} {
+            dict set split_pins $net_name $name 1
+          }
+        }
       }
     }
   }
