@@ -219,10 +219,26 @@ or paths than the floorplan's feed routes; the wires themselves were not
 read. This is the stage of 5203f1a (slow-load buffers from 240 ps on), whose
 trial on 831de5d's RTL (b12s2, r38) never reached this point.
 
-The final stage, views and hand-off SDC and a whole sign-off run of this
-database (slice13) were started after the stage, mainly to read the grid,
-routing and ir items that the flow changes of r38 were meant to mend; its
-slack and electrical items cannot pass on this database.
+The stage now splits the floorplan's fixed feeds (dont-touch nets) only over
+the 320 ps limit itself, and other nets from 240 ps on as before (6cbf585).
+b13e holds copies of b13n's stages up to the detailed route with their keys,
+and ``make eco-slice THREADS=12`` ran there on 6cbf585. Its repair
+(reports/eco.txt)::
+
+   hold buffers: 486
+   buffers for loads still over max slew: 186 on 125 nets
+   load groups that the resizer refused and odb buffered: 4
+   after repair, changed nets estimated SS: setup WNS -15.6 ps, TNS -119.3 ps, hold WNS 12.8 ps
+   after repair, changed nets estimated FF: setup WNS 89.7 ps, TNS 0.0 ps, hold WNS 6.0 ps
+   cells added 696 (1.26%), resized 60 (0.11%), swapped 910 (1.65%), moved 36 (0.07%)
+
+Its full route had not ended when this was written.
+
+The final stage, views and hand-off SDC of b13n's database ran after its
+stage (``make final-slice views-slice sdc-slice THREADS=3``), and sign-off's
+layout checks alone on it (``signoff run --only grid,routing,ir,antenna,lvs,drc``, slice13_layout, which had not ended when this was written), to read the grid, routing and ir
+items that the flow changes of r38 were meant to mend; its slack and
+electrical items cannot pass on that database and were not run.
 
 The placed slice (reports/placed.png):
 
