@@ -3100,7 +3100,7 @@ module rdc_tb;
 
   // REQUEST TO A BUSY B LINE WITH THREE HOME ENTRIES FREE
   // Node B's GetM of line held keeps an Inv open while twelve GetS queue
-  // behind it, which leaves three of the sixteen entries of slice 6 free. A
+  // behind it, which leaves three of the sixteen entries of slice 0 free. A
   // GetS for a line whose MemWr still waits must then stay at the head of the
   // fabric requests, and a PutM behind it must wait too. Once the InvAck and
   // the request credits are given, the replays must drain the table.
@@ -3118,9 +3118,9 @@ module rdc_tb;
     writer = nodes[2];
     reader = nodes[3];
     putter = nodes[4];
-    held = new_line(ref_model.node, 6, 60);
-    written = new_line(ref_model.node, 6, 61);
-    put = new_line(ref_model.node, 6, 62);
+    held = new_line(ref_model.node, 0, 60);
+    written = new_line(ref_model.node, 0, 61);
+    put = new_line(ref_model.node, 0, 62);
 
     // warm-up
     sync();
