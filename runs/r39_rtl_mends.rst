@@ -236,9 +236,22 @@ Its full route had not ended when this was written.
 
 The final stage, views and hand-off SDC of b13n's database ran after its
 stage (``make final-slice views-slice sdc-slice THREADS=3``), and sign-off's
-layout checks alone on it (``signoff run --only grid,routing,ir,antenna,lvs,drc``, slice13_layout, which had not ended when this was written), to read the grid, routing and ir
+layout checks alone on it (``signoff run --only grid,routing,ir,antenna,lvs,drc``, slice13_layout), to read the grid, routing and ir
 items that the flow changes of r38 were meant to mend; its slack and
-electrical items cannot pass on that database and were not run.
+electrical items cannot pass on that database and were not run::
+
+   PASS  lvs      7 of 7 items passed
+   FAIL  grid     7 of 8 items passed
+         fail pending/*: nothing fails under the pending row rdc_slice:grid: remove the row
+   FAIL  routing  6 of 7 items passed
+         fail pending/*: nothing fails under the pending row rdc_slice:routing: remove the row
+   FAIL  ir       2 of 3 items passed
+         fail pending/*: nothing fails under the pending row rdc_slice:ir: remove the row
+         (static drop 0.85% on VDD and 0.88% on VSS, ideal supplies on the M5 pins)
+
+So the fill and every buffer now sit on the supply nets, no wire lies above
+M5, and the drop is within 1.0%; the three pending rows are removed.
+The antenna and drc checks had not ended when this was written.
 
 The placed slice (reports/placed.png):
 

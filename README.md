@@ -78,7 +78,7 @@ the macros have a typical view only and carry a 10% derate.
 | Slice detailed route | no violation | 0 violations after 21 iterations (20,728 after the first) in 64.5 minutes, 0 antenna violations | b13n, r39 |
 | Slice sign-off timing, routed | met at SS and FF | not run by sign-off on the mended RTL; the routed slice reads -63.0 ps at SS and hold -6.9 ps at FF by the eco stage's extraction, and its repair estimates -15.6 ps and +6.0 ps, but after the repair's route it reads -1,061.9 ps through the write bus feeds that the repair split; setup +20.6 ps at SS and hold +3.6 ps at FF by sign-off on a route with 1,853 nets on M6 (831de5d) | b13n, r39; slice12, r38 |
 | Slice slew after the post-route repair | no pin over 320 ps | not run on the mended RTL; 27, 27 and 60 pins over at SS, TT and FF, on the scan enable tree (831de5d) | slice12, r38 |
-| Slice static IR drop | at most 1.0% | 0.88% (VSS), 0.85% (VDD) (earlier RTL) | slice_dirty, r17 |
+| Slice static IR drop | at most 1.0% | 0.85% (VDD) and 0.88% (VSS) by sign-off's check, with ideal supplies on the M5 pins, on the eco stage's database of the mended slice | slice13_layout, r39 |
 | Slice power | no limit | 56.3 mW at SS on the old test=workload (earlier RTL) | slice_dirty, r17 |
 | SLVT share | at most 32% per level | 1.20% in the slice after the eco stage (831de5d) | b12s, r38 |
 | Top setup, SS, 1.136 ns | met | -209.0 ps after the tree (hold +6.7 ps, FF +6.6 ps) and -286.8 ps on the global route, worst from u_rf_ingress.u_response.bypass into u_steer.g_link[0]'s clock-gate enable; -241.6 ps on 831de5d's RTL | b13n, r39; b11t, r33 |
