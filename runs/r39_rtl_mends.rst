@@ -232,7 +232,9 @@ and ``make eco-slice THREADS=12`` ran there on 6cbf585. Its repair
    after repair, changed nets estimated FF: setup WNS 89.7 ps, TNS 0.0 ps, hold WNS 6.0 ps
    cells added 696 (1.26%), resized 60 (0.11%), swapped 910 (1.65%), moved 36 (0.07%)
 
-Its full route had not ended when this was written.
+Its full route had 21,103 and 4,200 markers after iterations 0 and 1 at
+22:55, on a machine shared with a CI trial and sign-off's layout checks, and
+had not ended when this was written.
 
 The final stage, views and hand-off SDC of b13n's database ran after its
 stage (``make final-slice views-slice sdc-slice THREADS=3``), and sign-off's
@@ -251,7 +253,8 @@ electrical items cannot pass on that database and were not run::
 
 So the fill and every buffer now sit on the supply nets, no wire lies above
 M5, and the drop is within 1.0%; the three pending rows are removed.
-The antenna and drc checks had not ended when this was written.
+drc passes (3 of 3 items, 30.5 minutes), and antenna is not applicable to
+asap7 in sign-off.
 
 The placed slice (reports/placed.png):
 

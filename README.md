@@ -75,7 +75,7 @@ the macros have a typical view only and carry a 10% derate.
 | Slice placed setup WNS, SS, 1.136 ns | about -57 ps or better at placement | -61.7 ps (TNS -14.8 ns, hold +20.2 ps), worst from the data array's move class into the writeback macro; -17.8 ps on 831de5d's RTL on the same machine | b13n, b13s, r39 |
 | Slice setup after the tree and on the global route, SS | met | -69.0 ps after the tree stage's repair (TNS -4.8 ns), -27.2 ps on the global route (TNS -0.64 ns), hold -2.5 ps at SS and -11.9 ps at FF there, worst from the data array's move class into u_data6 and from rst_n into the egress; -1.5 ps on 831de5d's RTL | b13n, b13s, r39 |
 | Slice global route | no overflow | 0 (0.9 minutes, 4 congestion iterations) | b13n, r39 |
-| Slice detailed route | no violation | 0 violations after 21 iterations (20,728 after the first) in 64.5 minutes, 0 antenna violations | b13n, r39 |
+| Slice detailed route | no violation | 0 violations after 21 iterations (20,728 after the first) in 64.5 minutes, 0 antenna violations; after the eco stage, sign-off's lvs, drc, grid, routing and ir checks pass | b13n, slice13_layout, r39 |
 | Slice sign-off timing, routed | met at SS and FF | not run by sign-off on the mended RTL; the routed slice reads -63.0 ps at SS and hold -6.9 ps at FF by the eco stage's extraction, and its repair estimates -15.6 ps and +6.0 ps, but after the repair's route it reads -1,061.9 ps through the write bus feeds that the repair split; setup +20.6 ps at SS and hold +3.6 ps at FF by sign-off on a route with 1,853 nets on M6 (831de5d) | b13n, r39; slice12, r38 |
 | Slice slew after the post-route repair | no pin over 320 ps | not run on the mended RTL; 27, 27 and 60 pins over at SS, TT and FF, on the scan enable tree (831de5d) | slice12, r38 |
 | Slice static IR drop | at most 1.0% | 0.85% (VDD) and 0.88% (VSS) by sign-off's check, with ideal supplies on the M5 pins, on the eco stage's database of the mended slice | slice13_layout, r39 |
