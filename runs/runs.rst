@@ -183,7 +183,11 @@ with an empty HOME, which passed in 15.5 minutes, and ci-s13b the same on
 e4f9be7, the mended RTL with its tests, which passed in 22 minutes
 (the top's mutants 27 of 30 and 17 of 20). ci-s13c is the same on
 b384ebf, with the survivors' tests, which passed in 26 minutes (28 of 30
-and 17 of 20).
+and 17 of 20), and ci-s13d the same on 48dc4e3, with review case 12 moved
+to slice 0, which passed in 38 minutes (28 of 30 and 18 of 20). b13e holds
+copies of b13n's stages up to its detailed route, in which the eco stage of
+6cbf585 ran, and slice13_layout is sign-off's layout checks of b13n's
+final database.
 
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.

@@ -49,8 +49,9 @@ unscaled, as sign-off extracts, in the final stage, the views, the hand-off,
 the repair stages and the ECO. The kit gives no temperature dependence for
 its wires, so the effect of temperature on wire resistance is not modelled.
 
-`bash .ci/run` on a fresh clone with an empty HOME passed in 26
-minutes on b384ebf, the mended RTL with its tests (ci-s13c).
+`bash .ci/run` on a fresh clone with an empty HOME passed in 38
+minutes on 48dc4e3, the mended RTL with its tests, beside layout runs
+(ci-s13d).
 
 ## Targets and results
 
@@ -66,7 +67,7 @@ the macros have a typical view only and carry a 10% derate.
 | One slice's beat rate | 1,000 beats per 1,000 cycles (a request every other cycle) | 1,000 | ci-s13b, test=one_slice |
 | Bench, 12 runs | all pass | 16 of 16 items on rdc_top, 15 of 15 on rdc_slice | ci-s13b |
 | Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | ci-s13b |
-| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 17 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock, the busy-line queueing margin (slice 0), the directory way of an ending eviction and replay_busy | ci-s13c, r39 |
+| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock, the directory way of an ending eviction and replay_busy | ci-s13d, r39 |
 | Slice cells | 52,000 ceiling | 40,372 after synthesis, 49,169 instances placed with buffers | b13n, r39 |
 | Top own cells | 32,000 ceiling | 31,967 cells | ci-s13b |
 | Slice flops | at most 8,000 (20 chains of 400) | 7,463 on 20 chains of 373 | b13n, r39 |
@@ -205,11 +206,12 @@ the earlier rule deadlocks (`make model-findings`, REPLAY_EVICTION_MARGIN).
 - Some phases of r16 reach their mutants through the home table's entry
   numbers and the order in which free ways are taken, and would stop reaching
   them if that allocation order changed.
-- Five mutants survive the top's run (ci-s13c, r39). Tests for the replay
-  candidate pick and the busy-line queueing margin catch those mutants when
-  applied by hand in other slices, but not the drawn ones in slices 2 and 0.
-  A staging register chunk's clock inverted, the directory way of an ending
-  eviction and replay_busy raised for any message have no test.
+- Four mutants survive the top's run (ci-s13d, r39). Review case 11
+  catches the replay candidate pick when it is applied to the whole function
+  in slice 2, but not the drawn single bit, which needs three or more ready
+  replays in that slice. A staging register chunk's clock inverted, the
+  directory way of an ending eviction and replay_busy raised for any message
+  have no test.
 - The effect of temperature on wire resistance is not modelled (see Status).
 
 ## Scripts of earlier trials
