@@ -317,7 +317,12 @@ the hand copy changed every slice:
 ci-s13c, the whole CI on a fresh clone of b384ebf with these tests, catches
 20 but not 3 or 94 as drawn (28 of 30 and 17 of 20): the tests reach slices
 other than those of the drawn mutants (slice 2 for 3, slice 0 for 94), so
-they stay survivors that want a test in their own slice.
+they stay survivors that want a test in their own slice. Review case 12
+was then moved to slice 0 (0f17e0e), and ci-s13d on 48dc4e3 catches 94
+(28 of 30 and 18 of 20, passed in 38 minutes). Case 11 catches mutant 3 in
+slice 2 only when the whole pick is broken; the drawn single bit needs three
+or more ready replays in slice 2 at spread indices, and two is the most that
+held MemWrs give a slice (its ls_out request queue holds two).
 
 The other three have no test. 21 inverts the clock of one 64-bit chunk of
 the MemWr staging register: the buffer's read data changes only on rising
