@@ -353,8 +353,9 @@ Resets and the register port
   synchronized as well, so clk must run while rst_n is low and reg_clk while
   reg_rst_n is low. Each reset must be held low for at least four cycles of
   its clock.
-- The top registers the synchronized rst_n once more for each slice, and the
-  eight slices see the same number of stages.
+- The top registers the synchronized rst_n once more for each slice, and each
+  slice registers it again at its pin, so the eight slices see the same number
+  of stages and a slice's reset fanout has a whole cycle.
 - After rst_n each slice clears its tag, holder and directory macros over
   about 130 cycles and then returns its credits. The block returns its link
   credits only after that, and the link partners return theirs for ls_out and

@@ -664,7 +664,9 @@ Uncertainty is 30 ps for setup and 8 ps for hold in every mode. rst_n and
 reg_rst_n are asynchronous at the pins. Each is synchronized by two plain flops
 in its own domain and then used as a synchronous reset, because no ASAP7 scan
 flop has an asynchronous reset. The top registers the synchronized rst_n once
-more for each slice, so that every copy sees the same number of stages.
+more for each slice, so that every copy sees the same number of stages, and
+each slice registers it again at its pin. Its fanout to the slice's 7,464 flops
+then has a whole cycle, where the 700 ps input budget left it 436 ps.
 
 After every clk reset each slice writes zero rows into its tag, holder and
 directory macros for all 128 sets, one set a cycle, and then returns its initial

@@ -23,9 +23,14 @@ module rdc_slice
   output logic [19:0]   scan_out
 );
 
+  // RESET STAGE
+  // rst_n is registered once more at the pin, so that its fanout to every flop of the slice has a
+  // whole cycle rather than what the cross-die input budget leaves.
   logic reset;
 
-  assign reset = !rst_n;
+  always_ff @(posedge clk) begin
+    reset <= !rst_n;
+  end
 
   // Scan chains are stitched after placement.
   assign scan_out = '0;
