@@ -3164,6 +3164,103 @@ module rdc_tb;
     drain("busy line with three entries free");
   endtask
 
+  // REPLAYS BESIDE TWO WAITING REQUESTS
+  // ls_out starts with no request credit. Two MemWrs of slice 3 fill its
+  // ls_out request queue, so a third node's PutM waits at the head of the
+  // fabric requests, and a socket read of a line whose fill its home keeps
+  // back waits at the head of the socket requests. The two take turns at
+  // every other cycle. Meanwhile a GetM whose InvAck is kept back holds four
+  // GetM queued behind it. Once the InvAck is given, the replays must be
+  // served while both requests still wait, because a ready replay goes ahead
+  // of a request that has just waited.
+  localparam int REPLAY_LIMIT = 1000;
+
+  task automatic review_replays_beside_waits();
+    bit [3:0] nodes[$];
+    bit [3:0] readers[$];
+    bit [3:0] writers[3];
+    bit [3:0] sharer, taker;
+    line_t lines[$];
+    line_t written[3];
+    line_t held, fill;
+    holder_t h;
+    longint unsigned start;
+    int answered;
+
+    for (int n = 0; n < 16; n++) if (n != ref_model.node) nodes.push_back(4'(n));
+    ref_model.remote_nodes = nodes;
+    sharer = nodes[0];
+    taker = nodes[1];
+    held = new_line(ref_model.node, 3, 70);
+    fill = new_line(pick_home(0), 3, 72);
+    foreach (written[i]) begin
+      writers[i] = nodes[2 + i];
+      written[i] = new_line(ref_model.node, 3, 74 + i);
+    end
+
+    // warm-up
+    sync();
+    void'(fabric.node_request(sharer, held, REQ_GETS));
+    foreach (written[i]) void'(fabric.node_request(writers[i], written[i], REQ_GETM));
+    wait_idle(4000, "replays beside waiting requests, warm-up");
+
+    // two MemWrs held, then a PutM that finds no room behind them
+    sync();
+    for (int i = 0; i < 2; i++) begin
+      fabric.node_write(writers[i], written[i]);
+      if (!fabric.node_write_back(writers[i], written[i])) tb_fail("bench: writeback not possible");
+    end
+    wait_cycles(100);
+
+    // one transaction and four GetM queued behind it
+    sync();
+    fabric.hold_invack = 1;
+    void'(fabric.node_request(taker, held, REQ_GETM));
+    wait_cycles(60);
+    sync();
+    for (int i = 5; i < 9; i++) begin
+      if (!fabric.node_request(nodes[i], held, REQ_GETM)) tb_fail("bench: queued GetM not possible");
+      lines.push_back(held);
+      readers.push_back(nodes[i]);
+    end
+    wait_cycles(100);
+
+    // the fabric requests of slice 3 keep their order, so the PutM comes last
+    sync();
+    fabric.node_write(writers[2], written[2]);
+    if (!fabric.node_write_back(writers[2], written[2])) tb_fail("bench: third writeback not possible");
+    fabric.hold_data = 1;
+    if (!sockets.request(0, fill, REQ_GETS)) tb_fail("bench: socket miss not possible");
+    wait_cycles(40);
+    sync();
+    if (!sockets.request(1, fill, REQ_GETS)) tb_fail("bench: socket read of a pending line not possible");
+    wait_cycles(100);
+    if (nodes_answered(lines, readers) != 0)
+      tb_fail("replays beside waiting requests: a queued GetM answered while the InvAck of the open GetM was held");
+
+    sync();
+    fabric.release_invacks();
+    start = cycle;
+    answered = 0;
+    while (answered < lines.size()) begin
+      sync();
+      answered = nodes_answered(lines, readers);
+      if (cycle - start > REPLAY_LIMIT) begin
+        fabric.report_open();
+        tb_fail($sformatf("replays beside waiting requests: %0d of %0d queued GetM of slice 3 answered in %0d cycles after the InvAck, while a PutM and a socket read waited",
+                          answered, lines.size(), REPLAY_LIMIT));
+      end
+    end
+    h = ref_model.rnode(writers[2], written[2]);
+    if (!h.putm) tb_fail("replays beside waiting requests: PutM answered while the ls_out request queue of slice 3 was full");
+    tb_note($sformatf("replays beside waiting requests: %0d queued GetM answered in %0d cycles", answered, cycle - start));
+
+    sync();
+    ls_rx.give_credits(CLS_REQ, 2);
+    fabric.hold_data = 0;
+    drain("replays beside waiting requests");
+  endtask
+
   task automatic review_case(int n);
     case (n)
       1: review_request_slots();
@@ -3177,7 +3274,8 @@ module rdc_tb;
       9: review_home_table_fill();
       10: review_memwr_beside_putm();
       11: review_replays_behind_memwr();
-      default: review_busy_line_three_free();
+      12: review_busy_line_three_free();
+      default: review_replays_beside_waits();
     endcase
   endtask
 
@@ -3190,10 +3288,10 @@ module rdc_tb;
     int rf_credits[3];
     bit [3:0] nodes[$];
 
-    // +cases=2345 runs a subset, for measurements that need every run to pass (0 is case 10, a and b are 11 and 12)
-    if (!$value$plusargs("cases=%s", cases)) cases = "1234567890ab";
+    // +cases=2345 runs a subset, for measurements that need every run to pass (0 is case 10, a to c are 11 to 13)
+    if (!$value$plusargs("cases=%s", cases)) cases = "1234567890abc";
     nodes = ref_model.remote_nodes;
-    for (int n = 1; n <= 12; n++) begin
+    for (int n = 1; n <= 13; n++) begin
       bit chosen;
       byte code;
       chosen = 0;
@@ -3209,7 +3307,7 @@ module rdc_tb;
         rf_credits[CLS_RSP] = 2;
       end
       if (n == 5) rf_credits[CLS_REQ] = 0;
-      if (n == 8 || n == 11 || n == 12) ls_credits[CLS_REQ] = 0;
+      if (n == 8 || n == 11 || n == 12 || n == 13) ls_credits[CLS_REQ] = 0;
 
       // leftovers of a missed case go with the reset
       keep_going = 1;
