@@ -63,7 +63,38 @@ global_route -start_incremental
 # limit of 40 split its nets but also put small buffers into the repeater chains of 263 data nets and
 # took setup from -46.0 to -100.9 ps after the route, so there is none (r35).
 unset_case_analysis [get_ports scan_en]
+
+# SLOW LOADS ON THE ROUTE
+# A net whose loads are slow on the extracted wires is kept from repair_design and split below. On
+# b13e repair_design gave one such scan enable net (50 loads at 355 to 363 ps) a BUFx16f for 47 of
+# them, which it judged on the Steiner estimate, and the route left them at up to 341 ps.
+set_max_transition $eco_split_slew [current_design]
+set routed_slow_pins [dict create]
+foreach corner_name $timing_corners {
+  tee -quiet -variable text [list report_check_types -max_slew -violators -scenes $corner_name -no_line_splits]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] && [get_property $pin direction] eq "input"} {
+        set db_net [[sta::sta_to_db_pin $pin] getNet]
+        if {$db_net ne "NULL" && ![$db_net isDoNotTouch] && [$db_net getSigType] eq "SIGNAL"} {
+          dict set routed_slow_pins [get_full_name [get_nets -of_objects $pin]] $name 1
+        }
+      }
+    }
+  }
+}
+set_max_transition $eco_slew_limit [current_design]
+set kept_nets {}
+dict for {net_name pins} $routed_slow_pins {
+  set db_net [[sta::sta_to_db_pin [get_pins [lindex [dict keys $pins] 0]]] getNet]
+  $db_net setDoNotTouch 1
+  lappend kept_nets $db_net
+}
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+foreach db_net $kept_nets {
+  $db_net setDoNotTouch 0
+}
 # SLOW LOADS
 # repair_design judges a net by its Steiner estimate, so a routed net whose far loads are over the
 # limit on their extracted wires keeps them: on b11s round 1 left 134 of 143 pins over max slew at
@@ -77,7 +108,7 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 # max transition is lowered to it for this query alone. The write bus feeds that the floorplan
 # fixes (dont-touch nets) are split only over the limit itself: on the mended RTL 106 of them were
 # split from 240 ps on, their routes were drawn again, and their mouths then saw about 2 ns (b13n, r39).
-set split_pins [dict create]
+set split_pins $routed_slow_pins
 foreach limit [list $eco_split_slew $eco_slew_limit] {
   set_max_transition $limit [current_design]
   foreach corner_name $timing_corners {
@@ -118,7 +149,33 @@ dict for {net_name pins} $split_pins {
       set y [expr {$y + [lindex $entry 1]}]
     }
     set dbu [$block getDbUnitsPerMicron]
-    set location [list [expr {$x / double([llength $group]) / $dbu}] [expr {$y / double([llength $group]) / $dbu}]]
+    set x [expr {$x / double([llength $group])}]
+    set y [expr {$y / double([llength $group])}]
+    # A group that holds every load of its net takes no load off the driver, so its buffer goes
+    # halfway along the wire as a repeater. On b13e four write bus feeds with one or two far loads
+    # were split at the loads, and the buffers' inputs saw 325 to 458 ps after the route.
+    set group_net [[sta::sta_to_db_pin [get_pins [lindex $group 0 2]]] getNet]
+    set net_loads 0
+    set driver_box ""
+    foreach iterm [$group_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_box [$iterm getBBox]
+      } elseif {[$iterm isInputSignal]} {
+        incr net_loads
+      }
+    }
+    if {$driver_box eq ""} {
+      foreach bterm [$group_net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set driver_box [$bterm getBBox]
+        }
+      }
+    }
+    if {$net_loads == [llength $group] && $driver_box ne ""} {
+      set x [expr {($x + [$driver_box xCenter]) / 2.0}]
+      set y [expr {($y + [$driver_box yCenter]) / 2.0}]
+    }
+    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
     # The resizer refuses some loads, such as the write bus feed's mouth buffers that the
     # floorplan places and fixes (RSZ-3017 on write_mouth3_226/A on b11s2, whose foot buffer drives
     # four mouths across the data row), even with their dont-touch marks lifted. Such a group gets
