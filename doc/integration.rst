@@ -496,7 +496,7 @@ pins are the present state, and the post-freeze RTL gives the top 9,002 flops
 (build-rtl5).
 
 Each slice has 20 chains, so it can hold up to 8,000 flops. The mended RTL
-gives the slice 7,463 flops, 373 a chain (b13n, r39). The slice of h-scan
+gives the slice 7,464 flops, 373 or 374 a chain (b14s, r40). The slice of h-scan
 still had the earlier egress and 6,387 flops. It is placed but
 not routed, and its 20 chains were traced and shifted through on the placed
 netlist. The netlist that ``make scan-shift-slice`` writes from that database

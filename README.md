@@ -30,7 +30,7 @@ egress staging register, a memory Data that no forward asked for being
 relayed, and a throughput shortfall when socket hits fall on the slices by
 address. Each has a test in the bench that fails on the RTL before the mends
 (831de5d) and passes now. The third egress staging register takes the slice
-from 6,387 to 7,463 flops, so the slice now has 20 scan chains instead of 16,
+from 6,387 to 7,463 flops (7,464 with the reset stage below), so the slice now has 20 scan chains instead of 16,
 and the top 188 scan ports instead of 156.
 
 Every layout and sign-off figure of 831de5d's RTL and earlier must be made
@@ -70,7 +70,7 @@ the macros have a typical view only and carry a 10% derate.
 | Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock, the directory way of an ending eviction and replay_busy | ci-s13d, r39 |
 | Slice cells | 52,000 ceiling | 40,372 after synthesis, 49,169 instances placed with buffers | b13n, r39 |
 | Top own cells | 32,000 ceiling | 31,967 cells | ci-s13b |
-| Slice flops | at most 8,000 (20 chains of 400) | 7,463 on 20 chains of 373 | b13n, r39 |
+| Slice flops | at most 8,000 (20 chains of 400) | 7,464 on 20 chains of 373 and 374 | b14s, r40 |
 | Top scan chains | own chains plus the 160 slice chains, each shifted through | 188 ports in the RTL and the synthesized top, not placed or shifted yet; 156 chains all shifted through with 16 a slice (earlier RTL) | scan_top_s4t, r19 |
 | Slice outline | at most 34,600 um2, aspect at most 1.5 | core 185.76 x 183.33 um (52.99% starting utilization), aspect 1.01 | int_slice, r11 |
 | Slice placed setup WNS, SS, 1.136 ns | about -57 ps or better at placement | -61.7 ps (TNS -14.8 ns, hold +20.2 ps), worst from the data array's move class into the writeback macro; -17.8 ps on 831de5d's RTL on the same machine | b13n, b13s, r39 |
@@ -177,6 +177,12 @@ and passes now (r39):
 
 The home table rule is checked in the message model at two entries, where
 the earlier rule deadlocks (`make model-findings`, REPLAY_EVICTION_MARGIN).
+
+One more change followed for a timing report. On the routed mended slice every
+path that misses setup before the post-route repair starts at rst_n (-63.0 ps
+at SS, b13e), because the reset tree to the slice's flops had only what the
+700 ps input budget leaves. The slice now registers rst_n once more at its pin,
+so a slice leaves reset one cycle later and the tree has a whole cycle.
 
 ## Known weaknesses
 
