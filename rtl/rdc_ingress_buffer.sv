@@ -11,6 +11,8 @@ module rdc_ingress_buffer #(
   input  logic [WIDTH-1:0] push_flit,
   input  logic [7:0]       push_target,          // zero without push
   input  logic             push_data_head,
+  input  logic [7:0]       push_target_next,     // what push_target holds after the next edge
+  input  logic             push_data_head_next,
   input  logic [7:0][2:0]  target_credit,        // each slice's credits at the next edge before any take
   input  logic             pop,
   output logic [WIDTH-1:0] head_flit,
@@ -23,8 +25,9 @@ module rdc_ingress_buffer #(
   logic [3:0]       read_slot;   // one-hot
   logic             nonempty;
   logic             bypass;      // copy of the empty flag for the steer decision
-  logic [7:0]       head_target;
-  logic             head_data_head;
+  logic             bypass_next;
+  logic [7:0]       head_target_next;
+  logic             head_data_head_next;
   logic [WIDTH-1:0] slot_flit [4];
 
   // SLOTS
@@ -60,8 +63,26 @@ module rdc_ingress_buffer #(
   // into its class select. The decision uses a separate copy of the flag, so
   // that the select's fanout stays off the decision path.
   assign head_stored = nonempty;
-  assign candidate_target = bypass ? push_target : head_target;
-  assign candidate_data_head = bypass ? push_data_head : head_data_head;
+
+  // The candidate's target and data flag are registered as they will be seen,
+  // port register or head, so that the steer decision starts at a flop rather
+  // than behind a select on the bypass flag. While the buffer is bypassed the
+  // candidate register stands in for the head, whose own value is not read.
+  always_ff @(posedge clk) begin
+    if (reset | bypass_next) begin
+      candidate_target <= push_target_next;
+      candidate_data_head <= push_data_head_next;
+    end else begin
+      candidate_target <= head_target_next;
+      candidate_data_head <= head_data_head_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!bypass || ((candidate_target == push_target) && (candidate_data_head == push_data_head)));
+    end
+  end
 
   if (!REORDER) begin : g_in_order
     logic [3:0]  next_slot;
@@ -112,22 +133,27 @@ module rdc_ingress_buffer #(
         end
         count <= count + {2'b0, push} - {2'b0, pop};
         nonempty <= (count > 3'd1) | ((count == 3'd1) & (push | ~pop)) | ((count == 3'd0) & push & ~pop);
-        bypass <= ((count == 3'd1) & pop & ~push) | ((count == 3'd0) & (pop | ~push));
+        bypass <= bypass_next;
       end
     end
 
+    assign bypass_next = ((count == 3'd1) & pop & ~push) | ((count == 3'd0) & (pop | ~push));
+
     // HEAD DECODE
-    // The head's target and data flag are kept in flops to keep the decode
-    // out of the steer decision.
+    // The head's target and data flag are kept in the candidate flops to keep
+    // the decode out of the steer decision.
     assign head_from_push = bypass | ((count == 3'd1) & pop);
 
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (head_from_push) begin
-        head_target <= push_target;
-        head_data_head <= push_data_head;
+        head_target_next = push_target;
+        head_data_head_next = push_data_head;
       end else if (pop) begin
-        head_target <= next_target;
-        head_data_head <= next_data_head;
+        head_target_next = next_target;
+        head_data_head_next = next_data_head;
+      end else begin
+        head_target_next = candidate_target;
+        head_data_head_next = candidate_data_head;
       end
     end
   end else begin : g_reorder
@@ -268,15 +294,14 @@ module rdc_ingress_buffer #(
         older <= older_next;
         write_slot <= free_slot;
         read_slot <= pop ? pick[1] : pick[0];
-        nonempty <= ~(pop ? empty_next[1] : empty_next[0]);
-        bypass <= pop ? empty_next[1] : empty_next[0];
+        nonempty <= ~bypass_next;
+        bypass <= bypass_next;
       end
     end
 
-    always_ff @(posedge clk) begin
-      head_target <= pop ? pick_target[1] : pick_target[0];
-      head_data_head <= pop ? pick_data_head[1] : pick_data_head[0];
-    end
+    assign bypass_next = pop ? empty_next[1] : empty_next[0];
+    assign head_target_next = pop ? pick_target[1] : pick_target[0];
+    assign head_data_head_next = pop ? pick_data_head[1] : pick_data_head[0];
 
     always_ff @(posedge clk) begin
       if (!reset) begin

@@ -27,8 +27,10 @@ module rdc_link_ingress #(
   logic [2:0]       accept;
   logic             port_clk;
   logic             port_data_head;
+  logic             port_data_head_next;
   logic [2:0]       port_push;
   logic [2:0][7:0]  port_target;
+  logic [2:0][7:0]  port_target_next;
   logic [95:0]      forward_head;
   logic [2:0][2:0]  owed;            // credits waiting for a pulse
   logic [2:0]       owed_nonzero;
@@ -82,11 +84,16 @@ module rdc_link_ingress #(
     port_data_head <= link_data_head;
   end
 
+  // The buffers load their candidate registers from the port register's next state
+  assign port_data_head_next = link_valid ? link_data_head : port_data_head;
+
+  for (genvar c = 0; c < 3; c++) begin : g_port_target
+    assign port_target_next[c] = accept[c] ? link_target : 8'b0;
+  end
+
   always_ff @(posedge clk) begin
     port_push <= accept;
-    for (int c = 0; c < 3; c++) begin
-      port_target[c] <= accept[c] ? link_target : 8'b0;
-    end
+    port_target <= port_target_next;
     drop <= link_valid & ~(|accept);
   end
 
@@ -104,6 +111,8 @@ module rdc_link_ingress #(
     .push_flit          (push_flit),
     .push_target        (port_target[0]),
     .push_data_head     (port_data_head),
+    .push_target_next   (port_target_next[0]),
+    .push_data_head_next(port_data_head_next),
     .target_credit      (request_credit),
     .pop                (pop[0]),
     .head_flit          (head_flit[0]),
@@ -123,6 +132,8 @@ module rdc_link_ingress #(
     .push_flit          (push_flit[95:0]),
     .push_target        (port_target[1]),
     .push_data_head     (port_data_head),
+    .push_target_next   (port_target_next[1]),
+    .push_data_head_next(port_data_head_next),
     .target_credit      ('0),
     .pop                (pop[1]),
     .head_flit          (forward_head),
@@ -143,6 +154,8 @@ module rdc_link_ingress #(
     .push_flit          (push_flit),
     .push_target        (port_target[2]),
     .push_data_head     (port_data_head),
+    .push_target_next   (port_target_next[2]),
+    .push_data_head_next(port_data_head_next),
     .target_credit      ('0),
     .pop                (pop[2]),
     .head_flit          (head_flit[2]),
