@@ -23,6 +23,7 @@ module rdc_steer (
 
   logic [7:0][3:0]       credit_return;
   logic [7:0][3:0][2:0]  credit_count;
+  logic [7:0][3:0][2:0]  credit_sum;       // count with this cycle's return
   logic [1:0][2:0][7:0]  credit_nonzero;   // by link, class, then slice
   logic [1:0][2:0][7:0]  credit_data;      // room for a data message
   logic [7:0]            walk_done;
@@ -54,6 +55,16 @@ module rdc_steer (
     credit_return <= slice_credit;
   end
 
+  // The take comes last in the cycle, so it only selects between the sum
+  // with the return and that sum less one.
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        credit_sum[s][k] = credit_count[s][k] + {2'b0, credit_return[s][k]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_count <= '0;
@@ -62,9 +73,9 @@ module rdc_steer (
     end else begin
       for (int s = 0; s < 8; s++) begin
         // Only the socket request count reaches four
-        credit_count[s][0] <= credit_count[s][0] + {2'b0, credit_return[s][0]} - {2'b0, take[s][0]};
+        credit_count[s][0] <= take[s][0] ? credit_sum[s][0] - 3'd1 : credit_sum[s][0];
         for (int k = 1; k < 4; k++) begin
-          credit_count[s][k] <= {1'b0, credit_count[s][k][1:0] + {1'b0, credit_return[s][k]} - {1'b0, take[s][k]}};
+          credit_count[s][k] <= {1'b0, take[s][k] ? credit_sum[s][k][1:0] - 2'd1 : credit_sum[s][k][1:0]};
         end
         walk_done[s] <= walk_done[s] | (|credit_return[s]);
       end
@@ -75,8 +86,8 @@ module rdc_steer (
   // Request counts for the buffers' next candidate and the ls_out round start
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      request_credit[0][s] = credit_count[s][0] + {2'b0, credit_return[s][0]};
-      request_credit[1][s] = credit_count[s][3] + {2'b0, credit_return[s][3]};
+      request_credit[0][s] = credit_sum[s][0];
+      request_credit[1][s] = credit_sum[s][3];
       socket_full[s] = credit_count[s][0] == 3'd0;
     end
   end
