@@ -189,14 +189,20 @@ module rdc_steer (
     // STEER REGISTER
     // One register per link drives the trunks of both slice rows. Bits 6 and
     // 28:26 (beat, line[2:0]) serve only the top's slice decode.
+    // The gate opens on a claim or a lock, a superset of a nonzero target, to
+    // keep the cross-link arbitration off its enable. A slice reads the flit
+    // only in a cycle with its own valid, and the register then holds the flit
+    // selected in the cycle before, as with an exact enable.
     logic steer_clk;
 
     rdc_clock_gate u_gate (
       .clk        (clk),
-      .enable     (|target[l]),
+      .enable     (locked[l] | (|claim[l])),
       .test_enable(scan_en),
       .gated_clk  (steer_clk)
     );
+
+    assert property (@(posedge clk) disable iff (reset) u_gate.enable || (target[l] == 8'b0));
 
     always_ff @(posedge steer_clk) begin
       stored_flit[l] <= steer_flit[l] & SLICE_BITS;
