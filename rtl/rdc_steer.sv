@@ -83,12 +83,24 @@ module rdc_steer (
     end
   end
 
-  // Request counts for the buffers' next candidate and the ls_out round start
+  // Request counts for the buffers' next candidate
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       request_credit[0][s] = credit_sum[s][0];
       request_credit[1][s] = credit_sum[s][3];
-      socket_full[s] = credit_count[s][0] == 3'd0;
+    end
+  end
+
+  // The ls_out round start reads the socket-full flags in the east strip. They
+  // are registered from the next count, so that no logic cone of the counts
+  // reaches both strips and gets placed between them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      socket_full <= 8'hff;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        socket_full[s] <= credit_sum[s][0] == {2'b0, take[s][0]};
+      end
     end
   end
 

@@ -81,8 +81,8 @@ set place_density 0.40
 # register of a unit carries the name of the top-level net that it drives (slice_ls_flit).
 set place_fences {
   west_strip {u_ls_ingress.* u_rf_ingress.* u_steer.* u_register_block.* u_register_port.*
-              slice_ls_* slice_rf_* candidate_target* ls_in_credit* rf_in_credit* ls_drop rf_drop
-              slices_ready node_id* request* response_* acknowledge in_reset reg_*}
+              slice_ls_* slice_rf_* candidate_target* socket_full* ls_in_credit* rf_in_credit* ls_drop
+              rf_drop slices_ready node_id* request* response_* acknowledge in_reset reg_*}
   east_strip {u_egress_scheduler.* ls_out_* rf_out_* slice_grant* slice_sent*}
 }
 # The egress arbiter's registers, gathered with the logic that only they read into one block of the
