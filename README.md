@@ -49,9 +49,9 @@ unscaled, as sign-off extracts, in the final stage, the views, the hand-off,
 the repair stages and the ECO. The kit gives no temperature dependence for
 its wires, so the effect of temperature on wire resistance is not modelled.
 
-`bash .ci/run` on a fresh clone with an empty HOME passed in 38
-minutes on 48dc4e3, the mended RTL with its tests, beside layout runs
-(ci-s13d).
+`bash .ci/run` on a fresh clone with an empty HOME passed in 19
+minutes on c43d8a4, with the slice's reset stage, the top's first steer
+changes and review case 13, beside layout runs (ci-s14a).
 
 ## Targets and results
 
@@ -65,11 +65,11 @@ the macros have a typical view only and carry a 10% derate.
 | Throughput, each output | 29.4 GB/s at 0.92 GHz (998.6 flits per 1,000 cycles) | 1,000 flits in each of six windows of 1,000 cycles on ls_out and rf_out, with socket hits spread over the slices by address | ci-s13b, test=workload |
 | Hit latency, west port register to east port register | at most 11 cycles | 11 | ci-s13b, test=one_slice |
 | One slice's beat rate | 1,000 beats per 1,000 cycles (a request every other cycle) | 1,000 | ci-s13b, test=one_slice |
-| Bench, 12 runs | all pass | 16 of 16 items on rdc_top, 15 of 15 on rdc_slice | ci-s13b |
-| Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | ci-s13b |
-| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 18 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock, the directory way of an ending eviction and replay_busy | ci-s13d, r39 |
+| Bench, 12 runs | all pass | 16 of 16 items on rdc_top, 15 of 15 on rdc_slice | ci-s14a |
+| Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | ci-s14a |
+| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock and the directory way of an ending eviction | ci-s14a, r40 |
 | Slice cells | 52,000 ceiling | 40,372 after synthesis, 49,169 instances placed with buffers | b13n, r39 |
-| Top own cells | 32,000 ceiling | 31,967 cells | ci-s13b |
+| Top own cells | 32,000 ceiling | 31,697 cells | ci-s14a |
 | Slice flops | at most 8,000 (20 chains of 400) | 7,464 on 20 chains of 373 and 374 | b14s, r40 |
 | Top scan chains | own chains plus the 160 slice chains, each shifted through | 188 ports in the RTL and the synthesized top, not placed or shifted yet; 156 chains all shifted through with 16 a slice (earlier RTL) | scan_top_s4t, r19 |
 | Slice outline | at most 34,600 um2, aspect at most 1.5 | core 185.76 x 183.33 um (52.99% starting utilization), aspect 1.01 | int_slice, r11 |
@@ -82,8 +82,8 @@ the macros have a typical view only and carry a 10% derate.
 | Slice static IR drop | at most 1.0% | 0.85% (VDD) and 0.88% (VSS) by sign-off's check, with ideal supplies on the M5 pins, on the eco stage's database of the mended slice | slice13_layout, r39 |
 | Slice power | no limit | 56.3 mW at SS on the old test=workload (earlier RTL) | slice_dirty, r17 |
 | SLVT share | at most 32% per level | 1.20% in the slice after the eco stage (831de5d) | b12s, r38 |
-| Top setup, SS, 1.136 ns | met | -209.0 ps after the tree (hold +6.7 ps, FF +6.6 ps) and -286.8 ps on the global route, worst from u_rf_ingress.u_response.bypass into u_steer.g_link[0]'s clock-gate enable; -241.6 ps on 831de5d's RTL | b13n, r39; b11t, r33 |
-| Top global route | no overflow | 2 overflows, on M4 and M6 over a slice near x = 635 um; 3 on 831de5d's RTL | b13n, r39; b11t, r33 |
+| Top setup, SS, 1.136 ns | met | -250.4 ps after the tree and -150.0 ps on the global route (TNS -84.0 ns, hold +3.0 ps at SS and -0.5 ps at FF), worst from u_rf_ingress.u_response.candidate_data_head into slice_ls_flit; the steer gate enables now meet (+227.9 ps); -286.8 ps before the steer changes | h-top14, r40; b13n, r39 |
+| Top global route | no overflow | 1 overflow, on M6 over a slice near x = 635 um; 2 before the steer changes | h-top14, r40; b13n, r39 |
 | Top detailed route, sign-off | no violation, SIGNOFF PASS | one router round only, FAIL (earlier RTL) | build-s4t, r19; top_full, r21 |
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
 | Top port skew | at most 56.8 ps at the port registers | 26.9, 15.7 and 11.7 ps at SS, TT and FF on the global route by OpenSTA (earlier RTL); sign-off reads only a routed top | build-top8b, r31 |
@@ -94,7 +94,7 @@ the macros have a typical view only and carry a 10% derate.
 
 The project needs the machine's `signoff` command (the project's sign-off),
 Yosys with read_slang, OpenROAD with OpenSTA, Verilator 5 and Icarus Verilog,
-KLayout's Python module for pictures, SymbiYosys for the two proofs in
+KLayout's Python module for pictures, SymbiYosys for the four proofs in
 tb/formal/ (run by hand), and Rumur for `make model`, which
 `model/model.mk` installs from Debian's packages when it is missing.
 `.ci/run` checks for the rest.
@@ -203,8 +203,8 @@ so a slice leaves reset one cycle later and the tree has a whole cycle.
   and ls_out starts its round at such a slice for up to three grants in a row.
   That rule is fair to the other slices by argument only, and when several
   slices are full the lowest-numbered is served first.
-- The top's own logic synthesizes to 31,967 cells, close to its ceiling of
-  32,000.
+- The top's own logic synthesizes to 31,697 cells, close to its ceiling of
+  32,000, and small edits of the steer move the count by a few hundred.
 - Each slice queue holds at most one data message, which rests on the top's
   credit rule. A simulation assertion in the queue guards it.
 - The egress scheduler's tie-break between two outputs is fair by argument
@@ -212,12 +212,19 @@ so a slice leaves reset one cycle later and the tree has a whole cycle.
 - Some phases of r16 reach their mutants through the home table's entry
   numbers and the order in which free ways are taken, and would stop reaching
   them if that allocation order changed.
-- Four mutants survive the top's run (ci-s13d, r39). Review case 11
-  catches the replay candidate pick when it is applied to the whole function
-  in slice 2, but not the drawn single bit, which needs three or more ready
-  replays in that slice. A staging register chunk's clock inverted, the
-  directory way of an ending eviction and replay_busy raised for any message
-  have no test.
+- Three mutants survive the top's run (ci-s14a, r40). The drawn bit of the
+  replay candidate pick in slice 2 (bit 13) only matters when entry 13 holds
+  a ready replay, and the proof tb/formal/rdc_queued_entry_check.sby shows
+  that entries 13 to 15 never do. That proof holds the home table against a
+  model of the engine, written from rdc_engine, not against the engine
+  itself. A staging register chunk's clock inverted changes no port in a
+  zero-delay simulation, and no bench test can reach it without naming a
+  signal inside the design. The directory way of an ending eviction is
+  argued in r08.
+- The steer register of each link loads on any claim or lock, a superset of
+  a granted flit. That the slices read it only with their valid rests on an
+  assertion in rdc_steer and on the proof tb/formal/rdc_flit_valid_check.sby
+  of the input queue, which ran by hand (16 minutes) and not in CI.
 - The effect of temperature on wire resistance is not modelled (see Status).
 
 ## Scripts of earlier trials
