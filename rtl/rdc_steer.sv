@@ -40,7 +40,9 @@ module rdc_steer (
   logic [1:0][7:0]       kept_by_other;
   logic [1:0][2:0][7:0]  allowed;
   logic [1:0][2:0]       eligible;
+  logic [1:0][2:0]       outranked;        // a higher class is eligible
   logic [1:0][2:0]       select;
+  logic [1:0][2:0][7:0]  grant;            // select by slice, for the control flops
   logic [1:0][7:0]       target;
   logic [1:0][2:0]       from_head;
   logic [1:0]            from_push;
@@ -165,11 +167,25 @@ module rdc_steer (
     end
 
     // Responses first, then forwards, then requests
-    assign select[l][2] = eligible[l][2];
-    assign select[l][1] = eligible[l][1] & ~eligible[l][2];
-    assign select[l][0] = eligible[l][0] & ~eligible[l][1] & ~eligible[l][2];
+    assign outranked[l][2] = 1'b0;
+    assign outranked[l][1] = eligible[l][2];
+    assign outranked[l][0] = eligible[l][1] | eligible[l][2];
+    assign select[l] = eligible[l] & ~outranked[l];
 
     assign pop[l] = select[l];
+
+    // The valids, the lock target and the credit takes read the grant, a copy
+    // of the select by slice, so that they stay off the select's fanout to the
+    // pops and the wide flit mux. A candidate targets one slice at most, so an
+    // allowed candidate bit makes its class eligible, and the grant equals the
+    // candidate target masked by the select.
+    for (genvar c = 0; c < 3; c++) begin : g_grant
+      assign grant[l][c] = candidate_target[l][c] & allowed[l][c] & {8{~outranked[l][c]}};
+
+      assert property (@(posedge clk) disable iff (reset) $onehot0(candidate_target[l][c]));
+      assert property (@(posedge clk) disable iff (reset)
+        grant[l][c] == (candidate_target[l][c] & {8{select[l][c]}}));
+    end
 
     // The port register stands in for every empty buffer, so its term is
     // shared by the three classes.
@@ -180,7 +196,7 @@ module rdc_steer (
       target[l] = 8'b0;
       steer_flit[l] = push_flit[l] & {352{from_push[l]}};
       for (int c = 0; c < 3; c++) begin
-        target[l] = target[l] | (candidate_target[l][c] & {8{select[l][c]}});
+        target[l] = target[l] | grant[l][c];
         steer_flit[l] = steer_flit[l] | (head_flit[l][c] & {352{from_head[l][c]}});
       end
     end
@@ -223,10 +239,10 @@ module rdc_steer (
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      take[s][0] = select[0][0] & candidate_target[0][0][s];
-      take[s][1] = (select[0][1] & candidate_target[0][1][s]) | (select[1][1] & candidate_target[1][1][s]);
-      take[s][2] = (select[0][2] & candidate_target[0][2][s]) | (select[1][2] & candidate_target[1][2][s]);
-      take[s][3] = select[1][0] & candidate_target[1][0][s];
+      take[s][0] = grant[0][0][s];
+      take[s][1] = grant[0][1][s] | grant[1][1][s];
+      take[s][2] = grant[0][2][s] | grant[1][2][s];
+      take[s][3] = grant[1][0][s];
     end
   end
 
