@@ -24,6 +24,10 @@ module rdc_steer (
   logic [7:0][3:0]       credit_return;
   logic [7:0][3:0][2:0]  credit_count;
   logic [7:0][3:0][2:0]  credit_sum;       // count with this cycle's return
+  logic [7:0][3:0][2:0]  credit_kept;      // next count without a take
+  logic [7:0][3:0][2:0]  credit_taken;     // next count with a take
+  logic [7:0][3:0]       count_nonzero;    // credit_count is not zero
+  logic [7:0]            socket_data;      // socket request count holds three or more
   logic [1:0][2:0][7:0]  credit_nonzero;   // by link, class, then slice
   logic [1:0][2:0][7:0]  credit_data;      // room for a data message
   logic [7:0]            walk_done;
@@ -64,25 +68,45 @@ module rdc_steer (
       for (int k = 0; k < 4; k++) begin
         credit_sum[s][k] = credit_count[s][k] + {2'b0, credit_return[s][k]};
       end
+
+      // Only the socket request count reaches four
+      credit_kept[s][0] = credit_sum[s][0];
+      credit_taken[s][0] = credit_sum[s][0] - 3'd1;
+      for (int k = 1; k < 4; k++) begin
+        credit_kept[s][k] = {1'b0, credit_sum[s][k][1:0]};
+        credit_taken[s][k] = {1'b0, credit_sum[s][k][1:0] - 2'd1};
+      end
     end
   end
 
+  // The arbitration reads the counts through flags that are loaded from both
+  // outcomes of the take, so that no compare on a count stands before a claim.
+  // The other counts never pass three, and their bit 1 serves as the data flag.
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_count <= '0;
+      count_nonzero <= '0;
+      socket_data <= 8'b0;
       walk_done <= 8'b0;
       slices_ready <= 1'b0;
     end else begin
       for (int s = 0; s < 8; s++) begin
-        // Only the socket request count reaches four
-        credit_count[s][0] <= take[s][0] ? credit_sum[s][0] - 3'd1 : credit_sum[s][0];
-        for (int k = 1; k < 4; k++) begin
-          credit_count[s][k] <= {1'b0, take[s][k] ? credit_sum[s][k][1:0] - 2'd1 : credit_sum[s][k][1:0]};
+        for (int k = 0; k < 4; k++) begin
+          credit_count[s][k] <= take[s][k] ? credit_taken[s][k] : credit_kept[s][k];
+          count_nonzero[s][k] <= credit_kept[s][k] != {2'b0, take[s][k]};  // a take empties only a count of one
         end
+        socket_data[s] <= take[s][0] ? credit_taken[s][0] >= 3'd3 : credit_kept[s][0] >= 3'd3;
         walk_done[s] <= walk_done[s] | (|credit_return[s]);
       end
       slices_ready <= &walk_done;
     end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_count_flags
+    assert property (@(posedge clk) disable iff (reset)
+      (count_nonzero[s] == {credit_count[s][3] != 3'd0, credit_count[s][2] != 3'd0,
+                            credit_count[s][1] != 3'd0, credit_count[s][0] != 3'd0})
+      && (socket_data[s] == (credit_count[s][0] >= 3'd3)));
   end
 
   // Request counts for the buffers' next candidate
@@ -115,14 +139,14 @@ module rdc_steer (
       for (int c = 0; c < 3; c++) begin
         for (int s = 0; s < 8; s++) begin
           if ((l == 1) && (c == 0)) begin
-            credit_nonzero[l][c][s] = credit_count[s][3] != 3'd0;
-            credit_data[l][c][s] = credit_count[s][3] >= 3'd2;
+            credit_nonzero[l][c][s] = count_nonzero[s][3];
+            credit_data[l][c][s] = credit_count[s][3][1];
           end else if (c == 0) begin
-            credit_nonzero[l][c][s] = credit_count[s][0] != 3'd0;
-            credit_data[l][c][s] = credit_count[s][0] >= 3'd3;
+            credit_nonzero[l][c][s] = count_nonzero[s][0];
+            credit_data[l][c][s] = socket_data[s];
           end else begin
-            credit_nonzero[l][c][s] = credit_count[s][c] != 3'd0;
-            credit_data[l][c][s] = credit_count[s][c] >= 3'd2;
+            credit_nonzero[l][c][s] = count_nonzero[s][c];
+            credit_data[l][c][s] = credit_count[s][c][1];
           end
         end
       end
