@@ -298,10 +298,20 @@ proc restitch_scan_chains {args} {
   set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 
   # Pins already on the north and south edges
+  # Only the ports of the chains stitched here are left out, because the other scan ports keep
+  # their pins on the edges. A moved pin goes to the track at or below its slot, so a pin marks the
+  # next slot as well: scan_out[181] and [182] landed on scan_in[88] and [31] (h-top14, GRT-0080).
+  set restitched {}
+  foreach {clock_name port_range} $scan_chains {
+    lassign $port_range first_port last_port
+    for {set port $first_port} {$port <= $last_port} {incr port} {
+      lappend restitched scan_in\[$port\] scan_out\[$port\]
+    }
+  }
   set pitch [expr {round(1.0 * $dbu)}]
   set used_pin_x {}
   foreach bterm [$block getBTerms] {
-    if {[string match scan_* [$bterm getName]]} {
+    if {[$bterm getName] in $restitched} {
       continue
     }
     foreach pin [$bterm getBPins] {
@@ -309,7 +319,9 @@ proc restitch_scan_chains {args} {
       foreach {edge at_edge} [list north [expr {[$box yMax] >= [$die yMax]}] \
           south [expr {[$box yMin] <= [$die yMin]}]] {
         if {$at_edge} {
-          dict set used_pin_x $edge,[expr {([$box xMin] + [$box xMax]) / 2 / $pitch * $pitch}] 1
+          set slot [expr {([$box xMin] + [$box xMax]) / 2 / $pitch * $pitch}]
+          dict set used_pin_x $edge,$slot 1
+          dict set used_pin_x $edge,[expr {$slot + $pitch}] 1
         }
       }
     }
