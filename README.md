@@ -69,7 +69,7 @@ the macros have a typical view only and carry a 10% derate.
 | Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | ci-s14a |
 | Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock and the directory way of an ending eviction | ci-s14a, r40 |
 | Slice cells | 52,000 ceiling | 40,372 after synthesis, 49,169 instances placed with buffers | b13n, r39 |
-| Top own cells | 32,000 ceiling | 31,697 cells | ci-s14a |
+| Top own cells | 32,000 ceiling | 31,984 cells | h-top14, r40 |
 | Slice flops | at most 8,000 (20 chains of 400) | 7,464 on 20 chains of 373 and 374 | b14s, r40 |
 | Top scan chains | own chains plus the 160 slice chains, each shifted through | 188 ports in the RTL and the synthesized top, not placed or shifted yet; 156 chains all shifted through with 16 a slice (earlier RTL) | scan_top_s4t, r19 |
 | Slice outline | at most 34,600 um2, aspect at most 1.5 | core 185.76 x 183.33 um (52.99% starting utilization), aspect 1.01 | int_slice, r11 |
@@ -82,8 +82,8 @@ the macros have a typical view only and carry a 10% derate.
 | Slice static IR drop | at most 1.0% | 0.85% (VDD) and 0.88% (VSS) by sign-off's check, with ideal supplies on the M5 pins, on the eco stage's database of the mended slice | slice13_layout, r39 |
 | Slice power | no limit | 56.3 mW at SS on the old test=workload (earlier RTL) | slice_dirty, r17 |
 | SLVT share | at most 32% per level | 1.20% in the slice after the eco stage (831de5d) | b12s, r38 |
-| Top setup, SS, 1.136 ns | met | -250.4 ps after the tree and -150.0 ps on the global route (TNS -84.0 ns, hold +3.0 ps at SS and -0.5 ps at FF), worst from u_rf_ingress.u_response.candidate_data_head into slice_ls_flit; the steer gate enables now meet (+227.9 ps); -286.8 ps before the steer changes | h-top14, r40; b13n, r39 |
-| Top global route | no overflow | 1 overflow, on M6 over a slice near x = 635 um; 2 before the steer changes | h-top14, r40; b13n, r39 |
+| Top setup, SS, 1.136 ns | met | -90.4 ps at placement, -193.2 ps after the tree and -97.6 ps on the global route (TNS -43.2 ns, hold -11.7 ps at SS and -13.9 ps at FF), worst into slice_rf_flit and slice_ls_flit, whose steer register is clocked 64 ps before its launching flops; the steer's gate enables, valids, lock and credit paths meet; -286.8 ps before the steer changes | h-top14, r40; b13n, r39 |
+| Top global route | no overflow | 4 overflows, 2 on M4 and 2 on M6; 2 before the steer changes | h-top14, r40; b13n, r39 |
 | Top detailed route, sign-off | no violation, SIGNOFF PASS | one router round only, FAIL (earlier RTL) | build-s4t, r19; top_full, r21 |
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
 | Top port skew | at most 56.8 ps at the port registers | 26.9, 15.7 and 11.7 ps at SS, TT and FF on the global route by OpenSTA (earlier RTL); sign-off reads only a routed top | build-top8b, r31 |
@@ -203,8 +203,8 @@ so a slice leaves reset one cycle later and the tree has a whole cycle.
   and ls_out starts its round at such a slice for up to three grants in a row.
   That rule is fair to the other slices by argument only, and when several
   slices are full the lowest-numbered is served first.
-- The top's own logic synthesizes to 31,697 cells, close to its ceiling of
-  32,000, and small edits of the steer move the count by a few hundred.
+- The top's own logic synthesizes to 31,984 cells, 16 under its ceiling of
+  32,000, and equal logic written in other ways gave up to 32,538.
 - Each slice queue holds at most one data message, which rests on the top's
   credit rule. A simulation assertion in the queue guards it.
 - The egress scheduler's tie-break between two outputs is fair by argument
