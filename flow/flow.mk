@@ -90,7 +90,7 @@ groute_script_rdc_top := groute_rdc_top
 # The slice's final stage reads the post-route repair, whose route may add no marker. SLICE_ECO=0
 # leaves it out, for a trial on an unfinished route. The top has no eco stage in its flow yet.
 SLICE_ECO ?= 1
-final_input_rdc_slice := $(if $(filter 0,$(SLICE_ECO)),routed.odb,eco.odb)
+final_input_rdc_slice := $(if $(filter 0,$(SLICE_ECO)),routed.odb,eco_vt.odb)
 final_input_rdc_top := routed.odb
 
 define flow_level
@@ -144,6 +144,12 @@ $(call flow_stage,$(1),eco,eco.odb,ECO,$(FLOW_BUILD)/$(1)/routed.odb $(FLOW_BUIL
   && $(if $(filter 2,$(ECO_ROUNDS)),$(call eco_round,$(1),1,eco,0) && $(call eco_round,$(1),2,eco2,1),$(call eco_round,$(1),1,eco,1)) \
   && cp $(FLOW_BUILD)/$(1)/eco_r$(ECO_ROUNDS).odb $(FLOW_BUILD)/$(1)/eco.tmp.odb \
   && mv $(FLOW_BUILD)/$(1)/eco.tmp.odb $(FLOW_BUILD)/$(1)/eco.odb)
+
+# Vt swaps on the repaired and routed database, for what the eco stage's route left over: no cell
+# moves and no wire changes, so the route stays as it is
+$(call flow_stage,$(1),eco_vt,eco_vt.odb,ECO,$(FLOW_BUILD)/$(1)/eco.odb flow/scripts/eco_vt.tcl \
+  flow/scripts/eco_report.tcl flow/scripts/corners.tcl flow/scripts/post_route_cells.tcl $(call sdc_files,$(1)),\
+  $(call openroad_run,eco_vt))
 
 $(call flow_stage,$(1),final,final.odb,FINAL,$(FLOW_BUILD)/$(1)/$(final_input_$(1)) flow/scripts/final.tcl \
   flow/scripts/post_route_cells.tcl flow/scripts/corners.tcl flow/scripts/extract.tcl scripts/spef_corners.py flow/scripts/image.py \

@@ -1,0 +1,115 @@
+source flow/scripts/load.tcl
+source flow/scripts/corners.tcl
+source flow/scripts/post_route_cells.tcl
+source flow/scripts/eco_report.tcl
+set ::clock_tree_built 1
+load_post_route eco.odb $timing_corners
+set block [ord::get_db_block]
+set reports $level_dir/reports
+foreach corner_name $timing_corners {
+  read_spef -corner $corner_name $level_dir/eco_after_$corner_name.spef
+}
+read_constraints
+set summary [open $reports/eco_vt.txt w]
+
+# Vt swaps keep every footprint, pin and wire, so the eco stage's extraction after its route stays
+# valid and the routed database needs no new route
+proc vt_figures {label} {
+  global summary
+  timing_summary $summary $label
+  puts $summary "$label: [sta::max_slew_violation_count] pins over max slew in all corners"
+  flush $summary
+}
+
+proc master_vt {name} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem vt]} {
+    return [list $stem $vt]
+  }
+  return {}
+}
+
+# The router's callbacks follow every swapped cell, so its incremental mode is opened first. It is
+# never closed: nothing is routed again, and the database is written as it stands.
+set_routing_layers -signal M2-$route_top_layer -clock $eco_clock_layers
+global_route -start_incremental
+
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+vt_figures before
+
+# SETUP
+# The margin covers the spread between the stage's own estimate of a swapped net and sign-off.
+set eco_vt_setup_margin 15
+repair_timing -setup -sequence vt_swap -setup_margin $eco_vt_setup_margin -max_passes $eco_setup_passes \
+  -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
+
+# SLEW
+# A pin still over the limit gets the SLVT twin of its net's driver, the floorplan's fixed write bus
+# feed cells too, whose dont-touch mark is lifted for the swap alone
+tee -quiet -variable text [list report_check_types -max_slew -violators -no_line_splits]
+set slew_swaps 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set split [master_vt [[$inst getMaster] getName]]
+    if {![llength $split] || [lindex $split 1] eq "SL"} {
+      continue
+    }
+    set master [[ord::get_db] findMaster "[lindex $split 0]SL"]
+    if {$master eq "NULL"} {
+      continue
+    }
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $fixed
+    incr slew_swaps
+  }
+}
+puts $summary "drivers swapped to SLVT for slew: $slew_swaps"
+
+# CHANGES
+set swapped 0
+set other 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr other
+    continue
+  }
+  set before [dict get $masters_before $name]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    if {[lindex [master_vt $before] 0] ne [lindex [master_vt $after] 0]} {
+      incr other
+    }
+    incr swapped
+  }
+}
+if {$other} {
+  error "eco_vt: $other cells changed other than by a Vt swap"
+}
+puts $summary "cells swapped to another Vt: $swapped"
+lassign [slvt_share] slvt cells
+puts $summary [format "SLVT cells: %d of %d (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# The swapped drivers' nets keep their extracted wires, so the figures after are read on the same SPEF
+foreach corner_name $timing_corners {
+  read_spef -corner $corner_name $level_dir/eco_after_$corner_name.spef
+}
+vt_figures after
+report_checks -path_delay max -group_path_count 5 -scenes [lindex $timing_corners 0] > $reports/eco_vt_setup.txt
+report_checks -path_delay min -group_path_count 5 > $reports/eco_vt_hold.txt
+report_check_types -max_slew -violators > $reports/eco_vt_slew.txt
+close $summary
+write_db $level_dir/eco_vt.odb
