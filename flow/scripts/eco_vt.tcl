@@ -2,6 +2,7 @@ source flow/scripts/load.tcl
 source flow/scripts/corners.tcl
 source flow/scripts/post_route_cells.tcl
 source flow/scripts/eco_report.tcl
+source flow/scripts/eco_route.tcl
 set ::clock_tree_built 1
 load_post_route eco.odb $timing_corners
 set block [ord::get_db_block]
@@ -12,8 +13,8 @@ foreach corner_name $timing_corners {
 read_constraints
 set summary [open $reports/eco_vt.txt w]
 
-# Vt swaps keep every footprint, pin and wire, so the eco stage's extraction after its route stays
-# valid and the routed database needs no new route
+# Vt swaps keep every footprint and pin, so the eco stage's extraction after its route stays valid
+# and the routed database needs no new route
 proc vt_figures {label} {
   global summary
   timing_summary $summary $label
@@ -32,6 +33,16 @@ proc master_vt {name} {
 # never closed: nothing is routed again, and the database is written as it stands.
 set_routing_layers -signal M2-$route_top_layer -clock $eco_clock_layers
 global_route -start_incremental
+
+# A swap through the resizer or odb destroys the wires of the cell's nets, so every wire is copied
+# first and given back after the swaps (eco_save_wires, as in the eco stage)
+set routed_before 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+    incr routed_before
+  }
+}
+eco_save_wires
 
 set masters_before [dict create]
 foreach inst [$block getInsts] {
@@ -100,6 +111,16 @@ if {$other} {
   error "eco_vt: $other cells changed other than by a Vt swap"
 }
 puts $summary "cells swapped to another Vt: $swapped"
+puts $summary "wires given back to the swapped cells' nets: [eco_restore_wires {}]"
+set routed_after 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+    incr routed_after
+  }
+}
+if {$routed_after != $routed_before} {
+  error "eco_vt: $routed_before nets had wires before the swaps and $routed_after after"
+}
 lassign [slvt_share] slvt cells
 puts $summary [format "SLVT cells: %d of %d (%.2f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
