@@ -1,20 +1,20 @@
 name,figure,value
-rdc_slice,bench_cycles,11090
+rdc_slice,bench_cycles,31891
 rdc_slice,bench_hit_latency_cycles,11
 rdc_slice,bench_out_beats_per_kcycle,1000
 rdc_slice,bench_slice_beats_per_kcycle,1000
-rdc_slice,cell_area_um2,6252.39
-rdc_slice,core_area_um2,34055.4
-rdc_slice,die_area_um2,34455.2
+rdc_slice,cell_area_um2,6970.6
+rdc_slice,core_area_um2,34958.2
+rdc_slice,die_area_um2,35363.2
 rdc_slice,excepted_endpoints,0
 rdc_slice,exceptions,1
-rdc_slice,hold_slack_ns,0.00362
+rdc_slice,hold_slack_ns,0.003512
 rdc_slice,period_ns,1.136
-rdc_slice,power_mw,56.5008
-rdc_slice,setup_slack_ns,0.020594
-rdc_slice,synth_cells,37333
-rdc_slice,timed_endpoints,29374
-rdc_slice,wire_length_um,563763
+rdc_slice,power_mw,56.7275
+rdc_slice,setup_slack_ns,0.001865
+rdc_slice,synth_cells,39693
+rdc_slice,timed_endpoints,33722
+rdc_slice,wire_length_um,581405
 rdc_top,bench_cycles,11090
 rdc_top,bench_hit_latency_cycles,11
 rdc_top,bench_out_beats_per_kcycle,1000
