@@ -189,6 +189,21 @@ copies of b13n's stages up to its detailed route, in which the eco stage of
 6cbf585 ran, and slice13_layout is sign-off's layout checks of b13n's
 final database.
 
+b14s, b14t and b14v are build folders of the same machine (r40). b14s is the
+slice of 4653374 and 9f357e6 (the reset stage and the eco stage's slow
+loads) from an empty folder to its final database, and slice14 sign-off's
+run on it, stopped after 16 checks. b14t is a copy of b13e's detailed
+route on which the eco stage of 9f357e6 ran up to its repair; its route was
+stopped. b14v holds copies of b14s's stages, in which the eco_vt stage of
+b54fe3a and the later stages ran, and slice14v is sign-off's whole run on
+its final database. h-top14 is the top of the steer changes (860d3c7 and
+then 691cc63) against b13n's tree-stage slice views, to its global route, and
+h-tb14 the bench, coverage and mutant runs of review case 13. ci-s14a is
+``bash .ci/run`` on a fresh clone of c43d8a4 with an empty HOME, which passed
+in 19 minutes (the top's mutants 28 of 30 and 19 of 20), ci-s14b the same on
+6584a6d, with the second steer round, which passed in 33 minutes beside
+layout runs, and ci-s14c the same on f3d4873.
+
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.
 build-top8b/trial_channel is a scratch global route of build-top8's clock tree
@@ -1204,3 +1219,53 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -
      - -
      - r39
+   * - b14s
+     - rdc_slice
+     - global route of the mended RTL with the reset stage (4653374)
+     - -37.9
+     - -724
+     - +13.5 (SS), -3.6 (FF)
+     - 0
+     - -
+     - -
+     - r40
+   * - b14s
+     - rdc_slice
+     - eco stage after its full route, 0 markers (slice14 reads the same -4.0 ps)
+     - -4.0
+     - -4
+     - +14.2 (SS), +3.5 (FF)
+     - -
+     - 0
+     - -
+     - r40
+   * - h-top14
+     - rdc_top
+     - global route of the first steer round (860d3c7), stage failed on overflow
+     - -150.0
+     - -84,000
+     - +3.0 (SS), -0.5 (FF)
+     - 1
+     - -
+     - -
+     - r40
+   * - h-top14
+     - rdc_top
+     - global route of the second steer round (587db10, two scan pins moved by hand), stage failed on overflow
+     - -97.6
+     - -43,200
+     - -11.7 (SS), -13.9 (FF)
+     - 4
+     - -
+     - -
+     - r40
+   * - b14v
+     - rdc_slice
+     - final database after eco_vt, sign-off FAIL on mutants, clocks and goals (slice14w)
+     - +1.9
+     - 0
+     - +14.2 (SS), +3.5 (FF)
+     - -
+     - 0
+     - 6,971
+     - r40

@@ -11,47 +11,45 @@ as one top level (`rdc_top`) and eight copies of one hardened slice
 [doc/interface.rst](doc/interface.rst), and what chip integration needs in
 [doc/integration.rst](doc/integration.rst).
 
-![rdc_slice routed](runs/r32_build8_routed.png)
+![rdc_slice final](runs/r40_b14v_final.png)
 
-The picture is the slice's first clean route (build8, r32), on the RTL before
-the mends listed under "RTL changes since the freeze". The logic stands north
-of the row of eight data macros, and the tag, directory and writeback macros
-line the north edge.
+The picture is the mended slice's final database (b14v, r40). The logic
+stands north of the row of eight data macros, and the tag, directory and
+writeback macros line the north edge.
 
 ## Status
 
-The design is **not signed off**, and neither level has a database that
-passes sign-off.
+The design is **not signed off**. The slice's final database on the mended
+RTL (b14v) passes 25 of sign-off's checks, slack, electrical, lvs, drc,
+grid, routing and ir among them, and fails three (slice14w, r40):
 
-The RTL now carries mends for five faults found after the last layout: a
+- goals: the die is 35,363 um2 against 34,600, since the floorplan sizes the
+  core height from the cell area, which the mends enlarged;
+- clocks: two flop clock pins see 60.8 ps of slew at TT against 60 ps;
+- mutants: the slice's own draw catches 23 of 30 (at least 85%).
+
+Each stands in signoff/pending. The top has not been routed on the mended
+RTL. Its steer decision was restructured, which takes its global route from
+-286.8 to -97.6 ps of setup, with 4 overflows (h-top14, r40).
+
+The RTL carries mends for five faults found after the frozen layout: a
 home table that could fill with queued requests and hang, two
 deadlocks between two nodes of this design on the writeback buffer and on the
 egress staging register, a memory Data that no forward asked for being
 relayed, and a throughput shortfall when socket hits fall on the slices by
 address. Each has a test in the bench that fails on the RTL before the mends
-(831de5d) and passes now. The third egress staging register takes the slice
-from 6,387 to 7,463 flops (7,464 with the reset stage below), so the slice now has 20 scan chains instead of 16,
-and the top 188 scan ports instead of 156.
-
-Every layout and sign-off figure of 831de5d's RTL and earlier must be made
-again on the mended RTL. The table below gives the latest figure of each
-target and marks those of the earlier RTL. The slice on the mended RTL has
-been taken through its detailed route, which ended with no violation (b13n,
-r39). Its post-route repair routed clean too, but its buffers on 106 write
-bus feeds left them with input slews of about 2 ns, so the slice reads
--1,061.9 ps of setup after that route, and no database of the mended slice
-can pass sign-off yet. The mended top reaches its global route with 2
-overflows and misses setup there by 286.8 ps on the steer-gate path that it
-missed by 241.6 ps before (b13n, r39).
+(831de5d) and passes now. The third egress staging register and the slice's
+reset stage take the slice from 6,387 to 7,464 flops, so the slice has 20
+scan chains instead of 16, and the top 188 scan ports instead of 156.
 
 Every corner's parasitics now come from one extraction with the kit's rules
 unscaled, as sign-off extracts, in the final stage, the views, the hand-off,
 the repair stages and the ECO. The kit gives no temperature dependence for
 its wires, so the effect of temperature on wire resistance is not modelled.
 
-`bash .ci/run` on a fresh clone with an empty HOME passed in 19
-minutes on c43d8a4, with the slice's reset stage, the top's first steer
-changes and review case 13, beside layout runs (ci-s14a).
+`bash .ci/run` on a fresh clone with an empty HOME passed in 23 minutes on
+f3d4873, with the slice's reset stage, both rounds of steer changes and
+review case 13, beside a sign-off run (ci-s14c).
 
 ## Targets and results
 
@@ -68,20 +66,20 @@ the macros have a typical view only and carry a 10% derate.
 | Bench, 12 runs | all pass | 16 of 16 items on rdc_top, 15 of 15 on rdc_slice | ci-s14a |
 | Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | ci-s14a |
 | Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock and the directory way of an ending eviction | ci-s14a, r40 |
-| Slice cells | 52,000 ceiling | 40,372 after synthesis, 49,169 instances placed with buffers | b13n, r39 |
+| Slice cells | 52,000 ceiling | 39,707 after synthesis, 48,610 instances placed with buffers | b14s, r40 |
 | Top own cells | 32,000 ceiling | 31,984 cells | h-top14, r40 |
 | Slice flops | at most 8,000 (20 chains of 400) | 7,464 on 20 chains of 373 and 374 | b14s, r40 |
 | Top scan chains | own chains plus the 160 slice chains, each shifted through | 188 ports in the RTL and the synthesized top, not placed or shifted yet; 156 chains all shifted through with 16 a slice (earlier RTL) | scan_top_s4t, r19 |
-| Slice outline | at most 34,600 um2, aspect at most 1.5 | core 185.76 x 183.33 um (52.99% starting utilization), aspect 1.01 | int_slice, r11 |
-| Slice placed setup WNS, SS, 1.136 ns | about -57 ps or better at placement | -61.7 ps (TNS -14.8 ns, hold +20.2 ps), worst from the data array's move class into the writeback macro; -17.8 ps on 831de5d's RTL on the same machine | b13n, b13s, r39 |
-| Slice setup after the tree and on the global route, SS | met | -69.0 ps after the tree stage's repair (TNS -4.8 ns), -27.2 ps on the global route (TNS -0.64 ns), hold -2.5 ps at SS and -11.9 ps at FF there, worst from the data array's move class into u_data6 and from rst_n into the egress; -1.5 ps on 831de5d's RTL | b13n, b13s, r39 |
-| Slice global route | no overflow | 0 (0.9 minutes, 4 congestion iterations) | b13n, r39 |
-| Slice detailed route | no violation | 0 violations after 21 iterations (20,728 after the first) in 64.5 minutes, 0 antenna violations; after the eco stage, sign-off's lvs, drc, grid, routing and ir checks pass | b13n, slice13_layout, r39 |
-| Slice sign-off timing, routed | met at SS and FF | not run by sign-off on the mended RTL; the routed slice reads -63.0 ps at SS and hold -6.9 ps at FF by the eco stage's extraction, and its repair estimates -15.6 ps and +6.0 ps, but after the repair's route it reads -1,061.9 ps through the write bus feeds that the repair split; setup +20.6 ps at SS and hold +3.6 ps at FF by sign-off on a route with 1,853 nets on M6 (831de5d) | b13n, r39; slice12, r38 |
-| Slice slew after the post-route repair | no pin over 320 ps | not run on the mended RTL; 27, 27 and 60 pins over at SS, TT and FF, on the scan enable tree (831de5d) | slice12, r38 |
-| Slice static IR drop | at most 1.0% | 0.85% (VDD) and 0.88% (VSS) by sign-off's check, with ideal supplies on the M5 pins, on the eco stage's database of the mended slice | slice13_layout, r39 |
-| Slice power | no limit | 56.3 mW at SS on the old test=workload (earlier RTL) | slice_dirty, r17 |
-| SLVT share | at most 32% per level | 1.20% in the slice after the eco stage (831de5d) | b12s, r38 |
+| Slice outline | at most 34,600 um2, aspect at most 1.5 | die 186.84 x 189.27 um (35,363 um2, over the limit), core 185.76 x 188.19 um, aspect 1.01 | b14v, slice14w, r40 |
+| Slice placed setup WNS, SS, 1.136 ns | about -57 ps or better at placement | -30.9 ps (TNS -5.0 ns, hold +20.3 ps), worst on in_credit and in_rf_valid port paths | b14s, r40 |
+| Slice setup after the tree and on the global route, SS | met | +8.8 ps after the tree stage's repair (hold -14.1 ps at FF), -37.9 ps on the global route (TNS -0.72 ns, hold -3.6 ps at FF), worst from u_home_table.replay_ready into the directory macro's address | b14s, r40 |
+| Slice global route | no overflow | 0 (0.7 minutes, 4 congestion iterations) | b14s, r40 |
+| Slice detailed route | no violation | 0 violations after 8 iterations (20,629 after the first) in 51.3 minutes at 13 threads, 0 antenna violations; the eco stage's full route 0 markers | b14s, r40 |
+| Slice sign-off timing, routed | met at SS and FF | setup +1.9 ps at SS (u_data_array.move_class[0] into u_data6), hold +14.2 ps at SS and +3.5 ps at FF, in both modes | b14v, slice14w, r40 |
+| Slice slew after the post-route repair | no pin over 320 ps | no pin over at SS, TT or FF, in both modes | b14v, slice14w, r40 |
+| Slice static IR drop | at most 1.0% | 0.88% (5.5 mV) by sign-off's check, with ideal supplies on the M5 pins | b14v, slice14w, r40 |
+| Slice power | no limit | 56.7 mW (52.9 mW of it the macros' Liberty figures) on test=workload | b14v, slice14w, r40 |
+| SLVT share | at most 32% per level | 0.19% in the slice after the eco_vt stage | b14v, r40 |
 | Top setup, SS, 1.136 ns | met | -90.4 ps at placement, -193.2 ps after the tree and -97.6 ps on the global route (TNS -43.2 ns, hold -11.7 ps at SS and -13.9 ps at FF), worst into slice_rf_flit and slice_ls_flit, whose steer register is clocked 64 ps before its launching flops; the steer's gate enables, valids, lock and credit paths meet; -286.8 ps before the steer changes | h-top14, r40; b13n, r39 |
 | Top global route | no overflow | 4 overflows, 2 on M4 and 2 on M6; 2 before the steer changes | h-top14, r40; b13n, r39 |
 | Top detailed route, sign-off | no violation, SIGNOFF PASS | one router round only, FAIL (earlier RTL) | build-s4t, r19; top_full, r21 |
@@ -107,7 +105,7 @@ tb/formal/ (run by hand), and Rumur for `make model`, which
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks alone |
 | `make known-misses` | the bench's known misses, which fail until they are mended (outside CI) |
 | `make place-slice`, `make place-top` | the flow to placement (stage by stage: synth, floorplan, pdn, scan, place) |
-| `make cts-slice`, `groute-slice`, `route-slice`, `eco-slice` | the slice's clock tree, global route (with its congestion report), detailed route and post-route repair |
+| `make cts-slice`, `groute-slice`, `route-slice`, `eco-slice` | the slice's clock tree, global route (with its congestion report), detailed route and post-route repair; `make final-slice` then runs the eco_vt stage, Vt swaps on the routed database for what the repair's route left |
 | `make final-slice` | the routed slice with fill, netlist, SPEF for each corner and GDS, as sign-off reads them |
 | `make views-slice` | the slice's LEF and its SS, TT and FF timing views, which the top reads (`SLICE_VIEW_STAGE=cts` writes them from the clock tree, before the slice is routed) |
 | `make handoff` | both levels' GDS, LEF, Liberty, netlist, SPEF and plain SDC of each mode, with a manifest, in `build/handoff/` (see the flow's README) |
@@ -125,27 +123,27 @@ only when the content of its inputs changes.
 Every miss stands in [signoff/pending](signoff/pending) with its figure. In
 short:
 
-- **The mended RTL's layout.** The slice's detailed route ended clean
-  (b13n, r39). Its post-route repair split 106 write bus feeds with buffers
-  made through odb, and after the repair's full route those feeds reach 1.9
-  to 2.4 ns of slew and setup reads -1,061.9 ps; the feeds' new routes were
-  not read. The top on the mended RTL stops at its global
-  route with 2 overflows and -286.8 ps of setup (b13n, r39).
-- **Slice, from the last layout of 831de5d's RTL** (b12s, slice12, r38): every
-  slack item passed, but the database was not legal (1,853 nets on M6 and
-  fill on no supply net, both fixed in the flow since) and 27 to 60 scan
-  enable pins stayed over max slew.
-- **Top.** The top misses setup by 286.8 ps on its global route with 2
-  overflows (b13n, r39), and by 241.6 ps with 3 on 831de5d's RTL (b11t,
-  r33). Its worst path, from rf_in's port
-  register through the ingress decode into a steer clock-gate enable, has
-  1,090.3 ps from its launching clock, so it is too deep for one cycle as
-  placed. No top has been routed on the slice-relative grid, so sign-off has
-  not read its IR drop, port skew or routing.
+- **Slice outline.** The floorplan takes the core height from the cell area
+  at 53% utilization, so the mended RTL's cells made the die 35,363 um2
+  against 34,600 (b14v). The height has to be capped at the outline and the
+  slice laid out again from its floorplan, at about 54% starting utilization.
+- **Slice clock slew.** Two flop clock pins read 60.8 ps at TT against 60 ps
+  (b14v); the eco_vt stage does not touch the clock tree yet.
+- **Slice mutants.** The slice's own draw, which CI does not run, catches 23
+  of 30 on the mended RTL (slice14w). Eight survivors want tests.
+- **Top.** On the mended RTL with both steer rounds the top misses setup by
+  97.6 ps on its global route, with 4 overflows and hold -13.9 ps at FF
+  (h-top14, r40). The worst paths run into the steer register's data, which
+  is clocked 64 ps before its launching flops and would still miss by about
+  33 ps without that skew. The tree and global route of that run were made
+  on a database whose two overlapping scan pins were moved by hand, which
+  the placement now avoids. No top has been routed on the slice-relative
+  grid, so sign-off has not read its IR drop, port skew or routing.
 - **0.92 GHz ECO.** The configurations, patched SDC of both modes, rounds and
   change check are in place, and the rounds ran once on a clean route of the
   earlier RTL (build-eco9, r34), where setup still missed at 1,086 ps. The
-  ECO starts from the signed-off database, which does not exist yet.
+  ECO starts from the signed-off database, which does not exist yet, and it
+  was not run on b14v.
 
 ## RTL changes since the freeze
 
@@ -183,6 +181,24 @@ path that misses setup before the post-route repair starts at rst_n (-63.0 ps
 at SS, b13e), because the reset tree to the slice's flops had only what the
 700 ps input budget leaves. The slice now registers rst_n once more at its pin,
 so a slice leaves reset one cycle later and the tree has a whole cycle.
+
+The top's steer decision was then restructured for its timing report (the
+ingress bypass into the steer clock gates, -286.8 ps on b13n's global
+route), with every port's cycle-by-cycle behaviour kept (r40):
+
+- each ingress buffer keeps its candidate target and data flag in flops,
+  loaded from the next state of the port register or of the head;
+- the credit counts' not-zero and data flags are flops loaded from the next
+  count, and the late take only picks between two precomputed sums;
+- the valids, the lock target and the credit takes read a per-slice grant
+  of their own, so that the wide flit select drives only the pops, the flit
+  mux and the lock;
+- the steer register's clock gate opens on any claim or lock of its link.
+
+Each step is a retiming or an equivalence that an assertion in the RTL
+checks in every bench run, and the gate's superset rests on the input
+queue reading a flit only with its valid (proof
+tb/formal/rdc_flit_valid_check.sby, run by hand).
 
 ## Known weaknesses
 
@@ -225,6 +241,11 @@ so a slice leaves reset one cycle later and the tree has a whole cycle.
   a granted flit. That the slices read it only with their valid rests on an
   assertion in rdc_steer and on the proof tb/formal/rdc_flit_valid_check.sby
   of the input queue, which ran by hand (16 minutes) and not in CI.
+- The slice's setup slack at SS is +1.9 ps on b14v, thin against any change
+  of the route.
+- The slice's own mutant draw is not in CI, so its fall from a pass on
+  831de5d to 23 of 30 on the mended RTL was found only by the whole
+  sign-off run (slice14w).
 - The effect of temperature on wire resistance is not modelled (see Status).
 
 ## Scripts of earlier trials

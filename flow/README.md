@@ -15,7 +15,8 @@ Irkutsk-RDC is built in ASAP7 at two levels: the hardened slice `rdc_slice`, pla
 | groute | `scripts/groute.tcl` | `cts.odb` | `groute.odb`, `reports/groute.txt` |
 | droute | `scripts/droute.tcl` | `groute.odb` | `routed.odb`, `reports/droute.txt` |
 | eco | `scripts/eco.tcl`, `eco_route.tcl`, `eco_extract.tcl`, `eco_markers.py` | `routed.odb`, `reports/droute_drc.rpt` | `eco.odb`, `reports/eco_before.txt`, `reports/eco_after.txt`, `reports/eco.txt`, `reports/eco_markers.txt` |
-| final | `scripts/final.tcl`, `extract.tcl` | `eco.odb` at the slice (`routed.odb` with `SLICE_ECO=0`), `routed.odb` at the top | `final.odb`, `final.def`, `final.v`, `final_SS.spef`, `final_TT.spef`, `final_FF.spef`, `reports/final.png` |
+| eco_vt | `scripts/eco_vt.tcl` | `eco.odb`, `eco_after_SS.spef`, `eco_after_FF.spef` | `eco_vt.odb`, `reports/eco_vt.txt` |
+| final | `scripts/final.tcl`, `extract.tcl` | `eco_vt.odb` at the slice (`routed.odb` with `SLICE_ECO=0`), `routed.odb` at the top | `final.odb`, `final.def`, `final.v`, `final_SS.spef`, `final_TT.spef`, `final_FF.spef`, `reports/final.png` |
 | gds | `scripts/gds.py` (KLayout) | `final.def` | `final.gds` |
 | views | `scripts/abstract.tcl` | `final.odb` | `views/<level>.lef`, `views/<level>_SS.lib`, `views/<level>_TT.lib`, `views/<level>_FF.lib` |
 | sdc | `scripts/handoff_sdc.tcl`, `handoff_sdc_check.tcl` | `final.odb`, `final.v` | `final.func.sdc`, `final.shift.sdc` |
@@ -123,7 +124,8 @@ The eco stage repairs the routed database and routes the changes incrementally. 
 - The stage runs in three steps, so that the router has the memory to itself. `eco.tcl` repairs and writes its database to DEF, its guides and the list of touched nets. `eco_held.py route` then routes the touched nets with every other routed net held. For each batch, `eco_held.py` turns the regular wiring of every routed net outside the batch into rectangles and vias as odb draws them (half the width beyond each point unless the point gives its own extension, the non-default rule's width unless the segment is tapered, RECT patches from their point). A scratch session (`eco_held.tcl`) reads the DEF, makes those nets special nets whose wires are those shapes as special wires, sets the touched nets of later batches aside as special nets without wires, reads the guides and routes the batch. The batch's wiring is spliced into the DEF that the next batch reads, and `eco_splice.tcl` writes the database from the last one. On build8, batches of 200 nets left 74 markers, so all touched nets now go in one batch (`eco_held_batch` in `flow.mk`, 2,000) for six iterations (`ECO_ROUTE_ITERATIONS`, 0 to 5). The seventh iteration works on stubborn tiles with larger windows, and on 743 nets it passed 36 GB. A held wire cannot give way, so a cell placed where fill stood, under a held net's M2 wire, ends its route with a short to that net at its pin. Up to three further passes therefore follow (`ECO_ROUTE_PASSES`, 4 in all): every signal net that a marker names, held or routed, clock nets included, loses its wires and is routed again while the rest stay held (r35). Names are compared without the DEF's escapes. `eco_after.tcl` reads that database and reports. One batch of 743 nets peaked at 15.7 GB at eight threads.
 - detailed_route can stop with DRT-1231 (a pin without an access point) on a net that was not touched. The error carries only its code, so the scratch session reads the pins from the route's own log (`reports/<prefix>_route_N.log`), destroys their nets' wires as well and routes again, up to four times.
 - `eco_markers.py` then compares the router's markers with those of `reports/droute_drc.rpt`. A marker is old when one of the same rule and layer lay within 0.1 um of it before the ECO, and new otherwise. The report also counts markers on the touched nets and within 2 um of their pins, before and after. The router takes the held nets as fixed and reports no marker between two of them, so only the counts on the touched nets compare before and after. The stage fails on any new marker and keeps its database as `eco_violations.odb`, so a route that was unfinished before the ECO can still be judged by what the ECO adds.
-- The slice's final stage reads `eco.odb`. `make final-slice SLICE_ECO=0` reads `routed.odb` instead, for a trial on an unfinished route.
+- The eco_vt stage swaps Vt alone on `eco.odb`, on the eco stage's extraction after its route: repair_timing with Vt swaps and a 15 ps margin, then the SLVT twin for the driver of any pin still over max slew. ASAP7's flavours share footprints and pins, so nothing moves. A swap destroys its cell's wires, so every wire is copied first and given back, and the stage fails if the number of routed nets changes or a cell changes other than by its Vt.
+- The slice's final stage reads `eco_vt.odb`. `make final-slice SLICE_ECO=0` reads `routed.odb` instead, for a trial on an unfinished route.
 
 A plain incremental route on the slice's database passed 7.8 GB at three threads within five minutes of its first iteration, with and without `MALLOC_ARENA_MAX=2` and with every other net's wires FIXED, and the whole iteration took 20.7 GB at four threads (r18, r26). With the untouched nets held, 40 rerouted nets took 6.2 minutes at 3.5 GB. The DEF round trip keeps the supply wiring and the connectivity as `scripts/eco_check.tcl` compares them, but odb's own data that DEF does not carry (guides, access points, properties) is not kept.
 
