@@ -370,5 +370,7 @@ ci-s14a (c43d8a4) passed in 19 minutes, ci-s14b (6584a6d, with the second
 steer round) in 33 minutes beside layout runs, with bench 16 of 16 and 15 of
 15, coverage 98.9% of lines and 98.6% of branches and the top's mutants 28
 of 30 and 19 of 20, and ci-s14c (f3d4873, with the eco_vt stage and the
-pending row removed) in 23 minutes beside sign-off's run of b14v. Later
-commits change the eco_vt stage, which CI does not run, and documents.
+pending row removed) in 23 minutes beside sign-off's run of b14v. ci-s14d
+(b16beda, with the eco_vt stage's wire copy, the pending rows and this
+record) passed in 19 minutes: bench 16 of 16 and 15 of 15, coverage passed,
+the top's mutants 28 of 30 and 19 of 20.

@@ -202,7 +202,8 @@ h-tb14 the bench, coverage and mutant runs of review case 13. ci-s14a is
 ``bash .ci/run`` on a fresh clone of c43d8a4 with an empty HOME, which passed
 in 19 minutes (the top's mutants 28 of 30 and 19 of 20), ci-s14b the same on
 6584a6d, with the second steer round, which passed in 33 minutes beside
-layout runs, and ci-s14c the same on f3d4873.
+layout runs, ci-s14c the same on f3d4873, which passed in 23 minutes, and ci-s14d the
+same on b16beda, which passed in 19 minutes.
 
 build-top8b is a copy of build-top8 whose clock tree and global route were run
 again by make on the flow of r31, with the earlier stages marked old.

@@ -47,9 +47,9 @@ unscaled, as sign-off extracts, in the final stage, the views, the hand-off,
 the repair stages and the ECO. The kit gives no temperature dependence for
 its wires, so the effect of temperature on wire resistance is not modelled.
 
-`bash .ci/run` on a fresh clone with an empty HOME passed in 23 minutes on
-f3d4873, with the slice's reset stage, both rounds of steer changes and
-review case 13, beside a sign-off run (ci-s14c).
+`bash .ci/run` on a fresh clone with an empty HOME passed in 19 minutes on
+b16beda, with the slice's reset stage, the eco_vt stage, both rounds of steer
+changes and review case 13 (ci-s14d).
 
 ## Targets and results
 
