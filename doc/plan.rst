@@ -731,8 +731,11 @@ Floorplan
 ---------
 
 The figures below are derived from the plan's cell estimates and the macro
-sizes. The flow recomputes the core from the synthesized netlist, and the
-measured figures are in the README and runs/.
+sizes, and the last two rows give the slice as built (b15s, measured by the
+targets check). The flow sizes the core from the synthesized netlist at 53%
+and caps its height at the outline goal, which the mended RTL reaches, so the
+slice starts above 53%. The other measured figures are in the README and
+runs/.
 
 .. list-table:: Slice area
    :header-rows: 1
@@ -758,6 +761,14 @@ measured figures are in the README and runs/.
    * - core at 53% (cells and macros over the core, at floorplan)
      - about 184 x 176
      - 32,400
+   * - standard cells as built (39,707 from synthesis, with the floorplan's
+       1,536 write-data buffers)
+     -
+     - 5,457
+   * - core as built, its height capped at the outline goal of 34,600 um2
+       for the die: 54.8% at the floorplan, a miss against 53%
+     - 185.76 x 183.87
+     - 34,156
 
 The slice is drawn in its R0 orientation, with the top's centre channel to the
 north.

@@ -1,10 +1,11 @@
 # 0.92 GHz TIMING ECO
 # Works on copies under $(ECO_BUILD). The frozen design's RTL, scripts and constraints stay as they
 # are, so make still rebuilds the 0.88 GHz databases. ECO92_START_<level> names the frozen database
-# and ECO92_MARKERS_<level> the router's marker report of its route.
+# and ECO92_MARKERS_<level> the router's marker report of its route. The slice's final wires are
+# those of its eco stage's full route, so its report is that route's, not the detailed route's.
 ECO_BUILD ?= $(FLOW_BUILD)/eco92
 ECO92_START_rdc_slice ?= $(FLOW_BUILD)/rdc_slice/final.odb
-ECO92_MARKERS_rdc_slice ?= $(FLOW_BUILD)/rdc_slice/reports/droute_drc.rpt
+ECO92_MARKERS_rdc_slice ?= $(FLOW_BUILD)/rdc_slice/reports/eco_route_drc.rpt
 ECO92_START_rdc_top ?= $(FLOW_BUILD)/rdc_top/final.odb
 ECO92_MARKERS_rdc_top ?= $(FLOW_BUILD)/rdc_top/reports/droute_drc.rpt
 ECO92_ROUNDS ?= swap size buffer clock

@@ -66,7 +66,8 @@ the macros have a typical view only and carry a 10% derate.
 | Top own cells | 32,000 ceiling | 31,984 cells | h-top15, r41 |
 | Slice flops | at most 8,000 (20 chains of 400) | 7,464 on 20 chains of 373 and 374 | b14s, r40 |
 | Top scan chains | own chains plus the 160 slice chains, each shifted through | 188 ports in the RTL and the synthesized top, not placed or shifted yet; 156 chains all shifted through with 16 a slice (earlier RTL) | scan_top_s4t, r19 |
-| Slice outline | at most 34,600 um2, aspect at most 1.5 | die 186.84 x 184.95 um (34,556 um2), core 185.76 x 183.87 um at 54.2% (57.3% placed), aspect 1.01 | b15s, slice15, r41 |
+| Slice outline | at most 34,600 um2, aspect at most 1.5 | die 186.84 x 184.95 um (34,556 um2), core 185.76 x 183.87 um, aspect 1.01 | b15s, slice15, r41 |
+| Slice starting utilization | 53% (plus or minus one point, cells and macros over the core at the floorplan) | **missed**: 54.8% by the targets check (18,733 of 34,156 um2, the floorplan's write-data buffers included), 54.19% by the floorplan stage's report on the synthesized netlist alone; 57.3% placed | targets16 on b15e's floorplan, r42; b15s reports/floorplan.txt |
 | Slice placed setup WNS, SS, 1.136 ns | about -57 ps or better at placement | -26.9 ps (TNS -2.6 ns, hold +26.4 ps) | b15s, r41 |
 | Slice setup after the tree and on the global route, SS | met | +15.4 ps after the tree stage's repair (hold -19.2 ps at FF), -21.8 ps on the global route (TNS -0.08 ns, hold -11.0 ps at FF) | b15s, r41 |
 | Slice global route | no overflow | 0 (1.2 minutes, 6 congestion iterations) | b15s, r41 |
@@ -119,6 +120,11 @@ only when the content of its inputs changes.
 Every miss stands in [signoff/pending](signoff/pending) with its figure. In
 short:
 
+- **Slice starting utilization.** The slice starts at 54.8% at the floorplan
+  by the targets check (targets16, r42), against 53% plus or minus one point.
+  The outline goal of 34,600 um2 was fixed at the freeze for 53% of the
+  netlist of then; the cells that the mends added do not fit it at 53%, and
+  the floorplan keeps the outline goal, which is locked.
 - **Slice mutants.** The slice's own draw, which CI does not run, catches 26
   of 30 and 19 of 20 (slice15e). Survivors 1, 3 and 8 are argued to change
   no output, without a proof, and control mutant 101 has no test.
