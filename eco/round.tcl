@@ -78,15 +78,15 @@ set incremental [expr {$round ne "swap"}]
 switch $round {
   swap {
     # Vt swaps keep every footprint, so this round needs no routing
-    repair_timing -setup -sequence vt_swap -repair_tns $eco_round_setup_tns -max_passes $eco_round_setup_passes \
+    repair_timing -setup -sequence vt_swap -setup_margin $eco_round_setup_margin -repair_tns $eco_round_setup_tns -max_passes $eco_round_setup_passes \
       -skip_last_gasp
   }
   size {
-    repair_timing -setup -sequence "sizeup,swap" -repair_tns $eco_round_setup_tns \
+    repair_timing -setup -sequence "sizeup,swap" -setup_margin $eco_round_setup_margin -repair_tns $eco_round_setup_tns \
       -max_passes $eco_round_setup_passes -skip_last_gasp
   }
   buffer {
-    repair_timing -setup -sequence "buffer,split,clone" -repair_tns $eco_round_setup_tns \
+    repair_timing -setup -sequence "buffer,split,clone" -setup_margin $eco_round_setup_margin -repair_tns $eco_round_setup_tns \
       -max_passes $eco_round_setup_passes -skip_last_gasp
   }
   clock {

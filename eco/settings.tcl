@@ -23,6 +23,9 @@ set eco_slvt_percent 32.0          ;# SLVT cells of the level's instances
 set eco_rounds {swap size buffer clock}
 set eco_round_setup_passes 10
 set eco_round_setup_tns 10         ;# share of violating endpoints worked on, percent
+# The rounds' own extraction read +0.5 ps at SS where sign-off read -0.1 ps on an input port path
+# (slice_id[1] into u_egress.send_header[11], slice_eco16), so the rounds repair to a margin
+set eco_round_setup_margin 3.0     ;# ps
 set eco_hold_rounds {size buffer}
 set eco_round_hold_margin 6        ;# ps, as after the tree
 set eco_round_hold_buffer_percent 1
