@@ -4,10 +4,10 @@ set block [ord::get_db_block]
 set reports $level_dir/reports
 
 # SUPPLY CONNECTIONS
-# The frozen slice's final database comes from the eco stage's full route, read from a DEF, so it
-# holds no global connection rule, and global_connect then joined neither the fill nor the ECO's
-# cells (770,348 supply pins on no net in sign-off's grid check, slice_eco16). Such a database gets
-# the power grid stage's rules again, as the frozen flow's final stage does.
+# A round that routes reads its held route back from a DEF, so its database holds no global
+# connection rule (round_size on, start.odb has two), and global_connect then joined neither the
+# fill nor the ECO's cells (770,348 supply pins on no net in sign-off's grid check, slice_eco16).
+# Such a database gets the power grid stage's rules again, as the frozen flow's final stage does.
 if {![llength [$block getGlobalConnects]]} {
   puts "eco final: the input database holds no global connection rule, so the grid's rules are added again"
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
