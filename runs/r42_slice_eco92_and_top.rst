@@ -25,5 +25,5 @@ and reads 54.19%. Either figure is over 54%. The outline goal (34,600 um2)
 is the specification's and was fixed at the freeze for 53% of the netlist of
 then; the mends of r39 and r40 added cells, and the floorplan caps the core
 height at the outline goal, so the slice cannot start at 53% inside it. The
-miss stands in signoff/pending (targets:slice_utilization), in the README's
+miss stands in signoff/pending (row targets), in the README's
 targets table and in the plan's Floorplan table.
