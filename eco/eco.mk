@@ -9,6 +9,8 @@ ECO92_MARKERS_rdc_slice ?= $(FLOW_BUILD)/rdc_slice/reports/eco_route_drc.rpt
 ECO92_START_rdc_top ?= $(FLOW_BUILD)/rdc_top/final.odb
 ECO92_MARKERS_rdc_top ?= $(FLOW_BUILD)/rdc_top/reports/droute_drc.rpt
 ECO92_ROUNDS ?= swap size buffer clock
+# Rounds after the full route, which may only swap Vt, since they route nothing
+ECO92_FINAL_ROUNDS ?= vt
 
 .PHONY: eco92-slice eco92-top eco92-check-slice eco92-check-top eco-check-selftest
 
@@ -58,6 +60,7 @@ $(ECO_BUILD)/$(1)/round_$(2).odb: $(ECO_BUILD)/$(1)/$(3).odb $(eco_sdc_dir)/.pat
 endef
 
 eco_steps := start $(addprefix round_,$(ECO92_ROUNDS))
+eco_final_steps := full_routed $(addprefix round_,$(ECO92_FINAL_ROUNDS))
 
 define eco_level
 $(ECO_BUILD)/$(1)/start.odb: $(ECO92_START_$(1))
@@ -67,7 +70,25 @@ $(ECO_BUILD)/$(1)/start.odb: $(ECO92_START_$(1))
 
 $(foreach index,$(shell seq $(words $(ECO92_ROUNDS))),$(eval $(call eco_round,$(1),$(word $(index),$(ECO92_ROUNDS)),$(word $(index),$(eco_steps)))))
 
-$(ECO_BUILD)/$(1)/rounds.done: $(ECO_BUILD)/$(1)/$(lastword $(eco_steps)).odb
+# FULL ROUTE
+# The rounds' held routes left corner spacing faults on M2 and M3 between touched and held nets,
+# which the router did not see against the held nets' special wires (27 in sign-off's routing
+# check, slice_eco16). So the repaired block is routed again in full from its guides, as the frozen
+# flow's eco stage routes it, and may end with no marker.
+$(ECO_BUILD)/$(1)/full_routed.odb: $(ECO_BUILD)/$(1)/$(lastword $(eco_steps)).odb eco/full_route.tcl \
+  flow/scripts/eco_full_route.tcl flow/scripts/eco_route.tcl
+	@echo "$(1): ECO full route"
+	@( $(call eco_env,$(1)) ECO_INPUT=$$< $(eco_openroad) eco/full_route.tcl \
+	  && $(call eco_env,$(1)) ECO_PREFIX=full $(eco_openroad) flow/scripts/eco_full_route.tcl \
+	  && cat $(ECO_BUILD)/$(1)/reports/full_route.txt \
+	  && grep -q ', 0 markers,' $(ECO_BUILD)/$(1)/reports/full_route.txt \
+	  && cp $(ECO_BUILD)/$(1)/reports/full_route_drc.rpt $(ECO_BUILD)/$(1)/reports/full_routed_all_drc.rpt ) \
+	  > $(ECO_BUILD)/$(1)/logs/full_route.log 2>&1 \
+	  || { tail -n 20 $(ECO_BUILD)/$(1)/logs/full_route.log; echo "$(1): ECO full route failed"; exit 1; }
+
+$(foreach index,$(shell seq $(words $(ECO92_FINAL_ROUNDS))),$(eval $(call eco_round,$(1),$(word $(index),$(ECO92_FINAL_ROUNDS)),$(word $(index),$(eco_final_steps)))))
+
+$(ECO_BUILD)/$(1)/rounds.done: $(ECO_BUILD)/$(1)/$(lastword $(eco_final_steps)).odb
 	cp $$< $(ECO_BUILD)/$(1)/eco.odb
 	@touch $$@
 

@@ -74,9 +74,9 @@ puts $summary "clock cells held: [llength $frozen_cells]"
 eco_snapshot
 eco_save_wires
 global_route -start_incremental
-set incremental [expr {$round ne "swap"}]
+set incremental [expr {$round ni {swap vt}}]
 switch $round {
-  swap {
+  swap - vt {
     # Vt swaps keep every footprint, so this round needs no routing
     repair_timing -setup -sequence vt_swap -setup_margin $eco_round_setup_margin -repair_tns $eco_round_setup_tns -max_passes $eco_round_setup_passes \
       -skip_last_gasp
