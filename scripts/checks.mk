@@ -137,6 +137,9 @@ checks-selftest:
 # Bench cases that the block is known to fail, built with the sign-off bench's Verilator options.
 # The clock gate comes from a behavioural model in tb, since the kit's cell model is made by sign-off.
 KNOWN_MISSES_BUILD ?= build/known_misses
+# Workload seeds whose rf_out moves 998 flits in one window, below the 999 that 998.6 rounds to
+# (the bench's own seed gives 1,000 in every window)
+KNOWN_MISS_WORKLOAD_SEEDS ?= 68 92 211 415
 VERILATOR ?= verilator
 known_misses_files = $(shell $(CHECKS_PYTHON) -c "import json; d = json.load(open('designs/rdc_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
@@ -151,11 +154,20 @@ known-misses:
 	  || { tail -n 20 $(KNOWN_MISSES_BUILD)/build.log; echo "known-misses: bench build failed"; exit 1; }
 	@timeout 600 $(KNOWN_MISSES_BUILD)/obj/bench +test=known_misses +period_ns=1.136 \
 	  > $(KNOWN_MISSES_BUILD)/run.log 2>&1; status=$$?; \
+	failed=0; \
 	if grep -q '^KNOWN MISS' $(KNOWN_MISSES_BUILD)/run.log; then \
 	  grep '^KNOWN MISS' $(KNOWN_MISSES_BUILD)/run.log; \
-	  echo "known-misses: FAIL, $$(grep -c '^KNOWN MISS' $(KNOWN_MISSES_BUILD)/run.log) known misses still show"; exit 1; \
+	  echo "known-misses: FAIL, $$(grep -c '^KNOWN MISS' $(KNOWN_MISSES_BUILD)/run.log) known misses still show"; failed=1; \
+	elif [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(KNOWN_MISSES_BUILD)/run.log; then \
+	  tail -n 5 $(KNOWN_MISSES_BUILD)/run.log; echo "known-misses: FAIL, run did not end (exit $$status)"; failed=1; \
 	fi; \
-	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(KNOWN_MISSES_BUILD)/run.log; then \
-	  tail -n 5 $(KNOWN_MISSES_BUILD)/run.log; echo "known-misses: FAIL, run did not end (exit $$status)"; exit 1; \
-	fi; \
+	for seed in $(KNOWN_MISS_WORKLOAD_SEEDS); do \
+	  timeout 600 $(KNOWN_MISSES_BUILD)/obj/bench +test=workload +workload_seed=$$seed +period_ns=1.136 \
+	    > $(KNOWN_MISSES_BUILD)/workload_$$seed.log 2>&1; \
+	  if ! grep -q '^BENCH PASS' $(KNOWN_MISSES_BUILD)/workload_$$seed.log; then \
+	    grep -h '^BENCH FAIL' $(KNOWN_MISSES_BUILD)/workload_$$seed.log | head -n 1; \
+	    echo "known-misses: FAIL, the workload at seed $$seed misses its throughput"; failed=1; \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ] || exit 1; \
 	echo "known-misses: PASS, no known miss shows"
