@@ -159,11 +159,12 @@ The timing views are written without the SDC's driving cell, so the integrator's
 
 The ECO raises the clock from 1,136 to 1,086 ps on the routed databases, which stay frozen. It works on copies under `build/eco92/<level>/`, so make still rebuilds the 0.88 GHz databases from the same RTL, scripts and constraints. The specification's limits are in `signoff/rdc_slice_eco.limits.toml` and `signoff/rdc_top_eco.limits.toml`, and the configurations that include them are `signoff/rdc_slice_eco.toml` and `signoff/rdc_top_eco.toml`.
 
-- **Start.** `ECO92_START_<level>` names the frozen database (default `build/<level>/final.odb`) and `ECO92_MARKERS_<level>` the router's marker report of its route. The [frozen] table of each configuration names the same file through `[vars]`, so `-D frozen_slice=PATH` points sign-off at the signed-off database once it exists.
+- **Start.** `ECO92_START_<level>` names the frozen database (default `build/<level>/final.odb`) and `ECO92_MARKERS_<level>` the router's marker report of its route (the slice's is its eco stage's full route, `reports/eco_route_drc.rpt`, whose wires its final database carries). The [frozen] table of each configuration names the same file through `[vars]`, so `-D frozen_slice=PATH` points sign-off at the signed-off database once it exists.
 - **Constraints.** `eco/constraints.patch` is applied to a copy of `flow/constraints/` in `build/eco92/constraints/`. It changes the func period to 1,086 ps, the top's three bounds of one core period to 1,086 ps, and the top's func and shift files to read the patched shared file, so the bounds are 1,086 ps in both modes and sign-off's shift mode reads the patched copy too. Port budgets stay in ps, and the shift period stays at 10 ns. The slice's SDC sets no bound, so its shift file is read as frozen.
 - **Rounds.** `eco/round.tcl` runs once for each name in `ECO92_ROUNDS` (default `swap size buffer clock`), each round on the database of the round before and each a make target of its own (`round_<name>.odb`). A round reads SLVT beside LVT and RVT, extracts once in a session of its own and reads the SPEF at both corners, holds the clock tree cells and macros with dont_touch, repairs setup at SS with one lever, legalizes with every unchanged footprint locked, and routes what it changed in held batches as the eco stage does (`eco/round.tcl`, `eco_held.py route`, `eco/round_after.tcl`). The levers are Vt swaps (`swap`), sizing and pin swaps (`size`), and buffering, load splitting and gate cloning (`buffer`). The `clock` round resizes leaf clock buffers (`clkbuf_leaf_*`), the one change that the frozen clock tree allows, by one step of BUFx4f, 6f, 8, 10, 12f and 16f: down where the leaf's registers capture a failing path and launch with room to spare, up in the reverse case. Each resize is timed at once and kept only if it lowers TNS at SS, leaves hold at FF no worse and adds no slew or capacitance violation. On base7's clock-tree database with placement parasitics it kept 3 of 5 resizes, all up to BUFx10, and took TNS from -0.08 to -0.03 ns (eco/clock_round.tcl alone, outside a round, with no new estimate of the resized nets after each swap). Inside a round it releases each leaf's dont_touch for its own resize, since swapMaster refuses a dont_touch instance (ODB-0368). On the size round's database of build-eco9 it tried 2 leaves and kept none (r34). Hold repair runs in the rounds that route anyway. A round keeps and gives back the wires of unchanged nets as the eco stage does (Routing, above), so the swap round has nothing to route. Without the global router's incremental mode, its callbacks stop repair_timing with a segmentation fault, so every round starts it. A round fails when SLVT passes 32% of the level's cells or when its route adds a router marker.
 - **Figures.** Each round writes `reports/round_<name>.txt`: setup WNS and TNS at SS and hold WNS at FF before the round, after repair on estimated parasitics for the changed nets, and after its own extraction, the slack of the specification's known risk (below), and the cells added, removed, resized, swapped and moved.
-- **Final.** `eco/final.tcl` places fill of all three Vt, writes `final.odb`, `final.def` and `final.v` and extracts and checks its SPEFs as the final stage does. The GDS merges the SLVT cell layouts too.
+- **Full route.** The rounds' held routes left 27 corner spacing faults on M2 and M3 between touched and held nets, which the router did not see against the held nets' special wires and sign-off's routing check found (slice_eco16, r42). After the rounds the repaired block is therefore written to DEF with its guides (`eco/full_route.tcl`) and routed again in full from them by the eco stage's `eco_full_route.tcl`, which must end with no marker. Rounds named in `ECO92_FINAL_ROUNDS` (default `vt`, a Vt-only round like `swap`) then work on the routed database without routing. The rounds repair setup to a margin of 3 ps (`eco_round_setup_margin`), since sign-off read -0.1 ps on an input port path where a round's own extraction read +0.5 ps.
+- **Final.** `eco/final.tcl` adds the power grid's global connection rules again when the database holds none, since a round that routes reads its database back from DEF and its fill and new cells would join no supply (770,348 supply pins in slice_eco16), and places fill of all three Vt, writes `final.odb`, `final.def` and `final.v` and extracts and checks its SPEFs as the final stage does. The GDS merges the SLVT cell layouts too.
 - **Change check.** `scripts/eco_check.tcl` reads the frozen and the ECO databases and counts, over the frozen level's instances without fill and taps, the cells added, removed, resized (another cell) and swapped (the same cell in another Vt), and the start cells moved. It fails over 4% changed, 2% moved or 32% SLVT, on a moved macro, on supply wiring that differs, and on a signal net without wires once the frozen database is routed. With `ECO_TIMING=1` it reads the ECO's SDC, extracts as sign-off does, and reports setup WNS and TNS at SS and hold WNS at FF in func, and the known risk. `make eco-check-selftest` builds four small databases from `tests/cases/eco_check_small.v` (`scripts/eco_check_case.tcl`) and must see the check pass one of them and reject the others with the lines in `tests/cases/eco_check_*.expect`.
 
 The known risk is the loop from the pending-request buffer and the writeback table through the match and the decision back into their entries (Irkutsk-RDC plan, section Slice). The match results are captured in registers that synthesis names after the slice's nets (`prb_*`, `u_engine.wb_*`). `eco/risk.tcl` reports the worst setup path that starts at one of these registers or at an entry of either block, and ends at one of them or at an entry's clock gate.
