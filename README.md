@@ -198,9 +198,18 @@ tb/formal/rdc_flit_valid_check.sby, run by hand).
 
 ## Known weaknesses
 
-- The bench's known miss: a Done that arrives while the relayed Data still
-  waits in the block is accepted, since the home does not track whether a
-  queued message has left (`make known-misses`).
+- The bench's known misses (`make known-misses`). A Done that arrives while
+  the relayed Data still waits in the block is accepted, since the home does
+  not track whether a queued message has left. The workload at seeds 68, 92,
+  211 and 415 moves 998 flits on rf_out in one window of 1,000 cycles, below
+  the 999 that the throughput target rounds to, while the bench's own seed
+  gives 1,000 in every window (known16, r42).
+- The socket-full flags cross the die from the steer's registers in the west
+  strip into the ls_out round start in the east strip, the worst path after
+  the top's clock tree (-207.3 ps, b16u). A copy registered in the east strip
+  (r42) removes that path, but seeing the flags a cycle late took rf_out to
+  993 flits in a window and failed 13 of 640 workload seeds against 4, so it
+  is not in the RTL.
 - The message model checks the home table rule with two entries and the
   margins scaled down, not at 16, and it passes with only the oldest ready
   replay tried, so it does not show that the turns are needed.
