@@ -61,3 +61,81 @@ On its bad case, tests/cases/slice_port_srams_bad.v (an SRAM between ports),
 it fails with 7 and 10 such paths. So every arc of the slice's views comes
 from its own cells, which have SS, TT and FF Liberty, and the slice now takes
 the common 5% at the top.
+
+The top on the routed slice's views
+-----------------------------------
+
+The top was run from synthesis to global route against b15e's final views
+(SLICE_VIEW_STAGE=final, slice insertion 263.1 to 364.2 ps), first as it
+stood (b16t), then with the two changes below (b16u), and once more with two
+trials on top of those (b16v). Figures are setup at SS in func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - After the tree
+     - Global route
+     - Overflow
+     - Port skew
+   * - b16t
+     - -100.9 ps
+     - -208.3 ps, TNS -95.7 ns
+     - -216.5 ps, TNS -99.2 ns, hold -9.5 ps
+     - 3 on M6
+     - 20.7 ps
+   * - b16u
+     - -99.2 ps
+     - -207.3 ps, TNS -59.3 ns
+     - -182.4 ps, TNS -90.8 ns, hold -8.8 ps
+     - 3 on M6
+     - 36.2 ps
+   * - b16v
+     - -49.2 ps
+     - -196.8 ps, TNS -12.4 ns
+     - -235.8 ps, TNS -97.8 ns, hold -12.0 ps
+     - 4 on M6
+     - 44.5 ps
+
+b16u takes the slice's views at the common 5% derate (above), and clocks the
+two east port gates 30 ps after the balance target (``cts_late_groups``),
+since they capture the 352-bit selects from the slices across the die and
+launch only into the link outputs, which kept 154.7 and 191.1 ps after the
+tree (h-top15). The east port registers then stood 24 to 36 ps above the
+mean, within the 56.8 ps of the port skew limit.
+
+After b16u's tree the worst paths were these:
+
+- socket_full[0], a steer register in the west strip, across the die into the
+  ls_out round start and the spare picks' priority masks (-207.3 ps),
+- u_slice0's out_flit into ls_out_flit (-158.6 ps),
+- the steer registers slice_ls_flit into u_slice7 (-154.7 ps),
+- slice_grant into u_slice4 (-116.4 ps).
+
+On the global route the worst path moved to the egress select's fan-out,
+select[8] into rf_out_flit (-182.4 ps), and slice_ls_valid into the west
+strip's owed counts (-158.2 ps).
+
+b16v tried two more changes:
+
+- a copy of the socket-full flags registered in the east strip (RTL), which
+  took the top to 31,775 cells and removed the socket_full path, but failed
+  the workload at 13 of 640 seeds with 993 flits at worst, against 4 of 640
+  with 998 before, so it was not kept;
+- each slice balanced on its own, with slices 0, 1 and 5 clocked 50, 25 and
+  50 ps early and slices 6 and 7 25 and 45 ps late, from the setup slack out
+  of and into each slice after b16u's tree. That lifted every other group by
+  50 ps, to a mean of 753.4 ps.
+
+After the tree TNS fell to -12.4 ns, but slice_grant into u_slice4 went to
+-196.8 ps, and on the global route the select fan-out reached -235.8 ps
+(select[0] into ls_out_flit[77]) with 4 overflows. Neither change is kept.
+
+In every run the global route ended with single-track M6 overflows over the
+north slices where nets drop to the pins of slices 6 and 7 (x = 624 to
+650 um), which its eight rounds did not move. The groute stage now passes up
+to three overflows (``groute_overflow_limit``) to the detailed route, which
+must clear them. The top has no repair after its global route, and its
+flow has no eco stage, so the select fan-out is never repaired on routed
+parasitics.
