@@ -25,13 +25,10 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-# The slice's timing view is written at one corner from an estimate of its SRAMs, so it takes 10%.
-# Before the slice has a view, the top reads it as a black box with no arcs to derate.
-set slice_views [get_lib_cells -quiet */rdc_slice]
-if {[llength $slice_views]} {
-  set_timing_derate -early -cell_delay 0.90 $slice_views
-  set_timing_derate -late -cell_delay 1.10 $slice_views
-}
+# The slice takes these common 5% too. Its views are written for SS, TT and FF from its own cells'
+# Liberty, and none of its port arcs passes an SRAM, whose typical-only view takes 10% inside the
+# slice: on b15e's final slice, scripts/slice_port_srams.tcl finds no path from an input to a macro
+# pin, from a macro pin to an output, or from an input to an output (r42).
 
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]

@@ -496,6 +496,20 @@ proc print_groups {groups label} {
   }
 }
 
+# ps by which a group of the settings' cts_late_groups is clocked after the balance target, 0 for others
+proc late_offset {name} {
+  global cts_late_groups
+  if {![info exists cts_late_groups]} {
+    return 0.0
+  }
+  foreach {pattern offset} $cts_late_groups {
+    if {[string match $pattern $name]} {
+      return $offset
+    }
+  }
+  return 0.0
+}
+
 # The target is the latest group as built. Chasing the latest group of each round moved the target
 # up by 20 ps in four rounds and left the slices a pad short (build-clk/try1). A long lag is taken
 # four fifths at a time, because a pad in a chain adds more than one alone: 22 pads for 551 ps put
@@ -519,6 +533,7 @@ for {set round 0} {$round < $cts_pad_rounds} {incr round} {
   foreach group $counted {
     lassign $group name time count target
     set offset [expr {[dict exists $early_offsets $name] ? [dict get $early_offsets $name] : 0.0}]
+    set offset [expr {$offset - [late_offset $name]}]
     set pads [expr {round(($latest - $offset - $time) / $cts_pad_delay)}]
     if {$pads > 4} {
       set pads [expr {int(0.8 * $pads)}]

@@ -151,6 +151,12 @@ set cts_hold_wire_layer M6
 # the same gate enable at about the same slack and may not leave the port skew limit, and because
 # flags clocked 60 to 148 ps early needed hold buffers on their own outputs (build-top9/run1).
 set cts_early_registers {u_rf_ingress.u_request.bypass* 100 u_ls_ingress.u_request.bypass* 60}
+# Clock gate groups clocked after the balance target (name pattern, ps). The east port registers
+# capture the 352-bit selects, whose worst paths come across the die from slice 0 (-100.9 ps at
+# placement, b16t), and launch only into the link outputs, which kept 154.7 ps (rf_out) and
+# 191.1 ps (ls_out) after the tree (h-top15). They spread over about 15 ps, so 30 ps keeps them
+# inside the port skew limit of 56.8 ps from the mean.
+set cts_late_groups {u_egress_scheduler.g_east* 30}
 # Registers and clock gates kept on one leaf tap (group, name patterns). The steer's decision
 # registers launch into its two clock gates' registers, which hung on another spine of the west
 # strip, so the tree's derates on both branches below the strip run cost 58 ps on slice_rf_flit
