@@ -196,11 +196,10 @@ set groute_critical_nets 10         ;# percent of nets given resistance-aware la
 # DETAILED ROUTE
 set timing_corners {SS FF}
 set clock_wire_layer M5
-# The first pass of the top is routed in one round, since at 8 threads the first round stood at 10%
-# after 12 minutes (build-s4t), so that its database, GDS and sign-off run exist however dirty.
-# Raise it once the top routes without overflow.
-set droute_iterations 0
-set droute_report_step 1
+# The router runs up to 64 iterations, as at the slice, now that the global route can end without
+# overflow; the first pass of the top (build-s4t, r19) ran one round only.
+set droute_iterations 64
+set droute_report_step 4
 set droute_markers_to_eco 0          ;# no eco stage routes the top again
 
 # ECO
