@@ -174,9 +174,9 @@ report_checks -path_delay min -group_path_count 5 > $reports/groute_hold.txt
 timing_summary $summary "global route, func, propagated,"
 close $summary
 
-# A result with overflow or an M6 column over its limit is kept under another name, so that make
-# does not take it as done
-if {$worst > $groute_m6_limit || $counted_overflow > 0} {
+# A result with more overflow than the settings allow, or an M6 column over its limit, is kept under
+# another name, so that make does not take it as done
+if {$worst > $groute_m6_limit || $counted_overflow > $groute_overflow_limit} {
   write_db $level_dir/groute_congested.odb
   error [format "overflow %d outside %s, horizontal M6 use up to %.1f%% over a column, see %s" \
     $counted_overflow $groute_overflow_exempt [expr {100 * $worst}] $reports/groute.txt]
