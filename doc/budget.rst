@@ -187,7 +187,9 @@ build-clk/p3 where the figure is not the wire's:
 - Derates are the SDC's: 5% on the top's cells and nets and on the clock
   paths outside the tree's common part, less the common part's pessimism
   (18.6 ps), and 10% on the slice's view, which falls on its clock to output
-  but not on its setup times. The clock paths are those of the balanced tree,
+  but not on its setup times. The top's SDC now derates the slice's view by the
+  common 5%, since none of its port arcs passes an SRAM (r42), so the figures
+  below hold about 20 ps of margin on each trunk. The clock paths are those of the balanced tree,
   718 ps to the top's registers and 399 ps to a slice pin.
 
 .. list-table:: Budget per trunk at SS, with the wire on M6 (ps)

@@ -223,8 +223,9 @@ Clocks
 The strips' leaf trees are padded until their registers see the clock when the
 slices' registers do, that is at the slice's clk pin plus the insertion delay
 of the slice's timing view. Uncertainty is 30 ps for setup and 8 ps for hold.
-Cells and nets carry 5% derates, early and late. The SRAM macros carry 10%,
-and at the top so does the whole slice view.
+Cells and nets carry 5% derates, early and late, and so does the slice's
+view at the top, since none of its port arcs passes an SRAM. The SRAM macros
+carry 10% inside the slice.
 
 .. list-table:: Clock figures at SS unless stated, present state
    :header-rows: 1
@@ -515,8 +516,8 @@ that:
 
 - The timing figures of both levels at all corners, and with them the
   slice's SS and FF views. The macros' typical arcs stand in for each corner
-  under a 10% derate, early and late, and the top derates the slice view by
-  10% as well.
+  under a 10% derate, early and late. The slice view's arcs pass no SRAM,
+  and the top derates it by the common 5%.
 - The slice's power, and with it the IR drop at both levels. The power check
   adds the specification's SRAM power (1.5, 0.6 and 0.5 mW a macro by type,
   at 0.92 GHz) to what the typical views give.

@@ -151,7 +151,7 @@ The views stage writes each level's LEF abstract and one Liberty timing view for
 
 The target depends on the outputs of those stages, so their keys decide what is rebuilt, and a hand-off whose stages are current only copies the files. `scripts/handoff.py` copies them under their hand-off names and fails on a file that is missing or empty, and the manifest is written only when every file is in place. The manifest marks a commit "with local changes" when the work tree differed from it.
 
-The project's SDC files are Tcl, which set the period and scan enable of a mode and count port budgets from the clock arrival measured by the sign-off's helper, so they are not handed over. The sdc stage reads the final database with the Liberty and SPEF of the SS and FF corners, then the mode's SDC with the clock tree marked as built, and writes the result with `write_sdc`. The written file has numbers in place of the Tcl, a propagated clock, and a `-reference_pin` on the register whose clock arrival is nearest the mean, taken from the extracted tree. Times are in ps and capacitances in fF, as in the kit's Liberty, since `write_sdc` writes no units. A plain sta session then reads the file on `final.v`, with the same corners, and fails on any line that is not a plain SDC command, on a bracket that is not an object query, and on any name that the netlist does not hold. Only then does the file take its name. At the top, each derate on the slice names the slice's view of both corners (`rdc_slice_SS/rdc_slice` and `rdc_slice_FF/rdc_slice`), so a tool that loads one corner warns on the other's line. The register can differ between the modes. On the routed slice of build, copied to build-handoff, it was `job_target[4]$_DFFE_PP_` in shift and `u_egress.rf_forward_slots[78]$_DFF_P_` in func, and each mode took under two minutes and 1.8 GB in openroad and 10 s in sta.
+The project's SDC files are Tcl, which set the period and scan enable of a mode and count port budgets from the clock arrival measured by the sign-off's helper, so they are not handed over. The sdc stage reads the final database with the Liberty and SPEF of the SS and FF corners, then the mode's SDC with the clock tree marked as built, and writes the result with `write_sdc`. The written file has numbers in place of the Tcl, a propagated clock, and a `-reference_pin` on the register whose clock arrival is nearest the mean, taken from the extracted tree. Times are in ps and capacitances in fF, as in the kit's Liberty, since `write_sdc` writes no units. A plain sta session then reads the file on `final.v`, with the same corners, and fails on any line that is not a plain SDC command, on a bracket that is not an object query, and on any name that the netlist does not hold. Only then does the file take its name. The top's SDC derates the slice's view by the common 5% only, so its written file holds no line for the slice's view. The register can differ between the modes. On the routed slice of build, copied to build-handoff, it was `job_target[4]$_DFFE_PP_` in shift and `u_egress.rf_forward_slots[78]$_DFF_P_` in func, and each mode took under two minutes and 1.8 GB in openroad and 10 s in sta.
 
 The timing views are written without the SDC's driving cell, so the integrator's own drive applies at every port. The SRAM macros have no layout in the kit and stay empty cells in the GDS, and sign-off takes them as black boxes, so a DRC or LVS of the chip must take them as black boxes too. Their timing in the views comes from the kit's typical view under the 10% derate of the SDC.
 
