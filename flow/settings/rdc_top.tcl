@@ -151,6 +151,12 @@ set cts_hold_wire_layer M6
 # the same gate enable at about the same slack and may not leave the port skew limit, and because
 # flags clocked 60 to 148 ps early needed hold buffers on their own outputs (build-top9/run1).
 set cts_early_registers {u_rf_ingress.u_request.bypass* 100 u_ls_ingress.u_request.bypass* 60}
+# Clock gate groups clocked after the balance target (name pattern, ps). The east port registers
+# capture the 352-bit selects, whose worst paths come across the die from slice 0 (-100.9 ps at
+# placement, b16t), and launch only into the link outputs, which kept 154.7 ps (rf_out) and
+# 191.1 ps (ls_out) after the tree (h-top15). They spread over about 15 ps, so 30 ps keeps them
+# inside the port skew limit of 56.8 ps from the mean.
+set cts_late_groups {u_egress_scheduler.g_east* 30}
 # Registers and clock gates kept on one leaf tap (group, name patterns). The steer's decision
 # registers launch into its two clock gates' registers, which hung on another spine of the west
 # strip, so the tree's derates on both branches below the strip run cost 58 ps on slice_rf_flit
@@ -175,6 +181,10 @@ set groute_m6_limit 0.70           ;# horizontal M6 use over a slice column
 # blocked layers, which the groute script now turns off for M6, so M6 overflow stops the stage like
 # any other. M6 use over each column is still judged on the real tracks (DR10, above).
 set groute_overflow_exempt {}
+# The detailed route may start from a few single-track overflows, which it must clear: b16t and b16u
+# ended with three, each one M6 track over the capacity of 8 over the north slices where nets
+# descend to the pins of slices 6 and 7 (x = 624 to 650 um), after eight rounds that did not move them
+set groute_overflow_limit 3
 # Over the slices no pin needs the upper tracks, so M6 and M7 keep all of them. M2 and M3 keep the
 # common 0.25 and 0.15 for the pin access in the strips.
 set groute_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.0 M7 0.0}
@@ -190,11 +200,10 @@ set groute_critical_nets 10         ;# percent of nets given resistance-aware la
 # DETAILED ROUTE
 set timing_corners {SS FF}
 set clock_wire_layer M5
-# The first pass of the top is routed in one round, since at 8 threads the first round stood at 10%
-# after 12 minutes (build-s4t), so that its database, GDS and sign-off run exist however dirty.
-# Raise it once the top routes without overflow.
-set droute_iterations 0
-set droute_report_step 1
+# The router runs up to 64 iterations, as at the slice, now that the global route can end without
+# overflow; the first pass of the top (build-s4t, r19) ran one round only.
+set droute_iterations 64
+set droute_report_step 4
 set droute_markers_to_eco 0          ;# no eco stage routes the top again
 
 # ECO
