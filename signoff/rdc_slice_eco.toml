@@ -20,8 +20,7 @@ gds = "build/eco92/rdc_slice/final.gds"
 [frozen]
 start = "$frozen_slice"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-except = ["clkbuf_leaf_*"]
-reason = "the ECO may resize the leaf clock buffers (clkbuf_leaf_*) to move a register's clock edge by a few ps where a path that ends there misses setup; the tree's other cells, its places and its sinks stay as frozen"
+reason = "the ECO keeps the frozen clock tree whole: its clock round may resize a leaf clock buffer only where a path still misses setup, and on the signed-off slice it had none to try, so no exception is listed and a resize would fail this check"
 
 # The ECO's func SDC is the frozen one at 1,086 ps (eco/constraints.patch). The slice has one clock
 # and no set_max_delay, so its shift SDC holds nothing that follows the core period and stays as frozen.

@@ -56,14 +56,14 @@ the macros have a typical view only and carry a 10% derate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, each output | 29.4 GB/s at 0.92 GHz (998.6 flits per 1,000 cycles) | 1,000 flits in each of six windows of 1,000 cycles on ls_out and rf_out, with socket hits spread over the slices by address | ci-s13b, test=workload |
+| Throughput, each output | 29.4 GB/s at 0.92 GHz (998.6 flits per 1,000 cycles) | 1,000 flits in each of six windows of 1,000 cycles on ls_out and rf_out at the bench's seed, with socket hits spread over the slices by address; **missed** at seeds 68, 92, 211 and 415 of 640, where rf_out moves 998 in one window | ci-s13b, test=workload; known16, r42 |
 | Hit latency, west port register to east port register | at most 11 cycles | 11 | ci-s13b, test=one_slice |
 | One slice's beat rate | 1,000 beats per 1,000 cycles (a request every other cycle) | 1,000 | ci-s13b, test=one_slice |
 | Bench, 12 runs | all pass | 16 of 16 items on rdc_top, 15 of 15 on rdc_slice | ci-s15d |
 | Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | ci-s15d |
 | Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock and the directory way of an ending eviction | ci-s15d, r40 |
 | Slice cells | 52,000 ceiling | 39,707 after synthesis, 48,531 instances placed with buffers | b15s, r41 |
-| Top own cells | 32,000 ceiling | 31,984 cells | h-top15, r41 |
+| Top own cells | 32,000 ceiling | 31,984 cells | b16u, r42 |
 | Slice flops | at most 8,000 (20 chains of 400) | 7,464 on 20 chains of 373 and 374 | b14s, r40 |
 | Top scan chains | own chains plus the 160 slice chains, each shifted through | 188 ports in the RTL and the synthesized top, not placed or shifted yet; 156 chains all shifted through with 16 a slice (earlier RTL) | scan_top_s4t, r19 |
 | Slice outline | at most 34,600 um2, aspect at most 1.5 | die 186.84 x 184.95 um (34,556 um2), core 185.76 x 183.87 um, aspect 1.01 | b15s, slice15, r41 |
@@ -77,9 +77,9 @@ the macros have a typical view only and carry a 10% derate.
 | Slice static IR drop | at most 1.0% | 0.88% (5.5 mV) by sign-off's check, with ideal supplies on the M5 pins | b15s, slice15, r41 |
 | Slice power | no limit | 56.7 mW on test=workload | b15s, slice15, r41 |
 | SLVT share | at most 32% per level | 0.22% in the slice after the eco_vt stage | b15s, r41 |
-| Top setup, SS, 1.136 ns | met | -99.3 ps at placement, -199.2 ps after the tree and -222.4 ps on the global route (TNS -91.3 ns, hold -12.0 ps at SS and -5.8 ps at FF), worst from the egress select into ls_out_flit | h-top15, r41 |
-| Top global route | no overflow | 2 overflows, on M4 and M6 near (635, 272) um | h-top15, r41 |
-| Top detailed route, sign-off | no violation, SIGNOFF PASS | one router round only, FAIL (earlier RTL) | build-s4t, r19; top_full, r21 |
+| Top setup, SS, 1.136 ns | met | against the routed slice's views: -99.2 ps at placement, -207.3 ps after the tree (socket_full across the die) and -182.4 ps on the global route (TNS -90.8 ns, hold -8.8 ps at SS and -1.0 ps at FF), worst from the egress select into rf_out_flit | b16u, r42 |
+| Top global route | no overflow | 3 single-track overflows on M6 near (635, 272) and (650, 290) um, over the north slices at the pins of slices 6 and 7 | b16u, r42 |
+| Top detailed route, sign-off | no violation, SIGNOFF PASS | not routed on the mended RTL: b16u's route at 4 threads reached 30% of its first iteration (23,213 markers) in 27.8 minutes at 20.5 GB and was stopped; one router round only, FAIL (earlier RTL) | b16u, r42; build-s4t, r19; top_full, r21 |
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
 | Top port skew | at most 56.8 ps at the port registers | 26.9, 15.7 and 11.7 ps at SS, TT and FF on the global route by OpenSTA (earlier RTL); sign-off reads only a routed top | build-top8b, r31 |
 | Top static IR drop | at most 1.5% | 1.11% and 1.29% by our own model of the slice-relative grid; sign-off's check needs a routed top | r23 |
@@ -128,18 +128,19 @@ short:
 - **Slice mutants.** The slice's own draw, which CI does not run, catches 26
   of 30 and 19 of 20 (slice15e). Survivors 1, 3 and 8 are argued to change
   no output, without a proof, and control mutant 101 has no test.
-- **Top.** Against b15s's tree-stage views the top misses setup by 222.4 ps
-  on its global route, with 2 overflows and hold -12.0 ps at SS (h-top15,
-  r41). The worst paths run from the egress select register through the
-  352-bit output select, and into the steer register (-126.0 ps). RTL
-  changes to either select cost more cells than the 16 left under the
-  ceiling. No top has been routed on the slice-relative grid, so sign-off
-  has not read its IR drop, port skew or routing.
-- **0.92 GHz ECO.** The configurations, patched SDC of both modes, rounds and
-  change check are in place, and the rounds ran once on a clean route of the
-  earlier RTL (build-eco9, r34), where setup still missed at 1,086 ps. The
-  ECO starts from the signed-off database, which does not exist yet, and it
-  was not run on b14v or b15s.
+- **Throughput at other seeds.** rf_out moves 998 flits in one window at
+  four of 640 workload seeds (known16, r42).
+- **Top.** Against the routed slice's views the top misses setup by
+  182.4 ps on its global route, with 3 single-track overflows (b16u, r42).
+  The worst paths cross the die: the socket-full flags into the ls_out round
+  start, slice 0's flits into the east port registers, the steer registers
+  into slice 7, the grants into slice 4, and on the global route the egress
+  select's fan-out. The top has no repair after its global route. Its
+  detailed route was started and stopped at 30% of the first iteration,
+  since it could not end within the session, so sign-off has not read its
+  IR drop, port skew or routing on the mended RTL.
+- **0.92 GHz ECO.** The slice's ECO ran from the signed-off database (below);
+  the top's ECO needs a routed top.
 
 ## RTL changes since the freeze
 
