@@ -28,6 +28,69 @@ height at the outline goal, so the slice cannot start at 53% inside it. The
 miss stands in signoff/pending (row targets), in the README's
 targets table and in the plan's Floorplan table.
 
+0.92 GHz ECO of the signed-off slice
+-------------------------------------
+
+The ECO ran with ``make eco92-slice`` on a copy of b15e's final database,
+the one that slice15f signed off, at 1,086 ps. Its first run (now
+b15e/eco92_first) met setup by +0.5 ps by its own extraction with 1.84% of
+the cells changed, and sign-off on it (slice_eco16) failed four checks:
+
+- slack: -0.1 ps at SS on the input port path slice_id[1] into
+  u_egress.send_header[11],
+- grid: 770,348 supply pins on no net, since a round that routes reads its
+  database back from DEF, which holds no global connection rule, so the
+  fill and the new cells joined no supply,
+- power and ir: the workload ran at 1.136 ns for a mode signed off at
+  1.086 ns,
+- routing: 27 corner spacing faults on M2 and M3, 26 of them between a net
+  that a round routed and a held net, which the router did not see against
+  the held nets' special wires.
+
+The mends: the rounds repair setup to a 3 ps margin, the final step adds the
+grid's connection rules again when the database holds none, the ECO
+configurations run the workload at ``+period_ns=1.086``, and after the rounds
+the whole block is routed again from its guides as the eco stage does, with
+a Vt-only round (vt) after that route. The second run (b15e/eco92):
+
+.. list-table:: Rounds at SS, by each round's own extraction
+   :header-rows: 1
+
+   * - Round
+     - Setup before
+     - Setup after
+     - Cells
+   * - swap
+     - -37.9 ps
+     - -5.2 ps
+     - 764 swapped
+   * - size
+     - -5.2 ps
+     - +1.9 ps
+     - 81 added, 111 swapped
+   * - buffer
+     - +1.9 ps
+     - +3.3 ps
+     - 3 added, 33 swapped
+   * - clock
+     - +3.3 ps
+     - +3.3 ps
+     - no leaf buffer to try
+   * - full route
+     - +3.3 ps
+     - -8.1 ps
+     - 51,520 nets, 104.3 minutes at 8 threads, 0 markers
+   * - vt
+     - -8.1 ps
+     - +4.3 ps
+     - 102 swapped
+
+The change check reads 2.20% changed (84 added, 1 resized, 1,010 swapped),
+0.00% moved (1 cell) and 2.21% SLVT, with setup +4.3 ps at SS and hold
++2.9 ps at FF. Sign-off on it (slice_eco16b) passed every check but one
+item of frozen: the listed exception for leaf clock buffers matched no
+change, since the ECO resized none. The exception is no longer listed.
+
 The workload at other seeds
 ---------------------------
 
