@@ -233,6 +233,19 @@ runs, with all six bypass flags clocked early and a 20 ps hold margin, whose
 global route failed on overflow. The global route of build-top9's own tree was
 stopped unfinished.
 
+b16t, b16u and b16v (r42) are the top from synthesis to global route against
+b15e's final slice views, each with b15e's slice copied in: b16t on 089239f,
+b16u with the 5% slice derate and the late east port gates, b16v with b16u's
+changes, each slice balanced on its own and the registered socket-full copy.
+b16u's detailed route was stopped in its first iteration. b15e/eco92_first
+and b15e/eco92 are the slice's two 0.92 GHz ECO runs, slice_eco16 to
+slice_eco16d the sign-off runs on them, targets16 ``make targets`` on b15e's
+floorplan, port_srams16 scripts/slice_port_srams.tcl on b15e's final slice,
+known16 ``make known-misses``, and h-rtl16 the workload seed runs and the
+socket-full trial. ci-s16a is the whole CI on a fresh clone of cc08ad5, which
+passed in about 20 minutes at the lowest priority beside the top's detailed
+route and the slice's ECO sign-off.
+
 One row per layout run that decided something. WNS, TNS and hold are at SS in mode
 func with ideal clocks before the clock tree, in ps; area is the standard-cell
 area in um2. From the clock tree on, clocks are propagated and hold is given at
@@ -1326,3 +1339,73 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -
      - -
      - r41
+   * - b16t
+     - rdc_top
+     - placement
+     - -100.9
+     - -1,404
+     - +21.5
+     - -
+     - -
+     - -
+     - r42
+   * - b16t
+     - rdc_top
+     - global route
+     - -216.5
+     - -99,201
+     - -9.5
+     - 3
+     - -
+     - -
+     - r42
+   * - b16u
+     - rdc_top
+     - placement
+     - -99.2
+     - -789
+     - +21.5
+     - -
+     - -
+     - -
+     - r42
+   * - b16u
+     - rdc_top
+     - clock tree
+     - -207.3
+     - -59,263
+     - +6.7 (FF)
+     - -
+     - -
+     - -
+     - r42
+   * - b16u
+     - rdc_top
+     - global route
+     - -182.4
+     - -90,781
+     - -8.8
+     - 3
+     - -
+     - -
+     - r42
+   * - b16v
+     - rdc_top
+     - clock tree
+     - -196.8
+     - -12,365
+     - -24.3 (FF)
+     - -
+     - -
+     - -
+     - r42
+   * - b16v
+     - rdc_top
+     - global route
+     - -235.8
+     - -97,800
+     - -23.6 (FF)
+     - 4
+     - -
+     - -
+     - r42

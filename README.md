@@ -25,8 +25,12 @@ split and the new survivor tests (b15e), reads **SIGNOFF PASS** in
 sign-off's whole run (slice15f, r41): outline 34,556 um2, clock slew 46.3 ps
 at TT, mutants 26 of 30 and 19 of 20, slack +12.1 ps at SS and +4.7 ps at FF
 on the final stage's extraction, IR drop 0.88%, with lvs, drc, routing and
-electrical clean. The top misses setup by 222.4 ps on its global
-route against b15s's tree-stage views, with 2 overflows (h-top15, r41).
+electrical clean. The slice's 0.92 GHz timing ECO, run on that database,
+reads **SIGNOFF PASS** in its own configuration (slice_eco16d, r42): setup
++4.5 ps at SS and hold +2.9 ps at FF at 1,086 ps, 2.20% of the cells
+changed and 2.21% SLVT. The top misses setup by 182.4 ps on its global
+route against the routed slice's views, with 3 overflows, and has not been
+routed on the mended RTL (b16u, r42).
 
 The RTL carries mends for five faults found after the frozen layout: a
 home table that could fill with queued requests and hang, two
@@ -43,9 +47,10 @@ unscaled, as sign-off extracts, in the final stage, the views, the hand-off,
 the repair stages and the ECO. The kit gives no temperature dependence for
 its wires, so the effect of temperature on wire resistance is not modelled.
 
-`bash .ci/run` on a fresh clone with an empty HOME passed in 29 minutes on
-377cf42, at the lowest priority beside the slice's eco stage (ci-s15d), and
-in 19 minutes alone on b16beda (ci-s14d).
+`bash .ci/run` on a fresh clone with an empty HOME passed in about 20
+minutes on cc08ad5, at the lowest priority beside the top's detailed route
+and the slice's ECO sign-off (ci-s16a), and in 19 minutes alone on b16beda
+(ci-s14d).
 
 ## Targets and results
 
@@ -59,9 +64,9 @@ the macros have a typical view only and carry a 10% derate.
 | Throughput, each output | 29.4 GB/s at 0.92 GHz (998.6 flits per 1,000 cycles) | 1,000 flits in each of six windows of 1,000 cycles on ls_out and rf_out at the bench's seed, with socket hits spread over the slices by address; **missed** at seeds 68, 92, 211 and 415 of 640, where rf_out moves 998 in one window | ci-s13b, test=workload; known16, r42 |
 | Hit latency, west port register to east port register | at most 11 cycles | 11 | ci-s13b, test=one_slice |
 | One slice's beat rate | 1,000 beats per 1,000 cycles (a request every other cycle) | 1,000 | ci-s13b, test=one_slice |
-| Bench, 12 runs | all pass | 16 of 16 items on rdc_top, 15 of 15 on rdc_slice | ci-s15d |
-| Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | ci-s15d |
-| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock and the directory way of an ending eviction | ci-s15d, r40 |
+| Bench, 12 runs | all pass | 16 of 16 items on rdc_top, 15 of 15 on rdc_slice | ci-s16a |
+| Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | ci-s16a |
+| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock and the directory way of an ending eviction | ci-s16a, r40 |
 | Slice cells | 52,000 ceiling | 39,707 after synthesis, 48,531 instances placed with buffers | b15s, r41 |
 | Top own cells | 32,000 ceiling | 31,984 cells | b16u, r42 |
 | Slice flops | at most 8,000 (20 chains of 400) | 7,464 on 20 chains of 373 and 374 | b14s, r40 |
@@ -83,7 +88,8 @@ the macros have a typical view only and carry a 10% derate.
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
 | Top port skew | at most 56.8 ps at the port registers | 26.9, 15.7 and 11.7 ps at SS, TT and FF on the global route by OpenSTA (earlier RTL); sign-off reads only a routed top | build-top8b, r31 |
 | Top static IR drop | at most 1.5% | 1.11% and 1.29% by our own model of the slice-relative grid; sign-off's check needs a routed top | r23 |
-| ECO at 0.92 GHz | at most 4% changed, 2% moved, SLVT at most 32% | swap and size rounds on a clean route: 2.96% changed, 0.01% moved, setup -26.7 ps by sign-off (earlier RTL); not run on the mended RTL | build-eco9, r34 |
+| ECO at 0.92 GHz, slice | at most 4% changed, 2% moved, SLVT at most 32%, SIGNOFF PASS | 2.20% changed, 1 cell moved, 2.21% SLVT; setup +4.5 ps at SS and hold +2.9 ps at FF by sign-off, SIGNOFF PASS | b15e/eco92, slice_eco16d, r42 |
+| ECO at 0.92 GHz, top | as the slice | not run, since the top is not routed | |
 
 ## Tools
 
