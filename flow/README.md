@@ -108,7 +108,7 @@ The SDC is read again with `::clock_tree_built` set, so that port budgets count 
 
 The groute stage routes the slice after the tree with 50 congestion iterations and fails on any overflow. Clock nets are routed on M4 and M5, where their wires were estimated. The layer adjustments are set per layer in this stage (0.35 on M2 and M3, 0.05 on M4 and M5), because every cell pin is reached on M2 and M3 and the flat 0.25 of `load.tcl` left M2 the most loaded layer in the logic region and M5 a fifth used. Its report gives the overflow in each data pin channel and, on the row floorplan, in the feed gap. It does not repair timing. Hold repair on the parasitics of the global routes reroutes each buffer incrementally and showed no progress on 617 endpoints in five minutes, so the slack that it reports is the last before detailed routing.
 
-At the top the groute stage routes signals on M2 to M7 with eight rounds against overflow. It fails on overflow on any layer and on M6 use over a slice column above 70% of the real tracks (DR10), which it measures from the guides. For the route every via but VIA67 is marked as a default via, because the router otherwise halves the capacity of M6 over every slice, whose abstract blocks M5. It also fails if M6 then counts under 95% of the resource of M7, which has the same pitch. The router assigns layers by resistance for the 10% most critical nets (`groute_critical_nets`), which left the overflow as it was and gained 25 to 36 ps of setup and 32 to 60 ps of hold on the same trees (r27). The stage reads the SS and FF corners and reports setup and hold at both on the guides' parasitics.
+At the top the groute stage routes signals on M2 to M7 with eight rounds against overflow. It fails on more than three overflows (`groute_overflow_limit`), which the detailed route must then clear, and on M6 use over a slice column above 70% of the real tracks (DR10), which it measures from the guides. For the route every via but VIA67 is marked as a default via, because the router otherwise halves the capacity of M6 over every slice, whose abstract blocks M5. It also fails if M6 then counts under 95% of the resource of M7, which has the same pitch. The router assigns layers by resistance for the 10% most critical nets (`groute_critical_nets`), which left the overflow as it was and gained 25 to 36 ps of setup and 32 to 60 ps of hold on the same trees (r27). The stage reads the SS and FF corners and reports setup and hold at both on the guides' parasitics.
 
 The droute stage runs check_antennas (the ASAP7 technology LEF states no antenna rules, so it finds nothing) and detailed_route up to 64 iterations. The top's stage fails on any violation that remains. The slice's passes up to `droute_markers_to_eco` (8) markers on to the eco stage, whose full route replaces every wire and whose last round must end with none. b15s's route kept 2 markers beside a data macro pin for 20 iterations, and routing their net again on the routed block made the router rework hundreds of nets (r41).
 
