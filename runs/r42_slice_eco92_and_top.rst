@@ -89,7 +89,18 @@ The change check reads 2.20% changed (84 added, 1 resized, 1,010 swapped),
 0.00% moved (1 cell) and 2.21% SLVT, with setup +4.3 ps at SS and hold
 +2.9 ps at FF. Sign-off on it (slice_eco16b) passed every check but one
 item of frozen: the listed exception for leaf clock buffers matched no
-change, since the ECO resized none. The exception is no longer listed.
+change, since the ECO resized none. The exception is no longer listed, and
+the whole run on the same database then read (slice_eco16d)::
+
+   PASS  slack        36 of 36 items passed, 222 s
+   PASS  frozen       6 of 6 items passed, 247 s
+   PASS  routing      6 of 6 items passed, 1414 s
+   PASS  drc          3 of 3 items passed, 1727 s
+   figures: ... power_mw=58.585 period_ns=1.086 setup_slack_ns=0.004505 hold_slack_ns=0.002938
+   SIGNOFF PASS rdc_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. image:: r42_eco92_final.png
+   :width: 400
 
 The workload at other seeds
 ---------------------------
@@ -202,3 +213,16 @@ to three overflows (``groute_overflow_limit``) to the detailed route, which
 must clear them. The top has no repair after its global route, and its
 flow has no eco stage, so the select fan-out is never repaired on routed
 parasitics.
+
+The top's detailed route
+------------------------
+
+b16u's global route was taken into the detailed route with its three
+overflows. Beside the slice ECO's full route, at 4 threads, the router stood
+at 30% of its first iteration (23,213 markers) after 27.8 minutes at 20.5 GB,
+and it was stopped so that the two routes would not share the memory. Started
+again alone at 12 threads it ended the first iteration with 60,358 markers
+after about 55 minutes and stood at 49,221 markers at 40% of the second
+(25.2 GB) when it was stopped, because it could not end within the session.
+So no top database is routed on the mended RTL, sign-off has not read the
+top, and the top's ECO was not run.

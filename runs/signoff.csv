@@ -19,17 +19,18 @@ rdc_slice_eco,bench_cycles,31891
 rdc_slice_eco,bench_hit_latency_cycles,11
 rdc_slice_eco,bench_out_beats_per_kcycle,1000
 rdc_slice_eco,bench_slice_beats_per_kcycle,1000
-rdc_slice_eco,cell_area_um2,7012.64
+rdc_slice_eco,cell_area_um2,7012.43
 rdc_slice_eco,core_area_um2,34155.7
 rdc_slice_eco,die_area_um2,34556.1
 rdc_slice_eco,excepted_endpoints,0
 rdc_slice_eco,exceptions,1
-rdc_slice_eco,hold_slack_ns,0.006022
+rdc_slice_eco,hold_slack_ns,0.002938
 rdc_slice_eco,period_ns,1.086
-rdc_slice_eco,setup_slack_ns,-0.000117
+rdc_slice_eco,power_mw,58.5848
+rdc_slice_eco,setup_slack_ns,0.004505
 rdc_slice_eco,synth_cells,39693
 rdc_slice_eco,timed_endpoints,33722
-rdc_slice_eco,wire_length_um,586345
+rdc_slice_eco,wire_length_um,586162
 rdc_top,bench_cycles,11090
 rdc_top,bench_hit_latency_cycles,11
 rdc_top,bench_out_beats_per_kcycle,1000
