@@ -1,7 +1,7 @@
 Slice starting utilization, the 0.92 GHz ECO of the signed-off slice, and the top on its views
 ==============================================================================================
 
-This record covers the session after the slice's sign-off (slice15f, r41).
+This record covers the work after the slice's sign-off (slice15f, r41).
 The machine kept its build folders, so b15e's signed-off databases were used
 as they stand.
 
@@ -223,6 +223,7 @@ at 30% of its first iteration (23,213 markers) after 27.8 minutes at 20.5 GB,
 and it was stopped so that the two routes would not share the memory. Started
 again alone at 12 threads it ended the first iteration with 60,358 markers
 after about 55 minutes and stood at 49,221 markers at 40% of the second
-(25.2 GB) when it was stopped, because it could not end within the session.
+(25.2 GB) when it was stopped, at a rate that would not have ended in the
+time left for the run.
 So no top database is routed on the mended RTL, sign-off has not read the
 top, and the top's ECO was not run.

@@ -84,7 +84,7 @@ the macros have a typical view only and carry a 10% derate.
 | SLVT share | at most 32% per level | 0.22% in the slice after the eco_vt stage | b15s, r41 |
 | Top setup, SS, 1.136 ns | met | against the routed slice's views: -99.2 ps at placement, -207.3 ps after the tree (socket_full across the die) and -182.4 ps on the global route (TNS -90.8 ns, hold -8.8 ps at SS and -1.0 ps at FF), worst from the egress select into rf_out_flit | b16u, r42 |
 | Top global route | no overflow | 3 single-track overflows on M6 near (635, 272) and (650, 290) um, over the north slices at the pins of slices 6 and 7 | b16u, r42 |
-| Top detailed route, sign-off | no violation, SIGNOFF PASS | not routed on the mended RTL: b16u's route at 12 threads ended its first iteration with 60,358 markers after about 55 minutes and stood at 49,221 at 40% of the second (25.2 GB) when it was stopped, since it could not end within the session; one router round only, FAIL (earlier RTL) | b16u, r42; build-s4t, r19; top_full, r21 |
+| Top detailed route, sign-off | no violation, SIGNOFF PASS | not routed on the mended RTL: b16u's route at 12 threads ended its first iteration with 60,358 markers after about 55 minutes and stood at 49,221 at 40% of the second (25.2 GB) when it was stopped, at a rate that would not have ended in the hours left for the run; one router round only, FAIL (earlier RTL) | b16u, r42; build-s4t, r19; top_full, r21 |
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
 | Top port skew | at most 56.8 ps at the port registers | 26.9, 15.7 and 11.7 ps at SS, TT and FF on the global route by OpenSTA (earlier RTL); sign-off reads only a routed top | build-top8b, r31 |
 | Top static IR drop | at most 1.5% | 1.11% and 1.29% by our own model of the slice-relative grid; sign-off's check needs a routed top | r23 |
@@ -143,10 +143,10 @@ short:
   into slice 7, the grants into slice 4, and on the global route the egress
   select's fan-out. The top has no repair after its global route. Its
   detailed route ended its first iteration with 60,358 markers and was
-  stopped in the second, since it could not end within the session, so
+  stopped in the second, at a rate that would not have ended in time, so
   sign-off has not read its IR drop, port skew or routing on the mended RTL.
-- **0.92 GHz ECO.** The slice's ECO ran from the signed-off database (below);
-  the top's ECO needs a routed top.
+- **0.92 GHz ECO.** The slice's ECO ran from the signed-off database and
+  is signed off (slice_eco16d). The top's ECO needs a routed top.
 
 ## RTL changes since the freeze
 
