@@ -244,7 +244,8 @@ floorplan, port_srams16 scripts/slice_port_srams.tcl on b15e's final slice,
 known16 ``make known-misses``, and h-rtl16 the workload seed runs and the
 socket-full trial. ci-s16a is the whole CI on a fresh clone of cc08ad5, which
 passed in about 20 minutes at the lowest priority beside the top's detailed
-route and the slice's ECO sign-off.
+route and the slice's ECO sign-off, and ci-s16b the same on d516b8b, which
+passed in 19 minutes alone.
 
 One row per layout run that decided something. WNS, TNS and hold are at SS in mode
 func with ideal clocks before the clock tree, in ps; area is the standard-cell
