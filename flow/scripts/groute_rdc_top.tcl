@@ -36,6 +36,75 @@ foreach {layer adjustment} $groute_channel_adjustments {
   set_global_routing_region_adjustment $channel -layer $layer -adjustment $adjustment
 }
 
+# M6 UNDER THE GRID'S VIA STACKS
+# Every V5 and V6 cut of the grid's stacks carries an M6 patch 54 nm tall, which is wide metal and
+# needs 72 nm to a wire, so no signal passes on the patch's own track or the tracks beside it
+# wherever the stacks cross a row of the die. The router counts none of the patches, and on b16u's
+# route 16% of the M6 guides lay in the rows of the slices' M8 straps, where the detailed route
+# ended its first pass with 20,000 M6 spacing faults. Those tracks are taken out of the router's
+# capacity by obstructions over each span of the die that the stacks cross (the west strip, the
+# slice columns with their channels, and the east strip), which are removed again once the route
+# is done, since the detailed router sees the patches themselves.
+set m6 [[$block getTech] findLayer M6]
+lassign [[$block findTrackGrid $m6] getGridPatternY 0] track_origin track_count track_pitch
+set wire_half [expr {[$m6 getWidth] / 2}]
+set die [$block getDieArea]
+set slice_low [[[lindex $slices 0] getBBox] xMin]
+set slice_high [[[lindex $slices 3] getBBox] xMax]
+set spans [list [list [$die xMin] $slice_low] [list $slice_low $slice_high] [list $slice_high [$die xMax]]]
+set blocked [lrepeat 3 {}]
+set patches 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m6} {
+        continue
+      }
+      incr patches
+      set reach [expr {[$m6 getSpacing [$box getDY]] + $wire_half}]
+      set first [expr {int(floor(double([$box yMin] - $reach - $track_origin) / $track_pitch)) + 1}]
+      set last [expr {int(ceil(double([$box yMax] + $reach - $track_origin) / $track_pitch)) - 1}]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      set span [expr {$centre < $slice_low ? 0 : ($centre > $slice_high ? 2 : 1)}]
+      set tracks [lindex $blocked $span]
+      for {set track $first} {$track <= $last} {incr track} {
+        dict set tracks $track 1
+      }
+      lset blocked $span $tracks
+    }
+  }
+}
+set stack_obstructions {}
+set stack_regions 0
+set stack_tracks 0
+foreach span $spans tracks $blocked {
+  lassign $span x_low x_high
+  set run {}
+  foreach track [concat [lsort -integer [dict keys $tracks]] end] {
+    if {[llength $run] && ($track eq "end" || $track != [lindex $run 1] + 1)} {
+      lassign $run first last
+      set y_low [expr {$track_origin + $first * $track_pitch - $wire_half}]
+      set y_high [expr {$track_origin + $last * $track_pitch + $wire_half}]
+      lappend stack_obstructions [odb::dbObstruction_create $block $m6 $x_low $y_low $x_high $y_high]
+      incr stack_regions
+      incr stack_tracks [expr {$last - $first + 1}]
+      set run {}
+    }
+    if {$track eq "end"} {
+      break
+    }
+    if {[llength $run]} {
+      lset run 1 $track
+    } else {
+      set run [list $track $track]
+    }
+  }
+}
+puts [format "M6 patches %d: %d tracks in %d rows taken out of the route" $patches $stack_tracks $stack_regions]
+
 # CLOCK RULES
 # The router drops a clock net's non-default rule whenever congestion remains and then starts its
 # rounds again, 16 times in top_groute2, so the tree's rules are taken off before it starts.
@@ -76,24 +145,57 @@ if {$groute_critical_nets > 0} {
 }
 tee -variable route_log [list global_route {*}$route_args]
 set minutes [expr {([clock seconds] - $start) / 60.0}]
+estimate_parasitics -global_routing
+set summary [open $reports/groute.txt w]
+timing_summary $summary "global route before repair, func, propagated,"
+
+# REPAIR
+# The cross-die nets and the egress select fan-out are first seen with their routed layers here,
+# so setup and hold are repaired on the route's parasitics, and the changed nets routed again
+set repair_log ""
+if {$groute_repair} {
+  set core_box [$block getCoreArea]
+  set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
+  source flow/scripts/legalize_rdc_top.tcl
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $groute_setup_margin -repair_tns $groute_repair_tns -skip_last_gasp
+  repair_timing -hold -hold_margin $groute_hold_margin
+  gather_free_cells
+  detailed_placement -max_displacement $place_max_displacement
+  check_placement -verbose
+  file delete -force $reports/groute_repair_congestion.rpt
+  tee -variable repair_log [list global_route -end_incremental -allow_congestion -verbose \
+    -congestion_report_file $reports/groute_repair_congestion.rpt]
+  global_connect
+  estimate_parasitics -global_routing
+  timing_summary $summary "global route after repair, func, propagated,"
+}
 foreach mark $default_marks {
   odb::dbProperty_destroy $mark
+}
+foreach obstruction $stack_obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 # M6 and M7 share a pitch, so their resources before adjustment must agree
 if {![regexp -line {^M6\s+Horizontal\s+(\d+)} $route_log -> m6_resource]
     || ![regexp -line {^M7\s+Vertical\s+(\d+)} $route_log -> m7_resource]} {
   error "global route printed no resource table"
 }
-if {$m6_resource < 0.95 * $m7_resource} {
-  error "the router counted M6 short again: resource $m6_resource against $m7_resource on M7"
+set taken [expr {double($stack_tracks) / $track_count}]
+if {$m6_resource < 0.95 * (1 - $taken) * $m7_resource} {
+  error "the router counted M6 short again: resource $m6_resource against $m7_resource on M7,\
+    with [format %.1f [expr {100 * $taken}]]% of its tracks taken out under the stacks"
 }
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> total_overflow]} {
-  error "global route printed no congestion table"
+# Overflow per layer from the router's final table, after the repair's route if there was one
+set final_log [expr {$repair_log ne "" ? $repair_log : $route_log}]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} \
+    [lindex [regexp -inline {Final congestion report:.*} $final_log] 0] -> total_overflow]} {
+  error "global route printed no final congestion table"
 }
-# Overflow per layer from the router's final table
 set layer_overflow [dict create]
 foreach {- layer overflow} [regexp -all -inline -line {^(M\d+)\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} \
-  [lindex [regexp -inline {Final congestion report:.*} $route_log] 0]] {
+  [lindex [regexp -inline {Final congestion report:.*} $final_log] 0]] {
   dict set layer_overflow $layer $overflow
 }
 if {[dict size $layer_overflow] == 0} {
@@ -147,8 +249,9 @@ foreach net [$block getNets] {
     }
   }
 }
-set summary [open $reports/groute.txt w]
 puts $summary [format "global route %.1f minutes, overflow %d" $minutes $total_overflow]
+puts $summary [format "M6 tracks taken out under the grid's stacks: %d in %d rows (%d patches)" \
+  $stack_tracks $stack_regions $patches]
 dict for {layer overflow} $layer_overflow {
   puts $summary [format "overflow on %s %d%s" $layer $overflow \
     [expr {$layer in $groute_overflow_exempt ? " (not counted)" : ""}]]

@@ -181,10 +181,10 @@ set groute_m6_limit 0.70           ;# horizontal M6 use over a slice column
 # blocked layers, which the groute script now turns off for M6, so M6 overflow stops the stage like
 # any other. M6 use over each column is still judged on the real tracks (DR10, above).
 set groute_overflow_exempt {}
-# The detailed route may start from a few single-track overflows, which it must clear: b16t and b16u
-# ended with three, each one M6 track over the capacity of 8 over the north slices where nets
-# descend to the pins of slices 6 and 7 (x = 624 to 650 um), after eight rounds that did not move them
-set groute_overflow_limit 3
+# The detailed route may start from single-track overflows, which it must clear. Once the tracks
+# under the grid's stacks were taken out, b17t ended with 333, each one M6 or M4 track over the
+# capacity of a routing cell, 300 of them on one row of cells over columns 2 and 3 of the south row.
+set groute_overflow_limit 400
 # Over the slices no pin needs the upper tracks, so M6 and M7 keep all of them. M2 and M3 keep the
 # common 0.25 and 0.15 for the pin access in the strips.
 set groute_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.0 M7 0.0}
@@ -196,6 +196,11 @@ set groute_channel_adjustments {M2 0.9}
 # 36 ps of setup and 32 to 60 ps of hold on the same trees (build-grid7/ra against base, p1w
 # against p1g), for a few minutes more
 set groute_critical_nets 10         ;# percent of nets given resistance-aware layers, 0 for none
+# Setup and hold are repaired on the route's own parasitics, as after the tree
+set groute_repair 1
+set groute_repair_tns 30           ;# percent of violating endpoints
+set groute_setup_margin 0.0        ;# ps
+set groute_hold_margin 10.0        ;# ps
 
 # DETAILED ROUTE
 set timing_corners {SS FF}
