@@ -59,8 +59,11 @@ set pdn_strap_clearance 2.2         ;# um between straps of different pdngen pat
 set pdn_split_pitch 0.128           ;# a V5 and V6 cut on every other M6 track over the slices
 set pdn_core_split_pitch 0.256      ;# and on every fourth in the strips and channels
 set pdn_centre_split_pitch 0.256    ;# and on every fourth over the straps of a slice's centre line
-# With the centre line alone thinned, the overflow moved to the next strap out (build-grid7/g1)
-set pdn_centre_thin_pairs 1         ;# pairs either side of the centre line thinned with it
+# Every M6 patch of the stacks blocks its own track and the two beside it, so with a cut on every
+# other track no M6 wire passes under a slice strap, and the global route ended with 333 overflows
+# once it counted that (b17t). Every pair is therefore thinned like the centre line, which leaves
+# one track in four free under each strap.
+set pdn_centre_thin_pairs 5         ;# pairs either side of the centre line thinned with it
 # The plan gives no bump map, so the pads are taken as 16 um at 50 um on each net, VSS offset by
 # half a pitch in both directions
 set pdn_bump_pitch 50.0
