@@ -201,7 +201,7 @@ set groute_channel_adjustments {M2 0.9}
 set groute_critical_nets 10         ;# percent of nets given resistance-aware layers, 0 for none
 # Setup and hold are repaired on the route's own parasitics, as after the tree
 set groute_repair 1
-set groute_repair_tns 30           ;# percent of violating endpoints
+set groute_repair_tns 100          ;# percent of violating endpoints
 set groute_setup_margin 0.0        ;# ps
 set groute_hold_margin 10.0        ;# ps
 
