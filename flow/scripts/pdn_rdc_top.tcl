@@ -97,12 +97,11 @@ add_pdn_connect -grid slice -layers {M8 M9} -cut_pitch 0.114
 pdngen
 pdngen -reset
 
-# CENTRE LINE CUTS
-# The three straps on each slice's centre line stand within 7.4 um, and with a cut on every other
-# M6 track the global route overflowed on M6 over them in column 2 (build-grid7/base). pdngen takes
-# one cut pitch for a whole grid, so their V5 and V6 cuts are thinned here to one on every fourth
-# track, with the M6 patch that pdngen draws apart from each cut, and so are those of the pairs next
-# to the centre line if pdn_centre_thin_pairs asks for them.
+# THINNED CUTS
+# Each cut's M6 patch blocks its own track and the two beside it, so with a cut on every other M6
+# track no signal passes under a strap. pdngen takes one cut pitch for a whole grid, so the V5 and
+# V6 cuts of the centre line's straps, and of the pdn_centre_thin_pairs pairs on either side, are
+# thinned here to one on every fourth track, with the M6 patch that pdngen draws apart from each cut.
 set m6_grid [$block findTrackGrid [$tech findLayer M6]]
 lassign [$m6_grid getGridPatternY 0] m6_origin - m6_pitch
 set split_step [expr {round($pdn_split_pitch * $dbu / $m6_pitch)}]
@@ -150,7 +149,7 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "Centre line cuts: $thinned V5 and V6 cuts and M6 patches removed"
+puts "Thinned cuts: $thinned V5 and V6 cuts and M6 patches removed"
 
 # BUMP PINS
 # Power enters at flip-chip bumps, VDD and VSS on interleaved square arrays. Each bump's pin is

@@ -185,9 +185,11 @@ set groute_m6_limit 0.70           ;# horizontal M6 use over a slice column
 # any other. M6 use over each column is still judged on the real tracks (DR10, above).
 set groute_overflow_exempt {}
 # The detailed route may start from single-track overflows, which it must clear. Once the tracks
-# under the grid's stacks were taken out, b17t ended with 333, each one M6 or M4 track over the
-# capacity of a routing cell, 300 of them on one row of cells over columns 2 and 3 of the south row.
-set groute_overflow_limit 400
+# under the grid's stacks were taken out, the route ended with 333 with a cut on every other track
+# (b17t) and 78 with every pair thinned (b17u), each one track over the capacity of a routing cell,
+# most of them on one row of cells where the steer's flit buses cross slice 2 to slice 3. After the
+# repair's incremental route b17u kept 8.
+set groute_overflow_limit 10
 # Over the slices no pin needs the upper tracks, so M6 and M7 keep all of them. M2 and M3 keep the
 # common 0.25 and 0.15 for the pin access in the strips.
 set groute_adjustments {M2 0.25 M3 0.15 M4 0.10 M5 0.10 M6 0.0 M7 0.0}

@@ -108,7 +108,7 @@ The SDC is read again with `::clock_tree_built` set, so that port budgets count 
 
 The groute stage routes the slice after the tree with 50 congestion iterations and fails on any overflow. Clock nets are routed on M4 and M5, where their wires were estimated. The layer adjustments are set per layer in this stage (0.35 on M2 and M3, 0.05 on M4 and M5), because every cell pin is reached on M2 and M3 and the flat 0.25 of `load.tcl` left M2 the most loaded layer in the logic region and M5 a fifth used. Its report gives the overflow in each data pin channel and, on the row floorplan, in the feed gap. It does not repair timing. Hold repair on the parasitics of the global routes reroutes each buffer incrementally and showed no progress on 617 endpoints in five minutes, so the slack that it reports is the last before detailed routing.
 
-At the top the groute stage routes signals on M2 to M7 with eight rounds against overflow. It fails on more than three overflows (`groute_overflow_limit`), which the detailed route must then clear, and on M6 use over a slice column above 70% of the real tracks (DR10), which it measures from the guides. For the route every via but VIA67 is marked as a default via, because the router otherwise halves the capacity of M6 over every slice, whose abstract blocks M5. It also fails if M6 then counts under 95% of the resource of M7, which has the same pitch. The router assigns layers by resistance for the 10% most critical nets (`groute_critical_nets`), which left the overflow as it was and gained 25 to 36 ps of setup and 32 to 60 ps of hold on the same trees (r27). The stage reads the SS and FF corners and reports setup and hold at both on the guides' parasitics.
+At the top the groute stage routes signals on M2 to M7 with eight rounds against overflow. Every V5 and V6 cut of the grid's stacks carries an M6 patch 54 nm tall, which is wide metal and needs 72 nm to a wire, so no signal passes on the patch's track or the two beside it. The router counts none of these patches, so the stage puts an obstruction over each run of blocked tracks, in the west strip, across the slice columns and in the east strip, for the route alone, and removes them before the database is written. Without them the router placed 16% of its M6 guides in those rows and the detailed route ended its first pass with 19,998 M6 spacing faults (b16u, r44). After the route the stage repairs design rules, setup at every violating endpoint and hold at a 10 ps margin on the route's parasitics, legalizes, and routes the changed nets in the router's incremental mode. It fails on more overflow than `groute_overflow_limit` allows, which the detailed route must then clear, and on M6 use over a slice column above 70% of the real tracks (DR10), which it measures from the guides. For the route every via but VIA67 is marked as a default via, because the router otherwise halves the capacity of M6 over every slice, whose abstract blocks M5. It also fails if M6 then counts under 95% of the resource of M7, less the tracks taken out under the stacks. The router assigns layers by resistance for the 10% most critical nets (`groute_critical_nets`), which left the overflow as it was and gained 25 to 36 ps of setup and 32 to 60 ps of hold on the same trees (r27). The stage reads the SS and FF corners and reports setup and hold at both, before and after the repair, on the guides' parasitics.
 
 The droute stage runs check_antennas (the ASAP7 technology LEF states no antenna rules, so it finds nothing) and detailed_route up to 64 iterations. The top's stage fails on any violation that remains. The slice's passes up to `droute_markers_to_eco` (8) markers on to the eco stage, whose full route replaces every wire and whose last round must end with none. b15s's route kept 2 markers beside a data macro pin for 20 iterations, and routing their net again on the routed block made the router rework hundreds of nets (r41).
 
@@ -180,8 +180,7 @@ The top feeds each slice from its own M8 straps, placed from the slice's edges, 
 - A VDD and VSS pair of 1.4 um straps stands at each edge of the slice, where its M5 pin straps end. The outer strap overlaps the slice by 0.42 or 0.88 um, as far as the room to the core edge and the halo requires, and the other net's strap follows 1 um inside.
 - On the centre line a VDD strap is centred between two VSS straps.
 - The pairs between them are 18.5 um apart in the lower half and 17.9 um apart in the upper half, eleven pairs in all, so that a current drawn evenly over the slice never travels more than about 9 um along a pin strap.
-- Stacked vias stand only where an M8 strap crosses a pin strap of its own net. V5 and V6 are split into single cuts on every other M6 track (`-split_cuts`), so the global router counts half of the M6 tracks through each stack as free. pdngen adds a 54 nm M6 patch on each cut, which the detailed router cannot pass at the 32 nm track spacing (r23). V7 keeps its full array.
-- The three straps of the centre line stand within 7.4 um. Their cuts, and those of the pair on either side (`pdn_centre_thin_pairs`), are thinned after pdngen to one V5 and one V6 on every fourth M6 track, with the M6 patch of each removed cut, because pdngen takes one cut pitch for a whole grid. With a cut on every other track the global route overflowed on M6 over those straps in column 2 (r27).
+- Stacked vias stand only where an M8 strap crosses a pin strap of its own net. V5 and V6 are split into single cuts (`-split_cuts`), and V7 keeps its full array. pdngen adds a 54 nm M6 patch on each cut, which blocks its own M6 track and the two beside it. pdngen takes one cut pitch for a whole grid, so the slice grid is drawn with a cut on every other M6 track, and the cuts over every slice strap (`pdn_centre_thin_pairs` pairs either side of the centre line, all of them) are then thinned to one V5 and one V6 on every fourth track, with the M6 patch of each removed cut. One M6 track in four then passes under each strap. With a cut on every other track no M6 wire passed, and the global route that counted this ended with 333 overflows (b17t), against 78 with every pair thinned (b17u, r44).
 
 The strips and channels have their own M1 and M2 rails, M5 straps at 5.4 um and M8 pairs of 0.6 um every 40 um, with one pair centred in the centre channel. Their stacks take a cut on every fourth M6 track, because they carry only the top's own cells.
 
