@@ -40,8 +40,12 @@ module rdc_egress_scheduler (
   logic [1:0][7:0]        pick;
   logic [1:0][2:0]        pick_class;
   logic                   winner;           // output whose pick stands on a conflict
+  logic [7:0]             slice_full;       // socket_full one cycle later, in the east strip
   logic [7:0]             full_first;       // ls_out round that starts at the lowest full slice
   logic [1:0]             favoured;         // ls_out grants in a row after such a start
+  logic [7:0]             backlog;          // three or more rf_out responses wait
+  logic [7:0]             backlog_first;    // rf_out round that starts at the lowest such slice
+  logic [1:0]             relieved;         // rf_out grants in a row after such a start
   logic [7:0][5:0]        grant_next;
 
   logic [1:0][7:0]        slot1;
@@ -208,7 +212,22 @@ module rdc_egress_scheduler (
   // wait for room in its ls_out queue. After a grant ls_out therefore starts
   // its next round at the lowest such slice, for three grants in a row at
   // most, so that the other slices still get their turn.
-  assign full_first = ~((socket_full & (~socket_full + 8'd1)) - 8'd1);
+  // The flags are registered once more here, so that the wire from the
+  // steer's flops in the west strip runs from flop to flop. The round start
+  // sees a flag one cycle after the steer sets it.
+  assign full_first = ~((slice_full & (~slice_full + 8'd1)) - 8'd1);
+
+  // RF_OUT ROUND START
+  // After a grant rf_out starts its next round at the lowest slice with three
+  // or more responses waiting, for three grants in a row at most. The slice
+  // that ls_out favours is blocked for rf_out after each of those grants, and
+  // once its response queue is full it takes no forward, which holds up the
+  // forwards for every other slice in the in-order rf_in forward buffer.
+  for (genvar s = 0; s < 8; s++) begin : g_backlog
+    assign backlog[s] = ready_count[s][5] > 4'd2;
+  end
+
+  assign backlog_first = ~((backlog & (~backlog + 8'd1)) - 8'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -218,7 +237,10 @@ module rdc_egress_scheduler (
       winner <= 1'b0;
       rotate_mask <= '1;
       favoured <= 2'd0;
+      relieved <= 2'd0;
+      slice_full <= 8'hff;
     end else begin
+      slice_full <= socket_full;
       slice_grant <= grant_next;
       granted <= pick;
       granted_class <= pick_class;
@@ -232,13 +254,17 @@ module rdc_egress_scheduler (
           end
         end
       end
+      if (busy[0] & (full_first != 8'b0) & (favoured != 2'd3)) begin
+        rotate_mask[0] <= full_first;
+      end
       if (busy[0]) begin
-        if ((socket_full != 8'b0) && (favoured != 2'd3)) begin
-          rotate_mask[0] <= full_first;
-          favoured <= favoured + 2'd1;
-        end else begin
-          favoured <= 2'd0;
-        end
+        favoured <= ((full_first != 8'b0) && (favoured != 2'd3)) ? favoured + 2'd1 : 2'd0;
+      end
+      if (busy[1] & (backlog != 8'b0) & (relieved != 2'd3)) begin
+        rotate_mask[1] <= backlog_first;
+      end
+      if (busy[1]) begin
+        relieved <= ((backlog != 8'b0) && (relieved != 2'd3)) ? relieved + 2'd1 : 2'd0;
       end
     end
   end
