@@ -137,21 +137,25 @@ checks-selftest:
 # Bench cases that the block is known to fail, built with the sign-off bench's Verilator options.
 # The clock gate comes from a behavioural model in tb, since the kit's cell model is made by sign-off.
 KNOWN_MISSES_BUILD ?= build/known_misses
-# Workload seeds whose rf_out moves 998 flits in one window, below the 999 that 998.6 rounds to
-# (the bench's own seed gives 1,000 in every window)
-KNOWN_MISS_WORKLOAD_SEEDS ?= 68 92 211 415
+# Workload seeds whose throughput falls below the 999 flits a window that 998.6 rounds to
+KNOWN_MISS_WORKLOAD_SEEDS ?=
 VERILATOR ?= verilator
 known_misses_files = $(shell $(CHECKS_PYTHON) -c "import json; d = json.load(open('designs/rdc_top.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
-.PHONY: known-misses
-known-misses:
-	@mkdir -p $(KNOWN_MISSES_BUILD)
+# $(1) build folder, $(2) target name for the messages
+define bench_build
+	@mkdir -p $(1)
 	@$(VERILATOR) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(KNOWN_MISSES_BUILD)/obj --cc --main --exe \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(1)/obj --cc --main --exe \
 	  --prefix Vbench --top-module rdc_tb -o bench --x-initial unique --x-assign unique --output-groups 3 \
 	  --output-split-cfuncs 1000 -j $(THREADS) --build -MAKEFLAGS -j$(THREADS) -Itb -Irtl -I. \
-	  tb/rdc_icg_model.sv sim/*.v $(known_misses_files) > $(KNOWN_MISSES_BUILD)/build.log 2>&1 \
-	  || { tail -n 20 $(KNOWN_MISSES_BUILD)/build.log; echo "known-misses: bench build failed"; exit 1; }
+	  tb/rdc_icg_model.sv sim/*.v $(known_misses_files) > $(1)/build.log 2>&1 \
+	  || { tail -n 20 $(1)/build.log; echo "$(2): bench build failed"; exit 1; }
+endef
+
+.PHONY: known-misses workload-seeds
+known-misses:
+	$(call bench_build,$(KNOWN_MISSES_BUILD),known-misses)
 	@timeout 600 $(KNOWN_MISSES_BUILD)/obj/bench +test=known_misses +period_ns=1.136 \
 	  > $(KNOWN_MISSES_BUILD)/run.log 2>&1; status=$$?; \
 	failed=0; \
@@ -171,3 +175,29 @@ known-misses:
 	done; \
 	[ $$failed -eq 0 ] || exit 1; \
 	echo "known-misses: PASS, no known miss shows"
+
+# WORKLOAD SEEDS
+# The workload with other orders of socket hits, one run a seed with its log, and the lowest
+# window of each output over all of them. Outside CI: 640 seeds take about eight minutes at six
+# runs at a time.
+WORKLOAD_SEEDS_BUILD ?= build/workload_seeds
+WORKLOAD_FIRST_SEED ?= 1
+WORKLOAD_LAST_SEED ?= 640
+WORKLOAD_SEED_JOBS ?= $(THREADS)
+
+workload-seeds:
+	$(call bench_build,$(WORKLOAD_SEEDS_BUILD),workload-seeds)
+	@mkdir -p $(WORKLOAD_SEEDS_BUILD)/logs
+	@seq $(WORKLOAD_FIRST_SEED) $(WORKLOAD_LAST_SEED) | xargs -P $(WORKLOAD_SEED_JOBS) -I{} sh -c \
+	  'timeout 600 $(WORKLOAD_SEEDS_BUILD)/obj/bench +test=workload +workload_seed={} +period_ns=1.136 \
+	    > $(WORKLOAD_SEEDS_BUILD)/logs/workload_{}.log 2>&1'
+	@cd $(WORKLOAD_SEEDS_BUILD)/logs; failed=""; windows=""; \
+	for seed in $$(seq $(WORKLOAD_FIRST_SEED) $(WORKLOAD_LAST_SEED)); do \
+	  grep -q '^BENCH PASS' workload_$$seed.log || failed="$$failed $$seed"; \
+	  windows="$$windows$$(sed -n 's/.*window [0-9]*: ls_out \([0-9]*\) flits, rf_out \([0-9]*\) flits/\1 \2/p' workload_$$seed.log)"$$'\n'; \
+	done; \
+	windows=$$(echo "$$windows" | grep .); \
+	echo "workload-seeds: lowest window $$(echo "$$windows" | sort -n -k1 | head -n 1 | cut -d' ' -f1) flits on ls_out," \
+	  "$$(echo "$$windows" | sort -n -k2 | head -n 1 | cut -d' ' -f2) on rf_out"; \
+	if [ -n "$$failed" ]; then echo "workload-seeds: FAIL at seeds$$failed"; exit 1; fi; \
+	echo "workload-seeds: PASS, seeds $(WORKLOAD_FIRST_SEED) to $(WORKLOAD_LAST_SEED)"

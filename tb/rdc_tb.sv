@@ -422,15 +422,35 @@ module rdc_tb;
   // Reads that hit lines shared here keep ls_out busy, and FwdGetM for lines
   // held here in M keep rf_out busy. Each read picks one of 128 lines at
   // random, so the hits fall on the slices by the address hash and not in turn.
-  localparam int WORKLOAD_SEED = 5;         // order of the hits, +workload_seed=N for another
+  // After the bench's own order the run takes orders 415 and 68, each from a
+  // clk reset, where rf_out fell to 998 flits in a window before the rf_out
+  // round start (r43). Orders 92 and 211 fell short too, but are left to make
+  // workload-seeds, since they would take the run past the bench's time
+  // budget and its watchdog.
+  localparam int WORKLOAD_SEED = 5;         // order of the hits, +workload_seed=N for that order alone
+  localparam int WORKLOAD_SHORT_SEEDS[2] = '{415, 68};
   localparam int WORKLOAD_WINDOWS = 6;
   localparam int WORKLOAD_WINDOW = 1000;
   localparam int WORKLOAD_FLOOR = 999;      // flits a window, 998.6 rounded up
 
   task automatic test_workload();
+    int seed;
+    if ($value$plusargs("workload_seed=%d", seed)) begin
+      workload_order(seed, 1);
+    end else begin
+      workload_order(WORKLOAD_SEED, 1);
+      foreach (WORKLOAD_SHORT_SEEDS[i]) begin
+        clk_reset(16);
+        wait_link_up();
+        set_node(4'd5);
+        workload_order(WORKLOAD_SHORT_SEEDS[i], 0);
+      end
+    end
+  endtask
+
+  task automatic workload_order(int seed, bit first);
     line_t hits[$];
     line_t owned[$];
-    int seed;
     int settle;
     int short_windows;
     longint unsigned ls_start, rf_start, ls_total, rf_total;
@@ -444,10 +464,9 @@ module rdc_tb;
 
     // Six windows of FwdGetM need about 3,200 lines in M, warmed in parts to bound each wait.
     warm_shared(hits, 0, "workload warm-up of shared lines");
-    for (int first = 0; first < owned.size(); first += 660)
-      warm_modified(owned[first : first + 659], "workload warm-up of modified lines");
+    for (int part = 0; part < owned.size(); part += 660)
+      warm_modified(owned[part : part + 659], "workload warm-up of modified lines");
 
-    if (!$value$plusargs("workload_seed=%d", seed)) seed = WORKLOAD_SEED;
     void'($urandom(seed));
     hit_next = 0;
     owned_next = 0;
@@ -480,25 +499,31 @@ module rdc_tb;
     rf_total = rf_rx.total_flits - rf_start;
     if (owned_next >= owned.size()) tb_fail("workload: forward lines ran out before the last window closed");
     feeding = 0;
-    figure = 1000.0 * real'(ls_total < rf_total ? ls_total : rf_total) / real'(WORKLOAD_WINDOWS * WORKLOAD_WINDOW);
-    $display("workload: ls_out %0d flits, rf_out %0d flits in %0d cycles", ls_total, rf_total, WORKLOAD_WINDOWS * WORKLOAD_WINDOW);
-    $display("FIGURE out_beats_per_kcycle %0.1f", figure);
+    $display("workload seed %0d: ls_out %0d flits, rf_out %0d flits in %0d cycles", seed, ls_total, rf_total,
+             WORKLOAD_WINDOWS * WORKLOAD_WINDOW);
+    if (first) begin
+      figure = 1000.0 * real'(ls_total < rf_total ? ls_total : rf_total) / real'(WORKLOAD_WINDOWS * WORKLOAD_WINDOW);
+      $display("FIGURE out_beats_per_kcycle %0.1f", figure);
+    end
 
     short_windows = 0;
     for (int w = 0; w < WORKLOAD_WINDOWS; w++) begin
-      tb_note($sformatf("workload window %0d: ls_out %0d flits, rf_out %0d flits", w, ls_flits[w], rf_flits[w]));
+      tb_note($sformatf("workload seed %0d window %0d: ls_out %0d flits, rf_out %0d flits", seed, w, ls_flits[w], rf_flits[w]));
       if (ls_flits[w] < WORKLOAD_FLOOR || rf_flits[w] < WORKLOAD_FLOOR) begin
-        $display("BENCH FAIL workload: window %0d moved %0d flits on ls_out and %0d on rf_out in %0d cycles, below %0d",
-                 w, ls_flits[w], rf_flits[w], WORKLOAD_WINDOW, WORKLOAD_FLOOR);
+        $display("BENCH FAIL workload seed %0d: window %0d moved %0d flits on ls_out and %0d on rf_out in %0d cycles, below %0d",
+                 seed, w, ls_flits[w], rf_flits[w], WORKLOAD_WINDOW, WORKLOAD_FLOOR);
         short_windows++;
       end
     end
-    if (short_windows > 0) tb_fail($sformatf("workload: %0d of %0d windows below %0d flits", short_windows, WORKLOAD_WINDOWS, WORKLOAD_FLOOR));
+    if (short_windows > 0)
+      tb_fail($sformatf("workload seed %0d: %0d of %0d windows below %0d flits", seed, short_windows, WORKLOAD_WINDOWS, WORKLOAD_FLOOR));
     wait_idle(8000, "workload measurement");
 
     // Every other message kind, so that the run's activity covers the whole protocol.
-    random_phase(1500, 1);
-    drain("workload mixed phase");
+    if (first) begin
+      random_phase(1500, 1);
+      drain("workload mixed phase");
+    end
   endtask
 
   // ONE SLICE
