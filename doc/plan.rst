@@ -631,8 +631,17 @@ Top
 - A slice with no free socket request slot holds up ls_in, and its hits wait
   for room in its ls_out queue. After an ls_out grant, the next ls_out round
   therefore starts at the lowest such slice, for three grants in a row at
-  most. A slice still gets only one grant per grant slot, on one output,
-  because it sends one flit a cycle on its single output bus.
+  most. The egress scheduler reads the steer's socket-full flags through a
+  copy registered in the east strip, one cycle after the steer sets them, so
+  that no logic stands on the wire across the die. A slice still gets only
+  one grant per grant slot, on one output, because it sends one flit a cycle
+  on its single output bus.
+- After an rf_out grant, the next rf_out round starts at the lowest slice
+  with three or more responses waiting, for three grants in a row at most.
+  The slice that ls_out favours is blocked for rf_out in the cycle after each
+  of those grants. A slice whose response queue is full takes no forward, and
+  its forward at the head of the in-order rf_in forward buffer then holds up
+  the forwards for every other slice.
 - The 8-to-1 selects take the granted slice's output register into the east
   port register three cycles after the grant.
 - The register block keeps the registers of the interface note in the clk

@@ -247,6 +247,14 @@ passed in about 20 minutes at the lowest priority beside the top's detailed
 route and the slice's ECO sign-off, and ci-s16b the same on d516b8b, which
 passed in 19 minutes alone.
 
+h-rtl17 (r43) is the build folder of the egress scheduler change: its
+synthesis (rdc_top), the sign-off runs h-rtl17-bench, h-rtl17-bench-slice,
+coverage_rdc_top and mutants_rdc_top under signoff/, and h-rtl17-bench-main,
+sign-off's bench with the new workload test on a copy of 1a1db89's RTL.
+h-rtl17-seeds is ``make workload-seeds`` on the change, h-rtl17-seeds-main
+the same 640 seeds on 1a1db89, and the h-rtl17-trial folders the seed runs
+of the mends that were tried and not kept.
+
 One row per layout run that decided something. WNS, TNS and hold are at SS in mode
 func with ideal clocks before the clock tree, in ps; area is the standard-cell
 area in um2. From the clock tree on, clocks are propagated and hold is given at
@@ -1410,3 +1418,13 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -
      - -
      - r42
+   * - h-rtl17
+     - rdc_top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4,863
+     - r43

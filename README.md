@@ -38,9 +38,13 @@ deadlocks between two nodes of this design on the writeback buffer and on the
 egress staging register, a memory Data that no forward asked for being
 relayed, and a throughput shortfall when socket hits fall on the slices by
 address. Each has a test in the bench that fails on the RTL before the mends
-(831de5d) and passes now. The third egress staging register and the slice's
-reset stage take the slice from 6,387 to 7,464 flops, so the slice has 20
-scan chains instead of 16, and the top 188 scan ports instead of 156.
+(831de5d) and passes now. A sixth, rf_out falling to 998 flits in a window
+at some orders of the workload's hits, is mended in the egress scheduler,
+which now also reads the socket-full flags from a copy of its own in the
+east strip. Its test fails on 1a1db89 and passes now (r43). The third
+egress staging register and the slice's reset stage take the slice from
+6,387 to 7,464 flops, so the slice has 20 scan chains instead of 16, and the
+top 188 scan ports instead of 156.
 
 Every corner's parasitics now come from one extraction with the kit's rules
 unscaled, as sign-off extracts, in the final stage, the views, the hand-off,
@@ -61,14 +65,14 @@ the macros have a typical view only and carry a 10% derate.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput, each output | 29.4 GB/s at 0.92 GHz (998.6 flits per 1,000 cycles) | 1,000 flits in each of six windows of 1,000 cycles on ls_out and rf_out at the bench's seed, with socket hits spread over the slices by address; **missed** at seeds 68, 92, 211 and 415 of 640, where rf_out moves 998 in one window | ci-s13b, test=workload; known16, r42 |
-| Hit latency, west port register to east port register | at most 11 cycles | 11 | ci-s13b, test=one_slice |
-| One slice's beat rate | 1,000 beats per 1,000 cycles (a request every other cycle) | 1,000 | ci-s13b, test=one_slice |
-| Bench, 12 runs | all pass | 16 of 16 items on rdc_top, 15 of 15 on rdc_slice | ci-s16a |
-| Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | ci-s16a |
-| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock and the directory way of an ending eviction | ci-s16a, r40 |
+| Throughput, each output | 29.4 GB/s at 0.92 GHz (998.6 flits per 1,000 cycles) | 1,000 flits in each of six windows of 1,000 cycles on ls_out and rf_out at the bench's seed and at seeds 415 and 68, with socket hits spread over the slices by address. At every seed from 1 to 640 each window holds 1,000 flits on ls_out and at least 999 on rf_out (999 once, at seed 70) | h-rtl17, test=workload; h-rtl17-seeds, r43 |
+| Hit latency, west port register to east port register | at most 11 cycles | 11 | h-rtl17, test=one_slice |
+| One slice's beat rate | 1,000 beats per 1,000 cycles (a request every other cycle) | 1,000 | h-rtl17, test=one_slice |
+| Bench, 12 runs | all pass | 16 of 16 items on rdc_top, 15 of 15 on rdc_slice | h-rtl17 |
+| Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | h-rtl17 |
+| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock and the directory way of an ending eviction | h-rtl17, r40 |
 | Slice cells | 52,000 ceiling | 39,707 after synthesis, 48,531 instances placed with buffers | b15s, r41 |
-| Top own cells | 32,000 ceiling | 31,984 cells | b16u, r42 |
+| Top own cells | 32,000 ceiling | 31,828 cells | h-rtl17, r43 |
 | Slice flops | at most 8,000 (20 chains of 400) | 7,464 on 20 chains of 373 and 374 | b14s, r40 |
 | Top scan chains | own chains plus the 160 slice chains, each shifted through | 188 ports in the RTL and the synthesized top, not placed or shifted yet; 156 chains all shifted through with 16 a slice (earlier RTL) | scan_top_s4t, r19 |
 | Slice outline | at most 34,600 um2, aspect at most 1.5 | die 186.84 x 184.95 um (34,556 um2), core 185.76 x 183.87 um, aspect 1.01 | b15s, slice15, r41 |
@@ -82,7 +86,7 @@ the macros have a typical view only and carry a 10% derate.
 | Slice static IR drop | at most 1.0% | 0.88% (5.5 mV) by sign-off's check, with ideal supplies on the M5 pins | b15s, slice15, r41 |
 | Slice power | no limit | 56.7 mW on test=workload | b15s, slice15, r41 |
 | SLVT share | at most 32% per level | 0.22% in the slice after the eco_vt stage | b15s, r41 |
-| Top setup, SS, 1.136 ns | met | against the routed slice's views: -99.2 ps at placement, -207.3 ps after the tree (socket_full across the die) and -182.4 ps on the global route (TNS -90.8 ns, hold -8.8 ps at SS and -1.0 ps at FF), worst from the egress select into rf_out_flit | b16u, r42 |
+| Top setup, SS, 1.136 ns | met | against the routed slice's views: -99.2 ps at placement, -207.3 ps after the tree (socket_full across the die, a path that the RTL of r43 no longer has) and -182.4 ps on the global route (TNS -90.8 ns, hold -8.8 ps at SS and -1.0 ps at FF), worst from the egress select into rf_out_flit | b16u, r42 |
 | Top global route | no overflow | 3 single-track overflows on M6 near (635, 272) and (650, 290) um, over the north slices at the pins of slices 6 and 7 | b16u, r42 |
 | Top detailed route, sign-off | no violation, SIGNOFF PASS | not routed on the mended RTL: b16u's route at 12 threads ended its first iteration with 60,358 markers after about 55 minutes and stood at 49,221 at 40% of the second (25.2 GB) when it was stopped, at a rate that would not have ended in the hours left for the run; one router round only, FAIL (earlier RTL) | b16u, r42; build-s4t, r19; top_full, r21 |
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
@@ -107,6 +111,7 @@ tb/formal/ (run by hand), and Rumur for `make model`, which
 | `make check` | the CI test: lock, design and bench on both levels, coverage, mutants, the slice through placement with its checks, sign-off's early check on both levels, and the checks' self-tests |
 | `make bench`, `make coverage`, `make mutants` | those sign-off checks alone |
 | `make known-misses` | the bench's known misses, which fail until they are mended (outside CI) |
+| `make workload-seeds` | the workload at seeds 1 to 640, one run each with its log, and the lowest window of each output (outside CI) |
 | `make place-slice`, `make place-top` | the flow to placement (stage by stage: synth, floorplan, pdn, scan, place) |
 | `make cts-slice`, `groute-slice`, `route-slice`, `eco-slice` | the slice's clock tree, global route (with its congestion report), detailed route and post-route repair; `make final-slice` then runs the eco_vt stage, Vt swaps on the routed database for what the repair's route left |
 | `make final-slice` | the routed slice with fill, netlist, SPEF for each corner and GDS, as sign-off reads them |
@@ -134,14 +139,13 @@ short:
 - **Slice mutants.** The slice's own draw, which CI does not run, catches 26
   of 30 and 19 of 20 (slice15e). Survivors 1, 3 and 8 are argued to change
   no output, without a proof, and control mutant 101 has no test.
-- **Throughput at other seeds.** rf_out moves 998 flits in one window at
-  four of 640 workload seeds (known16, r42).
 - **Top.** Against the routed slice's views the top misses setup by
   182.4 ps on its global route, with 3 single-track overflows (b16u, r42).
   The worst paths cross the die: the socket-full flags into the ls_out round
-  start, slice 0's flits into the east port registers, the steer registers
-  into slice 7, the grants into slice 4, and on the global route the egress
-  select's fan-out. The top has no repair after its global route. Its
+  start (registered in the east strip since r43, not laid out yet), slice
+  0's flits into the east port registers, the steer registers into slice 7,
+  the grants into slice 4, and on the global route the egress select's
+  fan-out. The top has no repair after its global route. Its
   detailed route ended its first iteration with 60,358 markers and was
   stopped in the second, at a rate that would not have ended in time, so
   sign-off has not read its IR drop, port skew or routing on the mended RTL.
@@ -203,20 +207,41 @@ checks in every bench run, and the gate's superset rests on the input
 queue reading a flit only with its valid (proof
 tb/formal/rdc_flit_valid_check.sby, run by hand).
 
+The egress scheduler was then changed for a failing test, the workload at
+other orders of its hits, and for the top's timing after its clock tree
+(r43):
+
+- it registers the steer's socket-full flags once more in the east strip,
+  and the ls_out round start reads that copy, one cycle after the steer sets
+  a flag, so that the wire across the die runs from flop to flop;
+- after an rf_out grant the next rf_out round starts at the lowest slice
+  with three or more responses waiting, for three grants in a row at most.
+
+Without the second rule the slice that ls_out favours could be passed over
+by rf_out round after round, since each ls_out grant blocks it for a cycle.
+Its response queue then filled, it took no forward, and its forward at the
+head of the in-order rf_in forward buffer held back the forwards for every
+other slice until rf_out ran dry. The workload test takes the orders 415 and
+68, where rf_out fell to 998 flits in a window, after its own.
+
 ## Known weaknesses
 
-- The bench's known misses (`make known-misses`). A Done that arrives while
+- The bench's known miss (`make known-misses`). A Done that arrives while
   the relayed Data still waits in the block is accepted, since the home does
-  not track whether a queued message has left. The workload at seeds 68, 92,
-  211 and 415 moves 998 flits on rf_out in one window of 1,000 cycles, below
-  the 999 that the throughput target rounds to, while the bench's own seed
-  gives 1,000 in every window (known16, r42).
-- The socket-full flags cross the die from the steer's registers in the west
-  strip into the ls_out round start in the east strip, the worst path after
-  the top's clock tree (-207.3 ps, b16u). A copy registered in the east strip
-  (r42) removes that path, but seeing the flags a cycle late took rf_out to
-  993 flits in a window and failed 13 of 640 workload seeds against 4, so it
-  is not in the RTL.
+  not track whether a queued message has left. The list of workload seeds
+  that miss is empty (h-rtl17-seeds, r43).
+- Orders 92 and 211, which fell to 998 flits on rf_out like 415 and 68, run
+  only in `make workload-seeds`, outside CI, since two more orders would take
+  the workload run past the bench's time budget and its watchdog.
+- The ls_out round start sees a socket-full flag one cycle after the steer
+  sets it (r43). The top has not been laid out on that RTL, so the slack
+  gained after the clock tree is not measured.
+- The rf_in forward and response buffers are still in order, so a forward for
+  a slice that takes none holds back the forwards for every other slice. The
+  rf_out round start keeps a slice's response queue from filling in the
+  workload, but the head-of-line case itself remains. The response buffer
+  carried no traffic in the workload's windows, so its own case was not
+  exercised.
 - The message model checks the home table rule with two entries and the
   margins scaled down, not at 16, and it passes with only the oldest ready
   replay tried, so it does not show that the turns are needed.
@@ -229,10 +254,12 @@ tb/formal/rdc_flit_valid_check.sby, run by hand).
 - A slice with no free socket request slot still holds its own requests in
   its link's four-slot request buffer. Requests for other slices pass them,
   and ls_out starts its round at such a slice for up to three grants in a row.
-  That rule is fair to the other slices by argument only, and when several
-  slices are full the lowest-numbered is served first.
-- The top's own logic synthesizes to 31,984 cells, 16 under its ceiling of
-  32,000, and equal logic written in other ways gave up to 32,538.
+  rf_out likewise starts its round at a slice with three or more responses
+  waiting. Both rules are fair to the other slices by argument only, and
+  when several slices qualify the lowest-numbered is served first.
+- The top's own logic synthesizes to 31,828 cells, 172 under its ceiling of
+  32,000. Equal forms of the egress scheduler of r43 gave 31,828 to 32,447,
+  so any rewrite of that logic can take up the margin.
 - Each slice queue holds at most one data message, which rests on the top's
   credit rule. A simulation assertion in the queue guards it.
 - The egress scheduler's tie-break between two outputs is fair by argument
