@@ -133,10 +133,10 @@ Mend
 After an rf_out grant the next rf_out round starts at the lowest slice with
 three or more responses waiting, for three grants in a row at most, as the
 ls_out round start does for a socket-full slice (0ff0b40). With it, the
-ls_out round start can see the flags one cycle late: the egress scheduler
-registers them in slice_full, under u_egress_scheduler, so that the existing
-east strip fence takes the flops and the wire across the die runs from flop
-to flop. An exact copy loaded from the next state of socket_full was not
+ls_out round start can see the flags one cycle late, so the egress scheduler
+registers them in slice_full, under u_egress_scheduler. The existing east
+strip fence takes those flops, and the wire across the die runs from flop to
+flop. An exact copy loaded from the next state of socket_full was not
 taken, since that state follows the steer's credit take, the last step of the
 steer decision, and would have put the decision on the wire.
 
@@ -220,10 +220,24 @@ synthesis netlist passes lock, exceptions, constrained and sdc with 7
 exceptions and 244 excepted endpoints, as before, without the slice's
 Liberty, so the paths to and from the slices were not judged there.
 ``make known-misses`` with the empty seed list runs no workload and still
-shows the Done that arrives before the relayed Data. The top synthesizes to 31,828 cells and 9,096
-flops, against 31,984 and 9,086 on 1a1db89. Equal forms of the new logic
-gave 31,828 to 32,447 cells, so the count says more about how abc maps a
-form than about the logic added, which is ten flops and a few dozen gates.
+shows the Done that arrives before the relayed Data.
+
+The top synthesizes to 31,828 cells and 9,096 flops, against 31,984 and
+9,086 on 1a1db89. Equal forms of the new logic gave 31,828 to 32,447 cells,
+so the count says more about how abc maps a form than about the logic
+added, which is ten flops and a few dozen gates.
+
+The workload run now takes about 12 s instead of 4.5 s, and sign-off read
+38.3 s for all runs of the top's bench beside another sign-off run, close to
+the bench's budget of 40 s. Its length, which sign-off records as
+bench_cycles, rose from 31,715 to 89,462 cycles, so the bench figures of
+both levels were recorded again in the table of sign-off figures
+(h-rtl17-record-slice and h-rtl17-record-top). The power check of each
+configuration now names the workload with +workload_seed=5, which takes the
+bench's own order alone. That run matches the workload run before c6238ac
+cycle for cycle (31,847 cycles in both, built as known-misses builds the
+bench), so power and IR drop keep the activity that their figures rest on.
+No power or IR check was run here.
 
 Not checked
 -----------

@@ -1,5 +1,5 @@
 name,figure,value
-rdc_slice,bench_cycles,31891
+rdc_slice,bench_cycles,89462
 rdc_slice,bench_hit_latency_cycles,11
 rdc_slice,bench_out_beats_per_kcycle,1000
 rdc_slice,bench_slice_beats_per_kcycle,1000
@@ -31,7 +31,7 @@ rdc_slice_eco,setup_slack_ns,0.004505
 rdc_slice_eco,synth_cells,39693
 rdc_slice_eco,timed_endpoints,33722
 rdc_slice_eco,wire_length_um,586162
-rdc_top,bench_cycles,11090
+rdc_top,bench_cycles,89462
 rdc_top,bench_hit_latency_cycles,11
 rdc_top,bench_out_beats_per_kcycle,1000
 rdc_top,bench_slice_beats_per_kcycle,1000

@@ -2,6 +2,11 @@ include = "signoff/rdc_slice.limits.toml"
 design = "designs/rdc_slice.json"
 patience = 4
 
+# The workload run takes two more orders of the hits after a clk reset each, and power reads the
+# bench's own order alone, as before those orders were added
+[power]
+workload = "test=workload +workload_seed=5"
+
 [files]
 synth = "build/rdc_slice/synth.v"
 odb = "build/rdc_slice/final.odb"

@@ -8,9 +8,10 @@ patience = 4
 frozen_slice = "build/rdc_slice/final.odb"
 
 # The equivalence and RTL checks compare the ECO netlist with the frozen synthesis and RTL
-# The workload runs at the ECO's period, so that its power and IR drop are those at 0.92 GHz
+# The workload runs at the ECO's period, so that its power and IR drop are those at 0.92 GHz, and
+# in the bench's own order alone
 [power]
-workload = "test=workload +period_ns=1.086"
+workload = "test=workload +workload_seed=5 +period_ns=1.086"
 
 [files]
 synth = "build/rdc_slice/synth.v"
