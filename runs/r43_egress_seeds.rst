@@ -232,7 +232,7 @@ The workload run now takes about 12 s instead of 4.5 s, and sign-off read
 the bench's budget of 40 s. Its length, which sign-off records as
 bench_cycles, rose from 31,715 to 89,462 cycles, so the bench figures of
 both levels were recorded again in the table of sign-off figures
-(h-rtl17-record-slice and h-rtl17-record-top). The power check of each
+(h-rtl17-record-slice, h-rtl17-record-slice-eco and h-rtl17-record-top). The power check of each
 configuration now names the workload with +workload_seed=5, which takes the
 bench's own order alone. That run matches the workload run before c6238ac
 cycle for cycle (31,847 cycles in both, built as known-misses builds the

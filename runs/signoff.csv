@@ -15,7 +15,7 @@ rdc_slice,setup_slack_ns,0.012095
 rdc_slice,synth_cells,39693
 rdc_slice,timed_endpoints,33722
 rdc_slice,wire_length_um,586218
-rdc_slice_eco,bench_cycles,31891
+rdc_slice_eco,bench_cycles,89462
 rdc_slice_eco,bench_hit_latency_cycles,11
 rdc_slice_eco,bench_out_beats_per_kcycle,1000
 rdc_slice_eco,bench_slice_beats_per_kcycle,1000
