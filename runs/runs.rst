@@ -249,8 +249,10 @@ passed in 19 minutes alone.
 
 h-rtl17 (r43) is the build folder of the egress scheduler change: its
 synthesis (rdc_top), the sign-off runs h-rtl17-bench, h-rtl17-bench-slice,
-coverage_rdc_top and mutants_rdc_top under signoff/, and h-rtl17-bench-main,
-sign-off's bench with the new workload test on a copy of 1a1db89's RTL.
+coverage_rdc_top, mutants_rdc_top and h-rtl17-early under signoff/, the
+benches with --record h-rtl17-record-slice, h-rtl17-record-slice-eco and
+h-rtl17-record-top, and h-rtl17-bench-main, sign-off's bench with the new
+workload test on a copy of 1a1db89's RTL.
 h-rtl17-seeds is ``make workload-seeds`` on the change, h-rtl17-seeds-main
 the same 640 seeds on 1a1db89, and the h-rtl17-trial folders the seed runs
 of the mends that were tried and not kept.
