@@ -408,8 +408,9 @@ straps.
      - 0.12 um wide at a 5.4 um pitch, 35 of each net
      - VSS from x = 0.78, VDD from x = 0.972
 
-M8 joins M9 with a cut pitch of 0.114 um, and the stacks from M8 to M5 have a
-cut pitch of 0.078 um on V6.
+M8 joins M9 with a cut pitch of 0.114 um. The stacks from M8 to M5 have full
+V7 arrays and single V5 and V6 cuts on every fourth M6 track (0.256 um), so
+that one M6 track in four passes under each strap.
 
 No bump map exists yet. The specification models each flip-chip bump as feed
 points on the M9 straps under its pad, but the top's sign-off configuration

@@ -257,6 +257,16 @@ h-rtl17-seeds is ``make workload-seeds`` on the change, h-rtl17-seeds-main
 the same 640 seeds on 1a1db89, and the h-rtl17-trial folders the seed runs
 of the mends that were tried and not kept.
 
+b17t, b17u and b17v (r44) are the top on b15e's final slice views. b17t is
+b16u's tree routed again with the grid's M6 patches taken out of the global
+route's capacity and the repair after it, b17u the same flow from the pdn stage
+on with the cuts under every slice strap thinned, and b17v that flow from
+synthesis on the RTL of r43. b17u's detailed route ran at 10 threads. diag17
+holds the scratch scripts that measured the patches, the guides in their rows,
+the nets of the overflow and the strips' cell density. ci-s17a is the whole
+CI on a fresh clone of dfdce11, which passed in 19 minutes at the lowest
+priority beside b17u's detailed route and b17v.
+
 One row per layout run that decided something. WNS, TNS and hold are at SS in mode
 func with ideal clocks before the clock tree, in ps; area is the standard-cell
 area in um2. From the clock tree on, clocks are propagated and hold is given at
@@ -1430,3 +1440,43 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -
      - 4,863
      - r43
+   * - b17t
+     - rdc_top
+     - global route
+     - -39.9
+     - -286
+     - +10.0
+     - 329
+     - -
+     - -
+     - r44
+   * - b17u
+     - rdc_top
+     - global route
+     - -11.4
+     - -33
+     - +9.7
+     - 8
+     - -
+     - -
+     - r44
+   * - b17v
+     - rdc_top
+     - clock tree
+     - -171.2
+     - -47,177
+     - -44.9 (FF)
+     - -
+     - -
+     - -
+     - r44
+   * - b17v
+     - rdc_top
+     - global route
+     - -84.1
+     - -976
+     - +8.9
+     - 10
+     - -
+     - -
+     - r44

@@ -28,9 +28,13 @@ on the final stage's extraction, IR drop 0.88%, with lvs, drc, routing and
 electrical clean. The slice's 0.92 GHz timing ECO, run on that database,
 reads **SIGNOFF PASS** in its own configuration (slice_eco16d, r42): setup
 +4.5 ps at SS and hold +2.9 ps at FF at 1,086 ps, 2.20% of the cells
-changed and 2.21% SLVT. The top misses setup by 182.4 ps on its global
-route against the routed slice's views, with 3 overflows, and has not been
-routed on the mended RTL (b16u, r42).
+changed and 2.21% SLVT. The top is not routed. Its global route now counts
+the tracks that the grid's via stacks block, and repairs setup and hold on
+its own parasitics: against the routed slice's views it misses setup by
+11.4 ps with 8 overflows on the RTL before r43 (b17u), and by 84.1 ps with 10
+overflows on the present RTL (b17v). b17u's detailed route fell from 37,467
+markers after its first iteration to ROUTE_LAST, most of them in the east
+strip's egress block, and had not ended when this was written (r44).
 
 The RTL carries mends for five faults found after the frozen layout: a
 home table that could fill with queued requests and hang, two
@@ -86,12 +90,12 @@ the macros have a typical view only and carry a 10% derate.
 | Slice static IR drop | at most 1.0% | 0.88% (5.5 mV) by sign-off's check, with ideal supplies on the M5 pins | b15s, slice15, r41 |
 | Slice power | no limit | 56.7 mW on test=workload | b15s, slice15, r41 |
 | SLVT share | at most 32% per level | 0.22% in the slice after the eco_vt stage | b15s, r41 |
-| Top setup, SS, 1.136 ns | met | against the routed slice's views: -99.2 ps at placement, -207.3 ps after the tree (socket_full across the die, a path that the RTL of r43 no longer has) and -182.4 ps on the global route (TNS -90.8 ns, hold -8.8 ps at SS and -1.0 ps at FF), worst from the egress select into rf_out_flit | b16u, r42 |
-| Top global route | no overflow | 3 single-track overflows on M6 near (635, 272) and (650, 290) um, over the north slices at the pins of slices 6 and 7 | b16u, r42 |
-| Top detailed route, sign-off | no violation, SIGNOFF PASS | not routed on the mended RTL: b16u's route at 12 threads ended its first iteration with 60,358 markers after about 55 minutes and stood at 49,221 at 40% of the second (25.2 GB) when it was stopped, at a rate that would not have ended in the hours left for the run; one router round only, FAIL (earlier RTL) | b16u, r42; build-s4t, r19; top_full, r21 |
+| Top setup, SS, 1.136 ns | met | against the routed slice's views, on the global route after its repair: -84.1 ps (TNS -0.98 ns, hold +13.7 ps at SS and +8.9 ps at FF), worst from slice_ls_flit[280] into u_slice7, after -171.2 ps after the tree; -11.4 ps on the RTL before r43 (TNS -0.03 ns, b17u) | b17v, b17u, r44 |
+| Top global route | no overflow | 10 single-track overflows on M6 after the repair's route (8 on b17u), with the tracks under the grid's via stacks taken out of the router's capacity | b17v, b17u, r44 |
+| Top detailed route, sign-off | no violation, SIGNOFF PASS | not routed: b17u's route (RTL before r43) fell from 37,467 markers after its first iteration to ROUTE_LAST, most of them in the egress block of the east strip; one router round only, FAIL (earlier RTL) | b17u, r44; build-s4t, r19; top_full, r21 |
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
 | Top port skew | at most 56.8 ps at the port registers | 26.9, 15.7 and 11.7 ps at SS, TT and FF on the global route by OpenSTA (earlier RTL); sign-off reads only a routed top | build-top8b, r31 |
-| Top static IR drop | at most 1.5% | 1.11% and 1.29% by our own model of the slice-relative grid; sign-off's check needs a routed top | r23 |
+| Top static IR drop | at most 1.5% | 1.11% and 1.29% by our own model of the slice-relative grid with a cut on every other M6 track, about 0.1 point more estimated for the thinned cuts under every slice strap; sign-off's check needs a routed top | r23, r44 |
 | ECO at 0.92 GHz, slice | at most 4% changed, 2% moved, SLVT at most 32%, SIGNOFF PASS | 2.20% changed, 1 cell moved, 2.21% SLVT; setup +4.5 ps at SS and hold +2.9 ps at FF by sign-off, SIGNOFF PASS | b15e/eco92, slice_eco16d, r42 |
 | ECO at 0.92 GHz, top | as the slice | not run, since the top is not routed | |
 
@@ -140,15 +144,14 @@ short:
   of 30 and 19 of 20 (slice15e). Survivors 1, 3 and 8 are argued to change
   no output, without a proof, and control mutant 101 has no test.
 - **Top.** Against the routed slice's views the top misses setup by
-  182.4 ps on its global route, with 3 single-track overflows (b16u, r42).
-  The worst paths cross the die: the socket-full flags into the ls_out round
-  start (registered in the east strip since r43, not laid out yet), slice
-  0's flits into the east port registers, the steer registers into slice 7,
-  the grants into slice 4, and on the global route the egress select's
-  fan-out. The top has no repair after its global route. Its
-  detailed route ended its first iteration with 60,358 markers and was
-  stopped in the second, at a rate that would not have ended in time, so
-  sign-off has not read its IR drop, port skew or routing on the mended RTL.
+  84.1 ps on its global route after repair, with 10 single-track overflows
+  (b17v, r44). The worst paths run from the steer registers into slice 7
+  and from slice 4 into the east port registers. The top is not routed:
+  b17u's detailed route, on the RTL before r43, stood at ROUTE_LAST, most
+  of them in the block of the east strip that holds the egress scheduler,
+  where 7,066 cells stand in 47 x 100 um. Sign-off has not read the top's IR
+  drop, port skew or routing on the mended RTL, and the thinned cuts of the
+  grid have not been through sign-off's IR check.
 - **0.92 GHz ECO.** The slice's ECO ran from the signed-off database and
   is signed off (slice_eco16d). The top's ECO needs a routed top.
 
