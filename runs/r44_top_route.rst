@@ -128,6 +128,13 @@ legalization and the incremental route then left slice_ls_flit[280] into
 u_slice7 at -84.1 ps and u_slice4 into ls_out_flit[119] at -42.0 ps, both
 across the die. The route kept 10 single-track overflows on M6.
 
+.. image:: r44_b17v_placed.png
+   :width: 600
+
+The picture is b17v's placement, written by the place stage
+(flow/scripts/image.py). The egress scheduler's block is the dense patch at
+the middle of the east strip.
+
 What was not run
 ----------------
 
