@@ -154,6 +154,10 @@ short:
   grid have not been through sign-off's IR check.
 - **0.92 GHz ECO.** The slice's ECO ran from the signed-off database and
   is signed off (slice_eco16d). The top's ECO needs a routed top.
+- **Slice sign-off on the new bench.** The slice's whole run (slice15f) read
+  the workload test before it took orders 415 and 68 (r43). The slice's RTL
+  and layout are unchanged, and its bench passes 15 of 15 on the new test
+  (h-rtl17), but no whole run has read the slice since.
 
 ## RTL changes since the freeze
 
@@ -229,6 +233,9 @@ other slice until rf_out ran dry. The workload test takes the orders 415 and
 
 ## Known weaknesses
 
+- The top's grid now has one V5 and V6 cut on every fourth M6 track under
+  each slice strap, half of what it had, and sign-off's IR check has not
+  read it. r44 estimates about 0.6 mV more drop in the stacks.
 - The bench's known miss (`make known-misses`). A Done that arrives while
   the relayed Data still waits in the block is accepted, since the home does
   not track whether a queued message has left. The list of workload seeds
