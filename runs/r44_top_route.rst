@@ -105,9 +105,59 @@ Detailed route
 
 b17u's route ran at 10 threads beside the other runs.
 
-DETAILED_ROUTE_TABLE
+.. list-table:: b17u's detailed route, markers after each iteration
+   :header-rows: 1
 
-MARKER_TEXT
+   * - Iteration
+     - Markers
+     - Minutes
+   * - 0
+     - 37,467
+     - 34.0
+   * - 1
+     - 18,968
+     - 39.6
+   * - 2
+     - 20,192
+     - 10.6
+   * - 3
+     - 8,877
+     - 10.9
+   * - 4
+     - 6,784
+     - 7.6
+   * - 5
+     - 5,419
+     - 6.8
+   * - 6
+     - 4,702
+     - 6.7
+   * - 7
+     - 4,236
+     - 6.5
+   * - 8
+     - 3,460
+     - 7.8
+   * - 9 to 12
+     - 3,312, 2,688, 2,241, 1,986
+     - about 9 each
+
+Against b16u's first iteration (60,358 markers, 19,998 of them M6 metal
+spacing) the first iteration ended with 37,467, and M6 metal spacing fell to
+176::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing      194    779      0   2361      0    438      0    229      0    176      0     33
+   eolKeepOut           0   7344      0   2707      0   2545      0   1361      0    378      0    132
+
+From iteration 4 on the markers stand almost all in the middle of the east
+strip. Of iteration 12's 1,986, 1,935 lie between x = 825 and 875 um and
+y = 175 and 275 um, on M2 to M4, and 51 in the west strip. That block holds
+the egress scheduler's cluster (``place_clusters``, density 0.35): 7,066
+cells in 47 x 100 um, 21.9% of the area but most of the east strip's pins,
+against 4.8% in the rest of the strip. The route was still running, at about
+12% fewer markers an iteration, when this record was written, so the next
+layout should spread that block before it is routed again.
 
 The RTL of r43 on the same flow
 -------------------------------

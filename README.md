@@ -33,8 +33,9 @@ the tracks that the grid's via stacks block, and repairs setup and hold on
 its own parasitics: against the routed slice's views it misses setup by
 11.4 ps with 8 overflows on the RTL before r43 (b17u), and by 84.1 ps with 10
 overflows on the present RTL (b17v). b17u's detailed route fell from 37,467
-markers after its first iteration to ROUTE_LAST, most of them in the east
-strip's egress block, and had not ended when this was written (r44).
+markers after its first iteration to 1,986 after iteration 12, 1,935 of
+them in the east strip's egress block, and was still running when this was
+written (r44).
 
 The RTL carries mends for five faults found after the frozen layout: a
 home table that could fill with queued requests and hang, two
@@ -92,7 +93,7 @@ the macros have a typical view only and carry a 10% derate.
 | SLVT share | at most 32% per level | 0.22% in the slice after the eco_vt stage | b15s, r41 |
 | Top setup, SS, 1.136 ns | met | against the routed slice's views, on the global route after its repair: -84.1 ps (TNS -0.98 ns, hold +13.7 ps at SS and +8.9 ps at FF), worst from slice_ls_flit[280] into u_slice7, after -171.2 ps after the tree; -11.4 ps on the RTL before r43 (TNS -0.03 ns, b17u) | b17v, b17u, r44 |
 | Top global route | no overflow | 10 single-track overflows on M6 after the repair's route (8 on b17u), with the tracks under the grid's via stacks taken out of the router's capacity | b17v, b17u, r44 |
-| Top detailed route, sign-off | no violation, SIGNOFF PASS | not routed: b17u's route (RTL before r43) fell from 37,467 markers after its first iteration to ROUTE_LAST, most of them in the egress block of the east strip; one router round only, FAIL (earlier RTL) | b17u, r44; build-s4t, r19; top_full, r21 |
+| Top detailed route, sign-off | no violation, SIGNOFF PASS | not routed: b17u's route (RTL before r43) fell from 37,467 markers after its first iteration to 1,986 after iteration 12 (about 3 h 20 min at 10 threads), 1,935 of them in the egress block of the east strip, and was still running; one router round only, FAIL (earlier RTL) | b17u, r44; build-s4t, r19; top_full, r21 |
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
 | Top port skew | at most 56.8 ps at the port registers | 26.9, 15.7 and 11.7 ps at SS, TT and FF on the global route by OpenSTA (earlier RTL); sign-off reads only a routed top | build-top8b, r31 |
 | Top static IR drop | at most 1.5% | 1.11% and 1.29% by our own model of the slice-relative grid with a cut on every other M6 track, about 0.1 point more estimated for the thinned cuts under every slice strap; sign-off's check needs a routed top | r23, r44 |
@@ -147,8 +148,8 @@ short:
   84.1 ps on its global route after repair, with 10 single-track overflows
   (b17v, r44). The worst paths run from the steer registers into slice 7
   and from slice 4 into the east port registers. The top is not routed:
-  b17u's detailed route, on the RTL before r43, stood at ROUTE_LAST, most
-  of them in the block of the east strip that holds the egress scheduler,
+  b17u's detailed route, on the RTL before r43, stood at 1,986 markers
+  after iteration 12, 1,935 of them in the block of the east strip that holds the egress scheduler,
   where 7,066 cells stand in 47 x 100 um. Sign-off has not read the top's IR
   drop, port skew or routing on the mended RTL, and the thinned cuts of the
   grid have not been through sign-off's IR check.
