@@ -1480,3 +1480,13 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -
      - -
      - r44
+   * - b17u
+     - rdc_top
+     - detailed route, iteration 12
+     - -
+     - -
+     - -
+     - -
+     - 1,986
+     - -
+     - r44
