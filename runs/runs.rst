@@ -265,7 +265,8 @@ synthesis on the RTL of r43. b17u's detailed route ran at 10 threads. diag17
 holds the scratch scripts that measured the patches, the guides in their rows,
 the nets of the overflow and the strips' cell density. ci-s17a is the whole
 CI on a fresh clone of dfdce11, which passed in 19 minutes at the lowest
-priority beside b17u's detailed route and b17v.
+priority beside b17u's detailed route and b17v, and ci-s17b the same on
+c8a6dc3, which passed in 20 minutes beside the route.
 
 One row per layout run that decided something. WNS, TNS and hold are at SS in mode
 func with ideal clocks before the clock tree, in ps; area is the standard-cell
