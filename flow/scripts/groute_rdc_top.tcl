@@ -157,19 +157,32 @@ if {$groute_repair} {
   set core_box [$block getCoreArea]
   set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
   source flow/scripts/legalize_rdc_top.tcl
-  global_route -start_incremental
-  repair_design
-  repair_timing -setup -setup_margin $groute_setup_margin -repair_tns $groute_repair_tns -skip_last_gasp
-  repair_timing -hold -hold_margin $groute_hold_margin
-  gather_free_cells
-  detailed_placement -max_displacement $place_max_displacement
-  check_placement -verbose
-  file delete -force $reports/groute_repair_congestion.rpt
-  tee -variable repair_log [list global_route -end_incremental -allow_congestion -verbose \
-    -congestion_report_file $reports/groute_repair_congestion.rpt]
-  global_connect
-  estimate_parasitics -global_routing
-  timing_summary $summary "global route after repair, func, propagated,"
+  # The first round's repair met setup on its own estimates (+0.04 ps), and the incremental route of
+  # its 4,514 changed nets left -84.1 ps (b17v), so a later round repairs again on that route
+  for {set round 1} {$round <= $groute_repair_rounds} {incr round} {
+    global_route -start_incremental
+    # The incremental router reroutes the nets near every overflow after each change unless
+    # congestion is allowed, and with 131 overflows on M6 over the slices repair_design spent 46
+    # minutes in that search without ending (b18a); the end of the round routes with congestion
+    # allowed as the first route does
+    grt::set_allow_congestion 1
+    if {$round == 1} {
+      repair_design
+    }
+    repair_timing -setup -setup_margin $groute_setup_margin -repair_tns $groute_repair_tns -skip_last_gasp
+    repair_timing -hold -hold_margin $groute_hold_margin
+    gather_free_cells
+    # Padding lives in the session, not in the database, so it is set again for this legalization
+    set_placement_padding -global -left $place_padding -right $place_padding
+    detailed_placement -max_displacement $place_max_displacement
+    check_placement -verbose
+    file delete -force $reports/groute_repair_congestion.rpt
+    tee -variable repair_log [list global_route -end_incremental -allow_congestion -verbose \
+      -congestion_report_file $reports/groute_repair_congestion.rpt]
+    global_connect
+    estimate_parasitics -global_routing
+    timing_summary $summary "global route after repair round $round, func, propagated,"
+  }
 }
 foreach mark $default_marks {
   odb::dbProperty_destroy $mark

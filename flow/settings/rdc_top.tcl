@@ -98,7 +98,11 @@ set place_clusters {
   east_strip {u_egress_scheduler.ready_* u_egress_scheduler.credit_count* u_egress_scheduler.credit_stage2*
               u_egress_scheduler.granted* u_egress_scheduler.winner* u_egress_scheduler.g_output* slice_grant*}
 }
-set place_cluster_density 0.35     ;# cell area over the cluster's block
+# At 0.35 the block of 34.6 um a side, with the selects and repair buffers placed over it, held 43% of
+# its area in cells between y = 210 and 240 um, and the detailed route left 1,935 of its 1,986
+# markers there after 12 iterations, on M2 to M5 (b17u). At 0.20 the block is 45 um wide and about
+# 47 um tall.
+set place_cluster_density 0.20     ;# cell area over the cluster's block
 set place_padding 1
 # With every cell fenced off the slices the timing-driven round no longer stops with RSZ-2008, but
 # it ended 11 ps worse and took 3 minutes longer, so the top is placed by wire length and repaired
@@ -206,6 +210,7 @@ set groute_repair 1
 set groute_repair_tns 100          ;# percent of violating endpoints
 set groute_setup_margin 0.0        ;# ps
 set groute_hold_margin 10.0        ;# ps
+set groute_repair_rounds 2         ;# repair and incremental route, each round on the last one's route
 
 # DETAILED ROUTE
 set timing_corners {SS FF}
