@@ -268,6 +268,15 @@ CI on a fresh clone of dfdce11, which passed in 19 minutes at the lowest
 priority beside b17u's detailed route and b17v, and ci-s17b the same on
 c8a6dc3, which passed in 20 minutes beside the route.
 
+slice18 and slice_eco18 (r45) are the whole sign-off runs of b15e's slice and
+its 0.92 GHz ECO on the present bench, from a checkout of 9450353, under
+b15e/signoff. b18a (r45) is the top from placement on the RTL of r43 and b15e's
+final slice views, with the egress block at 20% of its area and the global
+route's repair in two rounds; its groute log holds the second try, after the
+first stopped in repair_design (r45). diag18 holds the scratch scripts of the
+east strip's cell census and the path locations. ci-s18a is the whole CI on a
+fresh clone of the landing commit.
+
 One row per layout run that decided something. WNS, TNS and hold are at SS in mode
 func with ideal clocks before the clock tree, in ps; area is the standard-cell
 area in um2. From the clock tree on, clocks are propagated and hold is given at
@@ -1491,3 +1500,33 @@ is that of a global route without rounds against overflow, run on the placed dat
      - 1,986
      - -
      - r44
+   * - b18a
+     - rdc_top
+     - placement
+     - -31.6
+     - -184
+     - +20.1
+     - -
+     - -
+     - -
+     - r45
+   * - b18a
+     - rdc_top
+     - clock tree
+     - -173.3
+     - -47,987
+     - -44.9 (FF)
+     - -
+     - -
+     - -
+     - r45
+   * - b18a
+     - rdc_top
+     - global route, first repair round
+     - -79.3
+     - -
+     - -
+     - 163
+     - -
+     - -
+     - r45

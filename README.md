@@ -22,11 +22,14 @@ directory and writeback macros line the north edge.
 The design is **not signed off**, since the top is not. The slice, laid out
 again with the capped outline, the eco_vt clock slew step, the scan enable
 split and the new survivor tests (b15e), reads **SIGNOFF PASS** in
-sign-off's whole run (slice15f, r41): outline 34,556 um2, clock slew 46.3 ps
+sign-off's whole run (slice15f, r41), and again on the present bench,
+whose workload test takes two more orders of the hits (slice18, r45):
+outline 34,556 um2, clock slew 46.3 ps
 at TT, mutants 26 of 30 and 19 of 20, slack +12.1 ps at SS and +4.7 ps at FF
 on the final stage's extraction, IR drop 0.88%, with lvs, drc, routing and
 electrical clean. The slice's 0.92 GHz timing ECO, run on that database,
-reads **SIGNOFF PASS** in its own configuration (slice_eco16d, r42): setup
+reads **SIGNOFF PASS** in its own configuration (slice_eco16d, r42; on the
+present bench slice_eco18, r45): setup
 +4.5 ps at SS and hold +2.9 ps at FF at 1,086 ps, 2.20% of the cells
 changed and 2.21% SLVT. The top is not routed. Its global route now counts
 the tracks that the grid's via stacks block, and repairs setup and hold on
@@ -34,8 +37,11 @@ its own parasitics: against the routed slice's views it misses setup by
 11.4 ps with 8 overflows on the RTL before r43 (b17u), and by 84.1 ps with 10
 overflows on the present RTL (b17v). b17u's detailed route fell from 37,467
 markers after its first iteration to 1,986 after iteration 12, 1,935 of
-them in the east strip's egress block, and was still running when this was
-written (r44).
+them in the east strip's egress block (r44). With that block spread to 20%
+of its area and the global route's repair in two rounds (b18a, r45), the
+first round's incremental route left -79.3 ps and 163 overflows, and the
+second round's setup repair reached -14.6 ps on its estimates; its hold
+repair had not ended when this was written, so b18a is not routed yet.
 
 The RTL carries mends for five faults found after the frozen layout: a
 home table that could fill with queued requests and hang, two
@@ -90,13 +96,13 @@ the macros have a typical view only and carry a 10% derate.
 | Slice static IR drop | at most 1.0% | 0.88% (5.5 mV) by sign-off's check, with ideal supplies on the M5 pins | b15s, slice15, r41 |
 | Slice power | no limit | 56.7 mW on test=workload | b15s, slice15, r41 |
 | SLVT share | at most 32% per level | 0.22% in the slice after the eco_vt stage | b15s, r41 |
-| Top setup, SS, 1.136 ns | met | against the routed slice's views, on the global route after its repair: -84.1 ps (TNS -0.98 ns, hold +13.7 ps at SS and +8.9 ps at FF), worst from slice_ls_flit[280] into u_slice7, after -171.2 ps after the tree; -11.4 ps on the RTL before r43 (TNS -0.03 ns, b17u) | b17v, b17u, r44 |
-| Top global route | no overflow | 10 single-track overflows on M6 after the repair's route (8 on b17u), with the tracks under the grid's via stacks taken out of the router's capacity | b17v, b17u, r44 |
+| Top setup, SS, 1.136 ns | met | against the routed slice's views, on the global route: -79.3 ps after the first repair round's incremental route and -14.6 ps on estimates after the second round's setup repair, whose hold repair had not ended (b18a, r45); after one round -84.1 ps (TNS -0.98 ns, hold +13.7 ps at SS and +8.9 ps at FF), worst from slice_ls_flit[280] into u_slice7, after -171.2 ps after the tree; -11.4 ps on the RTL before r43 (TNS -0.03 ns, b17u) | b18a, r45; b17v, b17u, r44 |
+| Top global route | no overflow | 163 after the first repair round's incremental route, 104 of them in one row over column 2 (b18a, r45); 10 single-track overflows on M6 after the repair's route (8 on b17u), with the tracks under the grid's via stacks taken out of the router's capacity | b18a, r45; b17v, b17u, r44 |
 | Top detailed route, sign-off | no violation, SIGNOFF PASS | not routed: b17u's route (RTL before r43) fell from 37,467 markers after its first iteration to 1,986 after iteration 12 (about 3 h 20 min at 10 threads), 1,935 of them in the egress block of the east strip, and was still running; one router round only, FAIL (earlier RTL) | b17u, r44; build-s4t, r19; top_full, r21 |
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
 | Top port skew | at most 56.8 ps at the port registers | 26.9, 15.7 and 11.7 ps at SS, TT and FF on the global route by OpenSTA (earlier RTL); sign-off reads only a routed top | build-top8b, r31 |
 | Top static IR drop | at most 1.5% | 1.11% and 1.29% by our own model of the slice-relative grid with a cut on every other M6 track, about 0.1 point more estimated for the thinned cuts under every slice strap; sign-off's check needs a routed top | r23, r44 |
-| ECO at 0.92 GHz, slice | at most 4% changed, 2% moved, SLVT at most 32%, SIGNOFF PASS | 2.20% changed, 1 cell moved, 2.21% SLVT; setup +4.5 ps at SS and hold +2.9 ps at FF by sign-off, SIGNOFF PASS | b15e/eco92, slice_eco16d, r42 |
+| ECO at 0.92 GHz, slice | at most 4% changed, 2% moved, SLVT at most 32%, SIGNOFF PASS | 2.20% changed, 1 cell moved, 2.21% SLVT; setup +4.5 ps at SS and hold +2.9 ps at FF by sign-off, SIGNOFF PASS | b15e/eco92, slice_eco16d, r42; slice_eco18, r45 |
 | ECO at 0.92 GHz, top | as the slice | not run, since the top is not routed | |
 
 ## Tools
@@ -141,23 +147,28 @@ short:
   netlist of then; the cells that the mends added do not fit it at 53%, and
   the floorplan keeps the outline goal, which is locked.
 - **Slice mutants.** The slice's own draw, which CI does not run, catches 26
-  of 30 and 19 of 20 (slice15e). Survivors 1, 3 and 8 are argued to change
-  no output, without a proof, and control mutant 101 has no test.
+  of 30 and 19 of 20 (slice15e, and again slice18). Survivors 1, 3 and 8 are
+  argued to change no output, without a proof. Survivor 5 (bit 6 of the home
+  table's match vector stuck at 0 in its index encoder) and control mutant
+  101 (a constant bit of the data array's job kind test inverted) have no
+  test that catches them.
 - **Top.** Against the routed slice's views the top misses setup by
-  84.1 ps on its global route after repair, with 10 single-track overflows
-  (b17v, r44). The worst paths run from the steer registers into slice 7
-  and from slice 4 into the east port registers. The top is not routed:
-  b17u's detailed route, on the RTL before r43, stood at 1,986 markers
-  after iteration 12, 1,935 of them in the block of the east strip that holds the egress scheduler,
-  where 7,066 cells stand in 47 x 100 um. Sign-off has not read the top's IR
+  84.1 ps on its global route after one round of repair, with 10
+  single-track overflows (b17v, r44). The worst paths run from the steer
+  registers into slice 7 and from slice 4 into the east port registers.
+  The top is not routed: b17u's detailed route, on the RTL before r43,
+  stood at 1,986 markers after iteration 12, 1,935 of them in the block of
+  the east strip that holds the egress scheduler, where 7,066 cells stand
+  in 47 x 100 um. b18a spreads that block and repairs in two rounds; its
+  first round left -79.3 ps and 163 overflows, its second round's setup
+  repair -14.6 ps on estimates, and its hold repair, which runs the
+  incremental router for every buffer, had not ended when this was written
+  (r45). Sign-off has not read the top's IR
   drop, port skew or routing on the mended RTL, and the thinned cuts of the
   grid have not been through sign-off's IR check.
 - **0.92 GHz ECO.** The slice's ECO ran from the signed-off database and
-  is signed off (slice_eco16d). The top's ECO needs a routed top.
-- **Slice sign-off on the new bench.** The slice's whole run (slice15f) read
-  the workload test before it took orders 415 and 68 (r43). The slice's RTL
-  and layout are unchanged, and its bench passes 15 of 15 on the new test
-  (h-rtl17), but no whole run has read the slice since.
+  is signed off (slice_eco16d, and on the present bench slice_eco18). The
+  top's ECO needs a routed top.
 
 ## RTL changes since the freeze
 
