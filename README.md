@@ -62,9 +62,8 @@ unscaled, as sign-off extracts, in the final stage, the views, the hand-off,
 the repair stages and the ECO. The kit gives no temperature dependence for
 its wires, so the effect of temperature on wire resistance is not modelled.
 
-`bash .ci/run` on a fresh clone with an empty HOME passed in 20 minutes on
-c8a6dc3 (ci-s17b) and in 19 minutes on dfdce11 (ci-s17a), each at the
-lowest priority beside the top's detailed route.
+`bash .ci/run` on a fresh clone with an empty HOME passed in 18 minutes on
+e72beb7 (ci-s18a), at the lowest priority beside the top's global route.
 
 ## Targets and results
 
