@@ -74,11 +74,37 @@ on M6. Its repair, from the log::
                    (worst into rf_out_flit[128])
    round 2, hold:  2,168 endpoints under the 10 ps margin
 
-The second round's hold repair had not ended 80 minutes after it began,
-when this record was written. Each of its buffers runs the incremental
-router over the whole grid (stack samples in ``FastRouteCore::run``, under
-``RepairHold::makeHoldDelay``), and the first round's 622 buffers took about
-25 minutes.
+   round 2, hold:  2,168 endpoints under the 10 ps margin, 3,295 hold buffers (about 2 h 40 min)
+   round 2, incremental route of 10,271 nets: 163 overflows (160 on M6, 2 on M4, 1 on M7)
+
+Each hold buffer runs the incremental router over the whole grid (stack
+samples in ``FastRouteCore::run``, under ``RepairHold::makeHoldDelay``), so
+the first round's 622 buffers took about 25 minutes and the second round's
+3,295 about 2 h 40 min. The stage's summary (reports/groute.txt)::
+
+   global route before repair, func, propagated, SS: setup WNS -202.6 ps, TNS -104558.9 ps, hold WNS -8.2 ps
+   global route before repair, func, propagated, FF: setup WNS 229.4 ps, TNS 0.0 ps, hold WNS -32.9 ps
+   global route after repair round 1, func, propagated, SS: setup WNS -79.3 ps, TNS -10529.6 ps, hold WNS 0.0 ps
+   global route after repair round 1, func, propagated, FF: setup WNS 253.0 ps, TNS 0.0 ps, hold WNS -35.9 ps
+   global route after repair round 2, func, propagated, SS: setup WNS -105.8 ps, TNS -7407.2 ps, hold WNS 24.2 ps
+   global route after repair round 2, func, propagated, FF: setup WNS 231.0 ps, TNS 0.0 ps, hold WNS 8.8 ps
+
+The stage failed on its overflow limit (163 against 10) and kept its
+database as groute_congested.odb. The worst path after round 2 runs from
+slice_rf_flit[52] into u_slice6 (-105.8 ps), then
+u_ls_ingress.u_request.candidate_data_head into candidate_target[37]
+(-88.3 ps).
+
+b18a is worse than b17v on every count: b17v's one round ended at -84.1 ps
+with hold +8.9 ps at FF and 10 overflows. Where b17v's round met hold on
+its estimates and kept it after its incremental route, b18a's first round
+left -35.9 ps of hold at FF after its route, which the second round's 3,295
+buffers mended at the cost of 26.5 ps of setup. Three things differ in that
+round, and this run does not separate them: the block at 20%, the padding in
+the repair's legalization, which moved more cells (12,476 um in all, 8.9 um
+at most, against 1,747 and 3.9 um on b17v) and left 19,423 nets to route
+again against 4,514, and the incremental router told to allow congestion. The
+next layout has to take them one at a time.
 
 Of the first round's 163 overflows, 104 lie in one row of routing cells at
 y = 107.7 um over column 2 of the south row (x = 450 to 550 um), the row where
@@ -87,9 +113,9 @@ b17t's 333 stood, and about 40 in the row at y = 271.9 um over the north row.
 What was not run
 ----------------
 
-- b18a's global route had not ended, so the east strip's block at 20% has
-  not been routed in detail, and whether it clears b17u's markers is not
-  known.
+- b18a was not routed in detail: its global route failed the overflow limit
+  and missed setup by 105.8 ps, so whether the block at 20% clears b17u's
+  markers is not known.
 - No sign-off check ran on a routed top: IR drop of the thinned grid, port
   skew, routing and DRC of the top are not known.
 - The top's 0.92 GHz ECO was not run.

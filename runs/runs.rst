@@ -273,7 +273,8 @@ its 0.92 GHz ECO on the present bench, from a checkout of 9450353, under
 b15e/signoff. b18a (r45) is the top from placement on the RTL of r43 and b15e's
 final slice views, with the egress block at 20% of its area and the global
 route's repair in two rounds; its groute log holds the second try, after the
-first stopped in repair_design (r45). diag18 holds the scratch scripts of the
+first stopped in repair_design, and its global route database is
+rdc_top/groute_congested.odb, since the stage failed its overflow limit (r45). diag18 holds the scratch scripts of the
 east strip's cell census and the path locations. ci-s18a is the whole CI on a
 fresh clone of the landing commit.
 
@@ -1524,8 +1525,18 @@ is that of a global route without rounds against overflow, run on the placed dat
      - rdc_top
      - global route, first repair round
      - -79.3
+     - -10,530
+     - -35.9 (FF)
+     - 163
      - -
      - -
+     - r45
+   * - b18a
+     - rdc_top
+     - global route, second repair round
+     - -105.8
+     - -7,407
+     - +8.8 (FF)
      - 163
      - -
      - -

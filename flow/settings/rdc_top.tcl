@@ -210,6 +210,8 @@ set groute_repair 1
 set groute_repair_tns 100          ;# percent of violating endpoints
 set groute_setup_margin 0.0        ;# ps
 set groute_hold_margin 10.0        ;# ps
+# b18a's second round mended the first round's -35.9 ps of hold at FF with 3,295 buffers and left
+# setup at -105.8 ps against -79.3 ps after the first (r45)
 set groute_repair_rounds 2         ;# repair and incremental route, each round on the last one's route
 
 # DETAILED ROUTE

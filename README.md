@@ -39,9 +39,10 @@ overflows on the present RTL (b17v). b17u's detailed route fell from 37,467
 markers after its first iteration to 1,986 after iteration 12, 1,935 of
 them in the east strip's egress block (r44). With that block spread to 20%
 of its area and the global route's repair in two rounds (b18a, r45), the
-first round's incremental route left -79.3 ps and 163 overflows, and the
-second round's setup repair reached -14.6 ps on its estimates; its hold
-repair had not ended when this was written, so b18a is not routed yet.
+first round's incremental route left -79.3 ps, hold -35.9 ps at FF and 163
+overflows, and the second round's 3,295 hold buffers took hold to +8.8 ps
+and setup to -105.8 ps, still with 163 overflows, so b18a stopped at its
+global route, worse than b17v on every count (r45).
 
 The RTL carries mends for five faults found after the frozen layout: a
 home table that could fill with queued requests and hang, two
@@ -95,8 +96,8 @@ the macros have a typical view only and carry a 10% derate.
 | Slice static IR drop | at most 1.0% | 0.88% (5.5 mV) by sign-off's check, with ideal supplies on the M5 pins | b15s, slice15, r41 |
 | Slice power | no limit | 56.7 mW on test=workload | b15s, slice15, r41 |
 | SLVT share | at most 32% per level | 0.22% in the slice after the eco_vt stage | b15s, r41 |
-| Top setup, SS, 1.136 ns | met | against the routed slice's views, on the global route: -79.3 ps after the first repair round's incremental route and -14.6 ps on estimates after the second round's setup repair, whose hold repair had not ended (b18a, r45); after one round -84.1 ps (TNS -0.98 ns, hold +13.7 ps at SS and +8.9 ps at FF), worst from slice_ls_flit[280] into u_slice7, after -171.2 ps after the tree; -11.4 ps on the RTL before r43 (TNS -0.03 ns, b17u) | b18a, r45; b17v, b17u, r44 |
-| Top global route | no overflow | 163 after the first repair round's incremental route, 104 of them in one row over column 2 (b18a, r45); 10 single-track overflows on M6 after the repair's route (8 on b17u), with the tracks under the grid's via stacks taken out of the router's capacity | b18a, r45; b17v, b17u, r44 |
+| Top setup, SS, 1.136 ns | met | against the routed slice's views, on the global route after its repair: -84.1 ps (TNS -0.98 ns, hold +13.7 ps at SS and +8.9 ps at FF), worst from slice_ls_flit[280] into u_slice7, after -171.2 ps after the tree; -11.4 ps on the RTL before r43 (TNS -0.03 ns, b17u); with the egress block at 20% and two repair rounds, -105.8 ps (TNS -7.4 ns, hold +8.8 ps at FF, b18a) | b17v, b17u, r44; b18a, r45 |
+| Top global route | no overflow | 10 single-track overflows on M6 after the repair's route (8 on b17u), with the tracks under the grid's via stacks taken out of the router's capacity; 163 after either repair round of b18a, 104 of them in one row over column 2 | b17v, b17u, r44; b18a, r45 |
 | Top detailed route, sign-off | no violation, SIGNOFF PASS | not routed: b17u's route (RTL before r43) fell from 37,467 markers after its first iteration to 1,986 after iteration 12 (about 3 h 20 min at 10 threads), 1,935 of them in the egress block of the east strip, and was still running; one router round only, FAIL (earlier RTL) | b17u, r44; build-s4t, r19; top_full, r21 |
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
 | Top port skew | at most 56.8 ps at the port registers | 26.9, 15.7 and 11.7 ps at SS, TT and FF on the global route by OpenSTA (earlier RTL); sign-off reads only a routed top | build-top8b, r31 |
@@ -158,11 +159,14 @@ short:
   The top is not routed: b17u's detailed route, on the RTL before r43,
   stood at 1,986 markers after iteration 12, 1,935 of them in the block of
   the east strip that holds the egress scheduler, where 7,066 cells stand
-  in 47 x 100 um. b18a spreads that block and repairs in two rounds; its
-  first round left -79.3 ps and 163 overflows, its second round's setup
-  repair -14.6 ps on estimates, and its hold repair, which runs the
-  incremental router for every buffer, had not ended when this was written
-  (r45). Sign-off has not read the top's IR
+  in 47 x 100 um. b18a spreads that block and repairs in two rounds; it
+  ended its global route at -105.8 ps (hold +8.8 ps at FF) with 163
+  overflows, worse than b17v, and was not routed. Its first round's route
+  left -35.9 ps of hold at FF, which the second round mended with 3,295
+  buffers at the cost of setup; the block's density, the padding in the
+  repair's legalization and the congestion allowed to the incremental
+  router all changed at once, and their shares are not known (r45).
+  Sign-off has not read the top's IR
   drop, port skew or routing on the mended RTL, and the thinned cuts of the
   grid have not been through sign-off's IR check.
 - **0.92 GHz ECO.** The slice's ECO ran from the signed-off database and

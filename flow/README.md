@@ -109,7 +109,7 @@ The SDC is read again with `::clock_tree_built` set, so that port budgets count 
 
 The groute stage routes the slice after the tree with 50 congestion iterations and fails on any overflow. Clock nets are routed on M4 and M5, where their wires were estimated. The layer adjustments are set per layer in this stage (0.35 on M2 and M3, 0.05 on M4 and M5), because every cell pin is reached on M2 and M3 and the flat 0.25 of `load.tcl` left M2 the most loaded layer in the logic region and M5 a fifth used. Its report gives the overflow in each data pin channel and, on the row floorplan, in the feed gap. It does not repair timing. Hold repair on the parasitics of the global routes reroutes each buffer incrementally and showed no progress on 617 endpoints in five minutes, so the slack that it reports is the last before detailed routing.
 
-At the top the groute stage routes signals on M2 to M7 with eight rounds against overflow. Every V5 and V6 cut of the grid's stacks carries an M6 patch 54 nm tall, which is wide metal and needs 72 nm to a wire, so no signal passes on the patch's track or the two beside it. The router counts none of these patches, so the stage puts an obstruction over each run of blocked tracks, in the west strip, across the slice columns and in the east strip, for the route alone, and removes them before the database is written. Without them the router placed 16% of its M6 guides in those rows and the detailed route ended its first pass with 19,998 M6 spacing faults (b16u, r44). After the route the stage repairs design rules, setup at every violating endpoint and hold at a 10 ps margin on the route's parasitics, legalizes with the placement stage's padding, and routes the changed nets in the router's incremental mode. It does so in `groute_repair_rounds` rounds (2), each on the route that the round before left: on b17v one round met setup on its own estimates (+0.04 ps), and the incremental route of its 4,514 changed nets left -84.1 ps. In each round the incremental router is told to allow congestion, as the first route is, since otherwise it reroutes the nets near every overflow after each inserted buffer, and with 131 overflows on M6 repair_design spent 46 minutes in that search without ending (b18a's first try, r45). It fails on more overflow than `groute_overflow_limit` allows, which the detailed route must then clear, and on M6 use over a slice column above 70% of the real tracks (DR10), which it measures from the guides. For the route every via but VIA67 is marked as a default via, because the router otherwise halves the capacity of M6 over every slice, whose abstract blocks M5. It also fails if M6 then counts under 95% of the resource of M7, less the tracks taken out under the stacks. The router assigns layers by resistance for the 10% most critical nets (`groute_critical_nets`), which left the overflow as it was and gained 25 to 36 ps of setup and 32 to 60 ps of hold on the same trees (r27). The stage reads the SS and FF corners and reports setup and hold at both, before and after the repair, on the guides' parasitics.
+At the top the groute stage routes signals on M2 to M7 with eight rounds against overflow. Every V5 and V6 cut of the grid's stacks carries an M6 patch 54 nm tall, which is wide metal and needs 72 nm to a wire, so no signal passes on the patch's track or the two beside it. The router counts none of these patches, so the stage puts an obstruction over each run of blocked tracks, in the west strip, across the slice columns and in the east strip, for the route alone, and removes them before the database is written. Without them the router placed 16% of its M6 guides in those rows and the detailed route ended its first pass with 19,998 M6 spacing faults (b16u, r44). After the route the stage repairs design rules, setup at every violating endpoint and hold at a 10 ps margin on the route's parasitics, legalizes with the placement stage's padding, and routes the changed nets in the router's incremental mode. It does so in `groute_repair_rounds` rounds (2), each on the route that the round before left: on b17v one round met setup on its own estimates (+0.04 ps), and the incremental route of its 4,514 changed nets left -84.1 ps. On b18a the first round's route left -79.3 ps and -35.9 ps of hold at FF, and the second round's 3,295 hold buffers took hold to +8.8 ps and setup to -105.8 ps, with 163 overflows after either round, so two rounds have not yet bettered one (r45). In each round the incremental router is told to allow congestion, as the first route is, since otherwise it reroutes the nets near every overflow after each inserted buffer, and with 131 overflows on M6 repair_design spent 46 minutes in that search without ending (b18a's first try, r45). It fails on more overflow than `groute_overflow_limit` allows, which the detailed route must then clear, and on M6 use over a slice column above 70% of the real tracks (DR10), which it measures from the guides. For the route every via but VIA67 is marked as a default via, because the router otherwise halves the capacity of M6 over every slice, whose abstract blocks M5. It also fails if M6 then counts under 95% of the resource of M7, less the tracks taken out under the stacks. The router assigns layers by resistance for the 10% most critical nets (`groute_critical_nets`), which left the overflow as it was and gained 25 to 36 ps of setup and 32 to 60 ps of hold on the same trees (r27). The stage reads the SS and FF corners and reports setup and hold at both, before and after the repair, on the guides' parasitics.
 
 The droute stage runs check_antennas (the ASAP7 technology LEF states no antenna rules, so it finds nothing) and detailed_route up to 64 iterations. The top's stage fails on any violation that remains. The slice's passes up to `droute_markers_to_eco` (8) markers on to the eco stage, whose full route replaces every wire and whose last round must end with none. b15s's route kept 2 markers beside a data macro pin for 20 iterations, and routing their net again on the routed block made the router rework hundreds of nets (r41).
 
