@@ -3509,6 +3509,123 @@ module rdc_tb;
     drain($sformatf("replay ahead of a new request, delay %0d", delay));
   endtask
 
+  // FILL AHEAD OF ITS VICTIM'S COPY
+  // A miss's fill lands in the way that its dirty victim leaves, so no array
+  // write may start while a victim waits for its copy. The home of the
+  // eviction in writeback entry 0 of slice 0 holds its PutAck. FwdGetS
+  // answers held back on rf_out then read way 0 back to back, which stalls a
+  // fill into way 0, and the copy engine waits behind that move. Meanwhile
+  // miss X takes entry 1 for its victim in way 2, the PutAck frees entry 0
+  // and miss Y takes it for its victim in way 0. The lower entry is copied
+  // first, and socket hits on way 0 stretch that copy past the round trip of
+  // X's fill, which must still wait, or the PutM of X's victim carries the
+  // fill's data. The attempts send miss X one cycle apart, one in each phase
+  // of the decision slot.
+  localparam int COPY_FIRST_DELAY = 1;      // cycles from the fill's release to miss X
+  localparam int COPY_ATTEMPTS = 2;
+
+  task automatic review_fill_ahead_of_copy();
+    int first;
+    int count;
+    int ls_credits[3];
+    int rf_credits[3];
+
+    if (!$value$plusargs("copy_delay=%d", first)) first = COPY_FIRST_DELAY;
+    count = $test$plusargs("copy_delay") ? 1 : COPY_ATTEMPTS;
+    for (int i = 0; i < count; i++) begin
+      if (i > 0) begin
+        for (int c = 0; c < 3; c++) begin
+          ls_credits[c] = MAX_CREDITS;
+          rf_credits[c] = MAX_CREDITS;
+        end
+        rf_credits[CLS_REQ] = 2;
+        rf_credits[CLS_RSP] = 2;
+        reset_block(ls_credits, rf_credits);
+        wait_link_up();
+        set_node(4'd5);
+      end
+      fill_ahead_of_copy(first + i);
+    end
+  endtask
+
+  task automatic fill_ahead_of_copy(int delay);
+    line_t forwarded[$];
+    line_t hits[$];
+    line_t early_victims[4];
+    line_t first_victims[4];
+    line_t second_victims[4];
+    line_t early_miss, first_miss, second_miss, fill;
+    longint unsigned putm_before;
+
+    for (int k = 0; k < 4; k++) forwarded.push_back(new_line(pick_home(k), 0, 10 + k));
+    for (int k = 0; k < 8; k++) hits.push_back(new_line(pick_home(k), 0, 30 + k));
+    foreach (early_victims[w]) early_victims[w] = new_line(pick_home(w + 2), 0, 22);
+    foreach (first_victims[w]) first_victims[w] = new_line(pick_home(w + 1), 0, 21);
+    foreach (second_victims[w]) second_victims[w] = new_line(pick_home(w), 0, 20);
+    early_miss = new_line(pick_home(2), 0, 22);
+    first_miss = new_line(pick_home(1), 0, 21);
+    second_miss = new_line(pick_home(0), 0, 20);
+    fill = new_line(pick_home(3), 0, 23);
+
+    // warm-up, one line at a time in the full sets so that line w takes way w
+    warm_modified(forwarded, "fill ahead of copy, warm-up");
+    warm_shared(hits, 0, "fill ahead of copy, warm-up");
+    foreach (early_victims[w]) warm_modified('{early_victims[w]}, "fill ahead of copy, warm-up");
+    foreach (first_victims[w]) warm_modified('{first_victims[w]}, "fill ahead of copy, warm-up");
+    foreach (second_victims[w]) warm_modified('{second_victims[w]}, "fill ahead of copy, warm-up");
+
+    // a hit on way 0 of set 21 points its victim at way 2
+    warm_shared('{first_victims[0]}, 0, "fill ahead of copy, warm-up");
+
+    // eviction in entry 0, its PutAck held
+    sync();
+    fabric.hold_putack = 1;
+    if (!sockets.request(0, early_miss, REQ_GETS)) tb_fail("bench: miss not possible");
+    wait_cycles(150);
+    if (fabric.putm_open != 1) tb_fail("bench: eviction of set 22 not waiting for its PutAck");
+
+    // The fill into way 0 waits at its home. The top is left with one
+    // rf_out request credit, too few for a packet.
+    sync();
+    rf_rx.stall_class[CLS_REQ] = 1;
+    fabric.hold_data = 1;
+    if (!sockets.request(1, fill, REQ_GETS)) tb_fail("bench: miss not possible");
+    wait_cycles(60);
+
+    // FwdGetS answers from way 0 held
+    sync();
+    rf_rx.stall_class[CLS_RSP] = 1;
+    foreach (forwarded[k])
+      if (!fabric.home_forward(forwarded[k], OP_FWDGETS, fabric.other_node(ref_model.node))) tb_fail("bench: forward not possible");
+    wait_cycles(80);
+
+    // Answers, fill, miss X, PutAck, then miss Y and hits on way 0. rf_out
+    // takes all its response credits at once, so that the held answers leave
+    // back to back.
+    sync();
+    putm_before = fabric.putm_in;
+    rf_rx.give_credits(CLS_RSP, MAX_CREDITS - rf_rx.held[CLS_RSP] - rf_rx.owed[CLS_RSP] - rf_rx.to_give[CLS_RSP]);
+    rf_rx.stall_class[CLS_RSP] = 0;
+    wait_cycles(3);
+    fabric.hold_data = 0;
+    wait_cycles(delay);
+    if (!sockets.request(2, first_miss, REQ_GETS)) tb_fail("bench: miss not possible");
+    wait_cycles(1);
+    fabric.hold_putack = 0;
+    wait_cycles(4);
+    if (!sockets.request(3, second_miss, REQ_GETS)) tb_fail("bench: miss not possible");
+    foreach (hits[k]) begin
+      void'(sockets.read_again(1, hits[k]));
+      void'(sockets.read_again(2, hits[k]));
+    end
+    wait_cycles(4);
+    rf_rx.stall_class[CLS_REQ] = 0;
+    drain($sformatf("fill ahead of copy, delay %0d", delay));
+    if (fabric.putm_in - putm_before != 2)
+      tb_fail($sformatf("fill ahead of copy, delay %0d: %0d PutM for the dirty victims of misses X and Y",
+                        delay, fabric.putm_in - putm_before));
+  endtask
+
   task automatic review_case(int n);
     case (n)
       1: review_request_slots();
@@ -3525,7 +3642,8 @@ module rdc_tb;
       12: review_busy_line_three_free();
       13: review_replays_beside_waits();
       14: review_chain_behind_eviction();
-      default: review_replay_ahead();
+      15: review_replay_ahead();
+      default: review_fill_ahead_of_copy();
     endcase
   endtask
 
@@ -3538,10 +3656,10 @@ module rdc_tb;
     int rf_credits[3];
     bit [3:0] nodes[$];
 
-    // +cases=2345 runs a subset, for measurements that need every run to pass (0 is case 10, a to e are 11 to 15)
-    if (!$value$plusargs("cases=%s", cases)) cases = "1234567890abcde";
+    // +cases=2345 runs a subset, for measurements that need every run to pass (0 is case 10, a to f are 11 to 16)
+    if (!$value$plusargs("cases=%s", cases)) cases = "1234567890abcdef";
     nodes = ref_model.remote_nodes;
-    for (int n = 1; n <= 15; n++) begin
+    for (int n = 1; n <= 16; n++) begin
       bit chosen;
       byte code;
       chosen = 0;
@@ -3559,6 +3677,10 @@ module rdc_tb;
       if (n == 5) rf_credits[CLS_REQ] = 0;
       if (n == 8 || (n >= 11 && n <= 14)) ls_credits[CLS_REQ] = 0;
       if (n == 14) rf_credits[CLS_FWD] = 3;
+      if (n == 16) begin
+        rf_credits[CLS_REQ] = 2;
+        rf_credits[CLS_RSP] = 2;
+      end
 
       // leftovers of a missed case go with the reset
       keep_going = 1;
