@@ -36,6 +36,9 @@ set antenna_after [check_antennas -report_file $reports/droute_antennas.txt]
 set summary [open $reports/droute.txt w]
 puts $summary [format "detailed route %.1f minutes, %d violations" $minutes $violations]
 puts $summary "antenna violations: $antenna_before after global route, $antenna_after after detailed route"
+if {$violations && $violations <= $droute_markers_to_eco} {
+  puts $summary "$violations markers passed on to the eco stage, which routes the block again"
+}
 close $summary
 # At a level whose eco stage routes the whole block again (droute_markers_to_eco), a few markers
 # that the router no longer moves are passed on to it, and its route must end with none. b15s's
@@ -44,9 +47,6 @@ close $summary
 if {$violations > $droute_markers_to_eco} {
   write_db $level_dir/routed_violations.odb
   error "$violations routing violations remain, see $reports/droute_drc.rpt"
-}
-if {$violations} {
-  puts $summary "$violations markers passed on to the eco stage, which routes the block again"
 }
 
 save_stage routed.odb
