@@ -135,6 +135,13 @@ foreach via [[$block getTech] getVias] {
 }
 
 # GLOBAL ROUTE
+proc route_overflow {log} {
+  set report [lindex [regexp -inline {Final congestion report:.*} $log] 0]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $report -> total]} {
+    error "global route printed no final congestion table"
+  }
+  return $total
+}
 set congestion_file $reports/groute_congestion.rpt
 file delete -force $congestion_file
 set start [clock seconds]
@@ -145,6 +152,9 @@ if {$groute_critical_nets > 0} {
 }
 tee -variable route_log [list global_route {*}$route_args]
 set minutes [expr {([clock seconds] - $start) / 60.0}]
+set first_overflow [route_overflow $route_log]
+puts "first route overflow: $first_overflow"
+
 estimate_parasitics -global_routing
 set summary [open $reports/groute.txt w]
 timing_summary $summary "global route before repair, func, propagated,"
@@ -162,18 +172,19 @@ if {$groute_repair} {
   for {set round 1} {$round <= $groute_repair_rounds} {incr round} {
     global_route -start_incremental
     # The incremental router reroutes the nets near every overflow after each change unless
-    # congestion is allowed, and with 131 overflows on M6 over the slices repair_design spent 46
-    # minutes in that search without ending (b18a); the end of the round routes with congestion
-    # allowed as the first route does
-    grt::set_allow_congestion 1
+    # congestion is allowed. That took b17u's 78 overflows down to 8, but with b18a's 131
+    # repair_design spent 46 minutes in the search without ending, so congestion is allowed
+    # above a limit
+    if {$first_overflow > $groute_repair_congestion_limit} {
+      puts "incremental router allows congestion"
+      grt::set_allow_congestion 1
+    }
     if {$round == 1} {
       repair_design
     }
     repair_timing -setup -setup_margin $groute_setup_margin -repair_tns $groute_repair_tns -skip_last_gasp
     repair_timing -hold -hold_margin $groute_hold_margin
     gather_free_cells
-    # Padding lives in the session, not in the database, so it is set again for this legalization
-    set_placement_padding -global -left $place_padding -right $place_padding
     detailed_placement -max_displacement $place_max_displacement
     check_placement -verbose
     file delete -force $reports/groute_repair_congestion.rpt
@@ -202,10 +213,7 @@ if {$m6_resource < 0.95 * (1 - $taken) * $m7_resource} {
 }
 # Overflow per layer from the router's final table, after the repair's route if there was one
 set final_log [expr {$repair_log ne "" ? $repair_log : $route_log}]
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} \
-    [lindex [regexp -inline {Final congestion report:.*} $final_log] 0] -> total_overflow]} {
-  error "global route printed no final congestion table"
-}
+set total_overflow [route_overflow $final_log]
 set layer_overflow [dict create]
 foreach {- layer overflow} [regexp -all -inline -line {^(M\d+)\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} \
   [lindex [regexp -inline {Final congestion report:.*} $final_log] 0]] {
@@ -262,7 +270,8 @@ foreach net [$block getNets] {
     }
   }
 }
-puts $summary [format "global route %.1f minutes, overflow %d" $minutes $total_overflow]
+puts $summary [format "global route %.1f minutes, overflow %d, %d after the first route" $minutes \
+  $total_overflow $first_overflow]
 puts $summary [format "M6 tracks taken out under the grid's stacks: %d in %d rows (%d patches)" \
   $stack_tracks $stack_regions $patches]
 dict for {layer overflow} $layer_overflow {

@@ -179,9 +179,9 @@ set cts_port_register_lag 25.0     ;# ps
 # Over the slices M6 is the only free horizontal layer, and a slice row carries about 1,800 nets
 # east across column 3. Signals stay on M2 to M7, because M8 and M9 carry power only. A trial that
 # let signals take M8 (top_groute4) still overflowed, so the fix lies in the floorplan.
-# Each round against overflow took 2 to 3 minutes on top_cts4, so the route is held to eight and
-# judged on what overflow remains
-set groute_iterations 8
+# Eight rounds against overflow left 78 to 131 single-track overflows on M6 in the rows where the
+# steer's flit buses cross column 2 (b17u, b18a), which M7 jogs into the next rows could clear
+set groute_iterations 24
 set groute_m6_limit 0.70           ;# horizontal M6 use over a slice column
 # The router used to count M6 at about half its tracks over the slices, with an M6 resource of
 # 4,955,551 against 9,191,508 on M7 (top_groute4). The cause is its rule for layers above a macro's
@@ -210,9 +210,10 @@ set groute_repair 1
 set groute_repair_tns 100          ;# percent of violating endpoints
 set groute_setup_margin 0.0        ;# ps
 set groute_hold_margin 10.0        ;# ps
-# b18a's second round mended the first round's -35.9 ps of hold at FF with 3,295 buffers and left
-# setup at -105.8 ps against -79.3 ps after the first (r45)
-set groute_repair_rounds 2         ;# repair and incremental route, each round on the last one's route
+# b18a's second round mended the first round's -35.9 ps of hold at FF with 3,295 buffers in about
+# 2 h 40 min and left setup at -105.8 ps against -79.3 ps after the first (r45)
+set groute_repair_rounds 1         ;# repair and incremental route, each round on the last one's route
+set groute_repair_congestion_limit 80   ;# first-route overflow above which the incremental router allows congestion
 
 # DETAILED ROUTE
 set timing_corners {SS FF}
