@@ -278,6 +278,17 @@ rdc_top/groute_congested.odb, since the stage failed its overflow limit (r45). d
 east strip's cell census and the path locations. ci-s18a is the whole CI on a
 fresh clone of the landing commit.
 
+b19s (r46) is the slice from an empty folder on a new machine, whose build
+folders were all lost with the last one: ``make final-slice`` on b4c5ffb at 8
+threads to the global route and on 2b5392d at 12 threads from the detailed
+route on. b19s_droute_first.log is its first detailed route, whose stage
+stopped after the route on a closed channel. slice19 is its whole sign-off
+run, under b19s/signoff. mut19 is ``signoff run --only mutants`` of the slice
+on b4c5ffb, and mut19h the bench runs of review case 16 on mutated copies of
+the RTL. b19a and b19b (r46) are the top from its floorplan on b19s's
+tree-stage views, with the global route of 8421888, the egress block at 20% and
+35% of its area. ci-s19a is the whole CI on a fresh clone of 8421888.
+
 One row per layout run that decided something. WNS, TNS and hold are at SS in mode
 func with ideal clocks before the clock tree, in ps; area is the standard-cell
 area in um2. From the clock tree on, clocks are propagated and hold is given at
@@ -1541,3 +1552,63 @@ is that of a global route without rounds against overflow, run on the placed dat
      - -
      - -
      - r45
+   * - b19a
+     - rdc_top
+     - placement, tree-stage slice views
+     - -41.1
+     - -134
+     - +20.1
+     - -
+     - -
+     - -
+     - r46
+   * - b19a
+     - rdc_top
+     - clock tree
+     - -196.6
+     - -45,101
+     - -44.8 (FF)
+     - -
+     - -
+     - -
+     - r46
+   * - b19a
+     - rdc_top
+     - global route after repair, 24 rounds against overflow
+     - -13.7
+     - -28
+     - +9.6 (FF)
+     - 0
+     - -
+     - -
+     - r46
+   * - b19b
+     - rdc_top
+     - global route after repair, egress block at 35%
+     - -52.5
+     - -4,727
+     - +9.5 (FF)
+     - 1
+     - -
+     - -
+     - r46
+   * - b19s
+     - rdc_slice
+     - global route, from an empty folder
+     - -21.8
+     - -79
+     - -11.0 (FF)
+     - 0
+     - -
+     - -
+     - r46
+   * - b19s
+     - rdc_slice
+     - final, after the eco and eco_vt stages
+     - +13.4
+     - 0
+     - +3.9 (FF)
+     - -
+     - 0
+     - 7,007
+     - r46

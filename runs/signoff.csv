@@ -3,18 +3,18 @@ rdc_slice,bench_cycles,89462
 rdc_slice,bench_hit_latency_cycles,11
 rdc_slice,bench_out_beats_per_kcycle,1000
 rdc_slice,bench_slice_beats_per_kcycle,1000
-rdc_slice,cell_area_um2,7006.24
+rdc_slice,cell_area_um2,7006.61
 rdc_slice,core_area_um2,34155.7
 rdc_slice,die_area_um2,34556.1
 rdc_slice,excepted_endpoints,0
 rdc_slice,exceptions,1
-rdc_slice,hold_slack_ns,0.00472
+rdc_slice,hold_slack_ns,0.003895
 rdc_slice,period_ns,1.136
-rdc_slice,power_mw,56.6973
-rdc_slice,setup_slack_ns,0.012095
+rdc_slice,power_mw,56.6819
+rdc_slice,setup_slack_ns,0.013382
 rdc_slice,synth_cells,39693
 rdc_slice,timed_endpoints,33722
-rdc_slice,wire_length_um,586218
+rdc_slice,wire_length_um,586352
 rdc_slice_eco,bench_cycles,89462
 rdc_slice_eco,bench_hit_latency_cycles,11
 rdc_slice_eco,bench_out_beats_per_kcycle,1000

@@ -11,38 +11,36 @@ as one top level (`rdc_top`) and eight copies of one hardened slice
 [doc/interface.rst](doc/interface.rst), and what chip integration needs in
 [doc/integration.rst](doc/integration.rst).
 
-![rdc_slice final](runs/r41_b15e_final.png)
+![rdc_slice final](runs/r46_b19s_final.png)
 
-The picture is the slice's final database on the capped outline (b15e,
-r41). The logic stands north of the row of eight data macros, and the tag,
-directory and writeback macros line the north edge.
+The picture is the slice's final database (b19s, r46). The logic stands
+north of the row of eight data macros, and the tag, directory and writeback
+macros line the north edge.
 
 ## Status
 
-The design is **not signed off**, since the top is not. The slice, laid out
-again with the capped outline, the eco_vt clock slew step, the scan enable
-split and the new survivor tests (b15e), reads **SIGNOFF PASS** in
-sign-off's whole run (slice15f, r41), and again on the present bench,
-whose workload test takes two more orders of the hits (slice18, r45):
-outline 34,556 um2, clock slew 46.3 ps
-at TT, mutants 26 of 30 and 19 of 20, slack +12.1 ps at SS and +4.7 ps at FF
-on the final stage's extraction, IR drop 0.88%, with lvs, drc, routing and
-electrical clean. The slice's 0.92 GHz timing ECO, run on that database,
-reads **SIGNOFF PASS** in its own configuration (slice_eco16d, r42; on the
-present bench slice_eco18, r45): setup
-+4.5 ps at SS and hold +2.9 ps at FF at 1,086 ps, 2.20% of the cells
-changed and 2.21% SLVT. The top is not routed. Its global route now counts
-the tracks that the grid's via stacks block, and repairs setup and hold on
-its own parasitics: against the routed slice's views it misses setup by
-11.4 ps with 8 overflows on the RTL before r43 (b17u), and by 84.1 ps with 10
-overflows on the present RTL (b17v). b17u's detailed route fell from 37,467
-markers after its first iteration to 1,986 after iteration 12, 1,935 of
-them in the east strip's egress block (r44). With that block spread to 20%
-of its area and the global route's repair in two rounds (b18a, r45), the
-first round's incremental route left -79.3 ps, hold -35.9 ps at FF and 163
-overflows, and the second round's 3,295 hold buffers took hold to +8.8 ps
-and setup to -105.8 ps, still with 163 overflows, so b18a stopped at its
-global route, worse than b17v on every count (r45).
+The design is **not signed off**, since the top is not. The mends below are
+in no layout of the whole design. The last finished layout of the top is
+build-s4t on the frozen RTL (r19, recorded at 1f525c4), whose whole sign-off
+run read FAIL (top_full, r21). The last finished layout of the slice is b19s,
+built on 2b5392d from an empty folder after the machine and its build folders
+were replaced (r46).
+
+The slice, b19s, reads **SIGNOFF PASS** in sign-off's whole run (slice19,
+r46): outline 34,556 um2, clock slew 46.4 ps at TT, mutants 26 of 30 and 20
+of 20, slack +13.4 ps at SS and +3.9 ps at FF on the final stage's
+extraction, IR drop 0.88%, with lvs, drc, routing and electrical clean. Up to
+its global route it repeats b15s's figures, and its own detailed and eco
+routes end as b15e's did. The slice's 0.92 GHz timing ECO read **SIGNOFF
+PASS** on b15e (slice_eco16d, r42; slice_eco18, r45): setup +4.5 ps at SS
+and hold +2.9 ps at FF at 1,086 ps, 2.20% of the cells changed and 2.21%
+SLVT. b15e was lost with its machine, and the ECO has not been run on b19s.
+
+The top's global route now ends without overflow. Against b19s's tree-stage
+views, with 24 rounds against overflow and one repair round, it misses setup
+by 13.7 ps (TNS -0.03 ns) with hold at +9.6 ps at FF, and horizontal M6 use
+over the slice columns is at most 46.9% (b19a, r46). The top is not routed in
+detail and has not been laid out on the routed slice's views.
 
 The RTL carries mends for five faults found after the frozen layout: a
 home table that could fill with queued requests and hang, two
@@ -63,8 +61,8 @@ unscaled, as sign-off extracts, in the final stage, the views, the hand-off,
 the repair stages and the ECO. The kit gives no temperature dependence for
 its wires, so the effect of temperature on wire resistance is not modelled.
 
-`bash .ci/run` on a fresh clone with an empty HOME passed in 18 minutes on
-e72beb7 (ci-s18a), at the lowest priority beside the top's global route.
+`bash .ci/run` on a fresh clone with an empty HOME passed in 26 minutes on
+8421888 (ci-s19a), at the lowest priority beside the slice's eco stage.
 
 ## Targets and results
 
@@ -80,29 +78,29 @@ the macros have a typical view only and carry a 10% derate.
 | One slice's beat rate | 1,000 beats per 1,000 cycles (a request every other cycle) | 1,000 | h-rtl17, test=one_slice |
 | Bench, 12 runs | all pass | 16 of 16 items on rdc_top, 15 of 15 on rdc_slice | h-rtl17 |
 | Coverage | 90% of lines and of branches | 98.9% of lines, 98.6% of branches | h-rtl17 |
-| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock and the directory way of an ending eviction | h-rtl17, r40 |
-| Slice cells | 52,000 ceiling | 39,707 after synthesis, 48,531 instances placed with buffers | b15s, r41 |
+| Mutants, rdc_top | 85% of 30 and 70% of 20 caught | 28 of 30 and 19 of 20; survivors in the replay candidate pick (slice 2), a staging register chunk's clock and the directory way of an ending eviction | h-rtl17, r40; ci-s19a, r46 |
+| Slice cells | 52,000 ceiling | 39,707 after synthesis, 48,531 instances placed with buffers | b15s, r41; b19s, r46 |
 | Top own cells | 32,000 ceiling | 31,828 cells | h-rtl17, r43 |
 | Slice flops | at most 8,000 (20 chains of 400) | 7,464 on 20 chains of 373 and 374 | b14s, r40 |
 | Top scan chains | own chains plus the 160 slice chains, each shifted through | 188 ports in the RTL and the synthesized top, not placed or shifted yet; 156 chains all shifted through with 16 a slice (earlier RTL) | scan_top_s4t, r19 |
-| Slice outline | at most 34,600 um2, aspect at most 1.5 | die 186.84 x 184.95 um (34,556 um2), core 185.76 x 183.87 um, aspect 1.01 | b15s, slice15, r41 |
+| Slice outline | at most 34,600 um2, aspect at most 1.5 | die 186.84 x 184.95 um (34,556 um2), core 185.76 x 183.87 um, aspect 1.01 | b19s, slice19, r46 |
 | Slice starting utilization | 53% (plus or minus one point, cells and macros over the core at the floorplan) | **missed**: 54.8% by the targets check (18,733 of 34,156 um2, the floorplan's write-data buffers included), 54.19% by the floorplan stage's report on the synthesized netlist alone; 57.3% placed | targets16 on b15e's floorplan, r42; b15s reports/floorplan.txt |
-| Slice placed setup WNS, SS, 1.136 ns | about -57 ps or better at placement | -26.9 ps (TNS -2.6 ns, hold +26.4 ps) | b15s, r41 |
-| Slice setup after the tree and on the global route, SS | met | +15.4 ps after the tree stage's repair (hold -19.2 ps at FF), -21.8 ps on the global route (TNS -0.08 ns, hold -11.0 ps at FF) | b15s, r41 |
-| Slice global route | no overflow | 0 (1.2 minutes, 6 congestion iterations) | b15s, r41 |
-| Slice detailed route | no violation | 2 markers after 64 iterations (22,516 after the first), 71.7 minutes at 12 threads, passed to the eco stage, whose full route ended with 0 markers in 66.5 minutes | b15s, b15e, r41 |
-| Slice sign-off timing, routed | met at SS and FF | slack check passes in both modes at SS, TT and FF; +12.1 ps at SS and +4.7 ps at FF on the final stage's extraction | b15e, slice15e, r41 |
-| Slice slew after the post-route repair | no pin over 320 ps | no pin over at SS, TT or FF in both modes (30 at FF on b15s before the scan enable split) | b15e, slice15e; b15s, slice15, r41 |
-| Slice static IR drop | at most 1.0% | 0.88% (5.5 mV) by sign-off's check, with ideal supplies on the M5 pins | b15s, slice15, r41 |
-| Slice power | no limit | 56.7 mW on test=workload | b15s, slice15, r41 |
-| SLVT share | at most 32% per level | 0.22% in the slice after the eco_vt stage | b15s, r41 |
-| Top setup, SS, 1.136 ns | met | against the routed slice's views, on the global route after its repair: -84.1 ps (TNS -0.98 ns, hold +13.7 ps at SS and +8.9 ps at FF), worst from slice_ls_flit[280] into u_slice7, after -171.2 ps after the tree; -11.4 ps on the RTL before r43 (TNS -0.03 ns, b17u); with the egress block at 20% and two repair rounds, -105.8 ps (TNS -7.4 ns, hold +8.8 ps at FF, b18a) | b17v, b17u, r44; b18a, r45 |
-| Top global route | no overflow | 10 single-track overflows on M6 after the repair's route (8 on b17u), with the tracks under the grid's via stacks taken out of the router's capacity; 163 after either repair round of b18a, 104 of them in one row over column 2 | b17v, b17u, r44; b18a, r45 |
+| Slice placed setup WNS, SS, 1.136 ns | about -57 ps or better at placement | -26.9 ps (TNS -2.6 ns, hold +26.4 ps) | b15s, r41; b19s, r46 |
+| Slice setup after the tree and on the global route, SS | met | +15.4 ps after the tree stage's repair (hold -19.2 ps at FF), -21.8 ps on the global route (TNS -0.08 ns, hold -11.0 ps at FF) | b15s, r41; b19s, r46 |
+| Slice global route | no overflow | 0 (0.9 minutes, 6 congestion iterations) | b19s, r46 |
+| Slice detailed route | no violation | 2 markers after 64 iterations (22,512 after the first), 58.0 minutes at 12 threads, passed to the eco stage, whose full route ended with 0 markers in 58.3 minutes | b19s, r46 |
+| Slice sign-off timing, routed | met at SS and FF | slack check passes in both modes at SS, TT and FF; +13.4 ps at SS and +3.9 ps at FF on the final stage's extraction | b19s, slice19, r46 |
+| Slice slew after the post-route repair | no pin over 320 ps | no pin over at SS, TT or FF in both modes, worst 314 ps at SS | b19s, slice19, r46 |
+| Slice static IR drop | at most 1.0% | 0.88% (5.5 mV) by sign-off's check, with ideal supplies on the M5 pins | b19s, slice19, r46 |
+| Slice power | no limit | 56.7 mW on test=workload | b19s, slice19, r46 |
+| SLVT share | at most 32% per level | 0.21% in the slice after the eco_vt stage | b19s, r46 |
+| Top setup, SS, 1.136 ns | met | against b19s's tree-stage views, on the global route after its repair with 24 rounds against overflow: -13.7 ps (TNS -0.03 ns, hold +17.8 ps at SS and +9.6 ps at FF), worst from candidate_target[25] into u_steer.count_nonzero[8]; against b15e's routed views, on the global route after its repair: -84.1 ps (TNS -0.98 ns, hold +13.7 ps at SS and +8.9 ps at FF), worst from slice_ls_flit[280] into u_slice7, after -171.2 ps after the tree; -11.4 ps on the RTL before r43 (TNS -0.03 ns, b17u); with the egress block at 20% and two repair rounds, -105.8 ps (TNS -7.4 ns, hold +8.8 ps at FF, b18a) | b19a, r46; b17v, b17u, r44; b18a, r45 |
+| Top global route | no overflow | 0 after the first route and after the repair's incremental route, with 24 rounds against overflow (b19a); with eight rounds, 10 single-track overflows on M6 after the repair's route (8 on b17u), with the tracks under the grid's via stacks taken out of the router's capacity; 163 after either repair round of b18a, 104 of them in one row over column 2 | b19a, r46; b17v, b17u, r44; b18a, r45 |
 | Top detailed route, sign-off | no violation, SIGNOFF PASS | not routed: b17u's route (RTL before r43) fell from 37,467 markers after its first iteration to 1,986 after iteration 12 (about 3 h 20 min at 10 threads), 1,935 of them in the egress block of the east strip, and was still running; one router round only, FAIL (earlier RTL) | b17u, r44; build-s4t, r19; top_full, r21 |
 | Top aspect and channels | about 2:1, channels at most 12 um | 2.26 (884.52 x 391.5 um), channels 11.988 um | build-grid, r23; build-s4t, r19 |
 | Top port skew | at most 56.8 ps at the port registers | 26.9, 15.7 and 11.7 ps at SS, TT and FF on the global route by OpenSTA (earlier RTL); sign-off reads only a routed top | build-top8b, r31 |
 | Top static IR drop | at most 1.5% | 1.11% and 1.29% by our own model of the slice-relative grid with a cut on every other M6 track, about 0.1 point more estimated for the thinned cuts under every slice strap; sign-off's check needs a routed top | r23, r44 |
-| ECO at 0.92 GHz, slice | at most 4% changed, 2% moved, SLVT at most 32%, SIGNOFF PASS | 2.20% changed, 1 cell moved, 2.21% SLVT; setup +4.5 ps at SS and hold +2.9 ps at FF by sign-off, SIGNOFF PASS | b15e/eco92, slice_eco16d, r42; slice_eco18, r45 |
+| ECO at 0.92 GHz, slice | at most 4% changed, 2% moved, SLVT at most 32%, SIGNOFF PASS | 2.20% changed, 1 cell moved, 2.21% SLVT; setup +4.5 ps at SS and hold +2.9 ps at FF by sign-off, SIGNOFF PASS, on b15e, which was lost with its machine; not run on b19s | b15e/eco92, slice_eco16d, r42; slice_eco18, r45 |
 | ECO at 0.92 GHz, top | as the slice | not run, since the top is not routed | |
 
 ## Tools
@@ -146,32 +144,25 @@ short:
   The outline goal of 34,600 um2 was fixed at the freeze for 53% of the
   netlist of then; the cells that the mends added do not fit it at 53%, and
   the floorplan keeps the outline goal, which is locked.
-- **Slice mutants.** The slice's own draw, which CI does not run, catches 26
-  of 30 and 19 of 20 (slice15e, and again slice18). Survivors 1, 3 and 8 are
-  argued to change no output, without a proof. Survivor 5 (bit 6 of the home
-  table's match vector stuck at 0 in its index encoder) and control mutant
-  101 (a constant bit of the data array's job kind test inverted) have no
-  test that catches them.
-- **Top.** Against the routed slice's views the top misses setup by
-  84.1 ps on its global route after one round of repair, with 10
-  single-track overflows (b17v, r44). The worst paths run from the steer
-  registers into slice 7 and from slice 4 into the east port registers.
-  The top is not routed: b17u's detailed route, on the RTL before r43,
-  stood at 1,986 markers after iteration 12, 1,935 of them in the block of
-  the east strip that holds the egress scheduler, where 7,066 cells stand
-  in 47 x 100 um. b18a spreads that block and repairs in two rounds; it
-  ended its global route at -105.8 ps (hold +8.8 ps at FF) with 163
-  overflows, worse than b17v, and was not routed. Its first round's route
-  left -35.9 ps of hold at FF, which the second round mended with 3,295
-  buffers at the cost of setup; the block's density, the padding in the
-  repair's legalization and the congestion allowed to the incremental
-  router all changed at once, and their shares are not known (r45).
-  Sign-off has not read the top's IR
-  drop, port skew or routing on the mended RTL, and the thinned cuts of the
-  grid have not been through sign-off's IR check.
-- **0.92 GHz ECO.** The slice's ECO ran from the signed-off database and
-  is signed off (slice_eco16d, and on the present bench slice_eco18). The
-  top's ECO needs a routed top.
+- **Slice mutants.** The slice's own draw, which CI does not run, catches
+  26 of 30 and 20 of 20 under signoff 1.6d (slice19, r46). Survivors 1 and
+  3 are argued to change no output (r41), and survivor 5 (bit 6 of the home
+  table's match vector stuck at 0 in its index encoder) matters only with two
+  home transactions of one line in the table, which the engine never writes
+  (r46). None of the three has a proof. Survivor 8 ('copy_pending == 8'd0'
+  inverted in the data array's job_startable) has no test; an earlier draw of
+  the same version (mut19) set it aside by its own rule. Review case 16 now
+  catches control mutant 101 (r46).
+- **Top.** The top is not routed on the mended RTL and has not been laid
+  out on the routed slice's views. Against b19s's tree-stage views its
+  global route ends without overflow and misses setup by 13.7 ps, worst in
+  the west strip's steer logic (b19a, r46). b19a's detailed route ended its first iteration with 41,172 markers and had not ended at this landing (r46). Sign-off has not
+  read the top's IR drop, port skew or routing on the mended RTL, and the
+  thinned cuts of the grid have not been through sign-off's IR check.
+- **0.92 GHz ECO.** The slice's ECO read SIGNOFF PASS on b15e (slice_eco16d,
+  and on the present bench slice_eco18, r45). b15e was lost with its
+  machine, and the ECO has not been run on b19s. The top's ECO needs a
+  routed top.
 
 ## RTL changes since the freeze
 

@@ -87,7 +87,7 @@ The top differs in four settings, because 89% of its core is covered by the slic
 - Routability-driven placement kept reverting to its snapshot and is off. Congestion at the top is judged at global route.
 - The timing-driven round stopped with RSZ-2008 (wire step options empty) in its rebuffering, so the top is placed by wire length and repaired afterwards.
 - The density is 0.40. The strips hold about a fifth of their area in cells, and at 0.70 the west strip's logic stood in a block at 70% beside the centre channel, with the strip's north and south thirds empty and its east edge overflowing at global route (r27).
-- After global placement the egress arbiter's registers, with the logic whose outputs reach only them, are gathered into one block of the east strip at 20% of its area (`place_cluster_density`), about 44 x 46 um, and clocked from one leaf tap (r30). At 35% the block was 34.6 um a side, and with the selects and repair buffers placed over it it held 43% of its area in cells between y = 210 and 240 um, where b17u's detailed route left 1,935 of its 1,986 markers after 12 iterations, on M2 to M5 (r44).
+- After global placement the egress arbiter's registers, with the logic whose outputs reach only them, are gathered into one block of the east strip at 20% of its area (`place_cluster_density`), about 44 x 46 um, and clocked from one leaf tap (r30). At 35% the block was 34.6 um a side, and with the selects and repair buffers placed over it it held 43% of its area in cells between y = 210 and 240 um, where b17u's detailed route left 1,935 of its 1,986 markers after 12 iterations, on M2 to M5 (r44). Under the same global route the block at 35% (b19b) ended 38.8 ps worse than at 20% (b19a), with 933 hold buffers against 1 (r46).
 
 After electrical repair, every cell in the west strip that drives slice inputs moves onto the mean row of the pins that it drives, and the legalizer finds it a site nearby. Each trunk then leaves the strip straight east on its pins' rows, and its turn north or south is made on the driver's input, inside the strip. Left where wire length put them, 918 of the 1,474 drivers of the west column's inputs stood more than 20 um from their pins' rows, in a band beside the centre channel (r27).
 
@@ -109,7 +109,7 @@ The SDC is read again with `::clock_tree_built` set, so that port budgets count 
 
 The groute stage routes the slice after the tree with 50 congestion iterations and fails on any overflow. Clock nets are routed on M4 and M5, where their wires were estimated. The layer adjustments are set per layer in this stage (0.35 on M2 and M3, 0.05 on M4 and M5), because every cell pin is reached on M2 and M3 and the flat 0.25 of `load.tcl` left M2 the most loaded layer in the logic region and M5 a fifth used. Its report gives the overflow in each data pin channel and, on the row floorplan, in the feed gap. It does not repair timing. Hold repair on the parasitics of the global routes reroutes each buffer incrementally and showed no progress on 617 endpoints in five minutes, so the slack that it reports is the last before detailed routing.
 
-At the top the groute stage routes signals on M2 to M7 with eight rounds against overflow. Every V5 and V6 cut of the grid's stacks carries an M6 patch 54 nm tall, which is wide metal and needs 72 nm to a wire, so no signal passes on the patch's track or the two beside it. The router counts none of these patches, so the stage puts an obstruction over each run of blocked tracks, in the west strip, across the slice columns and in the east strip, for the route alone, and removes them before the database is written. Without them the router placed 16% of its M6 guides in those rows and the detailed route ended its first pass with 19,998 M6 spacing faults (b16u, r44). After the route the stage repairs design rules, setup at every violating endpoint and hold at a 10 ps margin on the route's parasitics, legalizes with the placement stage's padding, and routes the changed nets in the router's incremental mode. It does so in `groute_repair_rounds` rounds (2), each on the route that the round before left: on b17v one round met setup on its own estimates (+0.04 ps), and the incremental route of its 4,514 changed nets left -84.1 ps. On b18a the first round's route left -79.3 ps and -35.9 ps of hold at FF, and the second round's 3,295 hold buffers took hold to +8.8 ps and setup to -105.8 ps, with 163 overflows after either round, so two rounds have not yet bettered one (r45). In each round the incremental router is told to allow congestion, as the first route is, since otherwise it reroutes the nets near every overflow after each inserted buffer, and with 131 overflows on M6 repair_design spent 46 minutes in that search without ending (b18a's first try, r45). It fails on more overflow than `groute_overflow_limit` allows, which the detailed route must then clear, and on M6 use over a slice column above 70% of the real tracks (DR10), which it measures from the guides. For the route every via but VIA67 is marked as a default via, because the router otherwise halves the capacity of M6 over every slice, whose abstract blocks M5. It also fails if M6 then counts under 95% of the resource of M7, less the tracks taken out under the stacks. The router assigns layers by resistance for the 10% most critical nets (`groute_critical_nets`), which left the overflow as it was and gained 25 to 36 ps of setup and 32 to 60 ps of hold on the same trees (r27). The stage reads the SS and FF corners and reports setup and hold at both, before and after the repair, on the guides' parasitics.
+At the top the groute stage routes signals on M2 to M7 with 24 rounds against overflow. Every V5 and V6 cut of the grid's stacks carries an M6 patch 54 nm tall, which is wide metal and needs 72 nm to a wire, so no signal passes on the patch's track or the two beside it. The router counts none of these patches, so the stage puts an obstruction over each run of blocked tracks, in the west strip, across the slice columns and in the east strip, for the route alone, and removes them before the database is written. Without them the router placed 16% of its M6 guides in those rows and the detailed route ended its first pass with 19,998 M6 spacing faults (b16u, r44). With eight rounds the first route left 78 to 131 single-track overflows on M6, most of them in one row over column 2 (b17u, b18a); with 24 it ends with none (b19a, b19b, r46). After the route the stage repairs design rules, setup at every violating endpoint and hold at a 10 ps margin on the route's parasitics, legalizes, and routes the changed nets in the router's incremental mode, in `groute_repair_rounds` rounds (1). The legalization sets no padding: with the placement stage's padding it moved 12,476 um of cells on b18a, against 1,747 um on b17v without (r45). The incremental router reroutes the nets near every overflow after each inserted buffer. That took b17u's 78 overflows to 8, but with b18a's 131 repair_design spent 46 minutes in that search without ending, so the router is told to allow congestion when the first route left more than `groute_repair_congestion_limit` (80) overflows. With congestion allowed, b18a's repair rounds kept 163 overflows and lost 35.9 ps of hold at FF on their incremental route (r45). On b19a, whose first route ended clean, the repair took setup from -82.0 ps to -13.7 ps with hold at +9.6 ps at FF and no overflow (r46). It fails on more overflow than `groute_overflow_limit` allows, which the detailed route must then clear, and on M6 use over a slice column above 70% of the real tracks (DR10), which it measures from the guides. For the route every via but VIA67 is marked as a default via, because the router otherwise halves the capacity of M6 over every slice, whose abstract blocks M5. It also fails if M6 then counts under 95% of the resource of M7, less the tracks taken out under the stacks. The router assigns layers by resistance for the 10% most critical nets (`groute_critical_nets`), which left the overflow as it was and gained 25 to 36 ps of setup and 32 to 60 ps of hold on the same trees (r27). The stage reads the SS and FF corners and reports setup and hold at both, before and after the repair, on the guides' parasitics.
 
 The droute stage runs check_antennas (the ASAP7 technology LEF states no antenna rules, so it finds nothing) and detailed_route up to 64 iterations. The top's stage fails on any violation that remains. The slice's passes up to `droute_markers_to_eco` (8) markers on to the eco stage, whose full route replaces every wire and whose last round must end with none. b15s's route kept 2 markers beside a data macro pin for 20 iterations, and routing their net again on the routed block made the router rework hundreds of nets (r41).
 
